@@ -1,0 +1,158 @@
+===========================
+Baroghila-IXU Design Review
+===========================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. DR-1 to
+DR-8 come from that review. DR-9 to DR-13 come from a second pass over the
+corrected plan, and DR-14 and DR-15 are faults that the pipeline model found
+in the corrected rules. The fixes below are part of the Baroghila-IXU Block
+Specification, and no requirement was eased. The table gives the result.
+"Pipeline model" is the Murphi model of the intake pipeline, and "planned"
+marks a run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The platform's macro models OR a write into the old word. Ray 5 is
+       saved for instance I and then for J, and its restore returns the OR
+       of both rays. Instances 0x000105 and 0x000205 share set 5, the second
+       fill leaves tag 0x0003, the replay misses again and the entry path
+       livelocks.
+     - high
+     - The project's own macro model: a write replaces the word, a read
+       returns the word before the write, and the output is unknown after a
+       cycle without access. Used by the testbench, the gate-level runs and
+       sign-off.
+     - reentry, on the RTL and on the netlists
+   * - DR-2
+     - Three lanes, both traversal links offered in each cycle. Exits are
+       taken in each cycle, so the store is read in each cycle, the saves
+       cannot be written and entries stop.
+     - high
+     - Each entry holds ``trv_ext_ready`` low in the next cycle, and its save
+       is written in that gap. Save buffer and bypass removed.
+     - saturate, workload, pipeline model
+   * - DR-3
+     - Entry results took the link first. At partial load an exit meets the
+       result of an earlier entry and waits 6 cycles, and with one lane each
+       restore does at full load.
+     - high
+     - Each result's link cycle is claimed at issue and never moves, and an
+       exit is refused when its cycle is taken. The fixed restore latency of
+       this fix is replaced by DR-9.
+     - latency, pipeline model
+   * - DR-4
+     - An entry misses, its request goes out, and software invalidates. The
+       old response matches the outstanding ID, writes the old matrix and
+       sets the valid bit, so later entries hit a stale transform.
+     - high
+     - An invalidate marks the outstanding request stale. Its response is
+       dropped and counted, and the entry sends a new request.
+     - invalidate, pipeline model
+   * - DR-5
+     - A reset falls in a cycle with ready and valid high. The transfer
+       completes at the edge that resets the logic behind the port and is
+       neither performed nor answered.
+     - medium
+     - The first low sample clears the ready registers, and the logic is
+       reset one edge later, so the transfer of that cycle is taken by live
+       logic and discarded. Readies rise one cycle after the logic leaves
+       reset, and the minimum lengths include the extra cycle.
+     - resets
+   * - DR-6
+     - The lane columns over the three matrix pairs put 11,100 um2 of cells
+       into about 12,000 um2 (93%), and lane 0 under the store row gets 127%.
+     - high
+     - Store block moved to the west, lanes over about 19,000 um2 in the
+       east, and all regions derived at no more than 65% density.
+     - Block Specification section 11, density map of the first placement
+       (planned)
+   * - DR-7
+     - With pin channels the store row needs 107.6 um and the cache row
+       140.7 um, against 90 and 125 um planned, so the cache row ran into the
+       M7 band and core_clk sat over a store macro.
+     - medium
+     - Macro rows derived from the macro widths, one 8 um channel for each
+       facing pair, and halos. core_clk over standard-cell area.
+     - floorplan check in CI (planned)
+   * - DR-8
+     - M7 is vertical, so the east-west result and store buses cannot use
+       it, and a band in the east third took 24% of lane 2's vertical tracks.
+     - medium
+     - East-west buses budgeted on M2, M4 and M6, with the M6 strap pitch set
+       from them. The band is placed where the first global route shows the
+       least vertical demand.
+     - congestion map of the first global route with the band's x range
+       (planned)
+   * - DR-9
+     - Three lanes, exits offered in each cycle. Entries in cycles 2, 4 and
+       6 and then 9, 11 and 13. With a fixed restore latency of 4, the new
+       entries' store gaps block the even cycles from 10 and the old
+       entries' link claims the odd ones up to 19, so no exit is taken from
+       cycle 9 to 20. After a miss with a backlog, exits can starve for good.
+     - high
+     - A restore takes link cycle b+4, else b+5 through a one-entry delay
+       register. An exit is refused for its slots only when both are claimed,
+       which bounds the wait to two cycles.
+     - latency (phase changes), saturate, pipeline model
+   * - DR-10
+     - The skew between the core_clk and cfg_clk ports was neither limited
+       nor timed. A path between the clocks could fail after integration.
+     - medium
+     - A maximum port skew of 20 ps, given in the integration notes and
+       added to the uncertainty of the paths between the clocks.
+     - sign-off timing of the paths between the clocks (planned)
+   * - DR-11
+     - A fill response from before a core reset arrives after it and is
+       taken as the answer to a new request for the same instance, so the
+       entry uses a matrix that changed across the reset.
+     - high
+     - The fill source is reset with ``core_rst_n`` and drops every request
+       it holds (integration rule).
+     - resets, with a matrix that changes across the core reset
+   * - DR-12
+     - The plan did not fix the sign of a zero sum. With an offset of +0, a
+       direction row whose products are all -0 sums to +0, and the
+       reciprocal gives +infinity for a negative direction.
+     - medium
+     - A zero sum is -0 only when all four terms are zeros with the sign bit
+       set, and the direction pass uses the offset -0.
+     - fpcorner, the reference model's unit tests
+   * - DR-13
+     - With cache enable 0 the replay after a fill looked the cache up again,
+       missed, and fetched again for ever.
+     - high
+     - The replay uses the response's matrix directly. With cache enable 0
+       each entry fetches once.
+     - invalidate (cache enable 0)
+   * - DR-14
+     - A miss sends its request, and the invalidate reaches the core in the
+       cycle in which the old response is transferred (or while the response
+       waits in the receive register during a stall). The request is no
+       longer outstanding, so nothing marks it stale. The entry is replayed
+       with the old matrix and the old matrix is cached.
+     - high
+     - An invalidate marks stale the outstanding request, a response
+       transferred in its cycle and a response in the receive register. An
+       invalidate in the cycle of a fill write leaves the valid bit clear.
+     - invalidate (invalidate swept across the response, with and without
+       a stall), pipeline model
+   * - DR-15
+     - Entry E1 misses on instance 0 after an invalidate, and E2 of instance
+       0 follows two cycles later. E2 reads the macros in its intake cycle,
+       before the refill, keeps that read while it waits, and then hits on
+       the old matrix because the refill has set the valid bit.
+     - high
+     - An entry that waits in the intake register reads the macros again in
+       the cycle before its hit check, and no read is made in a fill write
+       cycle.
+     - reentry (entry behind a miss after an invalidate), pipeline model

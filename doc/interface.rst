@@ -1,0 +1,424 @@
+=====================================
+Baroghila-IXU Interface Specification
+=====================================
+
+1 Links and conventions
+=======================
+
+The block talks to the traversal unit over three links (entry, exit and
+result), to the transform memory over two (fill request and fill response),
+and to software over an AXI4-Lite slave. Each link except the AXI4-Lite
+channels is a valid/ready link. A transfer takes place in a cycle in which
+valid and ready are both high at the rising edge that ends the cycle. Cycle n
+is the period that ends at rising edge n+1 of the link's clock.
+
+The block's valid outputs do not wait for ready, and their payload holds
+while valid is high and ready is low. The valids and readies that the block
+drives come straight from flip-flops, and so do all other outputs
+(``trv_res_data``, ``fil_req_inst``, ``axi_rdata``, ``axi_bresp`` and
+``axi_rresp`` included). No ready of the block depends on a valid input
+through logic in the same cycle.
+
+2 Ports
+=======
+
+The ports are listed in the table. The budget is the share of the period
+that is taken outside the block, on inputs and on outputs, with a minimum of
+0 ps. Each port is driven through a BUFx4_ASAP7_75t_R in analysis and loaded
+with 5 fF.
+
+=================  ===  =====  ========  ==========================================
+Port               Dir  Width  Clock     Budget
+=================  ===  =====  ========  ==========================================
+core_clk           in   1                clock, 900 ps
+cfg_clk            in   1                clock, 1.8 ns, rises with every second
+                                         rising edge of core_clk
+core_rst_n         in   1      core_clk  450 ps
+cfg_rst_n          in   1      cfg_clk   900 ps
+trv_ent_valid      in   1      core_clk  360 ps
+trv_ent_ready      out  1      core_clk  360 ps
+trv_ent_data       in   352    core_clk  360 ps
+trv_ext_valid      in   1      core_clk  360 ps
+trv_ext_ready      out  1      core_clk  360 ps
+trv_ext_ray        in   8      core_clk  360 ps
+trv_res_valid      out  1      core_clk  360 ps
+trv_res_ready      in   1      core_clk  360 ps
+trv_res_data       out  330    core_clk  360 ps
+fil_req_valid      out  1      core_clk  450 ps
+fil_req_ready      in   1      core_clk  450 ps
+fil_req_inst       out  24     core_clk  450 ps
+fil_rsp_valid      in   1      core_clk  450 ps
+fil_rsp_ready      out  1      core_clk  450 ps
+fil_rsp_data       in   408    core_clk  450 ps
+axi_awvalid        in   1      cfg_clk   900 ps
+axi_awready        out  1      cfg_clk   900 ps
+axi_awaddr         in   8      cfg_clk   900 ps
+axi_wvalid         in   1      cfg_clk   900 ps
+axi_wready         out  1      cfg_clk   900 ps
+axi_wdata          in   32     cfg_clk   900 ps
+axi_wstrb          in   4      cfg_clk   900 ps (ignored)
+axi_bvalid         out  1      cfg_clk   900 ps
+axi_bready         in   1      cfg_clk   900 ps
+axi_bresp          out  2      cfg_clk   900 ps
+axi_arvalid        in   1      cfg_clk   900 ps
+axi_arready        out  1      cfg_clk   900 ps
+axi_araddr         in   8      cfg_clk   900 ps
+axi_rvalid         out  1      cfg_clk   900 ps
+axi_rready         in   1      cfg_clk   900 ps
+axi_rdata          out  32     cfg_clk   900 ps
+axi_rresp          out  2      cfg_clk   900 ps
+scan_en            in   1                450 ps in func (held at 0), 4 ns of
+                                         10 ns in shift
+scan_in            in   8      shift     4 ns of 10 ns, bit 7 on cfg_clk, the
+                                         others on core_clk
+scan_out           out  8      shift     4 ns of 10 ns, as scan_in
+=================  ===  =====  ========  ==========================================
+
+The AXI4-Lite slave has no awprot or arprot. ``scan_out`` is tied to 0 in the
+RTL and connected when the chains are stitched after placement.
+
+3 Payloads
+==========
+
+The entry payload has the fields in the table. The world-space values are
+binary32.
+
+=========  ==========================
+Bits       trv_ent_data field
+=========  ==========================
+351:344    ray ID
+343:320    instance ID
+319:288    origin x
+287:256    origin y
+255:224    origin z
+223:192    direction x
+191:160    direction y
+159:128    direction z
+127:96     inverse direction x
+95:64      inverse direction y
+63:32      inverse direction z
+31:0       tmax
+=========  ==========================
+
+The result payload has the fields in the table. Bits 319:0 have the same
+layout as ``trv_ent_data[319:0]``.
+
+=========  ==================================================================
+Bits       trv_res_data field
+=========  ==================================================================
+329        kind, 0 for an entry result and 1 for a restore
+328        empty, 1 for a restore of a slot with no save since the last core
+           reset, 0 otherwise (always 0 for an entry result)
+327:320    ray ID
+319:224    origin x, y, z
+223:128    direction x, y, z
+127:32     inverse direction x, y, z
+31:0       tmax
+=========  ==================================================================
+
+The fill request carries the instance ID in ``fil_req_inst[23:0]``. The fill
+response carries the instance ID and the 3x4 matrix in row order, as in the
+table.
+
+=========  ===========  =========  ===========  =========  ===========
+Bits       Field        Bits       Field        Bits       Field
+=========  ===========  =========  ===========  =========  ===========
+407:384    instance ID
+383:352    m00          255:224    m10          127:96     m20
+351:320    m01          223:192    m11          95:64      m21
+319:288    m02          191:160    m12          63:32      m22
+287:256    m03          159:128    m13          31:0       m23
+=========  ===========  =========  ===========  =========  ===========
+
+4 Results
+=========
+
+Each entry gives one entry result and each exit gives one restore. The table
+gives the three kinds of result.
+
+==============  =====  =====  ==========================================================
+Result          kind   empty  Bits 319:0
+==============  =====  =====  ==========================================================
+Entry result    0      0      object-space origin, object-space direction, rebuilt
+                              inverse of the object-space direction, the entry's tmax
+Restore         1      0      ``trv_ent_data[319:0]`` of the latest save of the ray ID
+                              (section 6)
+Empty restore   1      1      zeros
+==============  =====  =====  ==========================================================
+
+The entry result is computed with the matrix M of the instance and the lane
+operation and reciprocal of the Baroghila-IXU Block Specification, section 4,
+for k = 0, 1, 2 (x, y, z):
+
+* origin k = lane(m_k0, m_k1, m_k2, ox, oy, oz, m_k3),
+* direction k = lane(m_k0, m_k1, m_k2, dx, dy, dz, 0x80000000),
+* inverse direction k = recip(direction k).
+
+The world inverse direction of the entry is saved and restored as it was
+given, and is not used by the transform. The reference model
+(``model/ixu_fp.py``, function ``transform``) gives the expected values.
+
+5 Latency and throughput
+========================
+
+Latency is counted from the cycle of a request's transfer to the cycle in
+which ``trv_res_valid`` first shows its result, in cycles in which the
+pipeline is not frozen by a result-link stall (section 7). The table gives
+the figures that the ports show.
+
+=================================================  ============================================
+Figure                                             Value
+=================================================  ============================================
+Entry latency, cache hit, no wait for an earlier   17 (LANES 2 or 3), 18 (LANES 1)
+entry, ``trv_res_ready`` high
+Restore latency                                    4 or 5 (5 when link cycle b+4 is claimed)
+Entry latency after a miss                         not fixed, 15 (LANES 1: 16) cycles after
+                                                   the replay issue, which follows the fill
+                                                   response
+Entry rate                                         at most one entry per 6/LANES cycles
+Link rate at full load (all hits)                  entries plus exits equal the cycles
+Exit wait, enables set, no stall                   refused in at most two cycles in a row
+=================================================  ============================================
+
+``trv_ext_ready`` is low in cycle b exactly when one of the following holds,
+and high otherwise. It is computed in cycle b-1.
+
+* Link cycles b+4 and b+5 are both claimed. An entry claims link cycle s+15
+  (s+16 with one lane) in its issue cycle s, which is a+2 on a hit. An exit
+  transferred in cycle b' claims b'+4, or b'+5 when b'+4 is claimed.
+* An entry was transferred in cycle b-1.
+* The result link is stalled (skid buffer full).
+* CTRL exit enable is 0, or the core is in reset (section 10).
+
+``trv_ent_ready`` is high when entry enable is 1, the core is not in reset,
+the intake register is free at the next edge, the issue pacing allows, and
+the result link is not stalled. A check may rely only on two properties of
+it: it does not depend on ``trv_ent_valid`` in the same cycle, and at full
+load it admits one entry every 6/LANES cycles.
+
+6 Requests on one address or resource
+=====================================
+
+The store keeps one saved ray per ray ID (its slot), the cache one matrix per
+set (instance ID[7:0]), and the fill link one outstanding request. The table
+gives the outcome wherever requests meet on one of them. An entry is
+transferred in cycle a and an exit in cycle b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Entry and exit of one ray in one cycle (b = a)
+     - The exit is the older request. Its restore returns the save before
+       this entry, or the empty restore if there is none.
+   * - Exit one cycle after an entry (b = a+1)
+     - Not possible, because ``trv_ext_ready`` is low in cycle a+1. The exit
+       is taken in cycle a+2 or later.
+   * - Exit two or more cycles after an entry of the same ray
+     - The restore returns this entry's save. This holds on a miss too, so
+       the restore can reach the link before the entry's own result.
+   * - Two entries of one ray
+     - Both give entry results, in transfer order. An exit transferred after
+       the second entry returns the second save, an exit between them the
+       first.
+   * - Two exits of one ray
+     - Both return the same save. A read does not clear the slot.
+   * - Exit with no entry of its ray since the last core reset
+     - Empty restore with bits 319:0 zero. EMPTY counts it.
+   * - Entries of two instances on one set
+     - Each miss fills the set and replaces the other instance. Results are
+       correct in any order.
+   * - Entry behind an entry that waits for a fill
+     - It waits in the intake register and is looked up after the fill has
+       been written. With cache enable 1 and the same instance it hits on
+       the new matrix and counts in HITS.
+   * - Invalidate in any cycle from a request's transfer to the write of its
+       response, the cycle of the response's transfer and a stall with the
+       response in the receive register included
+     - The response is stale. It is dropped and counted in DROPS, and the
+       waiting entry sends a new request and uses that response's matrix.
+   * - Invalidate while ``fil_req_valid`` waits for ``fil_req_ready``
+     - The request is not yet outstanding and does not become stale. Its
+       response is a match and is used.
+   * - Invalidate in the cycle of a fill write
+     - The response is stale and is not written. The valid bit stays clear.
+   * - Invalidate with no request outstanding
+     - All valid bits are cleared, and later lookups miss.
+   * - Invalidate in the hit-check cycle of an entry
+     - The entry uses the old matrix. An entry whose hit check comes later,
+       a hit entry held by the issue pacing included, misses.
+   * - Invalidate near a request's transfer or an entry's hit check, within
+       the two core_clk cycles in which a CTRL write takes effect (section 9)
+     - The order is free. The outcome is that of one of the two orders.
+   * - Fill response with no request outstanding, including one sent before
+       the request's own transfer or in the same cycle
+     - Accepted, dropped and counted in DROPS. The cache does not change.
+   * - Fill response with another instance ID
+     - Accepted, dropped and counted. The request stays outstanding.
+   * - Cache enable 0
+     - All lookups miss and each entry fetches its matrix once. Fills are
+       used for the replay and written nowhere.
+   * - Cache enable changed while an entry waits for a fill
+     - The replay uses the response in either case. The response is written
+       when cache enable is 1 at the write.
+   * - CTRL write against a counter event
+     - An event in the two core_clk cycles of the cfg_clk cycle that writes
+       a counter may be lost. A change of count enable takes effect within
+       the same two-cycle window, in either order.
+   * - AXI read and write of one register in one cfg_clk cycle
+     - The order is free. The read returns the old or the new value.
+
+7 Backpressure
+==============
+
+The table gives the effect of backpressure at each point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Point
+     - Effect
+   * - ``trv_res_ready`` low
+     - The output register holds its result, and the next result moves into
+       a one-entry skid buffer. While the skid buffer is full, the pipeline
+       is frozen and ``trv_ent_ready`` and ``trv_ext_ready`` are low. The
+       fill link keeps working, and the fill receive register takes one
+       response and holds it until the freeze ends. No result is lost or reordered. STALLS
+       counts each cycle with ``trv_res_valid`` high and ``trv_res_ready``
+       low.
+   * - ``fil_req_ready`` low
+     - ``fil_req_valid`` and ``fil_req_inst`` hold. The missing entry and the
+       entries behind it wait, and exits keep flowing.
+   * - ``fil_rsp_valid`` late
+     - The missing entry waits for any number of cycles. Exits keep flowing.
+   * - ``trv_ent_ready`` or ``trv_ext_ready`` low
+     - The traversal unit holds its request. The block takes nothing in that
+       cycle.
+   * - ``axi_bready`` low
+     - ``axi_bvalid`` and ``axi_bresp`` hold. No further write is taken until
+       the response has been taken.
+   * - ``axi_rready`` low
+     - ``axi_rvalid``, ``axi_rdata`` and ``axi_rresp`` hold. No further read
+       is taken until the response has been taken.
+
+``fil_rsp_ready`` is high whenever the fill receive register is free and the
+core is not in reset.
+
+8 Fill link
+===========
+
+The block sends at most one request at a time. A request counts as
+outstanding from its transfer until its response arrives, and a response can
+match only a request transferred in an earlier cycle. A response matches when
+its instance ID equals the outstanding request's and the request is not
+stale. The fill source may answer after any number of cycles. It must answer
+every request once, and it must be reset with ``core_rst_n`` and drop every
+request that it holds, so that no response from before a core reset reaches
+the block after it (section 10).
+
+9 Registers
+===========
+
+The registers are 32 bits wide at the offsets in the table. Reads of other
+offsets return 0, and writes to them are ignored. ``axi_bresp`` and
+``axi_rresp`` are always OKAY (0), and ``axi_wstrb`` is ignored. All writes
+are full-word writes.
+
+======  ========  ======  ==========  =============================================
+Offset  Name      Access  Reset       Content
+======  ========  ======  ==========  =============================================
+0x00    CTRL      RW      0x0000000F  control bits below
+0x10    ENTRIES   RC      0           entries transferred
+0x14    EXITS     RC      0           exits transferred
+0x18    HITS      RC      0           entries whose first lookup hit
+0x1C    MISSES    RC      0           entries whose first lookup missed
+0x20    FILLS     RC      0           matching fill responses used
+0x24    EMPTY     RC      0           restores with empty = 1
+0x28    STALLS    RC      0           core_clk cycles with ``trv_res_valid`` = 1
+                                      and ``trv_res_ready`` = 0
+0x2C    DROPS     RC      0           fill responses dropped
+======  ========  ======  ==========  =============================================
+
+RC means that a read returns the count and a write of any value clears it.
+The counters count on core_clk while count enable is 1, and wrap at 2^32.
+They are cleared by the core reset and keep counting through a cfg reset. At
+a quiet point, with no request in flight and count enable held at 1 since the
+counters were cleared, ENTRIES equals HITS plus MISSES.
+
+The CTRL bits are given in the table.
+
+====  ===============  =====  ========================================================
+Bit   Name             Reset  Function
+====  ===============  =====  ========================================================
+0     entry enable     1      0 holds ``trv_ent_ready`` low
+1     exit enable      1      0 holds ``trv_ext_ready`` low
+2     cache enable     1      0 makes every lookup miss and stops fills from being
+                              written
+3     count enable     1      0 holds all counters
+4     invalidate       0      a write of 1 clears all valid bits and marks the
+                              fill in progress stale (section 6). Reads 0.
+31:5  reserved         0      reads 0, writes ignored
+====  ===============  =====  ========================================================
+
+CTRL takes a written value at the cfg_clk edge that ends the write's transfer
+cycle, and the core acts on it within the two core_clk cycles that follow
+that edge. The order of a CTRL write and a core event in those two cycles is
+free.
+
+The slave takes one read and one write at a time. ``axi_awready`` and
+``axi_wready`` are always equal, and a write is taken only in a cycle in
+which ``axi_awvalid`` and ``axi_wvalid`` are both high, so the master must
+present the address and the data together and hold both until they are
+taken. ``axi_arready`` is low while a read response is waiting. A read of a
+counter during a core reset returns the counter's current value.
+
+10 Resets
+=========
+
+Both resets are synchronous and active low, each on its own clock, and each
+may be asserted alone or together with the other. The table gives the
+port-visible sequence of one reset in its own clock's cycles, with the pin
+first low in cycle f and first high again in cycle c.
+
+===========  ====================================================================
+Cycle        Ports of the domain
+===========  ====================================================================
+f            A transfer is taken, then discarded with all other work in flight.
+             It gives no result and no response.
+f+1          Readies low. A valid output shown in this cycle is genuine and may
+             be taken.
+f+2 to c+1   Readies and valid outputs low. No transfer is accepted.
+c+2          Readies rise, subject to the enables and the rules of section 5.
+===========  ====================================================================
+
+The core domain's readies are ``trv_ent_ready``, ``trv_ext_ready`` and
+``fil_rsp_ready``, and its valid outputs ``trv_res_valid`` and
+``fil_req_valid``. The cfg domain's readies are ``axi_awready``,
+``axi_wready`` and ``axi_arready``, and its valid outputs ``axi_bvalid`` and
+``axi_rvalid``. The minimum length is 4 core_clk cycles for ``core_rst_n``
+and 4 cfg_clk cycles for ``cfg_rst_n``. The derivation is in the
+Baroghila-IXU Block Specification, section 8.
+
+The table gives what each reset does to the rest of the block.
+
+==============  ==================================================================
+Reset           Outcome
+==============  ==================================================================
+core alone      Results and requests in flight are lost. Cache valid bits, store
+                written bits, the outstanding fill and the counters are cleared,
+                so each exit after the reset gives an empty restore until its
+                ray is saved again. CTRL keeps its value, and AXI accesses
+                continue.
+cfg alone       AXI state is cleared, and a write or read in flight gets no
+                response. CTRL returns to 0x0000000F. The core keeps working,
+                and the counters keep counting.
+both            All of the above. The block starts as after power-up.
+==============  ==================================================================
+
+A write taken in the first cycle of a cfg reset may or may not have taken
+effect (a counter cleared), and it gets no response. The fill source is reset
+with ``core_rst_n`` and drops every request it holds. A fill response that
+was taken in the first cycle of a core reset is discarded.
