@@ -9,20 +9,27 @@ const
   CACHE_TOGGLE: false;
   EXIT_WAIT_BOUND: 2;
 
-  -- 0 as specified; 1 no exit gap; 2 restores on b+4 only;
-  -- 3 entry behind a miss keeps its first macro read;
-  -- 4 invalidate leaves a received fill response alone
+  -- rule broken on purpose, 0 for none
+  --   1 no exit gap after an entry
+  --   2 restores on b+4 only
+  --   3 entry behind a miss keeps its first macro read
+  --   4 invalidate leaves a received fill response alone
+  --   5 hit held by issue pacing not checked again
+  --   6 refill held by issue pacing survives an invalidate
+  --   7 refill issued without issue pacing
   VARIANT: 0;
 
   EXITS: true;
+  RAYS: 1;
+  VALUES: 2;
   SETS: 1;
   INSTANCES: 1;
   PACE: 6 / LANES;
   LINK_OFFSET: (LANES = 1) ? 16 : 15;
 
 type
-  Ray: scalarset(2);
-  Data: scalarset(2);
+  Ray: scalarset(RAYS);
+  Data: scalarset(VALUES);
   Instance: 0 .. INSTANCES - 1;
   SetIndex: 0 .. SETS - 1;
   Tag: 0 .. (INSTANCES - 1) / SETS;
@@ -69,6 +76,8 @@ type
     waiting: boolean;
     firstLookup: boolean;
     delayed: boolean;
+    latched: boolean;
+    filled: boolean;
   end;
 
   CacheLine: record
@@ -145,12 +154,16 @@ procedure Issue(fresh: boolean);
 begin
   assert sinceIssue >= PACE "issue pacing";
   assert fresh "entry issued with a stale matrix";
-  assert !slot[LINK_OFFSET] "entry result on a claimed link cycle";
-  slot[LINK_OFFSET] := true;
+  if EXITS then
+    assert !slot[LINK_OFFSET] "entry result on a claimed link cycle";
+    slot[LINK_OFFSET] := true;
+  end;
   sinceIssue := 0;
   ClearHit();
 end;
 
+-- Software changes the matrix in memory before it writes the invalidate, so
+-- every copy held anywhere loses its fresh flag here.
 procedure Invalidate();
 begin
   for s: SetIndex do
@@ -162,6 +175,13 @@ begin
   end;
   if hit.valid then
     hit.fresh := false;
+  end;
+  if hit.valid & hit.filled & VARIANT != 6 then
+    hit.filled := false;
+    hit.waiting := true;
+    fill := FillPending;
+    fillInstance := hit.instance;
+    fillStale := false;
   end;
   if fill = FillOutstanding then
     fillStale := true;
@@ -191,8 +211,10 @@ var
   claim: Offset;
   before: Saved;
   wasPending: boolean;
+  requestShown: boolean;
 begin
   wasPending := exitPending;
+  requestShown := fill = FillPending;
   entryTaken := false;
   exitTaken := false;
 
@@ -234,8 +256,16 @@ begin
             cache[SetOf(fillInstance)].fresh := receive.fresh;
             portBusy := true;
           end;
-          Issue(receive.fresh);
-          hitFree := true;
+          -- one lane paces issue over 6 cycles, longer than a fast refill
+          if sinceIssue >= PACE | VARIANT = 7 then
+            Issue(receive.fresh);
+            hitFree := true;
+          else
+            hit.waiting := false;
+            hit.filled := true;
+            hit.fresh := receive.fresh;
+            hit.delayed := true;
+          end;
           fill := FillIdle;
           undefine fillInstance;
           undefine fillStale;
@@ -246,15 +276,24 @@ begin
     end;
 
     -- hit check
-    if hit.valid & !hit.waiting & !hitFree then
+    if hit.valid & hit.filled & !hitFree then
+      if sinceIssue >= PACE then
+        Issue(hit.fresh);
+        hitFree := true;
+      end;
+    elsif hit.valid & !hit.waiting & !hitFree then
       lookup := cacheEnable & cache[SetOf(hit.instance)].valid
                 & hit.tag = TagOf(hit.instance);
+      if VARIANT = 5 & hit.latched then
+        lookup := true;
+      end;
       if lookup then
         if sinceIssue >= PACE then
           Issue(hit.fresh);
           hitFree := true;
         else
           hit.delayed := true;
+          hit.latched := VARIANT = 5;
         end;
       else
         hit.waiting := true;
@@ -291,6 +330,8 @@ begin
         hit.waiting := false;
         hit.firstLookup := true;
         hit.delayed := intake.delayed;
+        hit.latched := false;
+        hit.filled := false;
         ClearIntake();
       else
         intake.delayed := true;
@@ -345,7 +386,7 @@ begin
   end;
 
   -- fill request and response links, never frozen
-  if fill = FillPending & requestReady then
+  if requestShown & fill = FillPending & requestReady then
     fill := FillOutstanding;
     fillFresh := true;
   end;
@@ -392,6 +433,7 @@ ruleset requestReady: Choice; response: Response; invalidate: Choice;
   ==>
   var anyRay: Ray; anyData: Data;
   begin
+    -- unused arguments are never stored, any value serves
     for r: Ray do anyRay := r; end;
     for d: Data do anyData := d; end;
     Cycle(false, anyRay, 0, anyData, false, anyRay, requestReady = 1,
