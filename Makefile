@@ -1,0 +1,115 @@
+# ==============================================================================
+# Makefile
+# Build of the ixu block
+# ==============================================================================
+
+include tools/tools.mk
+
+DESIGN    := ixu
+BUILD     := build/$(DESIGN)
+THREADS   := 6
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+
+export BUILD_DIR := $(BUILD)
+export FLOW_HOME THREADS
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+RTL         := rtl/ixu_pkg.sv $(filter-out rtl/ixu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
+SETUP       := flow/ixu/setup.tcl $(FLOW_LIB)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Slow corner of every flavour, unpacked into the build folder.
+LIBRARY_GROUPS   := AO INVBUF OA SIMPLE SEQ
+LIBRARY_FLAVOURS := RVT LVT SLVT
+LIBRARY_SOURCES  := $(foreach flavour,$(LIBRARY_FLAVOURS),$(foreach group,$(LIBRARY_GROUPS), \
+    $(firstword $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))))
+LIBRARIES        := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(LIBRARY_SOURCES))))
+MACRO_LIBRARIES  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+
+$(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+libraries: $(LIBRARIES)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs or its command has
+# changed since its last good run, whatever the files' dates.
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@sum=$$( { echo '$(3)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$sum" ] \
+	    && ls $(4) > /dev/null 2>&1; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	    rm -f $(BUILD)/$(1).stamp; \
+	    if ! $(3) > $(BUILD)/logs/$(1).log 2>&1; then \
+	        tail -n 20 $(BUILD)/logs/$(1).log; exit 1; \
+	    fi; \
+	    echo "$$sum" > $(BUILD)/$(1).stamp; \
+	fi
+endef
+
+SYNTH_ENV := TOP=$(DESIGN) \
+    SYNTH_RTL="$(RTL)" \
+    SYNTH_SDC=constraints/ixu_func.sdc \
+    SYNTH_LIBERTY="$(LIBRARIES) $(MACRO_LIBRARIES)" \
+    SYNTH_LEF="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+        $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef" \
+    SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN).v \
+    SYNTH_REPORTS=$(BUILD)/synth
+
+.PHONY: libraries synth floorplan pdn scan place picture check-floorplan early
+
+synth: libraries
+	@mkdir -p $(BUILD)/synth
+	$(call run_stage,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl $(LIBRARIES), \
+	    $(SYNTH_ENV) $(SYNTH),$(BUILD)/synth/$(DESIGN).v)
+	@cat $(BUILD)/synth/units.rpt
+
+floorplan: synth
+	$(call run_stage,floorplan,$(BUILD)/synth/$(DESIGN).v $(SETUP) $(CONSTRAINTS) flow/ixu/floorplan.tcl, \
+	    $(PNR) flow/ixu/floorplan.tcl,$(BUILD)/floorplan.odb)
+
+pdn: floorplan
+	$(call run_stage,pdn,$(BUILD)/floorplan.odb $(SETUP) flow/ixu/pdn.tcl, \
+	    $(PNR) flow/ixu/pdn.tcl,$(BUILD)/pdn.odb)
+
+scan: pdn
+	$(call run_stage,scan,$(BUILD)/pdn.odb $(SETUP) flow/ixu/scan.tcl, \
+	    $(PNR) flow/ixu/scan.tcl,$(BUILD)/scan.odb)
+
+place: scan
+	$(call run_stage,place,$(BUILD)/scan.odb $(SETUP) $(CONSTRAINTS) flow/ixu/place.tcl, \
+	    $(PNR) flow/ixu/place.tcl,$(BUILD)/place.odb $(BUILD)/place.def)
+	@head -n 2 $(BUILD)/reports/place_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Views and checks
+# ------------------------------------------------------------------------------
+
+picture: place
+	$(PICTURE) flow/lib/picture.tcl
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --setup flow/ixu/setup.tcl --lef-dir $(PLATFORM)/lef $(BUILD)/place.def
+
+early: place
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place.def

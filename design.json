@@ -1,0 +1,87 @@
+{
+  "top": "ixu",
+  "files": [
+    "rtl/ixu_pkg.sv",
+    "rtl/ixu_clock_gate.sv",
+    "rtl/ixu_sram_256x64.sv",
+    "rtl/ixu_sram_256x32.sv",
+    "rtl/ixu_reset_sampler.sv",
+    "rtl/ixu_booth_encode.sv",
+    "rtl/ixu_booth_mul.sv",
+    "rtl/ixu_compress42.sv",
+    "rtl/ixu_lzc.sv",
+    "rtl/ixu_lane.sv",
+    "rtl/ixu_recip.sv",
+    "rtl/ixu_intake.sv",
+    "rtl/ixu_xcache.sv",
+    "rtl/ixu_issue.sv",
+    "rtl/ixu_result.sv",
+    "rtl/ixu_store.sv",
+    "rtl/ixu_regs.sv",
+    "rtl/ixu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.8,
+      "target_ns": 1.8
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ixu_tb",
+    "files": [
+      "tb/ixu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/lane_vectors.hex",
+      "tests/cases/recip_vectors.hex"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ixu_fp.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ixu/setup.tcl",
+    "sdc": [
+      "constraints/ixu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Area Efficient SAD Architecture for Block Based Video Compression Standards"
+    ]
+  }
+}

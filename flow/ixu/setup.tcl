@@ -1,0 +1,137 @@
+# ==============================================================================
+# setup.tcl
+# Settings of the ixu block by flow stage
+# ==============================================================================
+
+set design   ixu
+set build    $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+set_thread_count $::env(THREADS)
+
+source flow/lib/stage.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/report.tcl
+source flow/lib/scan.tcl
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform/lef/fakeram_256x64.lef \
+    $platform/lef/fakeram7_256x32.lef]
+
+# Slow corner only, from the copies that make unpacks into the build folder.
+set liberty_files [concat \
+    [lsort [glob $build/lib/*_RVT_SS_*.lib]] \
+    [lsort [glob $build/lib/*_LVT_SS_*.lib]] \
+    [lsort [glob $build/lib/*_SLVT_SS_*.lib]] \
+    $platform/lib/NLDM/fakeram_256x64.lib \
+    $platform/lib/NLDM/fakeram7_256x32.lib]
+
+set func_sdc constraints/ixu_func.sdc
+
+# Flops stay RVT like the clock tree, and only those with a scan twin are
+# used. The fractional drives are held back as in the platform's own flow.
+set dont_use {
+    *x1p*_ASAP7_75t_*
+    *xp*_ASAP7_75t_*
+    DFFHQx4_ASAP7_75t_*
+    DFFLQx4_ASAP7_75t_*
+    DFFASRHQNx1_ASAP7_75t_*
+    DFF*_ASAP7_75t_L
+    DFF*_ASAP7_75t_SL
+    SDF*_ASAP7_75t_L
+    SDF*_ASAP7_75t_SL
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site           asap7sc7p5t
+set utilization    0.62
+set aspect_ratio   1.5
+set core_margin    1.08
+
+# Halo on every side of a macro. Rows inside it are cut, so no cell and no tap
+# lands there. One um instead of the platform's two lets the store block and
+# the cache row share the south edge of the outline at 62%.
+set macro_halo     1.0
+
+# Every net of a facing pair leaves its channel on the vertical layers M3 and
+# M5, 27.8 and 20.8 tracks per um. The M5 straps take 7% of M5, and 15% of
+# the rest is left for the hold buffers at the macros' inputs.
+set channel_tracks_per_um [expr {1 / 0.036 + 0.93 / 0.048}]
+set channel_track_share   0.85
+set channel_minimum       8.0
+
+# No planned region is filled above 65%. Rows under 14 um beside a macro get
+# no taps.
+set region_density  0.65
+set tap_row_minimum 14.0
+
+set store_macros   *u_ray*
+set matrix_macros  *u_mat*
+set tag_macros     *u_tag*
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set west_layers    {M4 M6}
+set edge_layers    {M5}
+
+set entry_pins     {trv_ent_* trv_ext_*}
+set result_pins    {trv_res_*}
+set fill_pins      {fil_*}
+set north_pins     {axi_* cfg_clk core_rst_n cfg_rst_n scan_*}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+# Every cell must lie within 30 um of a tap along its wells.
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width     0.018
+set rail_pitch     0.54
+
+#                  width  spacing  pitch  offset
+set strap_m5       {0.12  0.072    5.4    0.300}
+set strap_m6       {0.288 0.096    5.4    0.513}
+set strap_m7       {0.288 0.192    10.8   2.0}
+set sram_strap_m5  {0.12  0.072    5.4    1.0}
+
+# V6 cuts at pdngen's own pitch stand 34 nm apart, and the deck asks for 45.
+set m6_m7_cut_pitch {0.34 0.08}
+
+# ------------------------------------------------------------------------------
+# M7 band
+# ------------------------------------------------------------------------------
+
+# Left edge of the band kept free of the block's M7 wires for the top's return
+# bus. A global route without the band showed the least vertical demand from
+# 0 to 80 um (27% of the tracks against 31% over the die), over the port strip
+# and the store block.
+set m7_band_left   0.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set layer_adjust   0.25
+set place_density  0.65

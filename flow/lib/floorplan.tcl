@@ -1,0 +1,147 @@
+# ==============================================================================
+# floorplan.tcl
+# Macro and outline helpers for the floorplan stage
+# ==============================================================================
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Macros whose instance name matches, in natural order of their names.
+proc find_macros {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    if {![llength $found]} {
+        error "no macro matches $pattern"
+    }
+    lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+proc macro_width {inst} {
+    microns [[$inst getMaster] getWidth]
+}
+
+proc macro_height {inst} {
+    microns [[$inst getMaster] getHeight]
+}
+
+# Distinct signal nets on the macros, clocks left out.
+proc macro_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            dict set nets [$net getName] 1
+        }
+    }
+    dict size $nets
+}
+
+# Width of the pin channel between two facing columns of macros.
+proc channel_width {insts} {
+    set nets [macro_nets $insts]
+    set width [expr {$nets / ($::channel_tracks_per_um * $::channel_track_share)}]
+    set width [expr {max($::channel_minimum, ceil($width * 2) / 2)}]
+    puts [format "channel: %d nets, %.1f um" $nets $width]
+    return $width
+}
+
+proc place_at {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-40s %8.3f %8.3f %s" [$inst getName] $x $y $orient]
+}
+
+proc find_site {name} {
+    foreach library [[ord::get_db] getLibs] {
+        set site [$library findSite $name]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "no site $name"
+}
+
+# Width of the M7 band whose free tracks, less those under the block's own M7
+# straps, are a third of the die's M7 tracks.
+proc m7_band_width {} {
+    set block [ord::get_db_block]
+    set pitch [microns [[[[ord::get_db] getTech] findLayer M7] getPitch]]
+    lassign $::strap_m7 width spacing strap_pitch offset
+    set strap_share [expr {2 * ceil(($width + $pitch) / $pitch) * $pitch / $strap_pitch}]
+    set die_width [microns [[$block getDieArea] dx]]
+    set band [expr {ceil($die_width / 3 / (1 - $strap_share))}]
+    puts [format "M7 band: %.0f um, straps take %.1f%% of its tracks" $band [expr {100 * $strap_share}]]
+    return $band
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+
+# Area of the flops on the ports' nets, each at the size of its scan twin.
+proc port_flop_area {names} {
+    set block [ord::get_db_block]
+    set area 0.0
+    foreach name $names {
+        set net [[$block findBTerm $name] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set twin [scan_twin [[[$iterm getInst] getMaster] getName]]
+            if {$twin ne ""} {
+                set master [[ord::get_db] findMaster $twin]
+                set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            }
+        }
+    }
+    return $area
+}
+
+# Cell area of the instances whose names match one of the patterns, flops at
+# the size of their scan twin.
+proc unit_area {patterns} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set twin [scan_twin [$master getName]]
+                if {$twin ne ""} {
+                    set master [[ord::get_db] findMaster $twin]
+                }
+                set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+                break
+            }
+        }
+    }
+    return $area
+}
+
+proc report_region {name patterns x0 y0 x1 y1} {
+    set area [unit_area $patterns]
+    set room [expr {max(0.0, ($x1 - $x0) * ($y1 - $y0))}]
+    set density [expr {$room > 0 ? $area / $room : 1e9}]
+    puts [format "region %-22s %7.0f um2 of cells in %7.0f um2, %5.0f%%%s" $name $area $room \
+        [expr {100 * $density}] [expr {$density > $::region_density ? ", over the planned density" : ""}]]
+}
