@@ -58,7 +58,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=saturate",
+      "+test=reentry",
+      "+test=invalidate",
+      "+test=resets",
+      "+test=fpcorner",
+      "+test=axi",
+      "+test=backpressure",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=fillrace"
     ]
   },
   "spec": "doc/spec.rst",
