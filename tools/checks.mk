@@ -1,0 +1,18 @@
+# ==============================================================================
+# checks.mk
+# Tool commands of the project's own checks
+# ==============================================================================
+
+CHECK_THREADS ?= 4
+
+# ------------------------------------------------------------------------------
+# Simulation and power analysis
+# ------------------------------------------------------------------------------
+
+# The scripts fill in the fields in braces.
+CHECK_SIM      := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify \
+                  -f {files} --top {top} {plusargs}
+CHECK_ACTIVITY := $(CHECK_SIM) --activity {activity} --activity-scope {scope} --activity-from {start_ps}
+CHECK_STA      := sta -no_init -no_splash -exit {script}
+
+CHECK_ENV = SIM_COMMAND='$(CHECK_SIM)' ACTIVITY_COMMAND='$(CHECK_ACTIVITY)' STA_COMMAND='$(CHECK_STA)'
