@@ -6,11 +6,15 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. DR-1 to
 DR-8 come from that review. DR-9 to DR-13 come from a second pass over the
-corrected plan, and DR-14 and DR-15 are faults that the pipeline model found
+corrected plan, and DR-14 to DR-17 are faults that the pipeline model found
 in the corrected rules. The fixes below are part of the Baroghila-IXU Block
-Specification, and no requirement was eased. The table gives the result.
-"Pipeline model" is the Murphi model of the intake pipeline, and "planned"
-marks a run that does not exist yet.
+Specification, and no requirement was eased. The table gives each case with
+the test or run that covers it. Testbench runs are named as in the Block
+Specification, section 13.2, and they ran on the RTL with three lanes.
+"Pipeline model" and "message model" are the Murphi models of the same
+document, section 3.8, with the configurations named. synth-1 and place-1 are
+the first synthesis and placement, and "not run" marks a check that has not
+been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +24,7 @@ marks a run that does not exist yet.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - DR-1
      - The platform's macro models OR a write into the old word. Ray 5 is
        saved for instance I and then for J, and its restore returns the OR
@@ -32,7 +36,7 @@ marks a run that does not exist yet.
        returns the word before the write, and the output is unknown after a
        cycle without access. Used by the testbench, the gate-level runs and
        sign-off.
-     - reentry, on the RTL and on the netlists
+     - reentry. The gate-level runs are not run.
    * - DR-2
      - Three lanes, both traversal links offered in each cycle. Exits are
        taken in each cycle, so the store is read in each cycle, the saves
@@ -40,7 +44,8 @@ marks a run that does not exist yet.
      - high
      - Each entry holds ``trv_ext_ready`` low in the next cycle, and its save
        is written in that gap. Save buffer and bypass removed.
-     - saturate, workload, pipeline model
+     - saturate, workload, pipeline model (intake_schedule_l1 to l3, and
+       intake_no_gap rejected)
    * - DR-3
      - Entry results took the link first. At partial load an exit meets the
        result of an earlier entry and waits 6 cycles, and with one lane each
@@ -49,7 +54,7 @@ marks a run that does not exist yet.
      - Each result's link cycle is claimed at issue and never moves, and an
        exit is refused when its cycle is taken. The fixed restore latency of
        this fix is replaced by DR-9.
-     - latency, pipeline model
+     - latency, pipeline model (intake_schedule_l1 to l3)
    * - DR-4
      - An entry misses, its request goes out, and software invalidates. The
        old response matches the outstanding ID, writes the old matrix and
@@ -57,7 +62,7 @@ marks a run that does not exist yet.
      - high
      - An invalidate marks the outstanding request stale. Its response is
        dropped and counted, and the entry sends a new request.
-     - invalidate, pipeline model
+     - invalidate, fillrace, pipeline model (intake_cache)
    * - DR-5
      - A reset falls in a cycle with ready and valid high. The transfer
        completes at the edge that resets the logic behind the port and is
@@ -72,18 +77,21 @@ marks a run that does not exist yet.
      - The lane columns over the three matrix pairs put 11,100 um2 of cells
        into about 12,000 um2 (93%), and lane 0 under the store row gets 127%.
      - high
-     - Store block moved to the west, lanes over about 19,000 um2 in the
-       east, and all regions derived at no more than 65% density.
-     - Block Specification section 11, density map of the first placement
-       (planned)
+     - Store block moved to the west, lanes over 14,120 um2 in the east,
+       and all regions derived at no more than 65% density.
+     - synth-1 areas, place-1 and the floorplan check. Lanes 61%,
+       reciprocal and result 65%, densest 20 um square 66.0%. The intake
+       and issue cells are reported at 193% of their strip and are left
+       for the placer to spread (Block Specification, section 11.2).
    * - DR-7
      - With pin channels the store row needs 107.6 um and the cache row
        140.7 um, against 90 and 125 um planned, so the cache row ran into the
        M7 band and core_clk sat over a store macro.
      - medium
-     - Macro rows derived from the macro widths, one 8 um channel for each
-       facing pair, and halos. core_clk over standard-cell area.
-     - floorplan check in CI (planned)
+     - Macro rows derived from the macro widths, one channel for each
+       facing pair sized by its nets (13.5 um for the store, 8 um for the
+       matrix pairs), and 1 um halos. core_clk over standard-cell area.
+     - place-1 and the floorplan check (passed)
    * - DR-8
      - M7 is vertical, so the east-west result and store buses cannot use
        it, and a band in the east third took 24% of lane 2's vertical tracks.
@@ -91,8 +99,8 @@ marks a run that does not exist yet.
      - East-west buses budgeted on M2, M4 and M6, with the M6 strap pitch set
        from them. The band is placed where the first global route shows the
        least vertical demand.
-     - congestion map of the first global route with the band's x range
-       (planned)
+     - place-1 (vertical demand of a global route without the band, band at
+       x = 0 to 80 um with 26.2% demand). Routing is not run yet.
    * - DR-9
      - Three lanes, exits offered in each cycle. Entries in cycles 2, 4 and
        6 and then 9, 11 and 13. With a fixed restore latency of 4, the new
@@ -103,14 +111,16 @@ marks a run that does not exist yet.
      - A restore takes link cycle b+4, else b+5 through a one-entry delay
        register. An exit is refused for its slots only when both are claimed,
        which bounds the wait to two cycles.
-     - latency (phase changes), saturate, pipeline model
+     - latency (phase changes), saturate, pipeline model (intake_schedule_l1
+       to l3, and intake_fixed_restore and intake_wait_bound_1 rejected)
    * - DR-10
      - The skew between the core_clk and cfg_clk ports was neither limited
        nor timed. A path between the clocks could fail after integration.
      - medium
      - A maximum port skew of 20 ps, given in the integration notes and
        added to the uncertainty of the paths between the clocks.
-     - sign-off timing of the paths between the clocks (planned)
+     - Constraints only. Setup between the clocks is timed in place-1 with
+       ideal clocks, and sign-off timing and hold are not run.
    * - DR-11
      - A fill response from before a core reset arrives after it and is
        taken as the answer to a new request for the same instance, so the
@@ -118,7 +128,8 @@ marks a run that does not exist yet.
      - high
      - The fill source is reset with ``core_rst_n`` and drops every request
        it holds (integration rule).
-     - resets, with a matrix that changes across the core reset
+     - resets (a fill matrix changed across a core reset), message model
+       (messages_reset_response rejected)
    * - DR-12
      - The plan did not fix the sign of a zero sum. With an offset of +0, a
        direction row whose products are all -0 sums to +0, and the
@@ -133,7 +144,7 @@ marks a run that does not exist yet.
      - high
      - The replay uses the response's matrix directly. With cache enable 0
        each entry fetches once.
-     - invalidate (cache enable 0)
+     - invalidate (cache enable 0), pipeline model (intake_cache_enable)
    * - DR-14
      - A miss sends its request, and the invalidate reaches the core in the
        cycle in which the old response is transferred (or while the response
@@ -144,8 +155,9 @@ marks a run that does not exist yet.
      - An invalidate marks stale the outstanding request, a response
        transferred in its cycle and a response in the receive register. An
        invalidate in the cycle of a fill write leaves the valid bit clear.
-     - invalidate (invalidate swept across the response, with and without
-       a stall), pipeline model
+     - fillrace (invalidate swept across the response, with and without a
+       stall), pipeline model (intake_cache_stall, and
+       intake_late_invalidate rejected)
    * - DR-15
      - Entry E1 misses on instance 0 after an invalidate, and E2 of instance
        0 follows two cycles later. E2 reads the macros in its intake cycle,
@@ -155,4 +167,27 @@ marks a run that does not exist yet.
      - An entry that waits in the intake register reads the macros again in
        the cycle before its hit check, and no read is made in a fill write
        cycle.
-     - reentry (entry behind a miss after an invalidate), pipeline model
+     - fillrace (an entry behind a waiting one after an invalidate),
+       pipeline model (intake_cache, and intake_held_read rejected)
+   * - DR-16
+     - Two lanes. Entry E2 hits while the issue pacing holds it in the hit
+       stage, and an invalidate arrives before its issue. E2 keeps its first
+       hit decision and is issued with the old matrix.
+     - high
+     - An entry enters the hit stage only in the last issue cycle of the
+       entry ahead, so a hit is issued in the cycle of its hit check. A
+       stall is the only hold, and the check after it sees any invalidate.
+     - pipeline model (intake_cache_l2, and intake_latched_hit rejected),
+       fillrace (a hit behind a replayed miss) with three lanes. Two lanes
+       are not simulated.
+   * - DR-17
+     - One lane with a fill source that answers at once. A miss is
+       replayed while the entry ahead still issues its passes, so two passes
+       meet on one lane and the results come 5 cycles apart.
+     - high
+     - The same admission rule as DR-16. A miss is found only after the
+       entry ahead has issued all its passes, so its replay keeps the pacing
+       with any fill latency.
+     - pipeline model (intake_cache_l1, and intake_unpaced_refill rejected),
+       fillrace (two misses back to back with an immediate fill source) with
+       three lanes. One lane is not simulated.

@@ -5,13 +5,22 @@ Baroghila-IXU Integration Notes
 1 Block
 =======
 
-``ixu`` is one flat ASAP7 block with 12 SRAM macros and about 84,000 standard
-cells, placed once beside the traversal unit of each ray-tracing core. Its
-outline is a 3:2 rectangle of about 240 x 160 um at 62% utilization, derived
-from the plan's area estimates in the Baroghila-IXU Block Specification,
-section 11. The outline is fixed at RTL freeze, and these notes then give its
-final size. The block routes signals and supplies up to M7, and M8 and M9
-belong to the top level.
+``ixu`` is one flat ASAP7 block with 12 SRAM macros and 77,508 standard cells
+in its first synthesis, placed once beside the traversal unit of each
+ray-tracing core. The table gives the outline of the first placement
+(place-1), derived from the synthesized area in the Baroghila-IXU Block
+Specification, section 11.1. The block routes signals and
+supplies up to M7, and M8 and M9 belong to the top level.
+
+==========  ==================  =========================================
+Item        Size                Note
+==========  ==================  =========================================
+Die         220.86 x 147.42 um  3:2, origin at the south-west corner
+Core        218.70 x 145.26 um  1.08 um inside the die on every side
+==========  ==================  =========================================
+
+The floorplan derives the outline from each synthesized netlist, so a change
+of the cell area moves it.
 
 2 Clocks
 ========
@@ -76,18 +85,18 @@ together.
 5 Pins
 ======
 
-The signal pins are placed on three edges, as given in the table. The east
-edge has no pins.
+The signal pins are placed on three edges, as given in the table (place-1).
+The east edge has no pins.
 
-=====  ===========================================================  =====
-Edge   Ports                                                        Pins
-=====  ===========================================================  =====
-West   ``trv_ent_*`` and ``trv_ext_*`` to the north, ``trv_res_*``  696
-       to the south, on M4 and M6
-South  ``fil_req_*`` and ``fil_rsp_*``, west of the cache row       436
-North  AXI4-Lite, clocks, resets and scan, with core_clk near the   119
-       middle
-=====  ===========================================================  =====
+=====  ==============================================================  =====  =======
+Edge   Ports                                                           Pins   Layers
+=====  ==============================================================  =====  =======
+West   ``trv_res_*`` from y = 1.08 to 70.37 um, ``trv_ent_*`` and      696    M4, M6
+       ``trv_ext_*`` from 70.37 to 146.34 um
+South  ``fil_req_*`` and ``fil_rsp_*``, from x = 1.08 to 78.10 um      436    M5
+North  AXI4-Lite, clocks, resets and scan, with core_clk at            119    M5
+       x = 110.4 um
+=====  ==============================================================  =====  =======
 
 The final pin coordinates come with the LEF abstract of the block.
 
@@ -96,13 +105,12 @@ The final pin coordinates come with the LEF abstract of the block.
 
 The top level keeps a third of the M7 tracks over the block for the SM's
 load-store return bus. The block leaves one vertical band of full height free
-of its own M7 signal wires. The band is at least 80 um wide, which is a third
-of the 3,750 M7 tracks of a 240 um die, and it is widened by the share of
-its tracks that the block's M7 supply straps keep, to about 86 um (estimate,
-Baroghila-IXU Block Specification, section 11.5). The straps stay in the
-band because the block's grid needs them there. The band's x range is chosen
-from the first global route and fixed with the outline, and it will be given
-here then.
+of its own M7 signal wires, from x = 0 to 80 um. The band holds 1,161 free
+M7 tracks, at least a third of the 3,451 tracks of the 220.86 um die, and it
+also carries the block's M7 supply straps, which the block's grid needs there
+(Baroghila-IXU Block Specification, section 11.5). The band lies over the
+port strip, the store block and the reciprocal and result column, where the
+first global route without it showed the least vertical demand.
 
 7 Power
 =======
@@ -114,7 +122,9 @@ level's grid adds to it and must be budgeted by the top level.
 
 For IR analysis the macros are taken at the power in the table, at full
 rate. The standard-cell power at the three loads (idle, partial and full)
-comes with the hand-off views.
+comes with the hand-off views. Early figures from the placed netlist, before
+the clock tree and without parasitics, are in the Baroghila-IXU Block
+Specification, section 10.
 
 ===================  =====  ===========  ==============
 Macro                Count  Power each   Total

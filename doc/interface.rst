@@ -173,8 +173,8 @@ Entry latency, cache hit, no wait for an earlier   17 (LANES 2 or 3), 18 (LANES 
 entry, ``trv_res_ready`` high
 Restore latency                                    4 or 5 (5 when link cycle b+4 is claimed)
 Entry latency after a miss                         not fixed, 15 (LANES 1: 16) cycles after
-                                                   the replay issue, which follows the fill
-                                                   response
+                                                   the replay issue, which is in the cycle
+                                                   after the fill response's transfer
 Entry rate                                         at most one entry per 6/LANES cycles
 Link rate at full load (all hits)                  entries plus exits equal the cycles
 Exit wait, enables set, no stall                   refused in at most two cycles in a row
@@ -247,10 +247,15 @@ transferred in cycle a and an exit in cycle b.
    * - Invalidate with no request outstanding
      - All valid bits are cleared, and later lookups miss.
    * - Invalidate in the hit-check cycle of an entry
-     - The entry uses the old matrix. An entry whose hit check comes later,
-       a hit entry held by the issue pacing included, misses.
-   * - Invalidate near a request's transfer or an entry's hit check, within
-       the two core_clk cycles in which a CTRL write takes effect (section 9)
+     - The entry uses the old matrix. An entry whose hit check comes later
+       misses, a hit entry held in the hit stage by a result-link stall
+       included. A hit is issued only from a cycle in which it hits.
+   * - Fill response while the entry ahead is still issuing its passes
+     - Not possible. An entry is looked up only once the entry ahead has
+       issued all its passes, so its miss, request and replay come later and
+       the entry rate of section 5 holds with any fill latency.
+   * - Invalidate written near a request's transfer or an entry's hit check,
+       inside the window of section 9
      - The order is free. The outcome is that of one of the two orders.
    * - Fill response with no request outstanding, including one sent before
        the request's own transfer or in the same cycle
@@ -263,10 +268,12 @@ transferred in cycle a and an exit in cycle b.
    * - Cache enable changed while an entry waits for a fill
      - The replay uses the response in either case. The response is written
        when cache enable is 1 at the write.
-   * - CTRL write against a counter event
-     - An event in the two core_clk cycles of the cfg_clk cycle that writes
-       a counter may be lost. A change of count enable takes effect within
-       the same two-cycle window, in either order.
+   * - Counter write against a counter event
+     - The counter is cleared as given in section 9. An event in the
+       window of that section may be lost.
+   * - Change of count enable against a counter event
+     - An event in the window of section 9 is counted under the old or the
+       new value.
    * - AXI read and write of one register in one cfg_clk cycle
      - The order is free. The read returns the old or the new value.
 
@@ -285,8 +292,9 @@ The table gives the effect of backpressure at each point.
      - The output register holds its result, and the next result moves into
        a one-entry skid buffer. While the skid buffer is full, the pipeline
        is frozen and ``trv_ent_ready`` and ``trv_ext_ready`` are low. The
-       fill link keeps working, and the fill receive register takes one
-       response and holds it until the freeze ends. No result is lost or reordered. STALLS
+       fill link and the invalidate keep working, and the fill receive
+       register takes one response and holds it until the freeze ends. No
+       result is lost or reordered. STALLS
        counts each cycle with ``trv_res_valid`` high and ``trv_res_ready``
        low.
    * - ``fil_req_ready`` low
@@ -310,14 +318,14 @@ core is not in reset.
 8 Fill link
 ===========
 
-The block sends at most one request at a time. A request counts as
-outstanding from its transfer until its response arrives, and a response can
+The block sends at most one request at a time. A request counts as outstanding
+from its transfer until its response is used or dropped, and a response can
 match only a request transferred in an earlier cycle. A response matches when
-its instance ID equals the outstanding request's and the request is not
-stale. The fill source may answer after any number of cycles. It must answer
-every request once, and it must be reset with ``core_rst_n`` and drop every
-request that it holds, so that no response from before a core reset reaches
-the block after it (section 10).
+its instance ID equals the outstanding request's and the request is not stale,
+and an invalidate can make it stale (section 6). The fill source may answer
+after any number of cycles. It must answer every request once, and it must be
+reset with ``core_rst_n`` and drop every request that it holds, so that no
+response from before a core reset reaches the block after it (section 10).
 
 9 Registers
 ===========
@@ -365,8 +373,18 @@ Bit   Name             Reset  Function
 
 CTRL takes a written value at the cfg_clk edge that ends the write's transfer
 cycle, and the core acts on it within the two core_clk cycles that follow
-that edge. The order of a CTRL write and a core event in those two cycles is
-free.
+that edge. The enables reach the core in the first of them, so a hit check or
+fill write in that cycle uses the new cache enable, and ``trv_ent_ready`` and
+``trv_ext_ready`` follow the new entry and exit enables from the second. An
+invalidate reaches the core in the second cycle. A hit check in that cycle
+still uses the old matrix, and the valid bits are clear from the next cycle
+on. A write to a counter clears it at the two core_clk edges that follow, so
+it counts the events from the second core_clk cycle after the write's edge.
+Events are registered once before they are counted, so a change of count
+enable already applies to an event in the core_clk cycle just before the
+edge. The window of a CTRL or counter write is therefore the core_clk cycle
+before that edge and the two after it, and the order of the write and a core
+event in the window is free.
 
 The slave takes one read and one write at a time. ``axi_awready`` and
 ``axi_wready`` are always equal, and a write is taken only in a cycle in

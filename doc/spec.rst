@@ -10,40 +10,50 @@ ray-tracing core. When a ray enters a bottom-level instance, the block
 transforms the ray's origin and direction into object space with the
 instance's 3x4 matrix, rebuilds the inverse of the object-space direction and
 saves the world-space ray. When the ray leaves the instance, the block returns
-the saved world-space ray without any arithmetic. The block is closed
-as one flat ASAP7 level (top module ``ixu``) at 900 ps, with 12 SRAM macros and
-about 84,000 standard cells.
+the saved world-space ray without any arithmetic. The block is closed as one
+flat ASAP7 level (top module ``ixu``) at 900 ps, with 12 SRAM macros and
+77,508 standard cells in the first synthesis (synth-1).
 
 The number of transform lanes is set by the parameter ``LANES`` (1 to 3) in
-the package ``ixu_pkg``. It is 3 until the first synthesis, which sets it to
-the value whose cell count comes nearest to 84,000. The ports, payload fields,
-registers and the outcome of colliding requests are specified in the
-Baroghila-IXU Interface Specification. This document gives the design behind
-them.
+the package ``ixu_pkg``. The first synthesis chose the value whose cell count
+comes nearest to the planned 84,000. Three lanes gave 77,508 cells and two
+lanes 57,663, so ``LANES`` is 3. One lane was not synthesized, because it can
+only be smaller still. The ports, payload fields, registers and the outcome
+of colliding requests are specified in the Baroghila-IXU Interface
+Specification. This document gives the design behind them.
 
 2 Units
 =======
 
-The block consists of the units below. The cell counts are the plan's
-estimate. They will be replaced by the measured counts of the first
-synthesis.
+The block consists of the units below. The cell counts are those of the first
+synthesis (synth-1), with the plan's estimate beside them.
 
-=================  ==============  ===============================================  ================
-Unit               Module          Function                                         Cells (estimate)
-=================  ==============  ===============================================  ================
-Intake and hazard  ``ixu_intake``  entry and exit intake, store port schedule,      5,000
+=================  ==============  ===========================================  ========  ==========
+Unit               Module          Function                                     Cells     Estimate
+=================  ==============  ===========================================  ========  ==========
+Intake             ``ixu_intake``  entry and exit intake, store port schedule,  432       5,000
                                    exit refusal, result-link slot table
-Transform cache    ``ixu_xcache``  256 valid bits, tag compare, miss and fill,      1,500
-                                   seven macros
-Issue              ``ixu_issue``   pass sequencing over the lanes, ray sideband     1,500
-Transform lanes    ``ixu_lane``    fused three-term dot product plus offset         3 x 21,000
-Reciprocal array   ``ixu_recip``   seed table and Newton step, two pipes            2 x 4,000
-Result             ``ixu_result``  result assembly, restore delay register,         3,000
+Transform cache    ``ixu_xcache``  hit stage, 256 valid bits, tag compare,      2,341     1,500
+                                   miss and fill, seven macros
+Issue              ``ixu_issue``   pass sequencing over the lanes, ray          2,645     1,500
+                                   sideband
+Transform lanes    ``ixu_lane``    fused three-term dot product plus offset     19,692    3 x 21,000
+                                                                                19,393
+                                                                                19,749
+Reciprocal array   ``ixu_recip``   seed table and Newton step, two pipes        2,275     2 x 4,000
+                                                                                2,182
+Result             ``ixu_result``  result assembly, restore delay register,     4,262     3,000
                                    output register, skid buffer, stall
-Saved-ray store    ``ixu_store``   five macros, 256 written bits                    300
-Registers          ``ixu_regs``    AXI4-Lite slave, CTRL, eight event counters      1,800
-Total              ``ixu``                                                          about 84,000
-=================  ==============  ===============================================  ================
+Saved-ray store    ``ixu_store``   five macros, 256 written bits, read capture  1,758     300
+Registers          ``ixu_regs``    AXI4-Lite slave, CTRL, eight event counters  1,329     1,800
+Top level          ``ixu``         cells that synthesis keeps outside the       1,450     none
+                                   units
+Total              ``ixu``                                                      77,508    84,000
+=================  ==============  ===========================================  ========  ==========
+
+The three lanes hold 76% of the cells. The block came out 7.7% below the plan.
+The lanes, the reciprocal pipes and the intake are smaller than estimated, and
+the result, the issue unit, the cache and the store are larger.
 
 Each lane forms three exact 24x24 significand products with radix-4 Booth
 encoding. The partial products are reduced by 4:2 compressor trees of the kind
@@ -128,47 +138,65 @@ later, which moves the result to s+16. The issue unit takes a new entry at
 most every 6/LANES cycles, and the entry link accepts at the same rate, which
 is the throughput that the specification asks for.
 
-3.3 Miss, fill and replay
--------------------------
+3.3 Lookup, miss, fill and replay
+---------------------------------
+
+An entry moves from the intake register into the hit stage when the hit stage
+is empty or when the entry ahead of it is in its last issue cycle. In the
+cycle of that move it reads the tag macro and the six matrix macros at index
+instance ID[7:0], and its hit check follows in the next cycle. The issue is
+always free in that cycle, so a hit is issued in the cycle of its hit check.
+An entry that does not wait moves in cycle a+1 and is checked and issued in
+cycle a+2, as in section 3.1. An entry that waits in the intake register reads
+the macros only when it moves, so its hit check uses data read after every
+earlier fill write, and an entry of the same instance behind a miss hits on
+the new fill. No macro read is made in the cycle of a fill write. The two
+cannot meet, because the hit stage holds the waiting entry in that cycle.
 
 On a miss the entry stays in the hit stage, and the entries behind it wait in
 the intake register and on the entry link. Its save is still written in cycle
 a+2. Exits keep flowing and see the new save. The block raises
 ``fil_req_valid`` with the instance ID on ``fil_req_inst`` and holds both
 until ``fil_req_ready``. Only one fill is outstanding. A request counts as
-outstanding from its transfer until its response arrives.
+outstanding from its transfer until its response is used or dropped, and a
+response can answer only a request transferred in an earlier cycle.
 
 A response is a match when its instance ID equals the outstanding request's
-and it is not stale. A match is written to the tag macro and the six matrix
-macros at index ID[7:0] in one cycle, with the valid bit set, when cache
-enable is 1 in that cycle. No macro read is made in the cycle of a fill
-write. The waiting entry is then issued with the response's matrix directly,
-whatever the cache enable, and its result goes to the link 15 cycles after
-that issue (16 with one lane), claimed at the issue as on a hit. Because the
-replay does not read the macros again, an entry completes even when the cache
-is disabled or when another fill has since replaced the set. With cache
-enable 0 all lookups miss, fills write nothing, and each entry fetches its
-matrix once. The cycles between the miss, the request, the response and the
-replay issue depend on the fill source and are not fixed at the ports.
+and it is not stale. The fill receive register takes the response, and a match
+is used in the next cycle that a stall does not freeze. In that cycle it is
+written to the tag macro and the six matrix macros at index ID[7:0], with the
+valid bit set, when cache enable is 1, and the waiting entry is issued with
+the response's matrix directly, whatever the cache enable. Its result goes to
+the link 15 cycles after that issue (16 with one lane), claimed at the issue
+as on a hit. The replay never waits for the issue pacing, because the entry
+entered the hit stage only after the entry ahead had issued all its passes.
+This holds for any fill latency, with one lane too. Because the replay does
+not read the macros again, an entry completes even when the cache is disabled
+or when another fill has since replaced the set. With cache enable 0 all
+lookups miss, fills write nothing, and each entry fetches its matrix once. The
+cycles between the miss, the request and the response depend on the fill
+source and are not fixed at the ports.
 
-An entry that waits in the intake register reads the tag and matrix macros
-again in the cycle before it enters the hit stage. Its hit check therefore
-uses data read after every earlier fill write, and an entry of the same
-instance behind a miss hits on the new fill. A hit entry that is held in the
-hit stage by the issue pacing repeats its hit check in every cycle. HITS and
-MISSES count the first hit check of an entry in the hit stage.
+An invalidate (CTRL bit 4) clears all valid bits at the edge that ends the
+core_clk cycle in which it reaches the core. It marks stale the outstanding
+request, a request transferred in the same cycle, a response transferred in
+the same cycle, and a response held in the fill receive register. A response
+is therefore stale when an invalidate falls in any cycle from its request's
+transfer up to its fill write. A stale response is dropped and counted in
+DROPS, and the waiting entry sends a new request. An invalidate in the cycle
+of a fill write drops that response, and the valid bit stays clear.
+
+An entry whose hit check is in the cycle of the invalidate still uses the old
+matrix, and one whose hit check is in a later cycle misses. Once checked, an
+entry stays in the hit stage only when a result-link stall holds it. During
+the stall the macros are read again and an invalidate clears the sampled
+valid bit, so the check after the stall sees the invalidate, and a hit is
+issued only from a cycle in which it hits.
 
 All other responses are accepted, dropped and counted in DROPS: a response
-with no request outstanding, one with another instance ID, and one that is
-stale. An invalidate (CTRL bit 4) clears all valid bits at the next edge. It
-also marks stale the outstanding request, a response transferred in the same
-cycle, and a response held in the fill receive register. In other words a
-response is stale when an invalidate falls in any cycle from its request's
-transfer up to its fill write. When a stale response arrives it is dropped,
-and the waiting entry then sends a new request. An entry whose hit check is
-in the cycle of the invalidate still uses the old matrix, and one whose hit
-check is in a later cycle misses, including a hit entry held by the pacing.
-An invalidate in the cycle of a fill write leaves the valid bit cleared.
+with no request outstanding and one with another instance ID. HITS and MISSES
+count the first hit check of an entry that is not held by a stall, and FILLS
+counts the matching responses used for a replay.
 
 3.4 Exit
 --------
@@ -217,11 +245,11 @@ take the others.
 
 Each link cycle carries at most one result. An entry claims its link cycle
 (s+15, or s+16 with one lane) when its direction pass is issued, and that
-cycle never moves. Two entries cannot claim one cycle, because issues are at least two cycles
-apart. An exit's claim is at most five cycles ahead and cannot take a cycle
-that a later issue needs. An exit transferred in cycle b takes
-link cycle b+4 if no entry and no earlier exit has claimed it, else b+5 if
-that is free.
+cycle never moves. Two entries cannot claim one cycle, because issues are at
+least two cycles apart. An exit's claim is at most five cycles ahead and
+cannot take a cycle that a later issue needs. An exit transferred in cycle b
+takes link cycle b+4 if no entry and no earlier exit has claimed it, else b+5
+if that is free.
 
 ``trv_ext_ready`` is driven from a register that is computed in cycle b-1 for
 cycle b. It is low in cycle b when any of these holds:
@@ -283,60 +311,111 @@ later at the port than its link cycle.
 3.8 Protocol model
 ------------------
 
-The save, restore, miss and fill rules are checked by two Murphi models, one
-of the messages and one of the intake pipeline cycle by cycle with the store
-slots, the valid bits and tags, the exit gap, the result-link slots and the
-outstanding fill with its stale flag. The pipeline model found two faults in
-the earlier rules, and the rules of sections 3.3 and 3.7 contain their
-fixes.
+The save, restore, miss and fill rules are checked by two Murphi models. The
+message model takes entries, exits, fill requests and responses, foreign
+responses, invalidates, results and core resets as atomic steps, with two ray
+slots, two instances in one cache set and up to two entries and two exits in
+flight. The pipeline model follows the intake pipeline cycle by cycle with
+the store port, the exit gap, the result-link slots, the valid bits and tags,
+the single-port cache macros, the fill request with its receive register and
+stale flag, the invalidate, cache enable and the result-link stall. The
+pipeline model is checked in two parts, because the whole did not finish
+within the five-minute limit. The schedule part keeps exits, the store and
+the slot table with one ray slot and one cached instance whose invalidate and
+fill timing are free, so that replays fall in every phase. The cache part has
+two sets with two instances each and no exits or slot table.
+
+The pipeline model found four faults in the earlier rules. Sections 3.3 and
+3.7 contain the fixes.
 
 * An invalidate that reached the core in the cycle of the fill response, or
   while the response waited in the receive register during a stall, left the
-  response unmarked. The entry was replayed with the old matrix and the old
-  matrix was cached. The stale rule now covers both cases.
+  response unmarked. The entry was replayed with the old matrix, and the old
+  matrix was cached.
 * An entry that waited in the intake register behind a miss kept the macro
   read of its own cycle a+1. After an invalidate and a refill it hit on the
-  old matrix. The entry now reads the macros again before its hit check.
+  old matrix.
+* With two lanes, a hit that waited in the hit stage for the issue pacing kept
+  its first hit decision and was issued with a matrix invalidated in the
+  meantime.
+* With one lane, a fill that came back within a few cycles was replayed while
+  the entry ahead was still issuing, so that two passes met on one lane.
 
-The model settled the open points as written in sections 3.3 and 3.7: the
+The model settled the open points as written in sections 3.3 and 3.7. The
 invalidate takes effect at the next edge, clear wins over a fill write in the
-same cycle, a held hit entry repeats its hit check, the fill handshakes go on
-during a stall, and the counters count the first hit check. The model
-represents saved rays and matrices by a few symbolic values and leaves out
-the arithmetic and the AXI4-Lite side. It also leaves out a second response with the outstanding instance
-ID, which the fill source does not send. Deliberately wrong rule variants
-(no exit gap, a single restore slot, a held macro read, an invalidate that
-ignores a received response) are kept as run options, to show that the
-properties fail on them.
+same cycle, the fill handshakes and the invalidate go on during a stall, an
+entry's save is written in cycle a+2 whatever stage holds it, and cache
+enable acts on the hit check and the fill write of its own cycle.
 
-The runs that have finished are given in the table. They were made with the
-models' run script, each under a five-minute limit.
+The models fix the last two faults by holding a hit or a replay in the hit
+stage until the pacing allows and by repeating the hit check meanwhile. The
+RTL instead admits an entry to the hit stage only in the last issue cycle of
+the entry ahead (section 3.3), so no hit and no replay waits for the pacing.
+The models do not contain that admission rule. Their results cover the rules
+of sections 3.3 to 3.7, and the admission rule itself is exercised only by
+the testbench, with three lanes (section 13).
 
-======================  ====================================  =========  ======
-Configuration           Result                                States     Time
-======================  ====================================  =========  ======
-messages                no error                              2,072,781  34 s
-intake_schedule_l3      no error                              505,561    31 s
-intake_held_read        fails, the held macro read above
-intake_late_invalidate  fails, the late invalidate above
-intake_no_gap           fails as intended, read meets a save
-======================  ====================================  =========  ======
+The table gives the results of one run of the models' run script with four
+threads, which took 2 min 9 s and exited with 0. Each configuration ran
+under a five-minute limit. The configurations that end in a broken rule pass
+only when the verifier rejects them, which shows that the properties can
+fail.
 
-The message model has two ray slots, two instances in one set, up to two
-entries and two exits in flight, and core resets, invalidates and foreign
-fill responses at any time. It shows one outstanding fill, correct restore
-data and fresh matrices at issue, and that from every reachable state all
-accepted requests can still be answered. That is a check that no state traps
-the requests, not a liveness proof under fairness. Two wrong variants of it
-(an early restore and a response kept across a reset) fail as intended. The
-schedule model with three lanes has one ray slot and one instance, with free
-fill and invalidate timing so that replays fall in every phase. It shows that
-a store read never meets a save, that restores return the latest older save
-or the empty result, that no link cycle carries two results, that the issue
-pacing holds, and that an offered exit is refused in at most two cycles in a
-row, which agrees with section 3.6. The schedule model with two lanes, the
-cache configuration of the pipeline model and the single-slot restore variant
-had not finished at this revision, so nothing is claimed for them.
+=========================  =====  ============================================  =========  =====
+Configuration              Lanes  Result                                        States     Time
+=========================  =====  ============================================  =========  =====
+messages                   n/a    no error, every request can be answered       2,072,781  21 s
+intake_schedule_l3         3      no error                                      505,561    17 s
+intake_schedule_l2         2      no error                                      256,950    8 s
+intake_schedule_l1         1      no error                                      172,817    5 s
+intake_cache               3      no error                                      9,792      1 s
+intake_cache_l2            2      no error                                      14,928     1 s
+intake_cache_l1            1      no error                                      52,928     3 s
+intake_cache_stall         3      no error                                      10,016     0 s
+intake_cache_enable        3      no error                                      24,160     3 s
+intake_late_invalidate     3      rejected, stale matrix (first fault above)
+intake_held_read           3      rejected, stale matrix (second fault)
+intake_latched_hit         2      rejected, stale matrix (third fault)
+intake_unpaced_refill      1      rejected, issue pacing (fourth fault)
+intake_held_refill         1      rejected, stale matrix (held replay kept
+                                  across an invalidate)
+intake_no_gap              3      rejected, store read meets a save
+intake_fixed_restore       3      rejected, exit refused too long (b+4 only)
+intake_wait_bound_1        3      rejected, exit refused too long (bound 1)
+messages_early_restore     n/a    rejected, restore empty flag
+messages_reset_response    n/a    rejected, stale matrix (fill response kept
+                                  across a core reset)
+=========================  =====  ============================================  =========  =====
+
+The schedule parts show, for each lane count, that a store read never meets a
+save, that restores return the latest older save or the empty result, that
+no link cycle carries two results, that the issue pacing holds, that an
+undelayed hit issues in its first hit-stage cycle, and that an offered exit
+is refused in at most two unstalled cycles in a row. The bound of two is
+tight, because the same model with a bound of one fails. The cache parts show
+one outstanding fill and that every entry is issued with a matrix fetched
+after the last invalidate. The message model shows the same for restores and
+matrices with two ray slots and core resets, and that from every reachable
+state all accepted requests can still be answered. That is a check that no
+state traps the requests (AG EF), not a liveness proof under fairness.
+
+Both models leave out the arithmetic, the AXI4-Lite side, the event counters
+and all payload fields but the ray ID and the instance ID, and they hold the
+entry and exit enables at 1. Neither sends a second response with the
+outstanding instance ID, which the fill source does not send. The message
+model has no timing and performs store accesses in acceptance order by
+construction, so it checks the consequence of the ordering rule and not the
+schedule that produces it. The pipeline model leaves out the following.
+
+* The lanes, the reciprocal pipes and the result register are folded into
+  the slot table, so the entry and restore latencies hold by construction
+  and only the schedule that produces them is checked.
+* The skid buffer, the output register and the restore delay register are
+  not modelled. The schedule part leaves the stall out, because it freezes
+  the pipeline in lockstep, and the cache part models it.
+* The schedule part has one ray slot. With two it did not finish (2.59
+  million states after 290 s with 480,000 still queued).
+* Core reset is in the message model only.
 
 4 Number format
 ===============
@@ -566,9 +645,11 @@ in which both sides of the link are quiet. With four cycles the block's
 outputs are quiet from cycle f+2, and its logic is held in reset on edges f+2
 to f+5, which covers a partner that samples the pin one edge later than the
 block. For the cfg domain the same count in cfg_clk cycles also spans each
-transfer between the clocks (a CTRL write seen by the core, a counter value
-captured for a read), because each of them is a register transfer that
-completes within one cfg_clk cycle.
+transfer between the clocks, because each of them completes within one
+cfg_clk cycle. A CTRL write acts in the core within the two core_clk cycles
+after the edge that ends its transfer (Baroghila-IXU Interface
+Specification, section 9), and a counter value is captured for a read at a
+cfg_clk edge.
 
 The fill source must be reset with ``core_rst_n`` and drop every request that
 it holds, so that no response from before a core reset reaches the block after
@@ -585,19 +666,17 @@ budget of 4 ns of the 10 ns period.
 
 Every pipeline register group sits behind the clock-gate wrapper
 ``ixu_clock_gate``, which instantiates ICGx1_ASAP7_75t_R with its test enable
-on scan_en. Its enable is the stage's valid and not the stall. At least 92% of
-the flip-flops must be behind a gate, counted on the synthesized netlist. If
-the cache valid bits, the store written bits and the counters stay ungated
-(768 flip-flops), the rule needs at least 9,600 flip-flops in all. The eight
-stages of the three lanes alone are expected to exceed that (estimate), so
-the remaining control flip-flops fit under the 8% that may stay ungated.
+on scan_en. A pipeline stage is enabled by its valid and not the stall. The
+cache valid bits, the store written bits and the counters are gated as well,
+with their reset, write and count conditions as enables. At least 92% of the
+flip-flops must be behind a gate. The first synthesis has 11,865 flip-flops,
+of which 11,756 (99.1%) are gated (synth-1).
 
 The design has full scan. Flip-flops are replaced by scan flip-flops after the
 floorplan and stitched after global placement into eight chains. Chains 0 to
 6 hold the core_clk flip-flops, balanced in length, and chain 7 holds the
-cfg_clk flip-flops alone, so no chain crosses clocks. The chain lengths follow
-from the flip-flop count of the first synthesis. ``scan_out`` is tied to 0 in
-the RTL and connected by the stitching.
+cfg_clk flip-flops alone, so no chain crosses clocks. ``scan_out`` is tied to
+0 in the RTL and connected by the stitching.
 
 10 Power and threshold voltage
 ==============================
@@ -610,29 +689,25 @@ with both links offered in every cycle, and prints their start and end times
 as FIGURE lines. The power of each window is computed from that run's
 activity, and the two ratios are taken from the three figures.
 
-Clock gating by stage valid stops the lanes' wide accumulators when no pass
-is in flight, and the SRAMs are enabled only for an access. The idle power is
-left to leakage, the clock tree up to the gates and the ungated flip-flops.
-At partial load the activity that follows the entries scales with the ratio
-of entry rates, 6/(16 x LANES), and the activity of the exit path with the
-ratio of exit rates. The table gives both ratios (estimate).
+Clock gating by stage valid stops the lanes' wide accumulators when no pass is
+in flight, and the SRAMs are enabled only for an access. The idle power is
+left to leakage, the clock tree up to the gates and the few ungated flip-
+flops. The table gives the first figures, from the project's power check on
+the placed netlist of place-1 at TT with the workload run's activity. They are
+early figures, taken before the clock tree and without parasitics. The clock
+tree adds power to every window, so both ratios will rise.
 
-=====  ==========================  ==========================
-LANES  Entry activity              Exit activity
-=====  ==========================  ==========================
-3      1/16 against 1/2, 12.5%     1/4 against 1/2, 50%
-2      1/16 against 1/3, 18.8%     1/4 against 2/3, 37.5%
-1      1/16 against 1/6, 37.5%     1/4 against 5/6, 30%
-=====  ==========================  ==========================
-
-The lanes and the reciprocal pipes carry most of the activity. With one
-lane the partial-load ratio is expected above 35% before leakage is counted.
-The choice of LANES after the first synthesis has to take this into account.
-With two or three lanes the idle ratio is the binding one.
+=========  ==========  ==============  =====
+Window     Power       Share of full   Limit
+=========  ==========  ==============  =====
+Idle       0.43 mW     1.1%            15%
+Partial    6.71 mW     16.6%           35%
+Full       40.3 mW     100%
+=========  ==========  ==============  =====
 
 RVT is the base threshold flavour, used for the flip-flops and the clock tree.
 LVT serves most logic, and SLVT is used only where timing needs it, on at most
-28% of the cells.
+28% of the cells. SLVT cells are 4.4% of the synthesized netlist (synth-1).
 
 11 Floorplan
 ============
@@ -640,47 +715,64 @@ LVT serves most logic, and SLVT is used only where timing needs it, on at most
 11.1 Outline
 ------------
 
-The die is a 3:2 rectangle, wide to tall, at a utilization of 62% that counts
-standard cells and macros over the core. The outline below is derived from the
-plan's area estimates. The first synthesis replaces them, the regions are
-derived again from its areas, and the outline is fixed at RTL freeze.
+The die is a 3:2 rectangle, wide to tall, with a margin of 1.08 um around the
+core. The core is sized so that the standard cells, each flip-flop counted at
+the size of its scan flip-flop, and the macros fill 62% of it. The table
+derives the outline of the first placement (place-1) from the areas of the
+first synthesis.
 
-=======================================  ===========================================
-Quantity                                 Derivation (estimate)
-=======================================  ===========================================
-Macro area                               11 x 16.72 x 42 + 8.36 x 42 = 8,076 um2
-Standard-cell area after repair          sum of the regions below, 15,600 um2
-Core area at 62%                         (15,600 + 8,076) / 0.62 = 38,190 um2
-Core at 3:2                              240 x 160 um (61.7% utilization)
-=======================================  ===========================================
+===========================  ==========================  ===========================================
+Quantity                     Value                       Derivation
+===========================  ==========================  ===========================================
+Standard-cell area           11,839 um2                  synth-1, flip-flops at scan size
+Macro area                   8,076 um2                   11 x 16.72 x 42 + 8.36 x 42
+Core area at 62%             32,121 um2                  (11,839 + 8,076) / 0.62
+Core                         218.70 x 145.26 um          538 rows of 0.27 um, 4,050 sites of
+                             (31,768 um2)                0.054 um
+Die                          220.86 x 147.42 um          core and 1.08 um on each side
+Starting utilization         62.7%                       (11,839 + 8,076) / 31,768
+Placed utilization           64.8%                       place-1, (12,304 + 8,281) / 31,768, cells
+                                                         after repair, macros and taps
+===========================  ==========================  ===========================================
+
+The core came out 1.1% below the area aimed at, so the cells and macros start
+at 62.7% of it rather than 62%.
 
 11.2 Regions
 ------------
 
 The regions follow the data flow from west to east. Entries and exits arrive
 at the west edge, the store sits next to them, the reciprocals and the result
-assembly follow, and the lanes fill the east over the cache row. No region is
-planned above 65% cell density. The table gives the regions (x from the west
-edge, y from the south edge).
+assembly follow, and the lanes fill the east over the cache row. The regions
+are reported by the floorplan but not fenced in placement. No region is
+planned above 65% cell density. The table gives the regions of place-1 in die
+coordinates, with cell areas at scan size.
 
-======================  =======================================  ===========  ==================================  ===========
-Region                  Units                                    Cells (um2)  Place                               Density
-======================  =======================================  ===========  ==================================  ===========
-Port strip              entry, exit and result link registers    1,200        x 0 to 15, full height              50%
-Store block             five store macros                        macros       x 15 to 58.4, y 0 to 130         
-Intake and issue        intake, store schedule, issue, cache     1,000        north of the store block,           44%
-                        control                                               x 15 to 60, 2,290 um2 free
-Reciprocal and result   two reciprocal pipes, result assembly,   2,000        x 60 to 80, full height             63%
-                        skid buffer
-Cache row               tag macro, then the pairs of rows 0, 1   macros       x 93.3 to 240, y 0 to 42
-                        and 2
-Lanes                   three lane columns, lane k over the      11,100       x 80 to 240 north of the cache      60%
-                        pair of row k                                         row, 19,150 um2 with the corner
-                                                                              west of the cache row
-Registers               AXI4-Lite slave, CTRL, counters          300          north edge, in the lanes region
-======================  =======================================  ===========  ==================================  ===========
+======================  =====================================  ======================  =========  =========  =======
+Region                  Units                                  Place (um)              Cells um2  Room um2   Density
+======================  =====================================  ======================  =========  =========  =======
+Port strip              entry, exit and result link registers  x 1.08 to 15.08,        131
+                                                               full height
+Store block             five store macros                      x 16.08 to 65.02,       macros
+                                                               y 1.08 to 129.08
+Intake and issue        intake, issue, store and cache         x 15.08 to 66.02,       1,600      828        193%
+                        control                                y 130.08 to 146.34
+Reciprocal and result   two reciprocal pipes, result           x 66.02 to 81.7,        1,473      2,278      65%
+                        assembly, skid buffer                  full height
+Cache row               tag macro and three matrix pairs       x 78.10 to 219.78,      macros
+                                                               y 1.08 to 43.08
+Lanes and registers     three lanes, AXI4-Lite slave, CTRL,    x 81.7 to 219.78,       8,671      14,120     61%
+                        counters                               y 44.08 to 146.34
+======================  =====================================  ======================  =========  =========  =======
 
-The lanes' density includes the registers.
+The port strip is 14 um of rows, the least that still gets taps beside a
+macro, because its link registers would need only 1.4 um at 65%. The
+reciprocal and result column is as wide as its cells need at 65%. The intake
+and issue cells do not fit the strip north of the store block, which is 193%
+full. The placer is free to spread them into the room around it, which
+includes the area north of the store's two-macro east column. Over the whole
+core the densest 20 um square of place-1 is at 66.0% (floorplan check), just
+above the planned 65%.
 
 11.3 Macro rows
 ---------------
@@ -688,66 +780,100 @@ The lanes' density includes the registers.
 The macros have their signal pins on the west edge on M4 and block M1 to M4.
 Two macros form a facing pair when one is mirrored (MY, pins to the east) and
 the other is not (R0, pins to the west), with one pin channel between them.
-A pair has 2 x 139 signal pins. A channel of 8 um holds 222 M3 and 166 M5
-tracks, which leaves room for the vertical escape of those pins beside the
-power straps. Each channel is therefore 8 um wide. Each macro sits flush
-with the core edge or with its neighbour's halo of 2 um. The rows are derived in the
-table.
+Every net of a pair leaves its channel on the vertical layers M3 and M5,
+which have 27.8 and 20.8 tracks per um. The M5 straps take 7% of M5, and 15%
+of the rest is kept for hold buffers at the macro inputs, so a channel carries
+40.1 nets per um. A channel is as wide as its nets need, rounded up to 0.5 um,
+and at least 8 um. The table derives the channels.
 
-===========  ==================================================  ======================
-Row          Arrangement                                         Size
-===========  ==================================================  ======================
-Store block  west column u_ray0 to u_ray2 (MY), 8 um channel,    41.44 x 130 um
-             east column u_ray3 and u_ray4 (R0)                  (16.72 + 8 + 16.72
-                                                                 by 3 x 42 + 2 x 2)
-Cache row    8 um channel, u_tag (R0), then the pairs            146.68 x 42 um
-             u_mat0/u_mat1, u_mat2/u_mat3 and u_mat4/u_mat5,     (8 + 8.36 +
-             each MY then R0, 2 um between neighbours            3 x 41.44 + 3 x 2)
-===========  ==================================================  ======================
+=============  ===========================================  =========  ============================
+Channel        Macros whose nets cross it                   Nets       Width
+=============  ===========================================  =========  ============================
+Store block    u_ray0 and u_ray1 (west), u_ray3 and u_ray4  522        522 / 40.1 = 13.0, 13.5 um
+               (east), the macros below the top of the
+               shorter column
+Matrix pair    the two macros of the pair                   266        266 / 40.1 = 6.6, 8 um
+=============  ===========================================  =========  ============================
 
-The store block starts at x = 15 um on the south edge. The cache row ends at
-the east edge of the core, and its west end, the tag macro's channel, is at
-x = 93.3 um.
+Each of these macros has 64 write-data and 64 read-data nets of its own and
+shares the address, chip enable and write enable, 10 nets, with its
+neighbours, which gives 4 x 128 + 10 = 522 and 2 x 128 + 10 = 266.
+
+Every macro has a halo of 1 um and sits flush with the core edge or with its
+neighbour's halo. The platform's usual halo of 2 um would take 14 um more
+along the south edge, and only 11.1 um are left between the rows at 62%. The
+rows are given in the table.
+
+===========  ====================================================  =======================
+Row          Arrangement                                           Size
+===========  ====================================================  =======================
+Store block  west column u_ray0 to u_ray2 (MY) at x = 16.08,       48.94 x 128 um
+             13.5 um channel, east column u_ray3 and u_ray4 (R0)   (16.72 + 1 + 13.5 + 1
+             at x = 48.30, from the south edge                     + 16.72 by 3 x 42 + 2)
+Cache row    u_tag (R0) at x = 78.10, then the pairs u_mat0 and    141.68 x 42 um
+             u_mat1, u_mat2 and u_mat3, u_mat4 and u_mat5, each    (8.36 + 3 x 43.44
+             MY then R0 around an 8 um channel, 1 um between       + 3 x 1)
+             neighbours, ending at the core's east edge
+===========  ====================================================  =======================
+
+The tag macro's pins face west towards the store block. Between the store's
+east column and the tag macro lie 11.1 um of cells outside the halos, more
+than the 8 um channel that the tag needs.
 
 11.4 Pins
 ---------
 
-The signal pins are placed by edge as in the table. The counts follow from the
-port widths.
+The signal pins are placed by edge as in the table. The counts follow from
+the port widths, and the floorplan check confirmed the edge and layer of all
+1,251 pins in place-1.
 
-=====  ===========================================================  =====  ==========================================
-Edge   Ports                                                        Pins   Placement
-=====  ===========================================================  =====  ==========================================
-West   entry link 354, exit link 10, result link 332                696    M4 and M6, entries and exits to the north,
-                                                                           results to the south
-South  fill request 26, fill response 410                           436    west of the cache row
-North  AXI4-Lite 98, clocks and resets 4, scan 17                   119    core_clk over standard-cell area near
-                                                                           the middle
-East   none                                                         0
-=====  ===========================================================  =====  ==========================================
+=====  ==========================================  =====  ===============  ====================================
+Edge   Ports                                       Pins   Layers           Placement
+=====  ==========================================  =====  ===============  ====================================
+West   entry link 354, exit link 10, result link   696    M4 (401),        results from y = 1.08 to 70.37 um,
+       332                                                M6 (295)         entries and exits above, split in
+                                                                           proportion to the pin counts
+South  fill request 26, fill response 410          436    M5               x = 1.08 to 78.10 um, west of the
+                                                                           cache row
+North  AXI4-Lite 98, clocks and resets 4, scan 17  119    M5               core_clk at x = 110.4 um, over
+                                                                           standard cells near the middle
+East   none                                        0
+=====  ==========================================  =====  ===============  ====================================
 
-On the west edge 696 pins on two layers over 160 um leave 0.46 um per pin on
-each layer, about 9 M4 tracks and 7 M6 tracks. The supply pins are on the M7
-straps (section 12).
+On the west edge 696 pins on two layers over 145.26 um leave 0.42 um per pin
+on each layer, about 8.7 M4 tracks or 6.5 M6 tracks. The supply pins are on
+the M7 straps (section 12).
 
 11.5 M7 band
 ------------
 
 Signals use M2 to M7. M7 is vertical, so the east-west buses (the result bus
 of 330 bits and the store data of 640 bits) are budgeted on M2, M4 and M6.
-The M6 strap pitch over the macros is set from that count. The top level keeps
-a third of the M7 tracks for the SM's load-store return bus. The block leaves
-one vertical band of full height free of its own M7 signal wires, as a routing
-blockage.
-
-The die has 240 / 0.064 = 3,750 M7 tracks, and a third of them is 1,250
-tracks, or 80 um. The band keeps the block's M7 supply straps (section 12),
-so it is widened by their share s of the tracks to 80 / (1 - s) um. For
-example, strap pairs that cover 0.75 um of every 10.8 um give s = 7% and a
-band of about 86 um (estimate). The band is placed where the first global
-route shows the least vertical demand. Its x range is fixed with the outline
-and given in the Baroghila-IXU Integration Notes, section 6. M8 and M9
+The top level keeps a third of the M7 tracks over the block for the SM's
+load-store return bus. The block therefore leaves one vertical band of full
+height free of its own M7 signal wires, as a routing blockage. M8 and M9
 belong to the top level.
+
+The band keeps the block's M7 supply straps (section 12). A strap of 0.288 um
+with its spacing covers 6 tracks of 0.064 um, so a VDD and VSS pair every
+10.8 um takes 12 of 168.75 tracks, or 7.1%. The band's width is derived in
+the table.
+
+================================  =======================================
+Quantity                          Derivation
+================================  =======================================
+M7 tracks over the die            220.86 / 0.064 = 3,451
+A third of them                   1,150 tracks, 73.6 um
+Band with the straps' share       73.6 / (1 - 0.071) = 79.3, 80 um
+Free tracks in the band           1,161 (floorplan check on place-1)
+================================  =======================================
+
+The band is placed at x = 0 to 80 um. A global route without the band
+measured the vertical demand in 10 um columns (place-1), and the west window
+of 80 um had the least, 26.2% of its vertical tracks against about 31% over
+the die. The band covers the port strip, the store block and the reciprocal
+and result column. The lane columns, east of x = 81.7 um, keep all their M7
+tracks.
 
 12 Power grid
 =============
@@ -755,21 +881,23 @@ belong to the top level.
 The grid uses the layers in the table. The supply pins are on the M7 straps,
 where the top level's M8 connects.
 
-=====  ==========  ==========================================================
-Layer  Direction   Use
-=====  ==========  ==========================================================
-M1     rails       standard-cell rails, following the cell pins
-M2     rails       standard-cell rails, following the cell pins
-M5     vertical    straps over the whole core, crossing each macro's M4 rails
-M6     horizontal  straps, pitch set with the east-west bus budget
-M7     vertical    straps, supply pins for the top level, kept in the band
-=====  ==========  ==========================================================
+=====  ==========  ==================  ==============================================
+Layer  Direction   Width and pitch     Use
+=====  ==========  ==================  ==============================================
+M1     rails       0.018 um            standard-cell rails, following the cell pins
+M2     rails       0.018 um            standard-cell rails, following the cell pins
+M5     vertical    0.12 um, 5.4 um     straps over the core, and over each macro
+                                       crossing its M4 rails
+M6     horizontal  0.288 um, 5.4 um    straps
+M7     vertical    0.288 um, 10.8 um   straps, supply pins for the top level, kept
+                                       in the band
+=====  ==========  ==================  ==============================================
 
 The static drop must be at most 3% per rail. Static IR is analysed at TT
 0.70 V, so the budget is 21 mV on VDD and 21 mV on VSS. It is the block's
 share from its M7 pins down. The drop in the top level's grid comes on top
-and is budgeted by the top level. The macros' power for the analysis is given in the table
-with the current it draws.
+and is budgeted by the top level. The macros' power for the analysis is given
+in the table with the current it draws.
 
 ===================  =====  ===============  ==============  ==============
 Macro                Count  Power each       Current each    Current total
@@ -778,69 +906,135 @@ fakeram_256x64       11     3.5 mW           5.0 mA          55.0 mA
 fakeram7_256x32      1      2.0 mW           2.9 mA          2.9 mA
 ===================  =====  ===============  ==============  ==============
 
-The standard-cell current comes from the full-load power analysis. The
-estimate below gives the drop for each 100 mW of standard-cell power, spread
-evenly over the 240 x 160 um core (3.7 uA per um2 at 0.70 V). It uses the
-platform's layer resistances, with M5 straps of 0.12 um, M6 and M7 straps of
-0.288 um, M5 and M6 at a pitch of 5.4 um and M7 at 10.8 um, and treats each
-strap as fed from both ends.
+The estimate below gives the drop for each 100 mW of standard-cell power,
+spread evenly over the 218.70 x 145.26 um core (4.5 uA per um2 at 0.70 V). It
+uses the platform's layer resistances with the strap widths and pitches of
+the table above, and treats each strap as fed from both ends.
 
 ==========================================  ==============  ===============
 Segment                                     Span            Drop (estimate)
 ==========================================  ==============  ===============
 M1 and M2 rails between M5 straps           5.4 um          0.1 mV
-M5 straps between M6 straps                 5.4 um          0.3 mV
-M6 straps between M7 straps                 10.8 um         0.4 mV
-M6 straps across a band without M7 straps   80 um           21 mV
+M5 straps between M6 straps                 5.4 um          0.4 mV
+M6 straps between M7 straps                 10.8 um         0.5 mV
+M6 straps across a band without M7 straps   80 um           25 mV
 ==========================================  ==============  ===============
 
-With the M7 straps kept everywhere, the drop is a small part of the 21 mV
-budget, and the strap pitches are set by routing rather than by IR. A band
-without M7 straps would use the whole budget at 100 mW in its middle, which
-is why the straps continue through it. Over each SRAM, M5 straps cross the
-macro's M4 supply rails (54 VDD rails at 0.768 um pitch), and three straps
-give 162 vias for the 5 mA of a macro.
+With the M7 straps kept everywhere, the drop is about 1 mV for each 100 mW,
+so strap pitches are set by routing rather than by IR. At the early
+full-load figure of 40.3 mW (section 10) it is about 0.4 mV. A band without
+M7 straps would exceed the budget at 100 mW in its middle, which is why the
+straps continue through it. Over each SRAM, M5 straps cross the macro's M4
+supply rails (54 VDD rails at 0.768 um pitch), and three straps give 162 vias
+for the 5 mA of a macro. Static IR has not been analysed yet.
 
 13 Verification and sign-off
 ============================
 
+13.1 Models
+-----------
+
 The specification and the bit-exact reference model in Python come first. The
 model gives the lane operation, the reciprocal and the entry transform, and a
 small transaction model of the store, the cache and the counters. Its
-exhaustive reciprocal check gives the accuracy figure of section 4.2. The save, restore, miss and fill protocol is model-checked in
-Murphi (section 3.8). The models are run by ``make model`` outside CI.
+exhaustive reciprocal check gives the accuracy figure of section 4.2. The
+save, restore, miss and fill protocol is model-checked in Murphi with the
+results of section 3.8.
+
+13.2 Testbench
+--------------
 
 The self-checking testbench is written from the specification, not from the
-RTL. Its runs, at most twelve and 40 seconds together, are listed in the
-table.
+RTL. It keeps its own model of the block and compares every result in full,
+checks the latencies, the exit refusals, the fill requests and the AXI4-Lite
+responses in every cycle, and reads the counters at quiet points. Its twelve
+runs, 40 seconds together at most, are listed in the table.
 
-============  ===============================================================
-Run           Checks
-============  ===============================================================
-workload      idle, partial-load and full-load windows, FIGURE lines for the
-              throughput goals and the power windows
-latency       entry latency on an uncontended hit (17, or 18 with one lane)
-              and the largest restore latency over all traffic, phase
-              changes and misses included
-saturate      both links offered in every cycle, throughput, no exit starved
-reentry       one ray saved twice then restored, conflict misses on one set,
-              exit with no entry, entry and exit of one ray in one cycle and
-              one cycle apart, an entry behind a miss on the same instance
-              after an invalidate
-invalidate    invalidate between a miss and its fill, an invalidate swept
-              from two cycles before to two after a fill response, with
-              and without a stall, unexpected and mismatching fills,
-              cache enable 0
-resets        each reset alone and both together at minimum length, in each
-              cycle of a handshake, an access in the first cycle after reset,
-              a fill matrix that changes across the core reset
-fpcorner      the model's lane and reciprocal vectors through the block,
-              special values, the zero-sign case
-axi           every register, write-to-clear, the enables
-backpressure  result-link stalls at random and in long stretches, the STALLS
-              counter
-random        long mixed traffic with a second seed
-============  ===============================================================
+====================  ===============================================================
+Run                   Content
+====================  ===============================================================
+workload              idle, partial-load and full-load windows with their FIGURE
+                      lines
+latency               isolated and paced hits, misses, partial load and a changing
+                      entry phase with exits always offered, FIGURE entry_latency
+                      and restore_latency
+saturate              both links offered in every cycle, all hits and then conflict
+                      misses, throughput and the longest exit wait
+reentry               one ray saved twice, two instances on one set, empty
+                      restores, entry and exit of one ray in one cycle and one
+                      cycle apart, exits while an entry waits for its fill
+invalidate            invalidate between a miss and its fill, unexpected and
+                      mismatching fill responses, cache enable 0
+resets                core reset in each cycle around the entry, exit and fill
+                      handshakes, cfg reset around the AXI4-Lite handshakes, both
+                      together, all at minimum length, a fill matrix changed across
+                      a core reset
+fpcorner              the reference model's lane and reciprocal vectors, zeros,
+                      infinities, NaN, subnormals, overflow and cancellation
+axi                   every register, write to clear, unused offsets, wstrb,
+                      concurrent read and write, the four enables, address and data
+                      offered in different cycles
+backpressure          ``trv_res_ready`` low at random, in long stretches and for
+                      single cycles at every point, the STALLS counter
+random (seed 2)       long random traffic with misses, stalls, core resets and CTRL
+                      changes at quiet points
+random (seed 3)       as random (seed 2), with another seed
+fillrace              invalidate written from 8 cycles before to 6 cycles after a
+                      fill response, with and without a stall, an entry behind a
+                      waiting one after an invalidate or a core reset, misses of two
+                      instances back to back with an immediate fill source
+====================  ===============================================================
+
+A run of the sign-off command at commit afeb83f covered the lock, design,
+bench, coverage and mutant checks, and all five passed. The gate-level runs
+were not part of it. The bench's figures are given in the table
+against the specification's limits.
+
+=====================================  ==================================  ============  ========
+Figure                                 Value                               Limit         Run
+=====================================  ==================================  ============  ========
+Entry latency, uncontended hit         17 cycles                           at most 18    latency
+Largest restore latency                5 cycles                            at most 5     latency
+Full-load window                       600 cycles, 300 entries, 300 exits                workload
+Entry throughput, entries x 6 /        1.0                                 at least 1.0  workload
+(LANES x cycles)
+Link throughput, (entries + exits) /   1.0                                 at least 1.0  workload
+cycles
+=====================================  ==================================  ============  ========
+
+13.3 Implementation
+-------------------
+
+The first synthesis (synth-1) and the first floorplan and placement (place-1)
+were run at commit c147410. At the slow corner with ideal clocks, 5% OCV and
+25 ps of uncertainty, place-1 misses setup at five endpoints, all in stage 2
+of lane 2, by 43.0 ps at worst and 63.3 ps in total. No timing repair had run
+yet. The worst path goes from the Booth partial products through about five
+full adders of the 4:2 tree. If the repair after the clock tree does not
+close it, the last 4:2 level moves into the next lane stage.
+
+The project's own checks cover what the command does not measure. Each of
+them was seen to fail on a broken input. The table gives their results on the
+placed netlist and layout of place-1, before the clock tree and without
+parasitics.
+
+==================================  =====================  ===============
+Check                               Result                 Limit
+==================================  =====================  ===============
+Flip-flops behind a clock gate      99.08%                 at least 92%
+SLVT share of the cells             16.2%                  at most 28%
+Unknown control outputs after       none in 650 samples    none
+reset, four-state simulation
+Power ratios at idle and partial    section 10             15% and 35%
+load
+Floorplan check on place-1          passed, no failure
+==================================  =====================  ===============
+
+The floorplan check covers utilization, density, keep-outs, macro placement
+and orientation, pin edges and layers, the M7 band and the routing layers.
+
+13.4 Sign-off
+-------------
 
 Sign-off is the installed ``signoff`` command with the configuration in
 ``signoff/``, which includes the locked limits. It checks the testbench on the
@@ -852,19 +1046,33 @@ throughput and latency goals, and power on the workload. Only SIGNOFF PASS is
 sign-off, and each item that is not met stands in ``signoff/pending`` with
 its figure.
 
-CI runs the lock, design and bench checks of the command on each change,
-mutants from the first passing testbench on and coverage from RTL freeze on.
-It also runs the flow at full size through detailed routing, an equivalence
-check of the last netlist against the RTL, the command's early check on the
-placed design, and the project's floorplan check (utilization, keep-outs, pin
-sides, macro orientation, scan chains and routing layers). ``make signoff``
-rebuilds the block from a clean checkout to GDS outside CI and runs the
-command together with the project's own scripts for what the command does not
-measure: the clock-gated share, the SLVT share, the two power ratios, skew and
-insertion delay, a scan shift simulation through all chains, and a
-four-state simulation in which no control output is unknown after reset.
+Not yet run are the gate-level runs, equivalence, the clock tree and timing
+with it (setup, hold and the shift mode), routing, antennas, static IR, DRC,
+LVS, power with the clock tree and parasitics, the scan shift simulation and
+a whole sign-off run. The block is not signed off.
 
-At this revision the reference model's reciprocal check has been run, and
-the protocol models have run in part (section 3.8). The testbench, synthesis,
-the flow and sign-off have not been run, and all other figures in this document are estimates with their
-derivation.
+13.5 Known weaknesses
+---------------------
+
+The weaknesses below are known and open.
+
+* Three mutants survived the passing mutant run. One sets step[1] in the
+  ``step != 0`` test of ``u_issue``. It changes only the lanes' valid bits,
+  which nothing reads, so no output changes, but the command's proof did not
+  finish and it counts as a survivor. One inverts the clock into one clock
+  gate, which shows only with delays and not in the zero-delay simulation.
+  One affects bit 28 of a 32-bit event counter, which needs 2^28 events. No
+  run catches them yet.
+* The bench's model lets the core-side effect of an invalidate lag its AXI4-Lite
+  write by up to eight core_clk cycles, against the two cycles of the
+  Baroghila-IXU Interface Specification, section 9. Inside that margin it
+  cannot tell a stale issue from a timely one.
+* ``scan_out`` is not checked. It is tied to 0 in the RTL, and no scan shift
+  simulation has run.
+* Counter wrap at 2^32 is not checked.
+* Only three lanes are simulated. One and two lanes are covered by the
+  protocol models alone, and the hit-stage admission rule of section 3.3 by
+  the testbench alone (section 3.8).
+* The intake and issue cells are reported at 193% of their region, and the
+  densest 20 um square of place-1 is at 66.0% against the planned 65%
+  (section 11.2).
