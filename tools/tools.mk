@@ -4,6 +4,7 @@
 # ==============================================================================
 
 SYNTH    := gatesyn tools/synth.tcl
-PNR      := laypnr -no_init -no_splash -exit
+PNR      := LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -exit
 PICTURE  := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+STREAM   := $(or $(PYTHON_EXE),python3)
 SIGNOFF  := signoff
