@@ -7,7 +7,7 @@ include tools/tools.mk
 
 DESIGN    := ixu
 BUILD     := build/$(DESIGN)
-THREADS   := 6
+THREADS   := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 
@@ -21,18 +21,19 @@ export FLOW_HOME THREADS
 RTL         := rtl/ixu_pkg.sv $(filter-out rtl/ixu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
-SETUP       := flow/ixu/setup.tcl $(FLOW_LIB)
+SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB))
 
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
 
-# Slow corner of every flavour, unpacked into the build folder.
+# Slow and fast corners of every flavour, unpacked into the build folder.
 LIBRARY_GROUPS   := AO INVBUF OA SIMPLE SEQ
 LIBRARY_FLAVOURS := RVT LVT SLVT
-LIBRARY_SOURCES  := $(foreach flavour,$(LIBRARY_FLAVOURS),$(foreach group,$(LIBRARY_GROUPS), \
-    $(firstword $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))))
-LIBRARIES        := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(LIBRARY_SOURCES))))
+library_sources   = $(foreach flavour,$(LIBRARY_FLAVOURS),$(foreach group,$(LIBRARY_GROUPS), \
+    $(firstword $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_*.lib*))))
+LIBRARIES        := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(call library_sources,SS))))
+FAST_LIBRARIES   := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(call library_sources,FF))))
 MACRO_LIBRARIES  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 
 $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
@@ -43,7 +44,7 @@ $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-libraries: $(LIBRARIES)
+libraries: $(LIBRARIES) $(FAST_LIBRARIES)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -60,9 +61,11 @@ define run_stage
 	else \
 	    echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
 	    rm -f $(BUILD)/$(1).stamp; \
-	    if ! $(3) > $(BUILD)/logs/$(1).log 2>&1; then \
+	    if ! /usr/bin/time -f "$(1): %e s, peak %M kB" -o $(BUILD)/logs/$(1).time env \
+	        $(3) > $(BUILD)/logs/$(1).log 2>&1; then \
 	        tail -n 20 $(BUILD)/logs/$(1).log; exit 1; \
 	    fi; \
+	    cat $(BUILD)/logs/$(1).time; \
 	    echo "$$sum" > $(BUILD)/$(1).stamp; \
 	fi
 endef
@@ -76,7 +79,8 @@ SYNTH_ENV := TOP=$(DESIGN) \
     SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN).v \
     SYNTH_REPORTS=$(BUILD)/synth
 
-.PHONY: libraries synth floorplan pdn scan place picture check-floorplan early
+.PHONY: libraries synth floorplan pdn scan place stitch cts route finish gds final picture \
+    check-floorplan early
 
 synth: libraries
 	@mkdir -p $(BUILD)/synth
@@ -101,15 +105,48 @@ place: scan
 	    $(PNR) flow/ixu/place.tcl,$(BUILD)/place.odb $(BUILD)/place.def)
 	@head -n 2 $(BUILD)/reports/place_timing.rpt
 
+stitch: place
+	$(call run_stage,stitch,$(BUILD)/place.odb $(SETUP) $(CONSTRAINTS) flow/ixu/stitch.tcl, \
+	    $(PNR) flow/ixu/stitch.tcl,$(BUILD)/stitch.odb $(BUILD)/scan_chains.txt)
+
+cts: stitch
+	$(call run_stage,cts,$(BUILD)/stitch.odb $(SETUP) $(CONSTRAINTS) $(FAST_LIBRARIES) flow/ixu/clock.tcl, \
+	    $(PNR) flow/ixu/clock.tcl,$(BUILD)/cts.odb)
+	@head -n 3 $(BUILD)/reports/cts_timing.rpt
+
+route: cts
+	$(call run_stage,route,$(BUILD)/cts.odb $(SETUP) $(CONSTRAINTS) flow/ixu/route.tcl, \
+	    $(PNR) flow/ixu/route.tcl,$(BUILD)/route.odb)
+	@head -n 3 $(BUILD)/reports/route_timing.rpt
+
+finish: route
+	$(call run_stage,finish,$(BUILD)/route.odb $(SETUP) $(CONSTRAINTS) flow/ixu/finish.tcl, \
+	    $(PNR) flow/ixu/finish.tcl,$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v)
+	@head -n 3 $(BUILD)/reports/final_timing.rpt
+	$(call run_stage,shift_timing,$(BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/timing.tcl, \
+	    TIMING_MODE=shift $(PNR) flow/ixu/timing.tcl,$(BUILD)/reports/final_shift_timing.rpt)
+	@head -n 3 $(BUILD)/reports/final_shift_timing.rpt
+
+gds: finish
+	$(call run_stage,gds,$(BUILD)/final.def flow/lib/stream_gds.py, \
+	    $(STREAM) flow/lib/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds,$(BUILD)/final.gds)
+
+final: gds
+	$(call run_stage,final_picture,$(BUILD)/final.def flow/lib/picture.tcl, \
+	    PICTURE_STAGE=final $(PICTURE) flow/lib/picture.tcl,$(BUILD)/final.png)
+
 # ------------------------------------------------------------------------------
 # Views and checks
 # ------------------------------------------------------------------------------
 
 picture: place
-	$(PICTURE) flow/lib/picture.tcl
+	PICTURE_STAGE=place $(PICTURE) flow/lib/picture.tcl
 
-check-floorplan: place
-	python3 scripts/check_floorplan.py --setup flow/ixu/setup.tcl --lef-dir $(PLATFORM)/lef $(BUILD)/place.def
+check-floorplan: finish
+	python3 scripts/check_floorplan.py --setup flow/ixu/setup.tcl --lef-dir $(PLATFORM)/lef \
+	    --chains $(BUILD)/scan_chains.txt --routed $(BUILD)/final.def $(BUILD)/place.def
 
 early: place
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+
+include scripts/checks.mk

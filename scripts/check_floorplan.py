@@ -55,6 +55,30 @@ def read_lef_sizes(folder):
     return sizes, west
 
 
+def read_lef_pins_and_vias(folder):
+    outputs = {}
+    vias = {}
+    for path in glob.glob(os.path.join(folder, "*.lef")):
+        macro = pin = via = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro, via = words[1], None
+                elif words[:1] == ["VIA"] and len(words) >= 2:
+                    via, macro = words[1], None
+                    vias[via] = set()
+                elif words[:1] == ["PIN"] and macro:
+                    pin = words[1]
+                elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                    outputs.setdefault(macro, set()).add(pin)
+                elif words[:1] == ["LAYER"] and via:
+                    vias[via].add(words[1])
+                elif words[:1] == ["END"] and len(words) > 1 and words[1] == via:
+                    via = None
+    return outputs, vias
+
+
 def read_def(path):
     design = {"components": {}, "pins": {}, "blockages": [], "rows": 0}
     section = None
@@ -130,12 +154,242 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+def read_nets(path):
+    """Components, ports, M7 blockages and every regular net of a DEF."""
+    design = {"components": {}, "ports": {}, "blockages": [], "nets": {}}
+    section = None
+    text = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["dbu"] = float(words[3])
+            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-":
+                design["components"][words[1]] = words[2]
+            elif section == "PINS" and words[0] == "-":
+                match = re.search(r"\+ DIRECTION (\w+)", line)
+                design["ports"][words[1]] = match.group(1) if match else None
+            elif section == "BLOCKAGES":
+                match = re.search(r"LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    design["blockages"].append((match.group(1),) + tuple(int(match.group(n)) for n in range(2, 6)))
+            elif section == "NETS":
+                text.append(line)
+                if line.rstrip().endswith(";"):
+                    name, net = parse_net(" ".join(text))
+                    design["nets"][name] = net
+                    text = []
+    return design
+
+
+def parse_net(text):
+    head, _, routing = text.partition("+ ROUTED")
+    words = head.split()
+    name = words[1]
+    pins = re.findall(r"\( (\S+) (\S+) \)", head)
+    statements = []
+    for statement in re.split(r"\bNEW\b", routing):
+        words = statement.replace(";", " ").split()
+        if not words:
+            continue
+        layer = words[0]
+        points = []
+        vias = []
+        last = (None, None)
+        i = 1
+        while i < len(words):
+            if words[i] == "(":
+                x = last[0] if words[i + 1] == "*" else int(words[i + 1])
+                y = last[1] if words[i + 2] == "*" else int(words[i + 2])
+                last = (x, y)
+                points.append(last)
+                i = words.index(")", i) + 1
+            elif words[i] in ("RECT", "TAPER", "+", "SHAPE", "MASK", "VIRTUAL", "TAPERRULE", "STYLE"):
+                i = words.index(")", i) + 1 if words[i] == "RECT" else i + 1
+            else:
+                if not re.match(r"^-?\d+$", words[i]) and words[i] not in ("USE", "SIGNAL", "CLOCK", "NONDEFAULTRULE"):
+                    vias.append((words[i], last))
+                i += 1
+        statements.append((layer, points, vias))
+    return name, {"pins": pins, "routing": statements}
+
+
+def net_maps(design):
+    pin_net = {}
+    for name, net in design["nets"].items():
+        for owner, pin in net["pins"]:
+            pin_net[(owner, pin)] = name
+    return pin_net
+
+
+def driver_of(design, outputs, net_name):
+    for owner, pin in design["nets"][net_name]["pins"]:
+        if owner == "PIN":
+            if design["ports"].get(pin) == "INPUT":
+                return ("port", pin, None)
+        elif pin in outputs.get(design["components"].get(owner, ""), ()):
+            return ("cell", owner, pin)
+    return None
+
+
+def walk_back(design, outputs, pin_net, net_name, through_gates=False):
+    """Follows a net back through buffers and inverters (and clock gates if
+    asked) to a port or another cell; returns that end and the inversions."""
+    inversions = 0
+    for _ in range(200):
+        driver = driver_of(design, outputs, net_name)
+        if driver is None:
+            return None, inversions
+        kind, owner, pin = driver
+        if kind == "port":
+            return driver, inversions
+        master = design["components"][owner]
+        if master.startswith(("BUF", "HB")):
+            net_name = pin_net.get((owner, "A"))
+        elif master.startswith(("INV", "CKINV")):
+            net_name = pin_net.get((owner, "A"))
+            inversions += 1
+        elif through_gates and master.startswith("ICG"):
+            net_name = pin_net.get((owner, "CLK"))
+        else:
+            return driver, inversions
+        if net_name is None:
+            return None, inversions
+    return None, inversions
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or not words[0].isdigit():
+                continue
+            chains.setdefault(int(words[0]), []).append((int(words[1]), words[2], int(words[3])))
+    return chains
+
+
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def check_chains(checks, design, outputs, chains_file, core_chains):
+    pin_net = net_maps(design)
+    chains = read_chains(chains_file)
+    checks.expect(sorted(chains) == list(range(core_chains + 1)),
+                  f"{core_chains + 1} scan chains in {os.path.basename(chains_file)} ({len(chains)} found)")
+
+    flops = {name for name, master in design["components"].items() if master.startswith("SDF")}
+    seen = {}
+    for k, rows in sorted(chains.items()):
+        rows.sort()
+        members = rows[:-1]
+        end = rows[-1]
+        problems = []
+        if end[1] != f"scan_out[{k}]":
+            problems.append(f"last row is {end[1]}, not scan_out[{k}]")
+        expected_clock = "cfg_clk" if k == core_chains else "core_clk"
+        parity = 0
+        previous = ("port", f"scan_in[{k}]", None)
+        for _, name, _ in members:
+            seen[def_name(name)] = seen.get(def_name(name), 0) + 1
+        for order, name, inversion in members:
+            instance = def_name(name)
+            if instance not in flops:
+                problems.append(f"{name} is no scan flop of the layout")
+                break
+            source, inverted = walk_back(design, outputs, pin_net, pin_net.get((instance, "SI"), ""))
+            if source is None or source[:2] != previous[:2]:
+                problems.append(f"{name} SI is fed by {source}, not by {previous[1]}")
+                break
+            parity = (parity + inverted + (0 if previous[0] == "port" else 1)) % 2
+            if parity != inversion:
+                problems.append(f"{name} holds inversion {parity}, listed as {inversion}")
+                break
+            clock, _ = walk_back(design, outputs, pin_net, pin_net.get((instance, "CLK"), ""), through_gates=True)
+            if clock is None or clock[:2] != ("port", expected_clock):
+                problems.append(f"{name} is clocked from {clock}, not {expected_clock}")
+                break
+            previous = ("cell", instance, "QN")
+        if not problems:
+            source, inverted = walk_back(design, outputs, pin_net, pin_net.get(("PIN", f"scan_out[{k}]"), ""))
+            parity = (parity + 1 + inverted) % 2
+            if source is None or source[:2] != previous[:2]:
+                problems.append(f"scan_out[{k}] is fed by {source}, not by the last flop")
+            elif parity != end[2]:
+                problems.append(f"scan_out[{k}] has parity {parity}, listed as {end[2]}")
+        checks.expect(not problems, f"chain {k}: {len(members)} {expected_clock} flops from scan_in[{k}] "
+                                    f"to scan_out[{k}]{': ' + problems[0] if problems else ''}")
+
+    unstitched = sorted(flops - set(seen))
+    repeated = sorted(name for name, count in seen.items() if count > 1)
+    checks.expect(not unstitched and not repeated,
+                  f"every scan flop in exactly one chain ({len(unstitched)} left out, {len(repeated)} repeated)")
+
+    wrong = 0
+    selects = 0
+    for name, master in design["components"].items():
+        if master.startswith(("SDF", "ICG")):
+            selects += 1
+            source, inverted = walk_back(design, outputs, pin_net, pin_net.get((name, "SE"), ""))
+            if source is None or source[:2] != ("port", "scan_en") or inverted % 2:
+                wrong += 1
+    checks.expect(wrong == 0, f"scan_en reaches all {selects} SE pins through buffers, "
+                              f"inverters in pairs ({wrong} not)")
+
+
+def check_routing(checks, design, vias, band_width_um, top_layer):
+    dbu = design["dbu"]
+    levels = {f"M{level}": level for level in range(1, 10)}
+    lowest, highest = 2, levels[top_layer]
+    bands = [(x0, x1) for layer, x0, y0, x1, y1 in design["blockages"]
+             if layer == "M7" and (x1 - x0) / dbu >= band_width_um - 1]
+    checks.expect(bool(bands), f"M7 band blockage of at least {band_width_um:.0f} um in the routed DEF")
+
+    off_layers = set()
+    in_band = set()
+    unrouted = []
+    for name, net in design["nets"].items():
+        if len(net["pins"]) > 1 and not net["routing"]:
+            unrouted.append(name)
+        for layer, points, via_list in net["routing"]:
+            level = levels.get(layer)
+            if len(points) > 1 and (level is None or not lowest <= level <= highest):
+                off_layers.add(name)
+            if layer == "M7" and len(points) > 1:
+                for x, _ in points:
+                    if any(x0 < x < x1 for x0, x1 in bands):
+                        in_band.add(name)
+            for via, (x, _) in via_list:
+                layers = vias.get(via, set())
+                if any(levels.get(other, 0) > highest for other in layers):
+                    off_layers.add(name)
+                if "M7" in layers and any(x0 < x < x1 for x0, x1 in bands):
+                    in_band.add(name)
+    checks.expect(not unrouted, f"every net of two pins or more routed ({len(unrouted)} not"
+                                f"{': ' + ', '.join(unrouted[:3]) if unrouted else ''})")
+    checks.expect(not off_layers, f"signal and clock wires on M2 to {top_layer} only ({len(off_layers)} nets outside"
+                                  f"{': ' + ', '.join(sorted(off_layers)[:3]) if off_layers else ''})")
+    checks.expect(not in_band, f"no wire or via on M7 inside the band ({len(in_band)} nets"
+                               f"{': ' + ', '.join(sorted(in_band)[:3]) if in_band else ''})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--setup", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--chains", help="scan chain table, checked against --routed")
+    parser.add_argument("--routed", help="routed DEF, for the chains and the routing layers")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
+    if bool(arguments.chains) != bool(arguments.routed):
+        parser.error("--chains and --routed go together")
 
     settings = read_settings(arguments.setup)
     sizes, west_pins = read_lef_sizes(arguments.lef_dir)
@@ -291,6 +545,13 @@ def main():
     checks.expect(top == "M7", f"signals routed up to {top}, the top signal layer M7")
     supply_layers = {layer for pin in design["pins"].values() if pin.get("supply") for layer in pin["layers"]}
     checks.expect(supply_layers == {"M7"}, f"supply pins on M7 only ({', '.join(sorted(supply_layers)) or 'none'})")
+
+    # Scan chains and routing of the finished layout
+    if arguments.routed:
+        outputs, vias = read_lef_pins_and_vias(arguments.lef_dir)
+        routed = read_nets(arguments.routed)
+        check_chains(checks, routed, outputs, arguments.chains, int(number(settings, "core_chains")))
+        check_routing(checks, routed, vias, width, top)
 
     print(f"{'FLOORPLAN CHECK FAILED' if checks.failures else 'FLOORPLAN CHECK PASSED'}: "
           f"{checks.failures} failure(s)")

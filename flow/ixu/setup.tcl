@@ -27,15 +27,25 @@ set macro_lefs [list \
     $platform/lef/fakeram_256x64.lef \
     $platform/lef/fakeram7_256x32.lef]
 
-# Slow corner only, from the copies that make unpacks into the build folder.
+# Copies that make unpacks into the build folder. Placement times the slow
+# corner alone, and the stages from the clock tree on add the fast one for
+# hold. The SRAMs have one typical view, read at both corners.
+set macro_liberty [list \
+    $platform/lib/NLDM/fakeram_256x64.lib \
+    $platform/lib/NLDM/fakeram7_256x32.lib]
 set liberty_files [concat \
     [lsort [glob $build/lib/*_RVT_SS_*.lib]] \
     [lsort [glob $build/lib/*_LVT_SS_*.lib]] \
     [lsort [glob $build/lib/*_SLVT_SS_*.lib]] \
-    $platform/lib/NLDM/fakeram_256x64.lib \
-    $platform/lib/NLDM/fakeram7_256x32.lib]
+    $macro_liberty]
+set fast_liberty_files [concat \
+    [lsort [glob $build/lib/*_RVT_FF_*.lib]] \
+    [lsort [glob $build/lib/*_LVT_FF_*.lib]] \
+    [lsort [glob $build/lib/*_SLVT_FF_*.lib]] \
+    $macro_liberty]
 
-set func_sdc constraints/ixu_func.sdc
+set func_sdc  constraints/ixu_func.sdc
+set shift_sdc constraints/ixu_shift.sdc
 
 # Flops stay RVT like the clock tree, and only those with a scan twin are
 # used. The fractional drives are held back as in the platform's own flow.
@@ -135,3 +145,44 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 set layer_adjust   0.25
 set place_density  0.65
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+set core_chains       7
+set scan_band_height  2.16
+set scan_port_buffer  BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_root_buffer  BUFx12_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew     30
+set clock_root_reach   20
+set hold_margin        15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Detailed routing waits for a setup miss of no more than this after global
+# routing, in ps.
+set route_setup_limit  30
+
+# Gaps take fillers of the flavour beside them, so that no implant is broken.
+set filler_cells       {
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# ------------------------------------------------------------------------------
+# Tool hooks
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}

@@ -6,12 +6,16 @@
 proc report_stage_timing {file} {
     set slack [sta::worst_slack -max]
     set total [sta::total_negative_slack -max]
+    set hold  [sta::worst_slack -min]
     set report [open $file w]
     puts $report [format "worst setup slack  %10.1f ps" $slack]
     puts $report [format "total negative     %10.1f ps" $total]
+    puts $report [format "worst hold slack   %10.1f ps" $hold]
     close $report
-    puts [format "setup: worst %.1f ps, total %.1f ps" $slack $total]
+    puts [format "setup: worst %.1f ps, total %.1f ps; hold: worst %.1f ps" $slack $total $hold]
     report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 >> $file
 }
 
@@ -86,4 +90,25 @@ proc report_vertical_demand {file band_width} {
         $band_width $left [expr {$left + $band_width}] [expr {100 * $best_demand / $span}]]
     close $report
     puts [format "vertical demand: least for the band at x = %.1f um" $left]
+}
+
+# Setup and hold at each corner, with the worst paths of each.
+proc report_final_timing {file corners} {
+    set report [open $file w]
+    puts $report [format "%-8s %12s %14s %12s" corner "setup (ps)" "setup TNS (ps)" "hold (ps)"]
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+        set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+        set hold  [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+        puts $report [format "%-8s %12.1f %14.1f %12.1f" $corner $setup $total $hold]
+        puts [format "%s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" $corner $setup $total $hold]
+    }
+    close $report
+    foreach corner $corners {
+        report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $file
+        report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $file
+    }
 }
