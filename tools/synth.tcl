@@ -67,7 +67,7 @@ set_dont_touch $clock_gates
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize -effort high
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 report_results                > $reports/results.rpt
 report_checks -path_count 20  > $reports/paths.rpt
