@@ -19,7 +19,9 @@ CELL_LEFS  = [f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in FLAV
 MACRO_LEFS = ["lef/fakeram_256x64.lef", "lef/fakeram7_256x32.lef"]
 CELL_GDS   = [f"gds/asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in FLAVOURS]
 
-# The SRAMs have no layout. They stay black boxes that carry their LEF pins.
+# The SRAMs have no layout, so their cells stay empty black boxes. Their LEF
+# pins are not streamed: the supply rails stand 24 nm from the signal pins,
+# which the M4 spacing rule rejects once they are read as metal.
 ABSTRACTS  = {"fakeram_256x64", "fakeram7_256x32"}
 
 PIN_DATATYPE = 251
@@ -92,16 +94,15 @@ def main():
     if not ABSTRACTS & placed:
         sys.exit("stream: no SRAM macro in the DEF")
 
-    # Pin shapes come on the pin datatype alone, for the top's ports and the
-    # SRAMs' abstracts. They are drawn as metal as well, so that the wires
-    # that end on them meet metal in the stream.
+    # The top's pin shapes come on the pin datatype alone, so they are drawn
+    # as metal as well, for the wires that end on them.
     pins = draw_pins(layout, top)
     for name in ABSTRACTS & placed:
-        pins += draw_pins(layout, layout.cell(name))
+        layout.cell(name).clear()
 
     layout.write(arguments.gds_file)
     print(f"stream: {arguments.gds_file} with top cell {top.name}, {len(merged)} cells from the "
-          f"library layouts, {len(ABSTRACTS & placed)} SRAM abstracts, {pins} pin shapes drawn")
+          f"library layouts, {len(ABSTRACTS & placed)} empty SRAM cells, {pins} pin shapes drawn")
     return 0
 
 
