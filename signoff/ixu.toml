@@ -6,6 +6,10 @@
 include = "signoff/ixu.limits.toml"
 design  = "design.json"
 
+# cfg_clk is divided from core_clk outside the block and rises with every
+# second core_clk edge, so the two keep a fixed phase and are timed together.
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/ixu/synth/ixu.v"
 def   = "build/ixu/final.def"
@@ -36,6 +40,23 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every access is answered OKAY, as the register map states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wstrb",
+          "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]",
+          "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
+          "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "writes are whole words, CTRL holds bits 4:0 and a counter clears on any write"
 
 # ------------------------------------------------------------------------------
 # Scan
