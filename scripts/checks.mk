@@ -6,11 +6,14 @@
 include tools/checks.mk
 
 CHECK_BUILD   := build/checks
-CHECK_NETLIST ?= $(CHECK_BUILD)/$(DESIGN)_place.v
-CHECK_LAYOUT  ?= $(BUILD)/place.def
-CHECK_SPEF    ?=
+CHECK_NETLIST ?= $(CHECK_BUILD)/$(DESIGN)_final.v
+CHECK_LAYOUT  ?= $(BUILD)/final.def
+CHECK_SPEF    ?= $(BUILD)/final.spef
+SCAN_NETLIST  ?= $(BUILD)/final.v
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
+SCAN_BUILD    ?= build/scan
 
-.PHONY: checks check-gating check-vt check-fourstate check-power
+.PHONY: checks check-gating check-vt check-fourstate check-power check-scan
 
 $(CHECK_BUILD)/$(DESIGN)_%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -28,4 +31,7 @@ check-fourstate: $(CHECK_NETLIST)
 check-power: $(CHECK_NETLIST)
 	$(CHECK_ENV) python3 scripts/check_power.py --work $(CHECK_BUILD)/power $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $<
 
-checks: check-gating check-vt check-fourstate check-power
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(CHECK_ENV) python3 scripts/check_scan.py --chains $(SCAN_CHAINS) --work $(SCAN_BUILD) $(SCAN_NETLIST)
+
+checks: check-gating check-vt check-fourstate check-power check-scan
