@@ -146,7 +146,39 @@ check-floorplan: finish
 	python3 scripts/check_floorplan.py --setup flow/ixu/setup.tcl --lef-dir $(PLATFORM)/lef \
 	    --chains $(BUILD)/scan_chains.txt --routed $(BUILD)/final.def $(BUILD)/place.def
 
-early: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+early: stitch
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/stitch.def
 
 include scripts/checks.mk
+include tools/eqcheck.mk
+
+# ------------------------------------------------------------------------------
+# Model, continuous integration and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: model reference function check-flow ci signoff
+
+model:
+	bash model/murphi/run.sh
+
+reference:
+	python3 -m pytest -q model/test_model.py
+	python3 model/check_recip.py
+	python3 tests/cases/gen_vectors.py --check
+
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+check-flow: final
+	python3 scripts/check_flow.py --reports $(BUILD)/reports --pending signoff/pending
+
+# The steps of one CI run, in order. .ci/run runs each and counts them.
+CI_STEPS := reference function final check-flow check-floorplan early equivalence \
+            check-gating check-vt check-fourstate
+
+ci:
+	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
+
+signoff: final
+	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(MAKE) --no-print-directory check-flow check-floorplan checks
