@@ -5,6 +5,7 @@
 
 include = "signoff/ixu.limits.toml"
 design  = "design.json"
+patience = 2
 
 # cfg_clk is divided from core_clk outside the block and rises with every
 # second core_clk edge, so the two keep a fixed phase and are timed together.
