@@ -182,3 +182,7 @@ ci:
 signoff: final
 	$(SIGNOFF) run signoff/$(DESIGN).toml
 	$(MAKE) --no-print-directory check-flow check-floorplan checks
+
+# The README's picture, reduced from the final layout picture
+readme-picture: final
+	convert $(BUILD)/final.png -resize 600x -colors 64 doc/images/ixu_layout.png

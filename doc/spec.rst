@@ -738,6 +738,11 @@ Placed utilization           64.8%                       place-1, (12,304 + 8,28
 The core came out 1.1% below the area aimed at, so the cells and macros start
 at 62.7% of it rather than 62%.
 
+The RTL is frozen with this outline (commit f62db33). The die of
+220.86 x 147.42 um, the core of 218.70 x 145.26 um, the M7 band at x = 0 to
+80 um and the pin ranges of section 11.4 are fixed from then on. An RTL change
+after the freeze needs a reason from a report, a review or a failing test.
+
 11.2 Regions
 ------------
 

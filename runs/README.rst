@@ -20,11 +20,15 @@ Run        Commit   Stage        WNS ps   TNS ps     Hold   Overflow  DRC    Are
 =========  =======  ===========  =======  =========  =====  ========  =====  ==========
 synth-1    c147410  synthesis    -230.8   -292076    \-     \-        \-     18,972
 place-1    c147410  placement    -43.0    -63.3      \-     0         \-     12,304 + 8,281
+route-1    f62db33  GDS          +18.8    0          +14.6  0         0      21,437
+full-1     f62db33  sign-off     pass     \-         pass   \-        150    \-
 =========  =======  ===========  =======  =========  =====  ========  =====  ==========
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
 fan-out wires, before any repair. The placement area is the movable cells plus
-the macros and taps inside the core.
+the macros and taps inside the core, the routed area the design area that the
+flow reports. The DRC count of full-1 is the sign-off deck's markers, which
+the fix of the SRAM stream took to 0 (``drc-lvs-2``).
 
 2 Records
 =========
@@ -32,3 +36,5 @@ the macros and taps inside the core.
 - ``synth-1.rst``: the first synthesis at full size and the choice of LANES.
 - ``place-1.rst``: the first floorplan and placement, and the position of the
   M7 band.
+- ``route-1.rst``: scan stitching, clock trees, repair, routing and GDS.
+- ``full-1.rst``: the first whole sign-off run, its failures and their fixes.

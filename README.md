@@ -1,0 +1,91 @@
+# Baroghila-IXU
+
+Baroghila-IXU (`ixu`) is the instance transform and ray-restore unit of a GPU
+ray-tracing core. When a ray enters a bottom-level instance, the block
+transforms its origin and direction into object space with the instance's 3x4
+matrix, rebuilds the inverse direction and saves the world-space ray. When the
+ray leaves the instance, the block restores the saved ray. It is one flat ASAP7
+block at 900 ps (1.11 GHz) with three transform lanes, two reciprocal pipes, a
+256-entry transform cache and a 256-slot saved-ray store in 12 SRAM macros.
+
+![Routed layout of ixu](doc/images/ixu_layout.png)
+
+The picture is the routed layout of run `route-1` (die 220.86 x 147.42 um),
+made by `make readme-picture`. The
+five store macros sit at the west end under the M7 band (x = 0 to 80 um), the
+cache macros along the south edge, and the lanes above them.
+
+## Targets and results
+
+The table holds each target of the specification against the latest
+measurement, with the commit and run that gave it. Runs are described in
+`runs/`.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Clock, core_clk | 900 ps | setup slack +18.8 ps at SS, all modes and corners pass | f62db33, sign-off `full-1` (slack) |
+| Hold | met at every corner | +14.6 ps at FF | f62db33, `route-1` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 77,508 (LANES = 3); 91,478 after layout | c147410, `synth-1`; f62db33, `route-1` |
+| Utilization | 62% at the start | 62.7% at the floorplan, 67% routed | f62db33, `route-1` |
+| Flops behind clock gates | at least 92% | 99.08% | f62db33, `make check-gating` |
+| SLVT cells | at most 28% | 24.8% | f62db33, `make check-vt` |
+| Static IR drop per rail | at most 3% | passes | f62db33, sign-off `full-1` (ir) |
+| Idle power / full load | at most 15% | 3.3% | f62db33, `make check-power` |
+| Partial-load power / full load | at most 35% | 16.6% | f62db33, `make check-power` |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | afeb83f, bench `test=latency` |
+| Restore latency | at most 5 cycles | 5 | afeb83f, bench `test=latency` |
+| Entry throughput (one every 6/LANES cycles) | at least 1.0 | 1.0 (300 entries in 600 cycles) | afeb83f, bench `test=workload` |
+| Link throughput (entries + exits per cycle) | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | afeb83f, bench `test=workload` |
+| Scan shift through every chain | all 8 chains | 11,865 flops, no mismatch | f62db33, `make check-scan` |
+| DRC and LVS | clean | pass | 82a5106, sign-off `drc-lvs-2` |
+
+Power figures are at TT, 0.70 V, 25 C, from the testbench's idle, partial and
+full-load windows on the final netlist with extracted parasitics. Figures that
+rest on the SRAM views are estimates, because those views have typical timing
+and power only.
+
+## Status
+
+The block is **not signed off** yet: no whole sign-off run has ended in
+SIGNOFF PASS. The first whole run (`full-1`) failed on the M4 spacing at the
+SRAM pin edges, on two unlisted structure items and on the crossings between
+the two clocks. Each has been fixed since and passed in a run of its own
+(`drc-lvs-2`, `structure-1`). What is still open stands in `signoff/pending`.
+
+The RTL is frozen with the outline of route-1: die 220.86 x 147.42 um, core
+218.70 x 145.26 um, the M7 band at x = 0 to 80 um, and the pins by edge as the
+specification's section 11 gives them.
+
+## Building and testing
+
+The tools that the project needs are the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator,
+Python 3 with pytest, and the machine's sign-off command `signoff`, whose
+verdict is the project's sign-off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: reference model checks, the function checks of sign-off, the flow to GDS, the flow results against `signoff/pending`, the floorplan, early sign-off, equivalence, gating, SLVT and four-state checks |
+| `make final` | synthesis, floorplan, power grid, scan, placement, stitching, clock trees, routing, finish and GDS (`build/ixu/`) |
+| `make signoff` | the flow, the whole sign-off run and the project's own checks |
+| `make model` | the protocol models (outside CI; needs the rumur package) |
+| `python3 tests/unit/run_unit.py` | unit benches of the lane and the reciprocal |
+
+A stage runs again only when the content of its inputs changes. `build/` may be
+a link to a folder outside the checkout.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `tb/` | the top-level testbench and the project's SRAM and clock-gate models |
+| `model/` | the bit-exact reference model and the protocol models |
+| `tests/` | vector files and their generator, unit benches, the four-state and scan benches |
+| `constraints/` | the SDC of the functional and shift modes |
+| `flow/` | the layout scripts, by stage |
+| `tools/` | tool commands, the synthesis script, tool versions and notes |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, limits and pending list |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | the table of runs and their records |
