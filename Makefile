@@ -174,7 +174,7 @@ check-flow: final
 
 # The steps of one CI run, in order. .ci/run runs each and counts them.
 CI_STEPS := reference function final check-flow check-floorplan early equivalence \
-            check-gating check-vt check-fourstate
+            check-gating check-vt check-fourstate check-scan
 
 ci:
 	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
