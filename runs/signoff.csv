@@ -1,0 +1,27 @@
+name,figure,value
+ixu,bench_entry_latency,17
+ixu,bench_full_cycles,600
+ixu,bench_full_end_ns,1804.95
+ixu,bench_full_entries,300
+ixu,bench_full_exits,300
+ixu,bench_full_start_ns,1264.95
+ixu,bench_idle_end_ns,494.55
+ixu,bench_idle_start_ns,224.55
+ixu,bench_lanes,3
+ixu,bench_partial_end_ns,1072.35
+ixu,bench_partial_start_ns,496.35
+ixu,bench_restore_latency,5
+ixu,cell_area_um2,13218.3
+ixu,core_area_um2,31768.4
+ixu,die_area_um2,32559.2
+ixu,entry_throughput,1
+ixu,excepted_endpoints,0
+ixu,exceptions,2
+ixu,hold_slack_ns,0.013986
+ixu,link_throughput,1
+ixu,period_ns,0.9
+ixu,power_mw,142.352
+ixu,setup_slack_ns,0.024355
+ixu,synth_cells,77508
+ixu,timed_endpoints,49896
+ixu,wire_length_um,658855
