@@ -22,13 +22,15 @@ synth-1    c147410  synthesis    -230.8   -292076    \-     \-        \-     18,
 place-1    c147410  placement    -43.0    -63.3      \-     0         \-     12,304 + 8,281
 route-1    f62db33  GDS          +18.8    0          +14.6  0         0      21,437
 full-1     f62db33  sign-off     pass     \-         pass   \-        150    \-
+full-2     02a2bb3  sign-off     +24.4    0          +14.0  \-        0      13,218
 =========  =======  ===========  =======  =========  =====  ========  =====  ==========
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
 fan-out wires, before any repair. The placement area is the movable cells plus
 the macros and taps inside the core, the routed area the design area that the
 flow reports. The DRC count of full-1 is the sign-off deck's markers, which
-the fix of the SRAM stream took to 0 (``drc-lvs-2``).
+the fix of the SRAM stream took to 0 (``drc-lvs-2``). The area of full-2 is
+the sign-off's standard-cell area without fill, taps and macros.
 
 2 Records
 =========
@@ -38,3 +40,4 @@ the fix of the SRAM stream took to 0 (``drc-lvs-2``).
   M7 band.
 - ``route-1.rst``: scan stitching, clock trees, repair, routing and GDS.
 - ``full-1.rst``: the first whole sign-off run, its failures and their fixes.
+- ``full-2.rst``: the first passing whole sign-off run.

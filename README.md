@@ -23,21 +23,23 @@ measurement, with the commit and run that gave it. Runs are described in
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Clock, core_clk | 900 ps | setup slack +18.8 ps at SS, all modes and corners pass | f62db33, sign-off `full-1` (slack) |
-| Hold | met at every corner | +14.6 ps at FF | f62db33, `route-1` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 77,508 (LANES = 3); 91,478 after layout | c147410, `synth-1`; f62db33, `route-1` |
-| Utilization | 62% at the start | 62.7% at the floorplan, 67% routed | f62db33, `route-1` |
-| Flops behind clock gates | at least 92% | 99.08% | f62db33, `make check-gating` |
-| SLVT cells | at most 28% | 24.8% | f62db33, `make check-vt` |
-| Static IR drop per rail | at most 3% | passes | f62db33, sign-off `full-1` (ir) |
-| Idle power / full load | at most 15% | 3.3% | f62db33, `make check-power` |
-| Partial-load power / full load | at most 35% | 16.6% | f62db33, `make check-power` |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | afeb83f, bench `test=latency` |
-| Restore latency | at most 5 cycles | 5 | afeb83f, bench `test=latency` |
-| Entry throughput (one every 6/LANES cycles) | at least 1.0 | 1.0 (300 entries in 600 cycles) | afeb83f, bench `test=workload` |
-| Link throughput (entries + exits per cycle) | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | afeb83f, bench `test=workload` |
-| Scan shift through every chain | all 8 chains | 11,865 flops, no mismatch | f62db33, `make check-scan` |
-| DRC and LVS | clean | pass | 82a5106, sign-off `drc-lvs-2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 02a2bb3, `full-2` |
+| Setup at SS, 5% OCV | met in every mode and corner | +24.4 ps | 02a2bb3, `full-2` |
+| Hold, SS and FF | met in every mode and corner | +14.0 ps | 02a2bb3, `full-2` |
+| Port-register skew | 30 ps | 11.6 ps | 02a2bb3, `full-2` |
+| Static IR drop per rail | at most 3% | 1.15% (8.0 mV) | 02a2bb3, `full-2` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 77,508 (LANES = 3); 91,478 placed | c147410, `synth-1`; 02a2bb3, `full-2` |
+| Utilization | 62% at the start | 62.7% at the floorplan, 67.5% routed | c147410, `place-1`; 02a2bb3, `full-2` |
+| Flops behind clock gates | at least 92% | 99.08% | f62db33, `make check-gating` on route-1 |
+| SLVT cells | at most 28% | 24.8% | f62db33, `make check-vt` on route-1 |
+| Idle power / full load | at most 15% | 3.3% | f62db33, `make check-power` on route-1 |
+| Partial-load power / full load | at most 35% | 16.6% | f62db33, `make check-power` on route-1 |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 02a2bb3, `full-2` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 02a2bb3, `full-2` (bench `test=latency`) |
+| Entry throughput (one every 6/LANES cycles) | at least 1.0 | 1.0 (300 entries in 600 cycles) | 02a2bb3, `full-2` (bench `test=workload`) |
+| Link throughput (entries + exits per cycle) | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 02a2bb3, `full-2` (bench `test=workload`) |
+| Scan shift through every chain | all 8 chains | 11,865 flops, no mismatch | f62db33, `make check-scan` on route-1 |
+| No unknown control output after reset | none | 0 of 600 samples, RTL and netlist | f62db33, `make check-fourstate` on route-1 |
 
 Power figures are at TT, 0.70 V, 25 C, from the testbench's idle, partial and
 full-load windows on the final netlist with extracted parasitics. Figures that
@@ -46,11 +48,14 @@ and power only.
 
 ## Status
 
-The block is **not signed off** yet: no whole sign-off run has ended in
-SIGNOFF PASS. The first whole run (`full-1`) failed on the M4 spacing at the
-SRAM pin edges, on two unlisted structure items and on the crossings between
-the two clocks. Each has been fixed since and passed in a run of its own
-(`drc-lvs-2`, `structure-1`). What is still open stands in `signoff/pending`.
+The whole sign-off run `full-2` ended in SIGNOFF PASS, and the project's own
+checks pass on the same layout. The first whole run (`full-1`) had failed on
+the M4 spacing at the SRAM pin edges, on two unlisted structure items and on
+the crossings between the two clocks, each fixed since. Figures that rest on
+the SRAM views (their paths, power and IR drop) are estimates, because the
+views have typical timing only. The equivalence checks and sign-off compare
+the netlist with scan_en at 0; the scan chains are covered by the project's
+scan shift check.
 
 The RTL is frozen with the outline of route-1: die 220.86 x 147.42 um, core
 218.70 x 145.26 um, the M7 band at x = 0 to 80 um, and the pins by edge as the
