@@ -1051,10 +1051,33 @@ throughput and latency goals, and power on the workload. Only SIGNOFF PASS is
 sign-off, and each item that is not met stands in ``signoff/pending`` with
 its figure.
 
-Not yet run are the gate-level runs, equivalence, the clock tree and timing
-with it (setup, hold and the shift mode), routing, antennas, static IR, DRC,
-LVS, power with the clock tree and parasitics, the scan shift simulation and
-a whole sign-off run. The block is not signed off.
+The clock trees, repair, routing and GDS of route-1 (commit f62db33) gave
++18.8 ps of setup at the slow corner and +14.6 ps of hold at the fast one in
+the flow's own timing, with no overflow and no router violation. The first
+whole run (full-1) failed on M4 spacing at the SRAM pin edges, on two unlisted
+structure items and on the crossings between the clocks. After the fixes,
+the whole run full-2 (commit 02a2bb3) ended in SIGNOFF PASS with 28 checks
+passed. Its figures are in the table.
+
+==========================  ===========  ====================================
+Figure (full-2)             Value        Limit
+==========================  ===========  ====================================
+Setup slack                 +24.4 ps     0, every mode and corner
+Hold slack                  +14.0 ps     0, every mode and corner
+Port-register skew          11.6 ps      30 ps
+Clock slew at the flops     26.0 ps      60 ps at the typical corner
+Static IR drop              1.15%        3% per rail
+Placed cells                91,478
+Utilization                 67.5%
+==========================  ===========  ====================================
+
+Paths through the SRAMs, and the power and IR drop, rest on the SRAMs'
+typical-only views and are estimates. The DRC deck ran on 69 of the die's 345
+windows. The project's own checks on the layout of route-1 gave 99.08% of the
+flip-flops behind clock gates, 24.8% SLVT cells, no unknown control output
+after reset, a shift through all eight scan chains with no mismatch, and
+power ratios of 3.3% (idle) and 16.6% (partial load) of full load at TT with
+extracted parasitics.
 
 13.5 Known weaknesses
 ---------------------
@@ -1072,8 +1095,9 @@ The weaknesses below are known and open.
   write by up to eight core_clk cycles, against the two cycles of the
   Baroghila-IXU Interface Specification, section 9. Inside that margin it
   cannot tell a stale issue from a timely one.
-* ``scan_out`` is not checked. It is tied to 0 in the RTL, and no scan shift
-  simulation has run.
+* ``scan_out`` is not checked by the testbench, because the chains exist only
+  after stitching. The project's scan shift check covers them on the final
+  netlist, without delays and without a capture cycle.
 * Counter wrap at 2^32 is not checked.
 * Only three lanes are simulated. One and two lanes are covered by the
   protocol models alone, and the hit-stage admission rule of section 3.3 by
@@ -1081,3 +1105,5 @@ The weaknesses below are known and open.
 * The intake and issue cells are reported at 193% of their region, and the
   densest 20 um square of place-1 is at 66.0% against the planned 65%
   (section 11.2).
+* SLVT cells are 24.8% of the routed design against the limit of 28%, because
+  timing repair uses them. Further repair must keep to that margin.
