@@ -36,7 +36,7 @@ been made yet.
        returns the word before the write, and the output is unknown after a
        cycle without access. Used by the testbench, the gate-level runs and
        sign-off.
-     - reentry. The gate-level runs are not run.
+     - reentry, and the sign-off gate-level runs of full-2 on both netlists.
    * - DR-2
      - Three lanes, both traversal links offered in each cycle. Exits are
        taken in each cycle, so the store is read in each cycle, the saves
@@ -100,7 +100,8 @@ been made yet.
        from them. The band is placed where the first global route shows the
        least vertical demand.
      - place-1 (vertical demand of a global route without the band, band at
-       x = 0 to 80 um with 26.2% demand). Routing is not run yet.
+       x = 0 to 80 um with 26.2% demand), route-1 (routed with the band,
+       no overflow) and the floorplan check.
    * - DR-9
      - Three lanes, exits offered in each cycle. Entries in cycles 2, 4 and
        6 and then 9, 11 and 13. With a fixed restore latency of 4, the new
@@ -119,8 +120,8 @@ been made yet.
      - medium
      - A maximum port skew of 20 ps, given in the integration notes and
        added to the uncertainty of the paths between the clocks.
-     - Constraints only. Setup between the clocks is timed in place-1 with
-       ideal clocks, and sign-off timing and hold are not run.
+     - The constraints, and full-2, whose setup and hold in both modes and
+       corners pass with the allowance in.
    * - DR-11
      - A fill response from before a core reset arrives after it and is
        taken as the answer to a new request for the same instance, so the
