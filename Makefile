@@ -150,7 +150,7 @@ early: stitch
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/stitch.def
 
 include scripts/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ------------------------------------------------------------------------------
 # Model, continuous integration and sign-off
