@@ -23,6 +23,7 @@ place-1    c147410  placement    -43.0    -63.3      \-     0         \-     12,
 route-1    f62db33  GDS          +18.8    0          +14.6  0         0      21,437
 full-1     f62db33  sign-off     pass     \-         pass   \-        150    \-
 full-2     02a2bb3  sign-off     +24.4    0          +14.0  \-        0      13,218
+clean-1    b9fa7b2  sign-off     +24.4    0          +14.0  \-        0      13,218
 =========  =======  ===========  =======  =========  =====  ========  =====  ==========
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -40,4 +41,5 @@ the sign-off's standard-cell area without fill, taps and macros.
   M7 band.
 - ``route-1.rst``: scan stitching, clock trees, repair, routing and GDS.
 - ``full-1.rst``: the first whole sign-off run, its failures and their fixes.
-- ``full-2.rst``: the first passing whole sign-off run.
+- ``full-2.rst``: the first passing whole sign-off run, and ``clean-1``, the
+  same from a clean checkout by ``make signoff``.

@@ -51,3 +51,23 @@ crossing search did not cover the shift mode, and the two clocks are left to
 timing as related clocks. Activity for power comes from a run without cell
 delays, so glitch power is left out. The IR drop was computed with ideal
 supplies on the 21 M7 pin shapes of each rail.
+
+3 Rebuilt from a clean checkout (clean-1)
+=========================================
+
+``make signoff`` in a fresh clone of commit b9fa7b2 rebuilt the block from
+the RTL to GDS, ran the whole sign-off and then the project's own checks. The
+verdict was the same, and the record check held every figure to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       28 of 28 items passed
+   SIGNOFF PASS ixu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FLOW CHECK: PASS
+   FLOORPLAN CHECK PASSED: 0 failure(s)
+   gated_flops: 99.08% (>= 92%) PASS
+   slvt_cells: 24.79% (<= 28%) PASS
+   fourstate: rtl 0 of 600, netlist 0 of 600 unknown samples (0) PASS
+   power_ratios: idle/full 3.3% (<= 15%), partial/full 16.6% (<= 35%) PASS
+   scan: 8 chains, 11865 flops, 0 tracing problems, shift delivered PASS

@@ -23,23 +23,23 @@ measurement, with the commit and run that gave it. Runs are described in
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 02a2bb3, `full-2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, own checks pass | b9fa7b2, `make signoff` from a clean checkout (`clean-1`) |
 | Setup at SS, 5% OCV | met in every mode and corner | +24.4 ps | 02a2bb3, `full-2` |
 | Hold, SS and FF | met in every mode and corner | +14.0 ps | 02a2bb3, `full-2` |
 | Port-register skew | 30 ps | 11.6 ps | 02a2bb3, `full-2` |
 | Static IR drop per rail | at most 3% | 1.15% (8.0 mV) | 02a2bb3, `full-2` |
 | Synthesized cells | about 84,000 (ceiling 168,000) | 77,508 (LANES = 3); 91,478 placed | c147410, `synth-1`; 02a2bb3, `full-2` |
 | Utilization | 62% at the start | 62.7% at the floorplan, 67.5% routed | c147410, `place-1`; 02a2bb3, `full-2` |
-| Flops behind clock gates | at least 92% | 99.08% | f62db33, `make check-gating` on route-1 |
-| SLVT cells | at most 28% | 24.8% | f62db33, `make check-vt` on route-1 |
-| Idle power / full load | at most 15% | 3.3% | f62db33, `make check-power` on route-1 |
-| Partial-load power / full load | at most 35% | 16.6% | f62db33, `make check-power` on route-1 |
+| Flops behind clock gates | at least 92% | 99.08% | b9fa7b2, `clean-1` |
+| SLVT cells | at most 28% | 24.8% | b9fa7b2, `clean-1` |
+| Idle power / full load | at most 15% | 3.3% | b9fa7b2, `clean-1` |
+| Partial-load power / full load | at most 35% | 16.6% | b9fa7b2, `clean-1` |
 | Entry latency (hit, no contention) | at most 18 cycles | 17 | 02a2bb3, `full-2` (bench `test=latency`) |
 | Restore latency | at most 5 cycles | 5 | 02a2bb3, `full-2` (bench `test=latency`) |
 | Entry throughput (one every 6/LANES cycles) | at least 1.0 | 1.0 (300 entries in 600 cycles) | 02a2bb3, `full-2` (bench `test=workload`) |
 | Link throughput (entries + exits per cycle) | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 02a2bb3, `full-2` (bench `test=workload`) |
-| Scan shift through every chain | all 8 chains | 11,865 flops, no mismatch | f62db33, `make check-scan` on route-1 |
-| No unknown control output after reset | none | 0 of 600 samples, RTL and netlist | f62db33, `make check-fourstate` on route-1 |
+| Scan shift through every chain | all 8 chains | 11,865 flops, no mismatch | b9fa7b2, `clean-1` |
+| No unknown control output after reset | none | 0 of 600 samples, RTL and netlist | b9fa7b2, `clean-1` |
 
 Power figures are at TT, 0.70 V, 25 C, from the testbench's idle, partial and
 full-load windows on the final netlist with extracted parasitics. Figures that
@@ -48,8 +48,9 @@ and power only.
 
 ## Status
 
-The whole sign-off run `full-2` ended in SIGNOFF PASS, and the project's own
-checks pass on the same layout. The first whole run (`full-1`) had failed on
+The block is signed off: `make signoff` from a clean checkout of b9fa7b2
+(`clean-1`) rebuilt it to GDS and gave SIGNOFF PASS, and every one of the
+project's own checks passed on the same layout. The first whole run (`full-1`) had failed on
 the M4 spacing at the SRAM pin edges, on two unlisted structure items and on
 the crossings between the two clocks, each fixed since. Figures that rest on
 the SRAM views (their paths, power and IR drop) are estimates, because the
