@@ -99,3 +99,12 @@ max    = 18
 [[goal]]
 figure = "bench_restore_latency"
 max    = 5
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"            # die 220.86 x 147.42 um, 3:2 at 62% start
+min    = 32559.0
+max    = 32559.4
