@@ -37,6 +37,7 @@ been made yet.
        cycle without access. Used by the testbench, the gate-level runs and
        sign-off.
      - reentry, and the sign-off gate-level runs of full-2 on both netlists.
+       Sign-off fault sram_write_merges (a merging macro model) fails reentry.
    * - DR-2
      - Three lanes, both traversal links offered in each cycle. Exits are
        taken in each cycle, so the store is read in each cycle, the saves
@@ -45,7 +46,8 @@ been made yet.
      - Each entry holds ``trv_ext_ready`` low in the next cycle, and its save
        is written in that gap. Save buffer and bypass removed.
      - saturate, workload, pipeline model (intake_schedule_l1 to l3, and
-       intake_no_gap rejected)
+       intake_no_gap rejected). Sign-off fault exit_in_save_gap fails
+       saturate.
    * - DR-3
      - Entry results took the link first. At partial load an exit meets the
        result of an earlier entry and waits 6 cycles, and with one lane each
@@ -62,7 +64,8 @@ been made yet.
      - high
      - An invalidate marks the outstanding request stale. Its response is
        dropped and counted, and the entry sends a new request.
-     - invalidate, fillrace, pipeline model (intake_cache)
+     - invalidate, fillrace, pipeline model (intake_cache). Sign-off fault
+       stale_fill_replayed fails invalidate.
    * - DR-5
      - A reset falls in a cycle with ready and valid high. The transfer
        completes at the edge that resets the logic behind the port and is
@@ -113,7 +116,8 @@ been made yet.
        register. An exit is refused for its slots only when both are claimed,
        which bounds the wait to two cycles.
      - latency (phase changes), saturate, pipeline model (intake_schedule_l1
-       to l3, and intake_fixed_restore and intake_wait_bound_1 rejected)
+       to l3, and intake_fixed_restore and intake_wait_bound_1 rejected).
+       Sign-off fault restore_slot_fixed (b+4 only) fails latency.
    * - DR-10
      - The skew between the core_clk and cfg_clk ports was neither limited
        nor timed. A path between the clocks could fail after integration.
@@ -138,14 +142,17 @@ been made yet.
      - medium
      - A zero sum is -0 only when all four terms are zeros with the sign bit
        set, and the direction pass uses the offset -0.
-     - fpcorner, the reference model's unit tests
+     - fpcorner, the reference model's unit tests. Sign-off fault
+       direction_offset_positive fails fpcorner.
    * - DR-13
      - With cache enable 0 the replay after a fill looked the cache up again,
        missed, and fetched again for ever.
      - high
      - The replay uses the response's matrix directly. With cache enable 0
        each entry fetches once.
-     - invalidate (cache enable 0), pipeline model (intake_cache_enable)
+     - invalidate (cache enable 0), pipeline model (intake_cache_enable).
+       Sign-off fault disabled_cache_filled (fills written with the cache
+       disabled) fails invalidate.
    * - DR-14
      - A miss sends its request, and the invalidate reaches the core in the
        cycle in which the old response is transferred (or while the response

@@ -77,3 +77,31 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
+
+# ------------------------------------------------------------------------------
+# Faults of the design's own hazards
+# ------------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/sram_write_merges.patch"
+fails = "bench:run/test=reentry"
+
+[[fault]]
+patch = "tests/faults/exit_in_save_gap.patch"
+fails = "bench:run/test=saturate"
+
+[[fault]]
+patch = "tests/faults/restore_slot_fixed.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/stale_fill_replayed.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+patch = "tests/faults/direction_offset_positive.patch"
+fails = "bench:run/test=fpcorner"
+
+[[fault]]
+patch = "tests/faults/disabled_cache_filled.patch"
+fails = "bench:run/test=invalidate"
