@@ -199,7 +199,9 @@ module ixu_xcache
   logic request_clk;
 
   // An invalidate marks the fill stale from the request's transfer cycle
-  // until its response is taken, the receive register included.
+  // until its response is taken, the receive register included. An
+  // invalidate in the cycle in which the response is taken refetches at
+  // once, so it leaves the new request unmarked.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fil_req_valid <= 1'b0;
@@ -208,7 +210,7 @@ module ixu_xcache
     end else begin
       fil_req_valid <= miss_event | refetch | (fil_req_valid & !fil_req_ready);
       outstanding   <= request_transfer | (outstanding & !answer);
-      stale         <= (invalidate & (outstanding | request_transfer)) | (stale & !answer);
+      stale         <= (invalidate & ((outstanding & !answer) | request_transfer)) | (stale & !answer);
     end
   end
 
