@@ -205,19 +205,43 @@ module ixu_tb;
   int           fill_latency_high     = 4;
   int           fill_requests_seen    = 0;
   int           fill_outstanding_cycle = 0;
-  bit           invalidate_race       = 1'b0;
-  int           race_close_cycle      = -1;
-  int           race_invalidate_cycle = -1;
-  bit           decision_pending      = 1'b0;
-  bit           decision_lookup       = 1'b0;
-  bit           decision_old          = 1'b0;
-  bit           cache_maybe [256];
-  bit           race_old_valid  [256];
-  logic [15:0]  race_old_tag    [256];
-  logic [383:0] race_old_matrix [256];
-  int           race_dropped          = 0;
-  int           race_used             = 0;
-  logic [383:0] decision_matrix       = '0;
+
+  // Schedule model: the hit stage, the fill receive register, the link
+  // slots and the output register with its skid buffer, in core_clk cycles
+  localparam int HIT_EMPTY  = 0;
+  localparam int HIT_LOOKUP = 1;
+  localparam int HIT_WAIT   = 2;
+  localparam int HIT_BUSY   = 3;
+
+  bit           core_known        = 1'b1;
+  bit           cfg_known         = 1'b1;
+  bit           frozen            = 1'b0;
+  bit           frozen_next       = 1'b0;
+  int           pipe_time         = 0;
+  int           hit_state         = HIT_EMPTY;
+  int           issue_time        = 0;
+  bit           lookup_valid      = 1'b0;
+  bit           receive_valid     = 1'b0;
+  bit           receive_pending   = 1'b0;
+  int           receive_cycle     = 0;
+  bit           receive_expected  = 1'b0;
+  logic [407:0] receive_data      = '0;
+  bit           link_claimed [RING];
+  int           link_kind    [RING];
+  bit           out_valid         = 1'b0;
+  int           out_kind          = 0;
+  bit           skid_valid        = 1'b0;
+  int           skid_kind         = 0;
+  bit           entry_gap         = 1'b0;
+  bit           entry_gap_next    = 1'b0;
+  bit           frozen_seen  [RING];
+  logic [3:0]   ctrl_history [RING];
+  bit           rsp_ready_expected = 1'b0;
+  int           invalidate_cycle  = -1;
+  bit           issue_seen   [RING];
+  bit           hit_check_seen [RING];
+  int           race_offsets [int];
+  int           hit_offsets  [int];
 
   // Registers and counters
   logic [3:0]  ctrl_model        = 4'hF;
@@ -687,133 +711,203 @@ module ixu_tb;
   // Core-side model
   // ===========================================================================
 
-  function automatic void resolve_entries();
+  function automatic void claim_link(input int link_time, input int kind);
+    if (link_claimed[slot(link_time)])
+      fail($sformatf("link cycle %0d claimed twice", link_time));
+    link_claimed[slot(link_time)] = 1'b1;
+    link_kind[slot(link_time)]    = kind;
+  endfunction
+
+  // The entry in the hit stage is issued with its matrix in this cycle
+  function automatic void issue_entry(input logic [383:0] matrix, input bit hit);
+    entry_board[resolve_index].resolved       = 1'b1;
+    entry_board[resolve_index].waiting        = 1'b0;
+    entry_board[resolve_index].hit            = hit;
+    entry_board[resolve_index].resolved_cycle = cycle;
+    entry_board[resolve_index].expected       = entry_result(entry_board[resolve_index].data, matrix);
+    resolve_index++;
+    hit_state  = HIT_BUSY;
+    issue_time = pipe_time;
+    claim_link(pipe_time + ENTRY_LATENCY - 2, 0);
+  endfunction
+
+  function automatic void hit_check(input bit cache_enable);
     logic [23:0] instance_id;
     logic [7:0]  index;
-    while (resolve_index < entry_board.size()) begin
-      if (entry_board[resolve_index].waiting)
-        return;
-      instance_id = entry_board[resolve_index].data[343:320];
-      index       = instance_id[7:0];
-
-      // A line that a race may have left valid: settled by a request or a result
-      if (ctrl_model[2] && cache_maybe[index] && cache_tag[index] == instance_id[23:8]) begin
-        note($sformatf("lookup of instance %h: hit or miss", instance_id));
-        entry_board[resolve_index].waiting = 1'b1;
-        fill_request_expected = 1'b1;
-        decision_pending      = 1'b1;
-        decision_lookup       = 1'b1;
-        decision_old          = 1'b0;
-        decision_matrix       = cache_matrix[index];
-        return;
-      end
-
-      // A line valid before an invalidate that may not have acted yet
-      if (invalidate_race && !(ctrl_model[2] && cache_valid[index] && cache_tag[index] == instance_id[23:8]) &&
-          race_old_valid[index] && race_old_tag[index] == instance_id[23:8] &&
-          (race_close_cycle < 0 || entry_board[resolve_index].cycle <= race_close_cycle)) begin
-        note($sformatf("lookup of instance %h: old hit or miss", instance_id));
-        entry_board[resolve_index].waiting = 1'b1;
-        fill_request_expected = 1'b1;
-        decision_pending      = 1'b1;
-        decision_lookup       = 1'b1;
-        decision_old          = 1'b1;
-        decision_matrix       = race_old_matrix[index];
-        return;
-      end
-      note($sformatf("lookup of instance %h: %s", instance_id,
-                     (ctrl_model[2] && cache_valid[index] && cache_tag[index] == instance_id[23:8]) ? "hit" : "miss"));
-      if (ctrl_model[2] && cache_valid[index] && cache_tag[index] == instance_id[23:8]) begin
-        entry_board[resolve_index].hit            = 1'b1;
-        entry_board[resolve_index].resolved       = 1'b1;
-        entry_board[resolve_index].resolved_cycle = cycle;
-        entry_board[resolve_index].expected = entry_result(entry_board[resolve_index].data,
-                                                           cache_matrix[index]);
-        count_event(COUNT_HITS);
-        resolve_index++;
-      end else begin
-        entry_board[resolve_index].waiting = 1'b1;
-        fill_request_expected = 1'b1;
-        count_event(COUNT_MISSES);
-        return;
-      end
+    instance_id = entry_board[resolve_index].data[343:320];
+    index       = instance_id[7:0];
+    hit_check_seen[slot(cycle)] = 1'b1;
+    if (invalidate_cycle >= 0 && cycle - invalidate_cycle >= 0 && cycle - invalidate_cycle <= 3)
+      hit_offsets[cycle - invalidate_cycle]++;
+    note($sformatf("lookup of instance %h: %s", instance_id,
+                   (cache_enable && lookup_valid && cache_tag[index] == instance_id[23:8]) ? "hit" : "miss"));
+    if (cache_enable && lookup_valid && cache_tag[index] == instance_id[23:8]) begin
+      count_event(COUNT_HITS);
+      issue_entry(cache_matrix[index], 1'b1);
+    end else begin
+      count_event(COUNT_MISSES);
+      entry_board[resolve_index].waiting = 1'b1;
+      fill_request_expected = 1'b1;
+      hit_state = HIT_WAIT;
     end
   endfunction
 
-  function automatic bit invalidate_posted();
-    foreach (write_queue[i])
-      if (write_queue[i].addr == ADDR_CTRL && write_queue[i].data[4])
-        return 1'b1;
-    return write_active && write_op.addr == ADDR_CTRL && write_op.data[4];
-  endfunction
-
-  // A hit resolved just before an invalidate may still be waiting to issue
-  // in the block, so it is reopened as an old hit or a miss.
-  function automatic void reopen_recent_hit();
-    int first;
-    first = -1;
-    for (int k = 0; k < resolve_index; k++)
-      if (entry_board[k].hit && entry_board[k].resolved_cycle >= cycle - SETTLE) begin
-        first = k;
-        break;
-      end
-    if (first < 0 || decision_pending)
+  // A response in the receive register is used or dropped in the first
+  // cycle that no stall freezes.
+  function automatic void answer_response(input bit invalidate_now, input bit cache_enable);
+    logic [23:0] instance_id;
+    logic [7:0]  index;
+    int          offset;
+    instance_id   = receive_data[407:384];
+    index         = instance_id[7:0];
+    receive_valid = 1'b0;
+    if (!(receive_expected && fill_outstanding && instance_id == fill_outstanding_id)) begin
+      note($sformatf("fill response %h dropped", instance_id));
+      count_event(COUNT_DROPS);
       return;
-    for (int k = first; k < resolve_index; k++)
-      if (!entry_board[k].hit)
-        return;
-    for (int k = first; k < resolve_index; k++) begin
-      if (ctrl_model[3])
-        counter_model[COUNT_HITS]--;
-      entry_board[k].hit      = 1'b0;
-      entry_board[k].resolved = 1'b0;
     end
-    resolve_index = first;
-    note($sformatf("lookup of instance %h reopened", entry_board[first].data[343:320]));
-    entry_board[first].waiting = 1'b1;
-    fill_request_expected = 1'b1;
-    decision_pending      = 1'b1;
-    decision_lookup       = 1'b1;
-    decision_old          = 1'b1;
-    decision_matrix       = race_old_matrix[entry_board[first].data[327:320]];
+
+    fill_outstanding = 1'b0;
+    offset = invalidate_cycle - receive_cycle;
+    if (invalidate_cycle >= 0 && offset >= -4 && offset <= 4)
+      race_offsets[(fill_stale || invalidate_now) ? offset : 100 + offset]++;
+    if (fill_stale || invalidate_now) begin
+      note($sformatf("fill response %h stale", instance_id));
+      count_event(COUNT_DROPS);
+      fill_stale            = 1'b0;
+      fill_request_expected = 1'b1;
+      return;
+    end
+
+    note($sformatf("fill response %h used", instance_id));
+    count_event(COUNT_FILLS);
+    if (hit_state != HIT_WAIT) begin
+      fail($sformatf("fill response %h matches, but no entry waits for it", instance_id));
+      return;
+    end
+    if (cache_enable) begin
+      cache_valid[index]  = 1'b1;
+      cache_tag[index]    = instance_id[23:8];
+      cache_matrix[index] = receive_data[383:0];
+    end
+    issue_entry(receive_data[383:0], 1'b0);
   endfunction
 
-  function automatic void invalidate_model();
-    foreach (cache_valid[i]) begin
-      if (invalidate_race && (cache_valid[i] || cache_maybe[i])) begin
-        race_old_valid[i]  = 1'b1;
-        race_old_tag[i]    = cache_tag[i];
-        race_old_matrix[i] = cache_matrix[i];
+  // One core_clk cycle of the hit stage, the receive register, the link
+  // slots and the output register, after the cycle's transfers are known.
+  function automatic void schedule_step(input int c);
+    bit invalidate_now;
+    bit cache_enable;
+    bit last_issue;
+    bit free;
+    bit moved;
+    bit incoming;
+    bit take;
+    int incoming_kind;
+    int intake;
+
+    invalidate_now = c == invalidate_cycle;
+    cache_enable   = ctrl_model[2];
+    issue_seen[slot(c)]     = 1'b0;
+    hit_check_seen[slot(c)] = 1'b0;
+    if (invalidate_now)
+      for (int back = 1; back <= 3; back++)
+        if (hit_check_seen[slot(c - back)])
+          hit_offsets[-back]++;
+
+    if (!frozen) begin
+      last_issue = hit_state == HIT_BUSY && pipe_time == issue_time + PASS_CYCLES - 1;
+      free       = hit_state == HIT_EMPTY || last_issue;
+      issue_seen[slot(c)] = hit_state == HIT_BUSY && pipe_time - issue_time < PASS_CYCLES;
+
+      // Hit stage and receive register
+      if (hit_state == HIT_LOOKUP)
+        hit_check(cache_enable);
+      if (receive_valid)
+        answer_response(invalidate_now, cache_enable);
+      if (hit_state == HIT_BUSY && issue_time == pipe_time)
+        issue_seen[slot(c)] = 1'b1;
+
+      // Move from the intake register
+      intake = resolve_index + ((hit_state == HIT_LOOKUP || hit_state == HIT_WAIT) ? 1 : 0);
+      moved  = 1'b0;
+      if (free && intake < entry_board.size() && entry_board[intake].cycle < c) begin
+        if (intake != resolve_index)
+          fail("model: entry moved past the hit stage");
+        lookup_valid = cache_valid[entry_board[intake].data[327:320]] && !invalidate_now;
+        hit_state    = HIT_LOOKUP;
+        moved        = 1'b1;
       end
-      cache_valid[i] = 1'b0;
-      cache_maybe[i] = 1'b0;
+      if (!moved && last_issue)
+        hit_state = HIT_EMPTY;
+
+      // Output register and skid buffer
+      incoming      = link_claimed[slot(pipe_time + 1)];
+      incoming_kind = link_kind[slot(pipe_time + 1)];
+      link_claimed[slot(pipe_time + 1)] = 1'b0;
+      take = !out_valid || trv_res_ready;
+      frozen_next = 1'b0;
+      if (incoming && take) begin
+        out_valid = 1'b1;
+        out_kind  = incoming_kind;
+      end else if (incoming) begin
+        skid_valid  = 1'b1;
+        skid_kind   = incoming_kind;
+        frozen_next = 1'b1;
+      end else if (take) begin
+        out_valid = 1'b0;
+      end
+      pipe_time++;
+    end else begin
+      if (hit_state == HIT_LOOKUP && invalidate_now)
+        lookup_valid = 1'b0;
+      frozen_next = !trv_res_ready;
+      if (trv_res_ready) begin
+        out_kind   = skid_kind;
+        skid_valid = 1'b0;
+      end
     end
-    if (fill_outstanding)
-      fill_stale = 1'b1;
-    if (invalidate_race)
-      reopen_recent_hit();
+
+    // The invalidate clears the valid bits at the end of its cycle and marks
+    // the outstanding request stale, one taken in this cycle included.
+    if (invalidate_now) begin
+      note("invalidate reaches the core");
+      foreach (cache_valid[i])
+        cache_valid[i] = 1'b0;
+      if (fill_outstanding)
+        fill_stale = 1'b1;
+    end
+    if (receive_pending) begin
+      receive_valid   = 1'b1;
+      receive_pending = 1'b0;
+    end
   endfunction
 
   function automatic void flush_core();
     entry_board.delete();
     restore_board.delete();
     resolve_index = 0;
-    foreach (cache_valid[i]) begin
+    foreach (cache_valid[i])
       cache_valid[i] = 1'b0;
-      cache_maybe[i] = 1'b0;
-    end
     foreach (store_written[i])
       store_written[i] = 1'b0;
+    foreach (link_claimed[i])
+      link_claimed[i] = 1'b0;
     fill_outstanding      = 1'b0;
     fill_stale            = 1'b0;
     fill_request_expected = 1'b0;
-    decision_pending      = 1'b0;
-    decision_lookup       = 1'b0;
-    foreach (race_old_valid[i])
-      race_old_valid[i] = 1'b0;
+    receive_valid         = 1'b0;
+    receive_pending       = 1'b0;
+    hit_state             = HIT_EMPTY;
+    frozen_next           = 1'b0;
+    out_valid             = 1'b0;
+    skid_valid            = 1'b0;
+    entry_gap             = 1'b0;
+    entry_gap_next        = 1'b0;
     foreach (counter_model[i])
       counter_model[i] = 0;
     prev_entry_show = -1;
+    core_known      = 1'b1;
   endfunction
 
   function automatic void accept_exit(input int c);
@@ -836,6 +930,16 @@ module ixu_tb;
       max_exit_wait = c - exit_offer_since;
     if (c >= window_start && c < window_end)
       window_exits++;
+
+    // Link cycle b+4, or b+5 when b+4 is claimed
+    if (frozen)
+      fail("exit taken while the pipeline is frozen");
+    else if (!link_claimed[slot(pipe_time + 4)])
+      claim_link(pipe_time + 4, 1);
+    else if (!link_claimed[slot(pipe_time + 5)])
+      claim_link(pipe_time + 5, 1);
+    else
+      fail($sformatf("exit taken with link cycles %0d and %0d both claimed", c + 4, c + 5));
   endfunction
 
   function automatic void accept_entry(input int c);
@@ -851,59 +955,24 @@ module ixu_tb;
     store_written[trv_ent_data[351:344]] = 1'b1;
     count_event(COUNT_ENTRIES);
     note($sformatf("entry ray %0d instance %h", trv_ent_data[351:344], trv_ent_data[343:320]));
+    if (frozen)
+      fail("entry taken while the pipeline is frozen");
     entry_board.push_back(record);
-    resolve_entries();
     entries_transferred++;
     last_entry_cycle = c;
     if (c >= window_start && c < window_end)
       window_entries++;
   endfunction
 
-  function automatic void fill_response_taken(input logic [407:0] data);
-    logic [23:0] instance_id;
-    logic [7:0]  index;
-    instance_id = data[407:384];
-    index       = instance_id[7:0];
-    note($sformatf("fill response %h (outstanding %b %h, stale %b)", instance_id, fill_outstanding,
+  // A response waits in the receive register for the next unfrozen cycle. It
+  // can answer only a request taken in an earlier cycle.
+  function automatic void fill_response_taken(input logic [407:0] data, input bit expected, input int c);
+    note($sformatf("fill response %h taken (outstanding %b %h, stale %b)", data[407:384], fill_outstanding,
                    fill_outstanding_id, fill_stale));
-
-    // A response close to an invalidate may be used or dropped, so its fate
-    // is settled by what the block does next. The old matrix never stays valid.
-    if (fill_outstanding && instance_id == fill_outstanding_id && invalidate_race &&
-        ((race_close_cycle < 0 && (invalidate_posted() || last_stall_cycle >= cycle - 16)) ||
-         (fill_outstanding_cycle <= race_close_cycle &&
-          !(fill_outstanding_cycle < race_invalidate_cycle && cycle > race_close_cycle)))) begin
-      fill_outstanding = 1'b0;
-      fill_stale       = 1'b0;
-      decision_pending = 1'b1;
-      decision_lookup  = 1'b0;
-      decision_matrix  = data[383:0];
-      return;
-    end
-    if (fill_outstanding && instance_id == fill_outstanding_id && !fill_stale) begin
-      count_event(COUNT_FILLS);
-      fill_outstanding = 1'b0;
-      if (resolve_index < entry_board.size() && entry_board[resolve_index].waiting) begin
-        entry_board[resolve_index].waiting  = 1'b0;
-        entry_board[resolve_index].resolved = 1'b1;
-        entry_board[resolve_index].expected = entry_result(entry_board[resolve_index].data, data[383:0]);
-        resolve_index++;
-        if (ctrl_model[2]) begin
-          cache_valid[index]  = 1'b1;
-          cache_maybe[index]  = 1'b0;
-          cache_tag[index]    = instance_id[23:8];
-          cache_matrix[index] = data[383:0];
-        end
-        resolve_entries();
-      end
-    end else begin
-      count_event(COUNT_DROPS);
-      if (fill_outstanding && instance_id == fill_outstanding_id) begin
-        fill_outstanding      = 1'b0;
-        fill_stale            = 1'b0;
-        fill_request_expected = 1'b1;
-      end
-    end
+    receive_pending  = 1'b1;
+    receive_expected = expected;
+    receive_data     = data;
+    receive_cycle    = c;
   endfunction
 
   // ===========================================================================
@@ -934,46 +1003,10 @@ module ixu_tb;
       fail($sformatf("entry result with no entry in flight: %h", trv_res_data));
       return;
     end
-    if (!entry_board[0].resolved && entry_board[0].waiting && decision_pending) begin
-      decision_pending = 1'b0;
-      index            = entry_board[0].data[327:320];
-      if (decision_lookup) begin
-        count_event(COUNT_HITS);
-        if (!decision_old)
-          cache_valid[index] = 1'b1;
-        cache_maybe[index]    = 1'b0;
-        fill_request_expected = 1'b0;
-        race_used++;
-      end else begin
-        race_used++;
-        count_event(COUNT_FILLS);
-        race_old_valid[index]  = 1'b1;
-        race_old_tag[index]    = entry_board[0].data[343:328];
-        race_old_matrix[index] = decision_matrix;
-
-        // The new matrix may stay valid in the line, the old one never
-        if (ctrl_model[2] && decision_matrix === memory_matrices[int'(entry_board[0].data[343:320])]) begin
-          cache_maybe[index]  = 1'b1;
-          cache_valid[index]  = 1'b0;
-          cache_tag[index]    = entry_board[0].data[343:328];
-          cache_matrix[index] = decision_matrix;
-        end
-      end
-      entry_board[0].waiting  = 1'b0;
-      entry_board[0].resolved = 1'b1;
-      entry_board[0].expected = entry_result(entry_board[0].data, decision_matrix);
-      resolve_index++;
-      resolve_entries();
-    end
     record = entry_board[0];
     if (!record.resolved) begin
       fail($sformatf("entry result for ray %0d (transfer cycle %0d) came while the model waits for its fill: %h",
                      record.data[351:344], record.cycle, trv_res_data));
-      if (trv_res_ready) begin
-        void'(entry_board.pop_front());
-        fill_request_expected = 1'b0;
-        resolve_entries();
-      end
       return;
     end
     if (trv_res_data !== record.expected)
@@ -1050,6 +1083,13 @@ module ixu_tb;
     bit fresh;
     link_new[slot(c)]    = 1'b0;
     link_source[slot(c)] = -1;
+    if (core_known && c >= 2) begin
+      if (trv_res_valid !== out_valid)
+        fail_level(12, 1, $sformatf("trv_res_valid %b where the schedule gives %b", trv_res_valid, out_valid));
+      else if (out_valid && trv_res_data[329] !== 1'(out_kind))
+        fail_level(12, 1, $sformatf("%s on the link where the schedule gives %s",
+                                    trv_res_data[329] ? "restore" : "entry result", out_kind ? "a restore" : "an entry result"));
+    end
     if (c < 2 || trv_res_valid !== 1'b1)
       return;
     fresh = !(prev_res_valid && !prev_res_ready && !core_low(c - 2));
@@ -1073,18 +1113,6 @@ module ixu_tb;
       return;
     last_request_show = c;
     note($sformatf("fill request %h shown", fil_req_inst));
-    if (decision_pending) begin
-      decision_pending      = 1'b0;
-      fill_request_expected = 1'b1;
-      if (decision_lookup) begin
-        count_event(COUNT_MISSES);
-        cache_maybe[fil_req_inst[7:0]] = 1'b0;
-        race_dropped++;
-      end else begin
-        race_dropped++;
-        count_event(COUNT_DROPS);
-      end
-    end
     if ($isunknown(fil_req_inst))
       fail("fill request instance unknown");
     else if (fill_outstanding)
@@ -1097,6 +1125,7 @@ module ixu_tb;
   endfunction
 
   function automatic void check_core_levels(input int c, input bit ready_low, input bit valid_low);
+    bit expected;
     if (c >= 1) begin
       if ($isunknown({trv_ent_ready, trv_ext_ready, fil_rsp_ready}))
         fail_level(0, 1, $sformatf("core ready unknown: ent %b ext %b fil_rsp %b", trv_ent_ready, trv_ext_ready,
@@ -1130,6 +1159,21 @@ module ixu_tb;
       fail_level(4, 1, "trv_ent_ready high with entry enable 0");
     if (ctrl_settled() && !ctrl_model[1] && trv_ext_ready === 1'b1)
       fail_level(5, 1, "trv_ext_ready high with exit enable 0");
+
+    // Readies against the schedule
+    if (core_known && cfg_known && c >= 3 && !ready_low) begin
+      expected = ctrl_history[slot(c - 1)][1] && !frozen && !entry_gap &&
+                 !(link_claimed[slot(pipe_time + 4)] && link_claimed[slot(pipe_time + 5)]);
+      if (trv_ext_ready !== expected)
+        fail_level(13, 1, $sformatf("trv_ext_ready %b where the schedule gives %b (exit enable %b, frozen %b, entry before %b, b+4 %b, b+5 %b claimed)",
+                                    trv_ext_ready, expected, ctrl_history[slot(c - 1)][1], frozen, entry_gap,
+                                    link_claimed[slot(pipe_time + 4)], link_claimed[slot(pipe_time + 5)]));
+      if (frozen && trv_ent_ready !== 1'b0)
+        fail_level(14, 1, "trv_ent_ready high while the pipeline is frozen");
+      if (fil_rsp_ready !== !receive_valid)
+        fail_level(15, 1, $sformatf("fil_rsp_ready %b with the receive register %s", fil_rsp_ready,
+                                    receive_valid ? "full" : "free"));
+    end
 
     // Readies one cycle after the logic leaves reset
     if (c == core_rise_cycle + 2) begin
@@ -1218,6 +1262,7 @@ module ixu_tb;
   // The fill source is reset with core_rst_n and then drops all it holds.
   function automatic void fill_agent(input int c);
     fill_job_t job;
+    bit        outstanding_before;
     if (core_low(c - 1)) begin
       fill_jobs.delete();
       fill_inject.delete();
@@ -1228,6 +1273,7 @@ module ixu_tb;
     end
 
     // Request side
+    outstanding_before = fill_outstanding;
     fil_req_ready = !fill_request_block && $urandom_range(99, 0) < fill_request_pct;
     if (fil_req_valid === 1'b1 && fil_req_ready) begin
       fill_outstanding       = 1'b1;
@@ -1258,7 +1304,7 @@ module ixu_tb;
     fil_rsp_valid = response_active;
     fil_rsp_data  = response_data;
     if (response_active && fil_rsp_ready === 1'b1) begin
-      fill_response_taken(response_data);
+      fill_response_taken(response_data, outstanding_before, c);
       response_active = 1'b0;
       last_progress = c;
     end
@@ -1281,6 +1327,9 @@ module ixu_tb;
       void'($urandom(seed));
       seeded = 1'b1;
     end
+    frozen = frozen_next;
+    frozen_seen[slot(c)]    = frozen;
+    ctrl_history[slot(c)] = ctrl_model;
 
     // Reset pin
     core_rst_n = !core_reset_request;
@@ -1317,8 +1366,11 @@ module ixu_tb;
       last_progress  = c;
     end
 
-    // Fill links
+    // Fill links and the schedule
     fill_agent(c);
+    if (!frozen)
+      entry_gap_next = entry_xfer;
+    schedule_step(c);
 
     // Stall cycles
     stalled = trv_res_valid === 1'b1 && !trv_res_ready;
@@ -1341,6 +1393,7 @@ module ixu_tb;
     prev_req_ready  = fil_req_ready;
     prev_req_inst   = fil_req_inst;
     prev_entry_xfer = entry_xfer;
+    entry_gap       = entry_gap_next;
 
     // Work in flight is dropped after the one genuine cycle
     if (core_low(c - 1) && !core_low(c - 2))
@@ -1349,7 +1402,8 @@ module ixu_tb;
     core_quiet = entry_offers.size() == 0 && !entry_offering && exit_offers.size() == 0 &&
                  !exit_offering && !auto_entry && !auto_exit && entry_board.size() == 0 &&
                  restore_board.size() == 0 && trv_res_valid !== 1'b1 && fil_req_valid !== 1'b1 &&
-                 !fill_outstanding && !fill_request_expected && !decision_pending && fill_jobs.size() == 0 &&
+                 !fill_outstanding && !fill_request_expected && !receive_valid && !receive_pending &&
+                 fill_jobs.size() == 0 &&
                  !response_active && fill_inject.size() == 0;
 
     // Watchdog
@@ -1372,13 +1426,8 @@ module ixu_tb;
     if (op.addr == ADDR_CTRL) begin
       ctrl_model        = op.data[3:0];
       ctrl_change_cycle = cycle;
-      if (op.data[4]) begin
-        invalidate_model();
-        if (invalidate_race) begin
-          race_invalidate_cycle = cycle;
-          race_close_cycle      = cycle + SETTLE;
-        end
-      end
+      if (op.data[4])
+        invalidate_cycle = cycle + 2;
     end else if (op.addr >= ADDR_COUNTERS && op.addr <= ADDR_COUNTERS + 8'h1C && op.addr[1:0] == 0) begin
       counter_model[(op.addr - ADDR_COUNTERS) / 4] = 0;
     end
@@ -1547,11 +1596,15 @@ module ixu_tb;
       entry_seen[i]   = 1'b0;
       exit_refused[i] = 1'b0;
       exit_enabled[i] = 1'b0;
+      link_claimed[i] = 1'b0;
+      link_kind[i]    = 0;
+      issue_seen[i]   = 1'b0;
+      hit_check_seen[i] = 1'b0;
+      frozen_seen[i]  = 1'b0;
+      ctrl_history[i] = 4'hF;
     end
     foreach (cache_valid[i]) begin
       cache_valid[i]   = 1'b0;
-      cache_maybe[i]   = 1'b0;
-      race_old_valid[i] = 1'b0;
       cache_tag[i]     = '0;
       cache_matrix[i]  = '0;
       store_written[i] = 1'b0;
@@ -1563,11 +1616,27 @@ module ixu_tb;
       level_fail_last[i] = -100;
   end
 
+  function automatic logic [439:0] output_pins();
+    return {trv_ent_ready, trv_ext_ready, trv_res_valid, trv_res_data, fil_req_valid, fil_req_inst, fil_rsp_ready,
+            axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, scan_out};
+  endfunction
+
+  // Inputs change a quarter period after the falling edge, away from both
+  // edges, and the outputs sampled then must still hold just before the
+  // rising edge. A register clocked on the falling edge shows in either.
+  logic [439:0] sampled_pins;
+
   always @(negedge core_clk) begin
+    #(period_ns / 4.0);
     cycle = cycle + 1;
+    sampled_pins = output_pins();
     core_step();
     if (cfg_clk == 1'b0)
       cfg_step();
+    #(period_ns / 5.0);
+    if (output_pins() !== sampled_pins)
+      fail_level(16, 1, $sformatf("outputs changed between the sample and the rising edge: %h",
+                                  output_pins() ^ sampled_pins));
   end
 
   // ===========================================================================
@@ -2604,20 +2673,12 @@ module ixu_tb;
   // Run: fillrace
   // ===========================================================================
 
-  task automatic start_race();
-    invalidate_race       = 1'b1;
-    race_close_cycle      = -1;
-    race_invalidate_cycle = -1;
-    foreach (race_old_valid[i])
-      race_old_valid[i] = 1'b0;
-  endtask
-
   // Release the held fill response at a fixed cycle and write the invalidate
   // at an offset from it, with the memory changed just before the write.
-  task automatic race_window(input int offset, input bit stall, input logic [23:0] target);
+  task automatic race_window(input int offset, input bit stall, input logic [23:0] target, input int phase = 0);
     int release_cycle;
 
-    release_cycle = current_cycle() + 12;
+    release_cycle = current_cycle() + 12 + phase;
     if (stall) begin
       offer_exit(8'd2, release_cycle - 10);
       offer_exit(8'd3, release_cycle - 10);
@@ -2640,7 +2701,6 @@ module ixu_tb;
     end
     result_ready_mode = 0;
     wait_quiet("invalidate race");
-    invalidate_race = 1'b0;
 
     // The line must not hold the matrix from before the invalidate
     offer_entry(8'd5, target);
@@ -2655,29 +2715,29 @@ module ixu_tb;
     fill_latency_low  = 1;
     fill_latency_high = 1;
 
-    // Invalidate near the fill response of a lone miss
+    // Invalidate near the fill response of a lone miss, in both cfg_clk phases
     for (int stall = 0; stall < 2; stall++)
-      for (int offset = -8; offset <= 6; offset++) begin
-        target = 24'hA1_0000 + 24'((offset + 8) * 24'h0000_0101 + stall * 24'h0000_8000);
-        void'(memory_matrix(target));
-        start_race();
-        fill_release = 0;
-        offer_entry(8'd1, target);
-        wait_outstanding("invalidate race");
-        race_window(offset, stall[0], target);
-      end
+      for (int phase = 0; phase < 2; phase++)
+        for (int offset = -8; offset <= 6; offset++) begin
+          target = 24'hA1_0000 + 24'((offset + 8) * 24'h0000_0101 + stall * 24'h0000_8000 + phase * 24'h0000_4000);
+          void'(memory_matrix(target));
+          fill_release = 0;
+          offer_entry(8'd1, target);
+          wait_outstanding("invalidate race");
+          race_window(offset, stall[0], target, phase);
+        end
 
     // Invalidate while a hit behind the replayed miss waits for the issue pace
-    for (int offset = 2; offset <= 12; offset++) begin
-      target = 24'hA3_0000 + 24'(offset * 24'h0000_0107);
-      void'(memory_matrix(target));
-      start_race();
-      fill_release = 0;
-      offer_entry(8'd20, target);
-      offer_entry(8'd21, target);
-      wait_outstanding("held hit");
-      race_window(offset, 1'b0, target);
-    end
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -6; offset <= 4; offset++) begin
+        target = 24'hA3_0000 + 24'((offset + 6) * 24'h0000_0107 + phase * 24'h0000_4000);
+        void'(memory_matrix(target));
+        fill_release = 0;
+        offer_entry(8'd20, target);
+        offer_entry(8'd21, target);
+        wait_outstanding("held hit");
+        race_window(offset, 1'b0, target, phase);
+      end
 
     // Entry behind a waiting entry of the same instance, after an invalidate
     for (int latency = 1; latency <= 3; latency++)
@@ -2715,8 +2775,24 @@ module ixu_tb;
       offer_entry(8'd15, target, current_cycle() + 2 + gap);
       wait_quiet("behind a miss after reset");
     end
-    $display("fillrace: %0d fill responses or lookups near an invalidate settled as misses, %0d as used",
-             race_dropped, race_used);
+
+    // Every case at the edge of the invalidate's cycle must have been reached
+    for (int offset = -4; offset <= 4; offset++)
+      if (race_offsets.exists(offset) || race_offsets.exists(100 + offset))
+        $display("fillrace: invalidate %0d cycles after the fill response: %0d stale, %0d used", offset,
+                 race_offsets.exists(offset) ? race_offsets[offset] : 0,
+                 race_offsets.exists(100 + offset) ? race_offsets[100 + offset] : 0);
+    for (int offset = -3; offset <= 3; offset++)
+      if (hit_offsets.exists(offset))
+        $display("fillrace: hit check %0d cycles after the invalidate: %0d", offset, hit_offsets[offset]);
+    for (int offset = -2; offset <= 1; offset++)
+      if (!race_offsets.exists(offset))
+        fail($sformatf("fillrace: no stale response with the invalidate %0d cycles after it", offset));
+    if (!race_offsets.exists(102))
+      fail("fillrace: no response used with the invalidate 2 cycles after it");
+    for (int offset = -1; offset <= 1; offset++)
+      if (!hit_offsets.exists(offset))
+        fail($sformatf("fillrace: no hit check %0d cycles after an invalidate", offset));
     check_counters("fillrace");
   endtask
 
