@@ -15,4 +15,10 @@ CHECK_SIM      := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_T
 CHECK_ACTIVITY := $(CHECK_SIM) --activity {activity} --activity-scope {scope} --activity-from {start_ps}
 CHECK_STA      := sta -no_init -no_splash -exit {script}
 
-CHECK_ENV = SIM_COMMAND='$(CHECK_SIM)' ACTIVITY_COMMAND='$(CHECK_ACTIVITY)' STA_COMMAND='$(CHECK_STA)'
+# The block starts from a random state drawn from the run's seed. Its own
+# assertions wait for a reset from an initial block, which that start
+# overrides, so they are left out of these runs.
+CHECK_PROBE    := $(CHECK_SIM) --two-state=random:{seed} --two-state-module ixu --two-state-no-assert
+
+CHECK_ENV = SIM_COMMAND='$(CHECK_SIM)' ACTIVITY_COMMAND='$(CHECK_ACTIVITY)' STA_COMMAND='$(CHECK_STA)' \
+            PROBE_COMMAND='$(CHECK_PROBE)'
