@@ -151,6 +151,7 @@ early: stitch
 
 include scripts/checks.mk
 include tools/equivalence.mk
+include tb/probe.mk
 
 # ------------------------------------------------------------------------------
 # Model, continuous integration and sign-off
@@ -173,7 +174,7 @@ check-flow: final
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --pending signoff/pending
 
 # The steps of one CI run, in order. .ci/run runs each and counts them.
-CI_STEPS := reference function final check-flow check-floorplan early equivalence \
+CI_STEPS := reference function check-probe final check-flow check-floorplan early equivalence \
             check-gating check-vt check-fourstate check-scan
 
 ci:

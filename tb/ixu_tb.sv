@@ -149,12 +149,16 @@ module ixu_tb;
   bit    trace       = 1'b0;
 
   // Reset requests and pin history
+  bit low_before_start   = 1'b1;
   bit core_reset_request = 1'b1;
   bit cfg_reset_request  = 1'b1;
   bit core_pin_low [RING];
   bit cfg_pin_low  [RING];
   int core_fall_cycle = 0;
   int core_rise_cycle = -100;
+  int cfg_fall_cycle  = 0;
+  int cfg_rise_cycle  = -100;
+  int last_cfg_step   = 0;
 
   // Traversal offers
   entry_offer_t entry_offers [$];
@@ -257,6 +261,7 @@ module ixu_tb;
   bit           axi_complete [int];
   bit           axi_aborted  [int];
   logic [31:0]  axi_result   [int];
+  int           axi_taken    [int];
   bit           write_active  = 1'b0;
   bit           address_done  = 1'b0;
   bit           data_done     = 1'b0;
@@ -348,18 +353,18 @@ module ixu_tb;
 
   function automatic bit core_low(input int c);
     if (c <= 0)
-      return 1'b1;
+      return low_before_start;
     return core_pin_low[slot(c)];
   endfunction
 
   function automatic bit cfg_low(input int j);
     if (j <= 0)
-      return 1'b1;
+      return low_before_start;
     return cfg_pin_low[slot(j)];
   endfunction
 
   function automatic bit ctrl_settled();
-    return (cycle - ctrl_change_cycle > SETTLE) && !cfg_reset_request;
+    return (cycle - ctrl_change_cycle > SETTLE) && !cfg_reset_request && cfg_known;
   endfunction
 
   function automatic string counter_name(input int index);
@@ -1263,7 +1268,7 @@ module ixu_tb;
   function automatic void fill_agent(input int c);
     fill_job_t job;
     bit        outstanding_before;
-    if (core_low(c - 1)) begin
+    if (core_low(c - 1) || !core_known) begin
       fill_jobs.delete();
       fill_inject.delete();
       response_active = 1'b0;
@@ -1344,10 +1349,12 @@ module ixu_tb;
     // Result link ready
     trv_res_ready = pick_result_ready();
 
-    // Outputs
-    check_core_levels(c, ready_low, valid_low);
-    monitor_results(c);
-    monitor_fill_request(c);
+    // Outputs, once the core reset has acted
+    if (core_known) begin
+      check_core_levels(c, ready_low, valid_low);
+      monitor_results(c);
+      monitor_fill_request(c);
+    end
 
     // Traversal transfers, exit before a same-cycle entry
     drive_offers(c);
@@ -1370,10 +1377,11 @@ module ixu_tb;
     fill_agent(c);
     if (!frozen)
       entry_gap_next = entry_xfer;
-    schedule_step(c);
+    if (core_known)
+      schedule_step(c);
 
     // Stall cycles
-    stalled = trv_res_valid === 1'b1 && !trv_res_ready;
+    stalled = core_known && trv_res_valid === 1'b1 && !trv_res_ready;
     if (stalled) begin
       last_stall_cycle = c;
       count_event(COUNT_STALLS);
@@ -1384,7 +1392,8 @@ module ixu_tb;
     entry_seen[slot(c)]   = entry_xfer;
     exit_refused[slot(c)] = trv_ext_valid && !exit_xfer;
     exit_enabled[slot(c)] = ctrl_settled() && ctrl_model[1];
-    check_exit_refusal(c);
+    if (core_known)
+      check_exit_refusal(c);
 
     prev_res_valid  = trv_res_valid === 1'b1;
     prev_res_ready  = trv_res_ready;
@@ -1443,8 +1452,6 @@ module ixu_tb;
     int j;
     bit ready_low;
     bit valid_low;
-    bit address_xfer;
-    bit data_xfer;
 
     cfg_cycle = cfg_cycle + 1;
     j = cfg_cycle;
@@ -1452,12 +1459,23 @@ module ixu_tb;
     // Reset pin
     cfg_rst_n = !cfg_reset_request;
     cfg_pin_low[slot(j)] = cfg_reset_request;
+    if (cfg_reset_request && !cfg_low(j - 1))
+      cfg_fall_cycle = cycle;
+    if (!cfg_reset_request && cfg_low(j - 1))
+      cfg_rise_cycle = cycle;
     if (cfg_reset_request || cfg_low(j - 1))
       ctrl_change_cycle = cycle;
     ready_low = cfg_low(j - 1) || cfg_low(j - 2);
     valid_low = cfg_low(j - 2);
+    last_cfg_step = cycle;
+    cfg_checks(j, ready_low, valid_low);
+    axi_master(j);
+  endfunction
 
-    // Levels
+  // Levels and responses of the slave, once the cfg reset has acted
+  function automatic void cfg_checks(input int j, input bit ready_low, input bit valid_low);
+    if (!cfg_known)
+      return;
     if ($isunknown({axi_awready, axi_wready, axi_arready}))
       fail_level(6, 2, $sformatf("AXI ready unknown: aw %b w %b ar %b", axi_awready, axi_wready, axi_arready));
     else if (ready_low && (axi_awready || axi_wready || axi_arready))
@@ -1476,15 +1494,27 @@ module ixu_tb;
     if (!cfg_low(j - 2) && prev_rvalid && !prev_rready)
       if (axi_rvalid !== 1'b1 || axi_rdata !== prev_rdata || axi_rresp !== prev_rresp)
         fail("read response changed before it was taken");
-
-    // Write response
     if (j >= 2 && axi_bvalid === 1'b1) begin
       if (!write_waiting)
         fail("axi_bvalid with no write outstanding");
       if (axi_bresp !== 2'b00)
         fail($sformatf("axi_bresp %b", axi_bresp));
-      b_seen++;
     end
+    if (j >= 2 && axi_rvalid === 1'b1) begin
+      if (!read_waiting)
+        fail("axi_rvalid with no read outstanding");
+      if (axi_rresp !== 2'b00)
+        fail($sformatf("axi_rresp %b", axi_rresp));
+    end
+  endfunction
+
+  function automatic void axi_master(input int j);
+    bit address_xfer;
+    bit data_xfer;
+
+    // Write response
+    if (j >= 2 && axi_bvalid === 1'b1 && write_waiting)
+      b_seen++;
     axi_bready = write_waiting ? (b_seen >= write_op.response_delay) : 1'($urandom);
     if (j >= 2 && axi_bvalid === 1'b1 && axi_bready && write_waiting) begin
       complete_op(write_op.id, 1'b0, '0);
@@ -1492,13 +1522,8 @@ module ixu_tb;
     end
 
     // Read response
-    if (j >= 2 && axi_rvalid === 1'b1) begin
-      if (!read_waiting)
-        fail("axi_rvalid with no read outstanding");
-      if (axi_rresp !== 2'b00)
-        fail($sformatf("axi_rresp %b", axi_rresp));
+    if (j >= 2 && axi_rvalid === 1'b1 && read_waiting)
       r_seen++;
-    end
     axi_rready = read_waiting ? (r_seen >= read_op.response_delay) : 1'($urandom);
     if (j >= 2 && axi_rvalid === 1'b1 && axi_rready && read_waiting) begin
       complete_op(read_op.id, 1'b0, axi_rdata);
@@ -1506,7 +1531,7 @@ module ixu_tb;
     end
 
     // Write address and data
-    if (!write_active && !write_waiting && write_queue.size() > 0) begin
+    if (!write_active && !write_waiting && write_queue.size() > 0 && cfg_known) begin
       write_op     = write_queue.pop_front();
       write_active = 1'b1;
       address_done = 1'b0;
@@ -1533,6 +1558,7 @@ module ixu_tb;
     if (data_xfer)
       data_done = 1'b1;
     if (write_active && address_done && data_done) begin
+      axi_taken[write_op.id] = cycle;
       write_active  = 1'b0;
       write_waiting = 1'b1;
       b_seen        = 0;
@@ -1541,7 +1567,7 @@ module ixu_tb;
     end
 
     // Read address
-    if (!read_active && !read_waiting && read_queue.size() > 0) begin
+    if (!read_active && !read_waiting && read_queue.size() > 0 && cfg_known) begin
       read_op     = read_queue.pop_front();
       read_active = 1'b1;
       read_age    = 0;
@@ -1554,6 +1580,7 @@ module ixu_tb;
       axi_arvalid = 1'b0;
     end
     if (axi_arvalid && axi_arready === 1'b1) begin
+      axi_taken[read_op.id] = cycle;
       read_active  = 1'b0;
       read_waiting = 1'b1;
       r_seen       = 0;
@@ -1579,6 +1606,7 @@ module ixu_tb;
         read_waiting = 1'b0;
       end
       ctrl_model = 4'hF;
+      cfg_known  = 1'b1;
     end
   endfunction
 
@@ -2290,6 +2318,269 @@ module ixu_tb;
     auto_entry = 1'b0;
     auto_exit  = 1'b0;
     check_counters("both resets");
+    reset_sweeps();
+  endtask
+
+  // ===========================================================================
+  // Reset sequences
+  // ===========================================================================
+
+  // An entry and an exit offered for the first cycle after a core reset must
+  // both be taken in it.
+  task automatic core_access(input string where);
+    int first;
+    first = current_cycle() + 2;
+    auto_entry = 1'b0;
+    auto_exit  = 1'b0;
+    offer_entry(8'd60, 24'hB1_0000 + 24'(first % 4096), first);
+    offer_exit(8'd61, first);
+    wait_until(first + 1);
+    if (last_entry_cycle != first || last_exit_cycle != first)
+      fail($sformatf("%s: entry taken in cycle %0d and exit in %0d, the core reset ended for cycle %0d", where,
+                     last_entry_cycle, last_exit_cycle, first));
+  endtask
+
+  // A cfg reset with a CTRL read and write posted while the pin is low. Both
+  // are offered from then on and must be taken in the first cfg_clk cycle
+  // after the reset.
+  task automatic cfg_reset_access(input int length, input logic [3:0] value, input string where);
+    int read_id;
+    int write_id;
+    int first;
+    cfg_reset_request = 1'b1;
+    wait_cycles(5);
+    read_id  = post_read(ADDR_CTRL);
+    write_id = post_write(ADDR_CTRL, 32'(value));
+    wait_cycles(2 * length - 5);
+    cfg_reset_request = 1'b0;
+    wait_op(read_id, "read after cfg reset");
+    wait_op(write_id, "write after cfg reset");
+    first = cfg_rise_cycle + 4;
+    if (!axi_taken.exists(read_id) || axi_taken[read_id] != first)
+      fail($sformatf("%s: CTRL read taken in cycle %0d, the cfg reset ended for cycle %0d", where,
+                     axi_taken.exists(read_id) ? axi_taken[read_id] : -1, first));
+    else if (axi_result[read_id] !== 32'h0000_000F)
+      fail($sformatf("%s: CTRL read %h after the cfg reset", where, axi_result[read_id]));
+    if (!axi_taken.exists(write_id) || axi_taken[write_id] != first)
+      fail($sformatf("%s: CTRL write taken in cycle %0d, the cfg reset ended for cycle %0d", where,
+                     axi_taken.exists(write_id) ? axi_taken[write_id] : -1, first));
+    wait_cycles(4);
+  endtask
+
+  task automatic both_resets_access(input string where);
+    fork
+      begin
+        pulse_core_reset(4);
+        core_access(where);
+      end
+      cfg_reset_access(4, 4'hF, where);
+    join
+  endtask
+
+  // A reset at minimum length falling in each core_clk cycle around an AXI
+  // transfer that crosses between the clocks: a counter or CTRL read (core to
+  // cfg), a CTRL write that reaches the core or a counter clear (cfg to core).
+  int sweep_offsets [string];
+
+  function automatic string transfer_name(input bit core_reset, input int kind);
+    string reset_name;
+    reset_name = core_reset ? "core" : "cfg";
+    case (kind)
+      0:       return {reset_name, " reset around a counter read"};
+      1:       return {reset_name, " reset around a CTRL read"};
+      2:       return {reset_name, " reset around a CTRL write"};
+      default: return {reset_name, " reset around a counter clear"};
+    endcase
+  endfunction
+
+  task automatic sweep_step(input bit core_reset, input int kind, input int offset);
+    int          post_cycle;
+    int          transfer;
+    int          fall;
+    int          id;
+    int          taken;
+    logic [31:0] count_before;
+    logic [31:0] seen;
+    string       name;
+
+    wait_quiet("reset sweep");
+    count_before     = counter_model[COUNT_ENTRIES];
+    post_cycle = current_cycle() + 6;
+    transfer   = post_cycle + ((post_cycle - last_cfg_step) % 2 == 0 ? 0 : 1) + (kind >= 2 ? 2 : 0);
+    fork
+      begin
+        wait_until(transfer + offset);
+        if (core_reset)
+          pulse_core_reset(4);
+        else
+          pulse_cfg_reset(4);
+      end
+      begin
+        wait_until(post_cycle);
+        case (kind)
+          0:       id = post_read(ADDR_COUNTERS);
+          1:       id = post_read(ADDR_CTRL);
+          2:       id = post_write(ADDR_CTRL, 32'h0000_001B);
+          default: id = post_write(ADDR_COUNTERS, 32'h0);
+        endcase
+      end
+    join
+    if (core_reset)
+      core_access("access after a core reset");
+    wait_op(id, "transfer across a reset");
+    wait_quiet("reset sweep access");
+
+    // Outcome by the cycles of the transfer and the falling pin
+    fall  = core_reset ? core_fall_cycle : cfg_fall_cycle;
+    taken = axi_taken.exists(id) ? axi_taken[id] : -1000;
+    name  = $sformatf("%s, pin falling %0d cycles after the transfer", transfer_name(core_reset, kind),
+                      fall - taken);
+    if (taken >= 0 && fall - taken >= -3 && fall - taken <= 4)
+      sweep_offsets[$sformatf("%0d %0d %0d", core_reset, kind, fall - taken)] = 1;
+    if (kind <= 1 && !axi_aborted[id]) begin
+      if (kind == 0)
+        seen = (core_reset && taken >= fall + 2) ? 32'h0 : count_before;
+      else
+        seen = 32'(ctrl_history[slot(taken)]);
+      if (axi_result[id] !== seen)
+        fail($sformatf("%s: read %h, expected %h", name, axi_result[id], seen));
+    end else if (kind == 3 && !core_reset && taken == fall) begin
+      // A write taken in the first cycle of a cfg reset may or may not act
+      axi_read(ADDR_COUNTERS, seen);
+      if (seen !== counter_model[COUNT_ENTRIES] && seen !== count_before + counter_model[COUNT_ENTRIES])
+        fail($sformatf("%s: ENTRIES read %0d", name, seen));
+      counter_model[COUNT_ENTRIES] = seen;
+    end
+    expect_register(ADDR_CTRL, 32'(ctrl_model), name);
+    check_counters(name);
+    write_ctrl(32'h0000_000F);
+  endtask
+
+  task automatic reset_sweeps();
+    set_pool(24'hB2_0000, 4, 24'h0000_0113);
+
+    // Each reset alone and both together in mid-traffic
+    auto_entry_pct    = 60;
+    auto_exit_pct     = 60;
+    result_ready_mode = 1;
+    result_ready_pct  = 70;
+    for (int k = 0; k < 3; k++) begin
+      auto_entry = 1'b1;
+      auto_exit  = 1'b1;
+      wait_cycles(100 + 7 * k);
+      case (k)
+        0: begin
+          pulse_core_reset(4);
+          core_access("core reset in traffic");
+        end
+        1: cfg_reset_access(4, 4'hF, "cfg reset in traffic");
+        default: both_resets_access("both resets in traffic");
+      endcase
+      auto_entry = 1'b0;
+      auto_exit  = 1'b0;
+      wait_quiet("resets in traffic");
+    end
+    result_ready_mode = 0;
+    check_counters("resets in traffic");
+
+    // Each reset in each cycle around the transfers between the clocks
+    fill_rays(0, 3);
+    for (int core_reset = 0; core_reset < 2; core_reset++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = -3; offset <= 4; offset++)
+          sweep_step(core_reset[0], kind, offset);
+    // The cfg pin falls at cfg_clk edges only, and no AXI transfer is taken
+    // while it is low.
+    for (int core_reset = 0; core_reset < 2; core_reset++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = -2; offset <= 2; offset++)
+          if ((core_reset || offset == 0 || offset == 2) &&
+              !sweep_offsets.exists($sformatf("%0d %0d %0d", core_reset, kind, offset)))
+            fail($sformatf("%s: the pin never fell %0d cycles after the transfer", transfer_name(core_reset[0], kind),
+                           offset));
+  endtask
+
+  // ===========================================================================
+  // Run: restart
+  // ===========================================================================
+
+  // The block runs from its power-up state with both pins high until the
+  // first reset falls a few cycles later. Nothing is judged in a domain
+  // before its reset has acted.
+  task automatic run_restart();
+    set_pool(24'hB0_0000, 4, 24'h0000_0105);
+    wait_cycles(2 + seed % 3);
+    case (seed % 3)
+      0: both_resets_access("both resets from power-up");
+      1: begin
+        cfg_reset_access(4, 4'hF, "cfg reset from power-up");
+        pulse_core_reset(4);
+        core_access("core reset after the cfg reset");
+      end
+      default: begin
+        // CTRL is unknown until the cfg reset, so the access waits for it
+        pulse_core_reset(4);
+        wait_cycles(3);
+        cfg_reset_access(4, 4'hF, "cfg reset after the core reset");
+        pulse_core_reset(4);
+        core_access("core reset after both");
+      end
+    endcase
+    wait_quiet("after power-up");
+    check_counters("after power-up");
+    warm_pool(100);
+    reset_sweeps();
+  endtask
+
+  // ===========================================================================
+  // Run: counters
+  // ===========================================================================
+
+  // Counters are preloaded through the probe bench, just below each bit
+  // boundary in turn and below the wrap at 2^32, then counted across it.
+  int unsigned preload_value   = 0;
+  bit          preload_request = 1'b0;
+
+  task automatic preload_counters(input int unsigned value);
+    int start;
+    wait_quiet("counter preload");
+    preload_value   = value;
+    preload_request = 1'b1;
+    start = current_cycle();
+    while (preload_request && current_cycle() - start < 10)
+      wait_cycles(1);
+    if (preload_request) begin
+      fail("counter preload not served: the counters run needs the probe bench");
+      finish_run();
+    end
+    foreach (counter_model[i])
+      counter_model[i] = value;
+  endtask
+
+  task automatic run_counters();
+    set_pool(24'hC0_0000, 4, 24'h0000_0107);
+    warm_pool(100);
+    fill_rays(0, 7);
+    for (int bit_index = 1; bit_index <= 32; bit_index++) begin
+      preload_counters(32'((64'd1 << bit_index) - 64'd2));
+
+      // At least two events of every counter
+      for (int k = 0; k < 3; k++) begin
+        offer_entry(8'(k), auto_pool[k]);
+        offer_exit(8'(k + 4));
+        offer_exit(8'(120 + 2 * bit_index + k));
+      end
+      offer_entry(8'd3, 24'hC1_0000 + 24'(bit_index * 2));
+      offer_entry(8'd4, 24'hC1_0001 + 24'(bit_index * 2));
+      fill_inject.push_back({24'hC2_0000 + 24'(bit_index), random_matrix()});
+      fill_inject.push_back({24'hC3_0000 + 24'(bit_index), random_matrix()});
+      result_ready_mode = 2;
+      wait_quiet("counter events");
+      result_ready_mode = 0;
+      if (counter_model[COUNT_STALLS] - ((64'd1 << bit_index) - 64'd2) < 2)
+        offer_entry(8'd5, auto_pool[3]);
+      check_counters($sformatf("counters across bit %0d", bit_index));
+    end
   endtask
 
   // ===========================================================================
@@ -2805,7 +3096,17 @@ module ixu_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    start_run();
+    if (test_name == "restart") begin
+      core_reset_request = 1'b0;
+      cfg_reset_request  = 1'b0;
+      core_rst_n         = 1'b1;
+      cfg_rst_n          = 1'b1;
+      core_known         = 1'b0;
+      cfg_known          = 1'b0;
+      low_before_start   = 1'b0;
+    end else begin
+      start_run();
+    end
     case (test_name)
       "workload":     run_workload();
       "latency":      run_latency();
@@ -2818,6 +3119,8 @@ module ixu_tb;
       "backpressure": run_backpressure();
       "random":       run_random();
       "fillrace":     run_fillrace();
+      "restart":      run_restart();
+      "counters":     run_counters();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet("end of run");
