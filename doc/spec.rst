@@ -950,10 +950,18 @@ results of section 3.8.
 --------------
 
 The self-checking testbench is written from the specification, not from the
-RTL. It keeps its own model of the block and compares every result in full,
-checks the latencies, the exit refusals, the fill requests and the AXI4-Lite
-responses in every cycle, and reads the counters at quiet points. Its twelve
-runs, 40 seconds together at most, are listed in the table.
+RTL. It keeps its own model of the block and compares every result in full.
+The model follows the pipeline of sections 3.3 to 3.7 cycle by cycle: the
+intake register, the hit stage, the fill receive register, the link slots,
+the output register, the skid buffer and the freeze. A CTRL write acts on the
+core in the cycles that the Baroghila-IXU Interface Specification, section 9,
+gives, so every race between an invalidate and a lookup or a fill has one
+outcome. The testbench checks ``trv_res_valid`` and the kind of each result,
+``trv_ext_ready``, ``fil_rsp_ready``, the latencies, the fill requests and the
+AXI4-Lite responses in every cycle, and reads the counters at quiet points.
+Inputs change a quarter period after the falling edge of core_clk, and every
+output is checked again just before the rising edge. Its twelve runs, the
+most that the sign-off command takes, are listed in the table.
 
 ====================  ===============================================================
 Run                   Content
@@ -973,7 +981,10 @@ invalidate            invalidate between a miss and its fill, unexpected and
 resets                core reset in each cycle around the entry, exit and fill
                       handshakes, cfg reset around the AXI4-Lite handshakes, both
                       together, all at minimum length, a fill matrix changed across
-                      a core reset
+                      a core reset, each reset alone and both together in
+                      mid-traffic, and each reset falling in each core_clk cycle
+                      around a counter read, a CTRL read, a CTRL write and a counter
+                      clear, with an access in the first cycle after each reset
 fpcorner              the reference model's lane and reciprocal vectors, zeros,
                       infinities, NaN, subnormals, overflow and cancellation
 axi                   every register, write to clear, unused offsets, wstrb,
@@ -984,16 +995,42 @@ backpressure          ``trv_res_ready`` low at random, in long stretches and for
 random (seed 2)       long random traffic with misses, stalls, core resets and CTRL
                       changes at quiet points
 random (seed 3)       as random (seed 2), with another seed
-fillrace              invalidate written from 8 cycles before to 6 cycles after a
-                      fill response, with and without a stall, an entry behind a
-                      waiting one after an invalidate or a core reset, misses of two
-                      instances back to back with an immediate fill source
+fillrace              invalidate reaching the core from before to after a fill
+                      response and a hit check, in both cfg_clk phases, with and
+                      without a stall, an entry behind a waiting one after an
+                      invalidate or a core reset, misses of two instances back to
+                      back with an immediate fill source
 ====================  ===============================================================
 
-A run of the sign-off command at commit afeb83f covered the lock, design,
-bench, coverage and mutant checks, and all five passed. The gate-level runs
-were not part of it. The bench's figures are given in the table
-against the specification's limits.
+A probe bench around the testbench adds the checks that no port shows. It
+checks the lanes' valid bits against the pass schedule of section 3.2 and the
+clock pin of every clock gate against the two clocks, fills every macro word
+at random and preloads the event counters. The simulator draws every flop of
+the block at random from the run's seed. Its runs are listed in the table,
+and ``make check-probe`` makes them in about 3 seconds.
+
+====================  ===============================================================
+Run                   Content
+====================  ===============================================================
+restart (seeds 1-6)   from the random power-up state, both resets together, the cfg
+                      reset then the core reset, or the core reset, the cfg reset
+                      and the core reset again, each at minimum length with an
+                      access in the first cycle after it, then the reset sequences
+                      of the resets run
+counters              every counter preloaded to 2^k - 2 for k = 1 to 32 and
+                      counted across bit k, and across the wrap at 2^32, read over
+                      AXI4-Lite
+backpressure, random, the testbench runs with the probe's checks
+resets
+====================  ===============================================================
+
+A run of the sign-off command at commit 8a5f6da covered the design, bench and
+coverage checks. The design check passed, and the bench failed on run
+fillrace alone (section 13.5), which also kept coverage from being measured.
+The same commit with the stale flag corrected as section 13.5 describes passed
+all three, with 99.6% of the lines and 98.7% of the branches covered. The gate-level runs
+were not part of either. The bench's figures are given in the table against
+the specification's limits.
 
 =====================================  ==================================  ============  ========
 Figure                                 Value                               Limit         Run
@@ -1084,21 +1121,47 @@ extracted parasitics.
 
 The weaknesses below are known and open.
 
-* Three mutants survived the passing mutant run. One sets step[1] in the
-  ``step != 0`` test of ``u_issue``. It changes only the lanes' valid bits,
-  which nothing reads, so no output changes, but the command's proof did not
-  finish and it counts as a survivor. One inverts the clock into one clock
-  gate, which shows only with delays and not in the zero-delay simulation.
-  One affects bit 28 of a 32-bit event counter, which needs 2^28 events. No
-  run catches them yet.
-* The bench's model lets the core-side effect of an invalidate lag its AXI4-Lite
-  write by up to eight core_clk cycles, against the two cycles of the
-  Baroghila-IXU Interface Specification, section 9. Inside that margin it
-  cannot tell a stale issue from a timely one.
+* Run fillrace fails on the RTL. When the invalidate reaches the core in the
+  cycle in which a matching fill response is used (the cycle after its
+  transfer, without a stall), that response is dropped as section 3.3 gives,
+  but the stale flag stays set, so the response to the new request is dropped
+  too and a third request goes out. In the first failing case the write ends
+  in cycle 1574, the response for instance a14404 is taken in 1575 and
+  dropped in 1576, and the response to the second request, taken in 1578, is
+  dropped in 1579 where it should be used. The entry's result comes 3 cycles
+  late and DROPS counts one more. The flag is set from ``outstanding`` in the
+  cycle of the answer, and excluding the answering cycle corrects it. The run
+  is listed in ``tb/pending``, and coverage and mutants cannot be measured
+  by the sign-off command while it fails.
+* Three mutants survive the sign-off mutant check, because no port shows them
+  in zero-delay simulation and the sign-off benches may not reach inside the
+  design. One sets step[1] in the ``step != 0`` test of ``u_issue``, which
+  keeps the lanes' valid bits high. Synthesis keeps the three ``lane_valid``
+  flip-flops and the 21 valid flip-flops of the lanes, which enable the 24
+  lane clock gates, so the mutant opens every lane gate in every cycle and
+  costs only power. One inverts the clock into the gate of result stage 13,
+  whose registers then take the same values half a cycle early. One holds bit
+  28 of the MISSES counter's increment at 0, which needs 2^28 events. The
+  probe bench catches all three (lane valid bits, clock pins of the gates and
+  counter preload), each seen on a copy of the RTL with the mutant planted.
+* The probe runs start from a random state with both pins high for two to four
+  cycles before the first reset, and the core runs meanwhile. A register
+  that settles by itself in those cycles, such as the issue pacing counter,
+  is not tested from a random value: a copy without the counter's reset
+  passed all ten probe runs.
+* The block's own assertions in ``ixu_result`` wait for a reset through a
+  register that an initial block clears and the clock also writes. From a
+  random start they fire before the first reset, so the probe runs leave them
+  out.
 * ``scan_out`` is not checked by the testbench, because the chains exist only
   after stitching. The project's scan shift check covers them on the final
   netlist, without delays and without a capture cycle.
-* Counter wrap at 2^32 is not checked.
+* Counter wrap at 2^32 and the carry through every counter bit are checked
+  by the probe bench only, with the counters preloaded.
+* ``trv_ent_ready`` is checked for its two properties of the Baroghila-IXU
+  Interface Specification, section 5, and low during a freeze, not cycle by
+  cycle. The cycle of a fill request after its miss is not checked, because
+  the specification leaves it open.
 * Only three lanes are simulated. One and two lanes are covered by the
   protocol models alone, and the hit-stage admission rule of section 3.3 by
   the testbench alone (section 3.8).

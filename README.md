@@ -71,7 +71,7 @@ verdict is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model checks, the function checks of sign-off, the flow to GDS, the flow results against `signoff/pending`, the floorplan, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks |
+| `make ci` | the test command: reference model checks, the function checks of sign-off, the probe bench runs (`make check-probe`), the flow to GDS, the flow results against `signoff/pending`, the floorplan, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks |
 | `make final` | synthesis, floorplan, power grid, scan, placement, stitching, clock trees, routing, finish and GDS (`build/ixu/`) |
 | `make signoff` | the flow, the whole sign-off run and the project's own checks |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
