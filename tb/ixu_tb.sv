@@ -2437,6 +2437,10 @@ module ixu_tb;
                       fall - taken);
     if (taken >= 0 && fall - taken >= -3 && fall - taken <= 4)
       sweep_offsets[$sformatf("%0d %0d %0d", core_reset, kind, fall - taken)] = 1;
+
+    // A transfer held off by the cfg reset is the access in its first cycle after
+    if (!core_reset && taken > fall && taken != cfg_rise_cycle + 4)
+      fail($sformatf("%s: taken in cycle %0d, the cfg reset ended for cycle %0d", name, taken, cfg_rise_cycle + 4));
     if (kind <= 1 && !axi_aborted[id]) begin
       if (kind == 0)
         seen = (core_reset && taken >= fall + 2) ? 32'h0 : count_before;
