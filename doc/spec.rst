@@ -1024,7 +1024,7 @@ backpressure, random, the testbench runs with the probe's checks
 resets
 ====================  ===============================================================
 
-A run of the sign-off command at commit 8a5f6da covered the design, bench and
+A run of the sign-off command at commit 501fed0 covered the design, bench and
 coverage checks. The design check passed, and the bench failed on run
 fillrace alone (section 13.5), which also kept coverage from being measured.
 The same commit with the stale flag corrected as section 13.5 describes passed
