@@ -149,12 +149,16 @@ module ixu_tb;
   bit    trace       = 1'b0;
 
   // Reset requests and pin history
+  bit low_before_start   = 1'b1;
   bit core_reset_request = 1'b1;
   bit cfg_reset_request  = 1'b1;
   bit core_pin_low [RING];
   bit cfg_pin_low  [RING];
   int core_fall_cycle = 0;
   int core_rise_cycle = -100;
+  int cfg_fall_cycle  = 0;
+  int cfg_rise_cycle  = -100;
+  int last_cfg_step   = 0;
 
   // Traversal offers
   entry_offer_t entry_offers [$];
@@ -205,19 +209,43 @@ module ixu_tb;
   int           fill_latency_high     = 4;
   int           fill_requests_seen    = 0;
   int           fill_outstanding_cycle = 0;
-  bit           invalidate_race       = 1'b0;
-  int           race_close_cycle      = -1;
-  int           race_invalidate_cycle = -1;
-  bit           decision_pending      = 1'b0;
-  bit           decision_lookup       = 1'b0;
-  bit           decision_old          = 1'b0;
-  bit           cache_maybe [256];
-  bit           race_old_valid  [256];
-  logic [15:0]  race_old_tag    [256];
-  logic [383:0] race_old_matrix [256];
-  int           race_dropped          = 0;
-  int           race_used             = 0;
-  logic [383:0] decision_matrix       = '0;
+
+  // Schedule model: the hit stage, the fill receive register, the link
+  // slots and the output register with its skid buffer, in core_clk cycles
+  localparam int HIT_EMPTY  = 0;
+  localparam int HIT_LOOKUP = 1;
+  localparam int HIT_WAIT   = 2;
+  localparam int HIT_BUSY   = 3;
+
+  bit           core_known        = 1'b1;
+  bit           cfg_known         = 1'b1;
+  bit           frozen            = 1'b0;
+  bit           frozen_next       = 1'b0;
+  int           pipe_time         = 0;
+  int           hit_state         = HIT_EMPTY;
+  int           issue_time        = 0;
+  bit           lookup_valid      = 1'b0;
+  bit           receive_valid     = 1'b0;
+  bit           receive_pending   = 1'b0;
+  int           receive_cycle     = 0;
+  bit           receive_expected  = 1'b0;
+  logic [407:0] receive_data      = '0;
+  bit           link_claimed [RING];
+  int           link_kind    [RING];
+  bit           out_valid         = 1'b0;
+  int           out_kind          = 0;
+  bit           skid_valid        = 1'b0;
+  int           skid_kind         = 0;
+  bit           entry_gap         = 1'b0;
+  bit           entry_gap_next    = 1'b0;
+  bit           frozen_seen  [RING];
+  logic [3:0]   ctrl_history [RING];
+  bit           rsp_ready_expected = 1'b0;
+  int           invalidate_cycle  = -1;
+  bit           issue_seen   [RING];
+  bit           hit_check_seen [RING];
+  int           race_offsets [int];
+  int           hit_offsets  [int];
 
   // Registers and counters
   logic [3:0]  ctrl_model        = 4'hF;
@@ -233,6 +261,7 @@ module ixu_tb;
   bit           axi_complete [int];
   bit           axi_aborted  [int];
   logic [31:0]  axi_result   [int];
+  int           axi_taken    [int];
   bit           write_active  = 1'b0;
   bit           address_done  = 1'b0;
   bit           data_done     = 1'b0;
@@ -324,18 +353,18 @@ module ixu_tb;
 
   function automatic bit core_low(input int c);
     if (c <= 0)
-      return 1'b1;
+      return low_before_start;
     return core_pin_low[slot(c)];
   endfunction
 
   function automatic bit cfg_low(input int j);
     if (j <= 0)
-      return 1'b1;
+      return low_before_start;
     return cfg_pin_low[slot(j)];
   endfunction
 
   function automatic bit ctrl_settled();
-    return (cycle - ctrl_change_cycle > SETTLE) && !cfg_reset_request;
+    return (cycle - ctrl_change_cycle > SETTLE) && !cfg_reset_request && cfg_known;
   endfunction
 
   function automatic string counter_name(input int index);
@@ -687,133 +716,203 @@ module ixu_tb;
   // Core-side model
   // ===========================================================================
 
-  function automatic void resolve_entries();
+  function automatic void claim_link(input int link_time, input int kind);
+    if (link_claimed[slot(link_time)])
+      fail($sformatf("link cycle %0d claimed twice", link_time));
+    link_claimed[slot(link_time)] = 1'b1;
+    link_kind[slot(link_time)]    = kind;
+  endfunction
+
+  // The entry in the hit stage is issued with its matrix in this cycle
+  function automatic void issue_entry(input logic [383:0] matrix, input bit hit);
+    entry_board[resolve_index].resolved       = 1'b1;
+    entry_board[resolve_index].waiting        = 1'b0;
+    entry_board[resolve_index].hit            = hit;
+    entry_board[resolve_index].resolved_cycle = cycle;
+    entry_board[resolve_index].expected       = entry_result(entry_board[resolve_index].data, matrix);
+    resolve_index++;
+    hit_state  = HIT_BUSY;
+    issue_time = pipe_time;
+    claim_link(pipe_time + ENTRY_LATENCY - 2, 0);
+  endfunction
+
+  function automatic void hit_check(input bit cache_enable);
     logic [23:0] instance_id;
     logic [7:0]  index;
-    while (resolve_index < entry_board.size()) begin
-      if (entry_board[resolve_index].waiting)
-        return;
-      instance_id = entry_board[resolve_index].data[343:320];
-      index       = instance_id[7:0];
-
-      // A line that a race may have left valid: settled by a request or a result
-      if (ctrl_model[2] && cache_maybe[index] && cache_tag[index] == instance_id[23:8]) begin
-        note($sformatf("lookup of instance %h: hit or miss", instance_id));
-        entry_board[resolve_index].waiting = 1'b1;
-        fill_request_expected = 1'b1;
-        decision_pending      = 1'b1;
-        decision_lookup       = 1'b1;
-        decision_old          = 1'b0;
-        decision_matrix       = cache_matrix[index];
-        return;
-      end
-
-      // A line valid before an invalidate that may not have acted yet
-      if (invalidate_race && !(ctrl_model[2] && cache_valid[index] && cache_tag[index] == instance_id[23:8]) &&
-          race_old_valid[index] && race_old_tag[index] == instance_id[23:8] &&
-          (race_close_cycle < 0 || entry_board[resolve_index].cycle <= race_close_cycle)) begin
-        note($sformatf("lookup of instance %h: old hit or miss", instance_id));
-        entry_board[resolve_index].waiting = 1'b1;
-        fill_request_expected = 1'b1;
-        decision_pending      = 1'b1;
-        decision_lookup       = 1'b1;
-        decision_old          = 1'b1;
-        decision_matrix       = race_old_matrix[index];
-        return;
-      end
-      note($sformatf("lookup of instance %h: %s", instance_id,
-                     (ctrl_model[2] && cache_valid[index] && cache_tag[index] == instance_id[23:8]) ? "hit" : "miss"));
-      if (ctrl_model[2] && cache_valid[index] && cache_tag[index] == instance_id[23:8]) begin
-        entry_board[resolve_index].hit            = 1'b1;
-        entry_board[resolve_index].resolved       = 1'b1;
-        entry_board[resolve_index].resolved_cycle = cycle;
-        entry_board[resolve_index].expected = entry_result(entry_board[resolve_index].data,
-                                                           cache_matrix[index]);
-        count_event(COUNT_HITS);
-        resolve_index++;
-      end else begin
-        entry_board[resolve_index].waiting = 1'b1;
-        fill_request_expected = 1'b1;
-        count_event(COUNT_MISSES);
-        return;
-      end
+    instance_id = entry_board[resolve_index].data[343:320];
+    index       = instance_id[7:0];
+    hit_check_seen[slot(cycle)] = 1'b1;
+    if (invalidate_cycle >= 0 && cycle - invalidate_cycle >= 0 && cycle - invalidate_cycle <= 3)
+      hit_offsets[cycle - invalidate_cycle]++;
+    note($sformatf("lookup of instance %h: %s", instance_id,
+                   (cache_enable && lookup_valid && cache_tag[index] == instance_id[23:8]) ? "hit" : "miss"));
+    if (cache_enable && lookup_valid && cache_tag[index] == instance_id[23:8]) begin
+      count_event(COUNT_HITS);
+      issue_entry(cache_matrix[index], 1'b1);
+    end else begin
+      count_event(COUNT_MISSES);
+      entry_board[resolve_index].waiting = 1'b1;
+      fill_request_expected = 1'b1;
+      hit_state = HIT_WAIT;
     end
   endfunction
 
-  function automatic bit invalidate_posted();
-    foreach (write_queue[i])
-      if (write_queue[i].addr == ADDR_CTRL && write_queue[i].data[4])
-        return 1'b1;
-    return write_active && write_op.addr == ADDR_CTRL && write_op.data[4];
-  endfunction
-
-  // A hit resolved just before an invalidate may still be waiting to issue
-  // in the block, so it is reopened as an old hit or a miss.
-  function automatic void reopen_recent_hit();
-    int first;
-    first = -1;
-    for (int k = 0; k < resolve_index; k++)
-      if (entry_board[k].hit && entry_board[k].resolved_cycle >= cycle - SETTLE) begin
-        first = k;
-        break;
-      end
-    if (first < 0 || decision_pending)
+  // A response in the receive register is used or dropped in the first
+  // cycle that no stall freezes.
+  function automatic void answer_response(input bit invalidate_now, input bit cache_enable);
+    logic [23:0] instance_id;
+    logic [7:0]  index;
+    int          offset;
+    instance_id   = receive_data[407:384];
+    index         = instance_id[7:0];
+    receive_valid = 1'b0;
+    if (!(receive_expected && fill_outstanding && instance_id == fill_outstanding_id)) begin
+      note($sformatf("fill response %h dropped", instance_id));
+      count_event(COUNT_DROPS);
       return;
-    for (int k = first; k < resolve_index; k++)
-      if (!entry_board[k].hit)
-        return;
-    for (int k = first; k < resolve_index; k++) begin
-      if (ctrl_model[3])
-        counter_model[COUNT_HITS]--;
-      entry_board[k].hit      = 1'b0;
-      entry_board[k].resolved = 1'b0;
     end
-    resolve_index = first;
-    note($sformatf("lookup of instance %h reopened", entry_board[first].data[343:320]));
-    entry_board[first].waiting = 1'b1;
-    fill_request_expected = 1'b1;
-    decision_pending      = 1'b1;
-    decision_lookup       = 1'b1;
-    decision_old          = 1'b1;
-    decision_matrix       = race_old_matrix[entry_board[first].data[327:320]];
+
+    fill_outstanding = 1'b0;
+    offset = invalidate_cycle - receive_cycle;
+    if (invalidate_cycle >= 0 && offset >= -4 && offset <= 4)
+      race_offsets[(fill_stale || invalidate_now) ? offset : 100 + offset]++;
+    if (fill_stale || invalidate_now) begin
+      note($sformatf("fill response %h stale", instance_id));
+      count_event(COUNT_DROPS);
+      fill_stale            = 1'b0;
+      fill_request_expected = 1'b1;
+      return;
+    end
+
+    note($sformatf("fill response %h used", instance_id));
+    count_event(COUNT_FILLS);
+    if (hit_state != HIT_WAIT) begin
+      fail($sformatf("fill response %h matches, but no entry waits for it", instance_id));
+      return;
+    end
+    if (cache_enable) begin
+      cache_valid[index]  = 1'b1;
+      cache_tag[index]    = instance_id[23:8];
+      cache_matrix[index] = receive_data[383:0];
+    end
+    issue_entry(receive_data[383:0], 1'b0);
   endfunction
 
-  function automatic void invalidate_model();
-    foreach (cache_valid[i]) begin
-      if (invalidate_race && (cache_valid[i] || cache_maybe[i])) begin
-        race_old_valid[i]  = 1'b1;
-        race_old_tag[i]    = cache_tag[i];
-        race_old_matrix[i] = cache_matrix[i];
+  // One core_clk cycle of the hit stage, the receive register, the link
+  // slots and the output register, after the cycle's transfers are known.
+  function automatic void schedule_step(input int c);
+    bit invalidate_now;
+    bit cache_enable;
+    bit last_issue;
+    bit free;
+    bit moved;
+    bit incoming;
+    bit take;
+    int incoming_kind;
+    int intake;
+
+    invalidate_now = c == invalidate_cycle;
+    cache_enable   = ctrl_model[2];
+    issue_seen[slot(c)]     = 1'b0;
+    hit_check_seen[slot(c)] = 1'b0;
+    if (invalidate_now)
+      for (int back = 1; back <= 3; back++)
+        if (hit_check_seen[slot(c - back)])
+          hit_offsets[-back]++;
+
+    if (!frozen) begin
+      last_issue = hit_state == HIT_BUSY && pipe_time == issue_time + PASS_CYCLES - 1;
+      free       = hit_state == HIT_EMPTY || last_issue;
+      issue_seen[slot(c)] = hit_state == HIT_BUSY && pipe_time - issue_time < PASS_CYCLES;
+
+      // Hit stage and receive register
+      if (hit_state == HIT_LOOKUP)
+        hit_check(cache_enable);
+      if (receive_valid)
+        answer_response(invalidate_now, cache_enable);
+      if (hit_state == HIT_BUSY && issue_time == pipe_time)
+        issue_seen[slot(c)] = 1'b1;
+
+      // Move from the intake register
+      intake = resolve_index + ((hit_state == HIT_LOOKUP || hit_state == HIT_WAIT) ? 1 : 0);
+      moved  = 1'b0;
+      if (free && intake < entry_board.size() && entry_board[intake].cycle < c) begin
+        if (intake != resolve_index)
+          fail("model: entry moved past the hit stage");
+        lookup_valid = cache_valid[entry_board[intake].data[327:320]] && !invalidate_now;
+        hit_state    = HIT_LOOKUP;
+        moved        = 1'b1;
       end
-      cache_valid[i] = 1'b0;
-      cache_maybe[i] = 1'b0;
+      if (!moved && last_issue)
+        hit_state = HIT_EMPTY;
+
+      // Output register and skid buffer
+      incoming      = link_claimed[slot(pipe_time + 1)];
+      incoming_kind = link_kind[slot(pipe_time + 1)];
+      link_claimed[slot(pipe_time + 1)] = 1'b0;
+      take = !out_valid || trv_res_ready;
+      frozen_next = 1'b0;
+      if (incoming && take) begin
+        out_valid = 1'b1;
+        out_kind  = incoming_kind;
+      end else if (incoming) begin
+        skid_valid  = 1'b1;
+        skid_kind   = incoming_kind;
+        frozen_next = 1'b1;
+      end else if (take) begin
+        out_valid = 1'b0;
+      end
+      pipe_time++;
+    end else begin
+      if (hit_state == HIT_LOOKUP && invalidate_now)
+        lookup_valid = 1'b0;
+      frozen_next = !trv_res_ready;
+      if (trv_res_ready) begin
+        out_kind   = skid_kind;
+        skid_valid = 1'b0;
+      end
     end
-    if (fill_outstanding)
-      fill_stale = 1'b1;
-    if (invalidate_race)
-      reopen_recent_hit();
+
+    // The invalidate clears the valid bits at the end of its cycle and marks
+    // the outstanding request stale, one taken in this cycle included.
+    if (invalidate_now) begin
+      note("invalidate reaches the core");
+      foreach (cache_valid[i])
+        cache_valid[i] = 1'b0;
+      if (fill_outstanding)
+        fill_stale = 1'b1;
+    end
+    if (receive_pending) begin
+      receive_valid   = 1'b1;
+      receive_pending = 1'b0;
+    end
   endfunction
 
   function automatic void flush_core();
     entry_board.delete();
     restore_board.delete();
     resolve_index = 0;
-    foreach (cache_valid[i]) begin
+    foreach (cache_valid[i])
       cache_valid[i] = 1'b0;
-      cache_maybe[i] = 1'b0;
-    end
     foreach (store_written[i])
       store_written[i] = 1'b0;
+    foreach (link_claimed[i])
+      link_claimed[i] = 1'b0;
     fill_outstanding      = 1'b0;
     fill_stale            = 1'b0;
     fill_request_expected = 1'b0;
-    decision_pending      = 1'b0;
-    decision_lookup       = 1'b0;
-    foreach (race_old_valid[i])
-      race_old_valid[i] = 1'b0;
+    receive_valid         = 1'b0;
+    receive_pending       = 1'b0;
+    hit_state             = HIT_EMPTY;
+    frozen_next           = 1'b0;
+    out_valid             = 1'b0;
+    skid_valid            = 1'b0;
+    entry_gap             = 1'b0;
+    entry_gap_next        = 1'b0;
     foreach (counter_model[i])
       counter_model[i] = 0;
     prev_entry_show = -1;
+    core_known      = 1'b1;
   endfunction
 
   function automatic void accept_exit(input int c);
@@ -836,6 +935,16 @@ module ixu_tb;
       max_exit_wait = c - exit_offer_since;
     if (c >= window_start && c < window_end)
       window_exits++;
+
+    // Link cycle b+4, or b+5 when b+4 is claimed
+    if (frozen)
+      fail("exit taken while the pipeline is frozen");
+    else if (!link_claimed[slot(pipe_time + 4)])
+      claim_link(pipe_time + 4, 1);
+    else if (!link_claimed[slot(pipe_time + 5)])
+      claim_link(pipe_time + 5, 1);
+    else
+      fail($sformatf("exit taken with link cycles %0d and %0d both claimed", c + 4, c + 5));
   endfunction
 
   function automatic void accept_entry(input int c);
@@ -851,59 +960,24 @@ module ixu_tb;
     store_written[trv_ent_data[351:344]] = 1'b1;
     count_event(COUNT_ENTRIES);
     note($sformatf("entry ray %0d instance %h", trv_ent_data[351:344], trv_ent_data[343:320]));
+    if (frozen)
+      fail("entry taken while the pipeline is frozen");
     entry_board.push_back(record);
-    resolve_entries();
     entries_transferred++;
     last_entry_cycle = c;
     if (c >= window_start && c < window_end)
       window_entries++;
   endfunction
 
-  function automatic void fill_response_taken(input logic [407:0] data);
-    logic [23:0] instance_id;
-    logic [7:0]  index;
-    instance_id = data[407:384];
-    index       = instance_id[7:0];
-    note($sformatf("fill response %h (outstanding %b %h, stale %b)", instance_id, fill_outstanding,
+  // A response waits in the receive register for the next unfrozen cycle. It
+  // can answer only a request taken in an earlier cycle.
+  function automatic void fill_response_taken(input logic [407:0] data, input bit expected, input int c);
+    note($sformatf("fill response %h taken (outstanding %b %h, stale %b)", data[407:384], fill_outstanding,
                    fill_outstanding_id, fill_stale));
-
-    // A response close to an invalidate may be used or dropped, so its fate
-    // is settled by what the block does next. The old matrix never stays valid.
-    if (fill_outstanding && instance_id == fill_outstanding_id && invalidate_race &&
-        ((race_close_cycle < 0 && (invalidate_posted() || last_stall_cycle >= cycle - 16)) ||
-         (fill_outstanding_cycle <= race_close_cycle &&
-          !(fill_outstanding_cycle < race_invalidate_cycle && cycle > race_close_cycle)))) begin
-      fill_outstanding = 1'b0;
-      fill_stale       = 1'b0;
-      decision_pending = 1'b1;
-      decision_lookup  = 1'b0;
-      decision_matrix  = data[383:0];
-      return;
-    end
-    if (fill_outstanding && instance_id == fill_outstanding_id && !fill_stale) begin
-      count_event(COUNT_FILLS);
-      fill_outstanding = 1'b0;
-      if (resolve_index < entry_board.size() && entry_board[resolve_index].waiting) begin
-        entry_board[resolve_index].waiting  = 1'b0;
-        entry_board[resolve_index].resolved = 1'b1;
-        entry_board[resolve_index].expected = entry_result(entry_board[resolve_index].data, data[383:0]);
-        resolve_index++;
-        if (ctrl_model[2]) begin
-          cache_valid[index]  = 1'b1;
-          cache_maybe[index]  = 1'b0;
-          cache_tag[index]    = instance_id[23:8];
-          cache_matrix[index] = data[383:0];
-        end
-        resolve_entries();
-      end
-    end else begin
-      count_event(COUNT_DROPS);
-      if (fill_outstanding && instance_id == fill_outstanding_id) begin
-        fill_outstanding      = 1'b0;
-        fill_stale            = 1'b0;
-        fill_request_expected = 1'b1;
-      end
-    end
+    receive_pending  = 1'b1;
+    receive_expected = expected;
+    receive_data     = data;
+    receive_cycle    = c;
   endfunction
 
   // ===========================================================================
@@ -934,46 +1008,10 @@ module ixu_tb;
       fail($sformatf("entry result with no entry in flight: %h", trv_res_data));
       return;
     end
-    if (!entry_board[0].resolved && entry_board[0].waiting && decision_pending) begin
-      decision_pending = 1'b0;
-      index            = entry_board[0].data[327:320];
-      if (decision_lookup) begin
-        count_event(COUNT_HITS);
-        if (!decision_old)
-          cache_valid[index] = 1'b1;
-        cache_maybe[index]    = 1'b0;
-        fill_request_expected = 1'b0;
-        race_used++;
-      end else begin
-        race_used++;
-        count_event(COUNT_FILLS);
-        race_old_valid[index]  = 1'b1;
-        race_old_tag[index]    = entry_board[0].data[343:328];
-        race_old_matrix[index] = decision_matrix;
-
-        // The new matrix may stay valid in the line, the old one never
-        if (ctrl_model[2] && decision_matrix === memory_matrices[int'(entry_board[0].data[343:320])]) begin
-          cache_maybe[index]  = 1'b1;
-          cache_valid[index]  = 1'b0;
-          cache_tag[index]    = entry_board[0].data[343:328];
-          cache_matrix[index] = decision_matrix;
-        end
-      end
-      entry_board[0].waiting  = 1'b0;
-      entry_board[0].resolved = 1'b1;
-      entry_board[0].expected = entry_result(entry_board[0].data, decision_matrix);
-      resolve_index++;
-      resolve_entries();
-    end
     record = entry_board[0];
     if (!record.resolved) begin
       fail($sformatf("entry result for ray %0d (transfer cycle %0d) came while the model waits for its fill: %h",
                      record.data[351:344], record.cycle, trv_res_data));
-      if (trv_res_ready) begin
-        void'(entry_board.pop_front());
-        fill_request_expected = 1'b0;
-        resolve_entries();
-      end
       return;
     end
     if (trv_res_data !== record.expected)
@@ -1050,6 +1088,13 @@ module ixu_tb;
     bit fresh;
     link_new[slot(c)]    = 1'b0;
     link_source[slot(c)] = -1;
+    if (core_known && c >= 2) begin
+      if (trv_res_valid !== out_valid)
+        fail_level(12, 1, $sformatf("trv_res_valid %b where the schedule gives %b", trv_res_valid, out_valid));
+      else if (out_valid && trv_res_data[329] !== 1'(out_kind))
+        fail_level(12, 1, $sformatf("%s on the link where the schedule gives %s",
+                                    trv_res_data[329] ? "restore" : "entry result", out_kind ? "a restore" : "an entry result"));
+    end
     if (c < 2 || trv_res_valid !== 1'b1)
       return;
     fresh = !(prev_res_valid && !prev_res_ready && !core_low(c - 2));
@@ -1073,18 +1118,6 @@ module ixu_tb;
       return;
     last_request_show = c;
     note($sformatf("fill request %h shown", fil_req_inst));
-    if (decision_pending) begin
-      decision_pending      = 1'b0;
-      fill_request_expected = 1'b1;
-      if (decision_lookup) begin
-        count_event(COUNT_MISSES);
-        cache_maybe[fil_req_inst[7:0]] = 1'b0;
-        race_dropped++;
-      end else begin
-        race_dropped++;
-        count_event(COUNT_DROPS);
-      end
-    end
     if ($isunknown(fil_req_inst))
       fail("fill request instance unknown");
     else if (fill_outstanding)
@@ -1097,6 +1130,7 @@ module ixu_tb;
   endfunction
 
   function automatic void check_core_levels(input int c, input bit ready_low, input bit valid_low);
+    bit expected;
     if (c >= 1) begin
       if ($isunknown({trv_ent_ready, trv_ext_ready, fil_rsp_ready}))
         fail_level(0, 1, $sformatf("core ready unknown: ent %b ext %b fil_rsp %b", trv_ent_ready, trv_ext_ready,
@@ -1130,6 +1164,21 @@ module ixu_tb;
       fail_level(4, 1, "trv_ent_ready high with entry enable 0");
     if (ctrl_settled() && !ctrl_model[1] && trv_ext_ready === 1'b1)
       fail_level(5, 1, "trv_ext_ready high with exit enable 0");
+
+    // Readies against the schedule
+    if (core_known && cfg_known && c >= 3 && !ready_low) begin
+      expected = ctrl_history[slot(c - 1)][1] && !frozen && !entry_gap &&
+                 !(link_claimed[slot(pipe_time + 4)] && link_claimed[slot(pipe_time + 5)]);
+      if (trv_ext_ready !== expected)
+        fail_level(13, 1, $sformatf("trv_ext_ready %b where the schedule gives %b (exit enable %b, frozen %b, entry before %b, b+4 %b, b+5 %b claimed)",
+                                    trv_ext_ready, expected, ctrl_history[slot(c - 1)][1], frozen, entry_gap,
+                                    link_claimed[slot(pipe_time + 4)], link_claimed[slot(pipe_time + 5)]));
+      if (frozen && trv_ent_ready !== 1'b0)
+        fail_level(14, 1, "trv_ent_ready high while the pipeline is frozen");
+      if (fil_rsp_ready !== !receive_valid)
+        fail_level(15, 1, $sformatf("fil_rsp_ready %b with the receive register %s", fil_rsp_ready,
+                                    receive_valid ? "full" : "free"));
+    end
 
     // Readies one cycle after the logic leaves reset
     if (c == core_rise_cycle + 2) begin
@@ -1218,7 +1267,8 @@ module ixu_tb;
   // The fill source is reset with core_rst_n and then drops all it holds.
   function automatic void fill_agent(input int c);
     fill_job_t job;
-    if (core_low(c - 1)) begin
+    bit        outstanding_before;
+    if (core_low(c - 1) || !core_known) begin
       fill_jobs.delete();
       fill_inject.delete();
       response_active = 1'b0;
@@ -1228,6 +1278,7 @@ module ixu_tb;
     end
 
     // Request side
+    outstanding_before = fill_outstanding;
     fil_req_ready = !fill_request_block && $urandom_range(99, 0) < fill_request_pct;
     if (fil_req_valid === 1'b1 && fil_req_ready) begin
       fill_outstanding       = 1'b1;
@@ -1258,7 +1309,7 @@ module ixu_tb;
     fil_rsp_valid = response_active;
     fil_rsp_data  = response_data;
     if (response_active && fil_rsp_ready === 1'b1) begin
-      fill_response_taken(response_data);
+      fill_response_taken(response_data, outstanding_before, c);
       response_active = 1'b0;
       last_progress = c;
     end
@@ -1281,6 +1332,9 @@ module ixu_tb;
       void'($urandom(seed));
       seeded = 1'b1;
     end
+    frozen = frozen_next;
+    frozen_seen[slot(c)]    = frozen;
+    ctrl_history[slot(c)] = ctrl_model;
 
     // Reset pin
     core_rst_n = !core_reset_request;
@@ -1295,10 +1349,12 @@ module ixu_tb;
     // Result link ready
     trv_res_ready = pick_result_ready();
 
-    // Outputs
-    check_core_levels(c, ready_low, valid_low);
-    monitor_results(c);
-    monitor_fill_request(c);
+    // Outputs, once the core reset has acted
+    if (core_known) begin
+      check_core_levels(c, ready_low, valid_low);
+      monitor_results(c);
+      monitor_fill_request(c);
+    end
 
     // Traversal transfers, exit before a same-cycle entry
     drive_offers(c);
@@ -1317,11 +1373,15 @@ module ixu_tb;
       last_progress  = c;
     end
 
-    // Fill links
+    // Fill links and the schedule
     fill_agent(c);
+    if (!frozen)
+      entry_gap_next = entry_xfer;
+    if (core_known)
+      schedule_step(c);
 
     // Stall cycles
-    stalled = trv_res_valid === 1'b1 && !trv_res_ready;
+    stalled = core_known && trv_res_valid === 1'b1 && !trv_res_ready;
     if (stalled) begin
       last_stall_cycle = c;
       count_event(COUNT_STALLS);
@@ -1332,7 +1392,8 @@ module ixu_tb;
     entry_seen[slot(c)]   = entry_xfer;
     exit_refused[slot(c)] = trv_ext_valid && !exit_xfer;
     exit_enabled[slot(c)] = ctrl_settled() && ctrl_model[1];
-    check_exit_refusal(c);
+    if (core_known)
+      check_exit_refusal(c);
 
     prev_res_valid  = trv_res_valid === 1'b1;
     prev_res_ready  = trv_res_ready;
@@ -1341,6 +1402,7 @@ module ixu_tb;
     prev_req_ready  = fil_req_ready;
     prev_req_inst   = fil_req_inst;
     prev_entry_xfer = entry_xfer;
+    entry_gap       = entry_gap_next;
 
     // Work in flight is dropped after the one genuine cycle
     if (core_low(c - 1) && !core_low(c - 2))
@@ -1349,7 +1411,8 @@ module ixu_tb;
     core_quiet = entry_offers.size() == 0 && !entry_offering && exit_offers.size() == 0 &&
                  !exit_offering && !auto_entry && !auto_exit && entry_board.size() == 0 &&
                  restore_board.size() == 0 && trv_res_valid !== 1'b1 && fil_req_valid !== 1'b1 &&
-                 !fill_outstanding && !fill_request_expected && !decision_pending && fill_jobs.size() == 0 &&
+                 !fill_outstanding && !fill_request_expected && !receive_valid && !receive_pending &&
+                 fill_jobs.size() == 0 &&
                  !response_active && fill_inject.size() == 0;
 
     // Watchdog
@@ -1372,13 +1435,8 @@ module ixu_tb;
     if (op.addr == ADDR_CTRL) begin
       ctrl_model        = op.data[3:0];
       ctrl_change_cycle = cycle;
-      if (op.data[4]) begin
-        invalidate_model();
-        if (invalidate_race) begin
-          race_invalidate_cycle = cycle;
-          race_close_cycle      = cycle + SETTLE;
-        end
-      end
+      if (op.data[4])
+        invalidate_cycle = cycle + 2;
     end else if (op.addr >= ADDR_COUNTERS && op.addr <= ADDR_COUNTERS + 8'h1C && op.addr[1:0] == 0) begin
       counter_model[(op.addr - ADDR_COUNTERS) / 4] = 0;
     end
@@ -1394,8 +1452,6 @@ module ixu_tb;
     int j;
     bit ready_low;
     bit valid_low;
-    bit address_xfer;
-    bit data_xfer;
 
     cfg_cycle = cfg_cycle + 1;
     j = cfg_cycle;
@@ -1403,12 +1459,23 @@ module ixu_tb;
     // Reset pin
     cfg_rst_n = !cfg_reset_request;
     cfg_pin_low[slot(j)] = cfg_reset_request;
+    if (cfg_reset_request && !cfg_low(j - 1))
+      cfg_fall_cycle = cycle;
+    if (!cfg_reset_request && cfg_low(j - 1))
+      cfg_rise_cycle = cycle;
     if (cfg_reset_request || cfg_low(j - 1))
       ctrl_change_cycle = cycle;
     ready_low = cfg_low(j - 1) || cfg_low(j - 2);
     valid_low = cfg_low(j - 2);
+    last_cfg_step = cycle;
+    cfg_checks(j, ready_low, valid_low);
+    axi_master(j);
+  endfunction
 
-    // Levels
+  // Levels and responses of the slave, once the cfg reset has acted
+  function automatic void cfg_checks(input int j, input bit ready_low, input bit valid_low);
+    if (!cfg_known)
+      return;
     if ($isunknown({axi_awready, axi_wready, axi_arready}))
       fail_level(6, 2, $sformatf("AXI ready unknown: aw %b w %b ar %b", axi_awready, axi_wready, axi_arready));
     else if (ready_low && (axi_awready || axi_wready || axi_arready))
@@ -1427,15 +1494,27 @@ module ixu_tb;
     if (!cfg_low(j - 2) && prev_rvalid && !prev_rready)
       if (axi_rvalid !== 1'b1 || axi_rdata !== prev_rdata || axi_rresp !== prev_rresp)
         fail("read response changed before it was taken");
-
-    // Write response
     if (j >= 2 && axi_bvalid === 1'b1) begin
       if (!write_waiting)
         fail("axi_bvalid with no write outstanding");
       if (axi_bresp !== 2'b00)
         fail($sformatf("axi_bresp %b", axi_bresp));
-      b_seen++;
     end
+    if (j >= 2 && axi_rvalid === 1'b1) begin
+      if (!read_waiting)
+        fail("axi_rvalid with no read outstanding");
+      if (axi_rresp !== 2'b00)
+        fail($sformatf("axi_rresp %b", axi_rresp));
+    end
+  endfunction
+
+  function automatic void axi_master(input int j);
+    bit address_xfer;
+    bit data_xfer;
+
+    // Write response
+    if (j >= 2 && axi_bvalid === 1'b1 && write_waiting)
+      b_seen++;
     axi_bready = write_waiting ? (b_seen >= write_op.response_delay) : 1'($urandom);
     if (j >= 2 && axi_bvalid === 1'b1 && axi_bready && write_waiting) begin
       complete_op(write_op.id, 1'b0, '0);
@@ -1443,13 +1522,8 @@ module ixu_tb;
     end
 
     // Read response
-    if (j >= 2 && axi_rvalid === 1'b1) begin
-      if (!read_waiting)
-        fail("axi_rvalid with no read outstanding");
-      if (axi_rresp !== 2'b00)
-        fail($sformatf("axi_rresp %b", axi_rresp));
+    if (j >= 2 && axi_rvalid === 1'b1 && read_waiting)
       r_seen++;
-    end
     axi_rready = read_waiting ? (r_seen >= read_op.response_delay) : 1'($urandom);
     if (j >= 2 && axi_rvalid === 1'b1 && axi_rready && read_waiting) begin
       complete_op(read_op.id, 1'b0, axi_rdata);
@@ -1457,7 +1531,7 @@ module ixu_tb;
     end
 
     // Write address and data
-    if (!write_active && !write_waiting && write_queue.size() > 0) begin
+    if (!write_active && !write_waiting && write_queue.size() > 0 && cfg_known) begin
       write_op     = write_queue.pop_front();
       write_active = 1'b1;
       address_done = 1'b0;
@@ -1484,6 +1558,7 @@ module ixu_tb;
     if (data_xfer)
       data_done = 1'b1;
     if (write_active && address_done && data_done) begin
+      axi_taken[write_op.id] = cycle;
       write_active  = 1'b0;
       write_waiting = 1'b1;
       b_seen        = 0;
@@ -1492,7 +1567,7 @@ module ixu_tb;
     end
 
     // Read address
-    if (!read_active && !read_waiting && read_queue.size() > 0) begin
+    if (!read_active && !read_waiting && read_queue.size() > 0 && cfg_known) begin
       read_op     = read_queue.pop_front();
       read_active = 1'b1;
       read_age    = 0;
@@ -1505,6 +1580,7 @@ module ixu_tb;
       axi_arvalid = 1'b0;
     end
     if (axi_arvalid && axi_arready === 1'b1) begin
+      axi_taken[read_op.id] = cycle;
       read_active  = 1'b0;
       read_waiting = 1'b1;
       r_seen       = 0;
@@ -1530,6 +1606,7 @@ module ixu_tb;
         read_waiting = 1'b0;
       end
       ctrl_model = 4'hF;
+      cfg_known  = 1'b1;
     end
   endfunction
 
@@ -1547,11 +1624,15 @@ module ixu_tb;
       entry_seen[i]   = 1'b0;
       exit_refused[i] = 1'b0;
       exit_enabled[i] = 1'b0;
+      link_claimed[i] = 1'b0;
+      link_kind[i]    = 0;
+      issue_seen[i]   = 1'b0;
+      hit_check_seen[i] = 1'b0;
+      frozen_seen[i]  = 1'b0;
+      ctrl_history[i] = 4'hF;
     end
     foreach (cache_valid[i]) begin
       cache_valid[i]   = 1'b0;
-      cache_maybe[i]   = 1'b0;
-      race_old_valid[i] = 1'b0;
       cache_tag[i]     = '0;
       cache_matrix[i]  = '0;
       store_written[i] = 1'b0;
@@ -1563,11 +1644,27 @@ module ixu_tb;
       level_fail_last[i] = -100;
   end
 
+  function automatic logic [439:0] output_pins();
+    return {trv_ent_ready, trv_ext_ready, trv_res_valid, trv_res_data, fil_req_valid, fil_req_inst, fil_rsp_ready,
+            axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, scan_out};
+  endfunction
+
+  // Inputs change a quarter period after the falling edge, away from both
+  // edges, and the outputs sampled then must still hold just before the
+  // rising edge. A register clocked on the falling edge shows in either.
+  logic [439:0] sampled_pins;
+
   always @(negedge core_clk) begin
+    #(period_ns / 4.0);
     cycle = cycle + 1;
+    sampled_pins = output_pins();
     core_step();
     if (cfg_clk == 1'b0)
       cfg_step();
+    #(period_ns / 5.0);
+    if (output_pins() !== sampled_pins)
+      fail_level(16, 1, $sformatf("outputs changed between the sample and the rising edge: %h",
+                                  output_pins() ^ sampled_pins));
   end
 
   // ===========================================================================
@@ -2221,6 +2318,273 @@ module ixu_tb;
     auto_entry = 1'b0;
     auto_exit  = 1'b0;
     check_counters("both resets");
+    reset_sweeps();
+  endtask
+
+  // ===========================================================================
+  // Reset sequences
+  // ===========================================================================
+
+  // An entry and an exit offered for the first cycle after a core reset must
+  // both be taken in it.
+  task automatic core_access(input string where);
+    int first;
+    first = current_cycle() + 2;
+    auto_entry = 1'b0;
+    auto_exit  = 1'b0;
+    offer_entry(8'd60, 24'hB1_0000 + 24'(first % 4096), first);
+    offer_exit(8'd61, first);
+    wait_until(first + 1);
+    if (last_entry_cycle != first || last_exit_cycle != first)
+      fail($sformatf("%s: entry taken in cycle %0d and exit in %0d, the core reset ended for cycle %0d", where,
+                     last_entry_cycle, last_exit_cycle, first));
+  endtask
+
+  // A cfg reset with a CTRL read and write posted while the pin is low. Both
+  // are offered from then on and must be taken in the first cfg_clk cycle
+  // after the reset.
+  task automatic cfg_reset_access(input int length, input logic [3:0] value, input string where);
+    int read_id;
+    int write_id;
+    int first;
+    cfg_reset_request = 1'b1;
+    wait_cycles(5);
+    read_id  = post_read(ADDR_CTRL);
+    write_id = post_write(ADDR_CTRL, 32'(value));
+    wait_cycles(2 * length - 5);
+    cfg_reset_request = 1'b0;
+    wait_op(read_id, "read after cfg reset");
+    wait_op(write_id, "write after cfg reset");
+    first = cfg_rise_cycle + 4;
+    if (!axi_taken.exists(read_id) || axi_taken[read_id] != first)
+      fail($sformatf("%s: CTRL read taken in cycle %0d, the cfg reset ended for cycle %0d", where,
+                     axi_taken.exists(read_id) ? axi_taken[read_id] : -1, first));
+    else if (axi_result[read_id] !== 32'h0000_000F)
+      fail($sformatf("%s: CTRL read %h after the cfg reset", where, axi_result[read_id]));
+    if (!axi_taken.exists(write_id) || axi_taken[write_id] != first)
+      fail($sformatf("%s: CTRL write taken in cycle %0d, the cfg reset ended for cycle %0d", where,
+                     axi_taken.exists(write_id) ? axi_taken[write_id] : -1, first));
+    wait_cycles(4);
+  endtask
+
+  task automatic both_resets_access(input string where);
+    fork
+      begin
+        pulse_core_reset(4);
+        core_access(where);
+      end
+      cfg_reset_access(4, 4'hF, where);
+    join
+  endtask
+
+  // A reset at minimum length falling in each core_clk cycle around an AXI
+  // transfer that crosses between the clocks: a counter or CTRL read (core to
+  // cfg), a CTRL write that reaches the core or a counter clear (cfg to core).
+  int sweep_offsets [string];
+
+  function automatic string transfer_name(input bit core_reset, input int kind);
+    string reset_name;
+    reset_name = core_reset ? "core" : "cfg";
+    case (kind)
+      0:       return {reset_name, " reset around a counter read"};
+      1:       return {reset_name, " reset around a CTRL read"};
+      2:       return {reset_name, " reset around a CTRL write"};
+      default: return {reset_name, " reset around a counter clear"};
+    endcase
+  endfunction
+
+  task automatic sweep_step(input bit core_reset, input int kind, input int offset);
+    int          post_cycle;
+    int          transfer;
+    int          fall;
+    int          id;
+    int          taken;
+    logic [31:0] count_before;
+    logic [31:0] seen;
+    string       name;
+
+    wait_quiet("reset sweep");
+    count_before     = counter_model[COUNT_ENTRIES];
+    post_cycle = current_cycle() + 6;
+    transfer   = post_cycle + ((post_cycle - last_cfg_step) % 2 == 0 ? 0 : 1) + (kind >= 2 ? 2 : 0);
+    fork
+      begin
+        wait_until(transfer + offset);
+        if (core_reset)
+          pulse_core_reset(4);
+        else
+          pulse_cfg_reset(4);
+      end
+      begin
+        wait_until(post_cycle);
+        case (kind)
+          0:       id = post_read(ADDR_COUNTERS);
+          1:       id = post_read(ADDR_CTRL);
+          2:       id = post_write(ADDR_CTRL, 32'h0000_001B);
+          default: id = post_write(ADDR_COUNTERS, 32'h0);
+        endcase
+      end
+    join
+    if (core_reset)
+      core_access("access after a core reset");
+    wait_op(id, "transfer across a reset");
+    wait_quiet("reset sweep access");
+
+    // Outcome by the cycles of the transfer and the falling pin
+    fall  = core_reset ? core_fall_cycle : cfg_fall_cycle;
+    taken = axi_taken.exists(id) ? axi_taken[id] : -1000;
+    name  = $sformatf("%s, pin falling %0d cycles after the transfer", transfer_name(core_reset, kind),
+                      fall - taken);
+    if (taken >= 0 && fall - taken >= -3 && fall - taken <= 4)
+      sweep_offsets[$sformatf("%0d %0d %0d", core_reset, kind, fall - taken)] = 1;
+
+    // A transfer held off by the cfg reset is the access in its first cycle after
+    if (!core_reset && taken > fall && taken != cfg_rise_cycle + 4)
+      fail($sformatf("%s: taken in cycle %0d, the cfg reset ended for cycle %0d", name, taken, cfg_rise_cycle + 4));
+    if (kind <= 1 && !axi_aborted[id]) begin
+      if (kind == 0)
+        seen = (core_reset && taken >= fall + 2) ? 32'h0 : count_before;
+      else
+        seen = 32'(ctrl_history[slot(taken)]);
+      if (axi_result[id] !== seen)
+        fail($sformatf("%s: read %h, expected %h", name, axi_result[id], seen));
+    end else if (kind == 3 && !core_reset && taken == fall) begin
+      // A write taken in the first cycle of a cfg reset may or may not act
+      axi_read(ADDR_COUNTERS, seen);
+      if (seen !== counter_model[COUNT_ENTRIES] && seen !== count_before + counter_model[COUNT_ENTRIES])
+        fail($sformatf("%s: ENTRIES read %0d", name, seen));
+      counter_model[COUNT_ENTRIES] = seen;
+    end
+    expect_register(ADDR_CTRL, 32'(ctrl_model), name);
+    check_counters(name);
+    write_ctrl(32'h0000_000F);
+  endtask
+
+  task automatic reset_sweeps();
+    set_pool(24'hB2_0000, 4, 24'h0000_0113);
+
+    // Each reset alone and both together in mid-traffic
+    auto_entry_pct    = 60;
+    auto_exit_pct     = 60;
+    result_ready_mode = 1;
+    result_ready_pct  = 70;
+    for (int k = 0; k < 3; k++) begin
+      auto_entry = 1'b1;
+      auto_exit  = 1'b1;
+      wait_cycles(100 + 7 * k);
+      case (k)
+        0: begin
+          pulse_core_reset(4);
+          core_access("core reset in traffic");
+        end
+        1: cfg_reset_access(4, 4'hF, "cfg reset in traffic");
+        default: both_resets_access("both resets in traffic");
+      endcase
+      auto_entry = 1'b0;
+      auto_exit  = 1'b0;
+      wait_quiet("resets in traffic");
+    end
+    result_ready_mode = 0;
+    check_counters("resets in traffic");
+
+    // Each reset in each cycle around the transfers between the clocks
+    fill_rays(0, 3);
+    for (int core_reset = 0; core_reset < 2; core_reset++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = -3; offset <= 4; offset++)
+          sweep_step(core_reset[0], kind, offset);
+    // The cfg pin falls at cfg_clk edges only, and no AXI transfer is taken
+    // while it is low.
+    for (int core_reset = 0; core_reset < 2; core_reset++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = -2; offset <= 2; offset++)
+          if ((core_reset || offset == 0 || offset == 2) &&
+              !sweep_offsets.exists($sformatf("%0d %0d %0d", core_reset, kind, offset)))
+            fail($sformatf("%s: the pin never fell %0d cycles after the transfer", transfer_name(core_reset[0], kind),
+                           offset));
+  endtask
+
+  // ===========================================================================
+  // Run: restart
+  // ===========================================================================
+
+  // The block runs from its power-up state with both pins high until the
+  // first reset falls a few cycles later. Nothing is judged in a domain
+  // before its reset has acted.
+  task automatic run_restart();
+    set_pool(24'hB0_0000, 4, 24'h0000_0105);
+    wait_cycles(2 + seed % 3);
+    case (seed % 3)
+      0: both_resets_access("both resets from power-up");
+      1: begin
+        cfg_reset_access(4, 4'hF, "cfg reset from power-up");
+        pulse_core_reset(4);
+        core_access("core reset after the cfg reset");
+      end
+      default: begin
+        // CTRL is unknown until the cfg reset, so the access waits for it
+        pulse_core_reset(4);
+        wait_cycles(3);
+        cfg_reset_access(4, 4'hF, "cfg reset after the core reset");
+        pulse_core_reset(4);
+        core_access("core reset after both");
+      end
+    endcase
+    wait_quiet("after power-up");
+    check_counters("after power-up");
+    warm_pool(100);
+    reset_sweeps();
+  endtask
+
+  // ===========================================================================
+  // Run: counters
+  // ===========================================================================
+
+  // Counters are preloaded through the probe bench, just below each bit
+  // boundary in turn and below the wrap at 2^32, then counted across it.
+  int unsigned preload_value   = 0;
+  bit          preload_request = 1'b0;
+
+  task automatic preload_counters(input int unsigned value);
+    int start;
+    wait_quiet("counter preload");
+    preload_value   = value;
+    preload_request = 1'b1;
+    start = current_cycle();
+    while (preload_request && current_cycle() - start < 10)
+      wait_cycles(1);
+    if (preload_request) begin
+      fail("counter preload not served: the counters run needs the probe bench");
+      finish_run();
+    end
+    foreach (counter_model[i])
+      counter_model[i] = value;
+  endtask
+
+  task automatic run_counters();
+    set_pool(24'hC0_0000, 4, 24'h0000_0107);
+    warm_pool(100);
+    fill_rays(0, 7);
+    for (int bit_index = 1; bit_index <= 32; bit_index++) begin
+      preload_counters(32'((64'd1 << bit_index) - 64'd2));
+
+      // At least two events of every counter
+      for (int k = 0; k < 3; k++) begin
+        offer_entry(8'(k), auto_pool[k]);
+        offer_exit(8'(k + 4));
+        offer_exit(8'(120 + 2 * bit_index + k));
+      end
+      offer_entry(8'd3, 24'hC1_0000 + 24'(bit_index * 2));
+      offer_entry(8'd4, 24'hC1_0001 + 24'(bit_index * 2));
+      fill_inject.push_back({24'hC2_0000 + 24'(bit_index), random_matrix()});
+      fill_inject.push_back({24'hC3_0000 + 24'(bit_index), random_matrix()});
+      result_ready_mode = 2;
+      wait_quiet("counter events");
+      result_ready_mode = 0;
+      if (counter_model[COUNT_STALLS] - ((64'd1 << bit_index) - 64'd2) < 2)
+        offer_entry(8'd5, auto_pool[3]);
+      check_counters($sformatf("counters across bit %0d", bit_index));
+    end
   endtask
 
   // ===========================================================================
@@ -2604,20 +2968,12 @@ module ixu_tb;
   // Run: fillrace
   // ===========================================================================
 
-  task automatic start_race();
-    invalidate_race       = 1'b1;
-    race_close_cycle      = -1;
-    race_invalidate_cycle = -1;
-    foreach (race_old_valid[i])
-      race_old_valid[i] = 1'b0;
-  endtask
-
   // Release the held fill response at a fixed cycle and write the invalidate
   // at an offset from it, with the memory changed just before the write.
-  task automatic race_window(input int offset, input bit stall, input logic [23:0] target);
+  task automatic race_window(input int offset, input bit stall, input logic [23:0] target, input int phase = 0);
     int release_cycle;
 
-    release_cycle = current_cycle() + 12;
+    release_cycle = current_cycle() + 12 + phase;
     if (stall) begin
       offer_exit(8'd2, release_cycle - 10);
       offer_exit(8'd3, release_cycle - 10);
@@ -2640,7 +2996,6 @@ module ixu_tb;
     end
     result_ready_mode = 0;
     wait_quiet("invalidate race");
-    invalidate_race = 1'b0;
 
     // The line must not hold the matrix from before the invalidate
     offer_entry(8'd5, target);
@@ -2655,29 +3010,29 @@ module ixu_tb;
     fill_latency_low  = 1;
     fill_latency_high = 1;
 
-    // Invalidate near the fill response of a lone miss
+    // Invalidate near the fill response of a lone miss, in both cfg_clk phases
     for (int stall = 0; stall < 2; stall++)
-      for (int offset = -8; offset <= 6; offset++) begin
-        target = 24'hA1_0000 + 24'((offset + 8) * 24'h0000_0101 + stall * 24'h0000_8000);
-        void'(memory_matrix(target));
-        start_race();
-        fill_release = 0;
-        offer_entry(8'd1, target);
-        wait_outstanding("invalidate race");
-        race_window(offset, stall[0], target);
-      end
+      for (int phase = 0; phase < 2; phase++)
+        for (int offset = -8; offset <= 6; offset++) begin
+          target = 24'hA1_0000 + 24'((offset + 8) * 24'h0000_0101 + stall * 24'h0000_8000 + phase * 24'h0000_4000);
+          void'(memory_matrix(target));
+          fill_release = 0;
+          offer_entry(8'd1, target);
+          wait_outstanding("invalidate race");
+          race_window(offset, stall[0], target, phase);
+        end
 
     // Invalidate while a hit behind the replayed miss waits for the issue pace
-    for (int offset = 2; offset <= 12; offset++) begin
-      target = 24'hA3_0000 + 24'(offset * 24'h0000_0107);
-      void'(memory_matrix(target));
-      start_race();
-      fill_release = 0;
-      offer_entry(8'd20, target);
-      offer_entry(8'd21, target);
-      wait_outstanding("held hit");
-      race_window(offset, 1'b0, target);
-    end
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -6; offset <= 4; offset++) begin
+        target = 24'hA3_0000 + 24'((offset + 6) * 24'h0000_0107 + phase * 24'h0000_4000);
+        void'(memory_matrix(target));
+        fill_release = 0;
+        offer_entry(8'd20, target);
+        offer_entry(8'd21, target);
+        wait_outstanding("held hit");
+        race_window(offset, 1'b0, target, phase);
+      end
 
     // Entry behind a waiting entry of the same instance, after an invalidate
     for (int latency = 1; latency <= 3; latency++)
@@ -2715,8 +3070,24 @@ module ixu_tb;
       offer_entry(8'd15, target, current_cycle() + 2 + gap);
       wait_quiet("behind a miss after reset");
     end
-    $display("fillrace: %0d fill responses or lookups near an invalidate settled as misses, %0d as used",
-             race_dropped, race_used);
+
+    // Every case at the edge of the invalidate's cycle must have been reached
+    for (int offset = -4; offset <= 4; offset++)
+      if (race_offsets.exists(offset) || race_offsets.exists(100 + offset))
+        $display("fillrace: invalidate %0d cycles after the fill response: %0d stale, %0d used", offset,
+                 race_offsets.exists(offset) ? race_offsets[offset] : 0,
+                 race_offsets.exists(100 + offset) ? race_offsets[100 + offset] : 0);
+    for (int offset = -3; offset <= 3; offset++)
+      if (hit_offsets.exists(offset))
+        $display("fillrace: hit check %0d cycles after the invalidate: %0d", offset, hit_offsets[offset]);
+    for (int offset = -2; offset <= 1; offset++)
+      if (!race_offsets.exists(offset))
+        fail($sformatf("fillrace: no stale response with the invalidate %0d cycles after it", offset));
+    if (!race_offsets.exists(102))
+      fail("fillrace: no response used with the invalidate 2 cycles after it");
+    for (int offset = -1; offset <= 1; offset++)
+      if (!hit_offsets.exists(offset))
+        fail($sformatf("fillrace: no hit check %0d cycles after an invalidate", offset));
     check_counters("fillrace");
   endtask
 
@@ -2729,7 +3100,17 @@ module ixu_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    start_run();
+    if (test_name == "restart") begin
+      core_reset_request = 1'b0;
+      cfg_reset_request  = 1'b0;
+      core_rst_n         = 1'b1;
+      cfg_rst_n          = 1'b1;
+      core_known         = 1'b0;
+      cfg_known          = 1'b0;
+      low_before_start   = 1'b0;
+    end else begin
+      start_run();
+    end
     case (test_name)
       "workload":     run_workload();
       "latency":      run_latency();
@@ -2742,6 +3123,8 @@ module ixu_tb;
       "backpressure": run_backpressure();
       "random":       run_random();
       "fillrace":     run_fillrace();
+      "restart":      run_restart();
+      "counters":     run_counters();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet("end of run");
