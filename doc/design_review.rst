@@ -133,8 +133,10 @@ been made yet.
      - high
      - The fill source is reset with ``core_rst_n`` and drops every request
        it holds (integration rule).
-     - resets (a fill matrix changed across a core reset), message model
-       (messages_reset_response rejected)
+     - resets (a fill matrix changed across a core reset, and a response to
+       a request from before a core reset sent after it), message model
+       (messages_reset_response rejected). Sign-off fault
+       outstanding_kept_over_reset fails resets.
    * - DR-12
      - The plan did not fix the sign of a zero sum. With an offset of +0, a
        direction row whose products are all -0 sums to +0, and the
@@ -199,3 +201,47 @@ been made yet.
      - pipeline model (intake_cache_l1, and intake_unpaced_refill rejected),
        fillrace (two misses back to back with an immediate fill source) with
        three lanes. One lane is not simulated.
+   * - DR-18
+     - The testbench let the core-side effect of an invalidate lag its
+       AXI4-Lite write by up to 8 cycles, where the Baroghila-IXU Interface
+       Specification, section 9, gives 2. With the exact timing, an
+       invalidate that reaches the core in the cycle in which a matching
+       fill response is taken drops that response and refetches, but leaves
+       the stale flag set from the outstanding request, so the response to
+       the refetch is dropped too and a third request goes out (fillrace,
+       write ending in cycle 1574).
+     - medium
+     - The testbench models the pipeline cycle by cycle with the stated
+       timing. The stale flag is set from the outstanding request only when
+       it is not answered in that cycle.
+     - fillrace (invalidate swept over the response and the hit check in
+       both cfg_clk phases). Sign-off fault refetch_marked_stale fails
+       fillrace.
+   * - DR-19
+     - Three mutants survived the sign-off mutant check: bit 1 of the issue
+       step in ``step != 0`` (lane valid bits held high, power only), an
+       inverted clock into the gate of result stage 13 (registers take the
+       same values half a cycle early) and bit 28 of a counter's increment
+       (2^28 events). No port shows them in zero-delay simulation, and the
+       sign-off benches may not look inside the design.
+     - low
+     - A probe bench checks the lanes' valid bits against the pass schedule
+       of section 3.2 of the Block Specification, the clock pin of every
+       clock gate against the two clocks, and counts every counter across
+       each bit and the wrap at 2^32 from a backdoor preload. The top-level
+       testbench drives inputs a quarter period after the falling edge and
+       checks every output again just before the rising edge.
+     - make check-probe (runs counters, backpressure, random, resets),
+       which catches each of the three on a copy of the RTL with the mutant
+       planted. The sign-off mutant check still lists the three survivors.
+   * - DR-20
+     - The resets were tested only from the state after an earlier reset,
+       never from a random power-up state of the flops and macro words, and
+       not in each cycle of a transfer between the clocks.
+     - medium
+     - Runs from a random state of every flop and macro word, with both
+       resets together and each alone at the minimum length and an access
+       in the first cycle after each, and sweeps of each reset over each
+       core_clk cycle around counter and CTRL reads and writes.
+     - make check-probe (restart, seeds 1 to 6), resets. A copy without the
+       reset of the stale flag fails 3 of the 6 restart seeds.

@@ -981,7 +981,8 @@ invalidate            invalidate between a miss and its fill, unexpected and
 resets                core reset in each cycle around the entry, exit and fill
                       handshakes, cfg reset around the AXI4-Lite handshakes, both
                       together, all at minimum length, a fill matrix changed across
-                      a core reset, each reset alone and both together in
+                      a core reset, a response to a request from before a core
+                      reset sent after it, each reset alone and both together in
                       mid-traffic, and each reset falling in each core_clk cycle
                       around a counter read, a CTRL read, a CTRL write and a counter
                       clear, with an access in the first cycle after each reset
@@ -1121,18 +1122,6 @@ extracted parasitics.
 
 The weaknesses below are known and open.
 
-* Run fillrace fails on the RTL. When the invalidate reaches the core in the
-  cycle in which a matching fill response is used (the cycle after its
-  transfer, without a stall), that response is dropped as section 3.3 gives,
-  but the stale flag stays set, so the response to the new request is dropped
-  too and a third request goes out. In the first failing case the write ends
-  in cycle 1574, the response for instance a14404 is taken in 1575 and
-  dropped in 1576, and the response to the second request, taken in 1578, is
-  dropped in 1579 where it should be used. The entry's result comes 3 cycles
-  late and DROPS counts one more. The flag is set from ``outstanding`` in the
-  cycle of the answer, and excluding the answering cycle corrects it. The run
-  is listed in ``tb/pending``, and coverage and mutants cannot be measured
-  by the sign-off command while it fails.
 * Three mutants survive the sign-off mutant check, because no port shows them
   in zero-delay simulation and the sign-off benches may not reach inside the
   design. One sets step[1] in the ``step != 0`` test of ``u_issue``, which

@@ -105,3 +105,11 @@ fails = "bench:run/test=fpcorner"
 [[fault]]
 patch = "tests/faults/disabled_cache_filled.patch"
 fails = "bench:run/test=invalidate"
+
+[[fault]]
+patch = "tests/faults/outstanding_kept_over_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/refetch_marked_stale.patch"
+fails = "bench:run/test=fillrace"

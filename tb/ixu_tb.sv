@@ -2249,6 +2249,21 @@ module ixu_tb;
     offer_entry(8'd8, target);
     wait_quiet("matrix across reset");
 
+    // A response to the request from before a core reset, sent after it
+    // with nothing outstanding, is dropped
+    target = 24'h52_00BB;
+    void'(memory_matrix(target));
+    fill_release = 0;
+    offer_entry(8'd9, target);
+    wait_outstanding("response after reset");
+    pulse_core_reset(4);
+    fill_release = -1;
+    wait_cycles(3);
+    fill_inject.push_back({target, random_matrix()});
+    wait_cycles(10);
+    offer_entry(8'd10, target);
+    wait_quiet("response after reset");
+
     // Core reset alone in mid-traffic
     fill_latency_low  = 1;
     fill_latency_high = 6;
