@@ -16,3 +16,13 @@ CHECK_ACTIVITY := $(CHECK_SIM) --activity {activity} --activity-scope {scope} --
 CHECK_STA      := sta -no_init -no_splash -exit {script}
 
 CHECK_ENV = SIM_COMMAND='$(CHECK_SIM)' ACTIVITY_COMMAND='$(CHECK_ACTIVITY)' STA_COMMAND='$(CHECK_STA)'
+
+# ------------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ------------------------------------------------------------------------------
+
+CHECK_TIMER  := sta -threads $(CHECK_THREADS) -no_init -no_splash -exit {script}
+CHECK_READER := openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit {script}
+
+# The stand-alone constraints are read by the flow's own timer.
+CHECK_LAYOUT_TIMER := laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit {script}
