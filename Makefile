@@ -34,6 +34,7 @@ library_sources   = $(foreach flavour,$(LIBRARY_FLAVOURS),$(foreach group,$(LIBR
     $(firstword $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_*.lib*))))
 LIBRARIES        := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(call library_sources,SS))))
 FAST_LIBRARIES   := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(call library_sources,FF))))
+TYPICAL_LIBRARIES := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(call library_sources,TT))))
 MACRO_LIBRARIES  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 
 $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
@@ -45,6 +46,8 @@ $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 	cp $< $@
 
 libraries: $(LIBRARIES) $(FAST_LIBRARIES)
+
+typical-libraries: $(TYPICAL_LIBRARIES)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -151,6 +154,77 @@ early: stitch
 
 include scripts/checks.mk
 include tools/equivalence.mk
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS        := $(BUILD)/views
+VIEWS_WORK   := $(BUILD)/views_work
+VIEW_CHECK   := build/views_check
+VIEW_THREADS := 4
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+TECH_LEF     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+# Cell libraries of each corner, the SRAMs' typical views with every one
+view_libraries_ss := $(LIBRARIES) $(MACRO_LIBRARIES)
+view_libraries_tt := $(TYPICAL_LIBRARIES) $(MACRO_LIBRARIES)
+view_libraries_ff := $(FAST_LIBRARIES) $(MACRO_LIBRARIES)
+
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+
+.PHONY: typical-libraries views views-lef views-sdc views-liberty views-copies views-power views-commit
+
+views: views-lef views-sdc views-liberty views-copies views-power
+	@ls -l $(VIEWS)
+
+views-lef: final
+	$(call run_stage,views_lef,$(BUILD)/final.odb $(SETUP) flow/ixu/abstract.tcl, \
+	    THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/abstract.tcl,$(VIEWS)/$(DESIGN).lef)
+
+# Each mode and each corner is read in a session of its own.
+views-sdc: final
+	$(call run_stage,views_sdc_func,$(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(CONSTRAINTS) \
+	    flow/ixu/export_sdc.tcl,TIMING_MODE=func THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/export_sdc.tcl, \
+	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS_WORK)/$(DESIGN)_func_model.sdc)
+	$(call run_stage,views_sdc_shift,$(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(CONSTRAINTS) \
+	    flow/ixu/export_sdc.tcl,TIMING_MODE=shift THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/export_sdc.tcl, \
+	    $(VIEWS)/$(DESIGN)_shift.sdc)
+
+views-liberty: $(addprefix views-liberty-,$(VIEW_CORNERS))
+
+views-liberty-%: views-sdc typical-libraries
+	$(call run_stage,views_liberty_$*,$(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS_WORK)/$(DESIGN)_func_model.sdc \
+	    $(SETUP) flow/ixu/views.tcl $(view_libraries_$*),VIEW_CORNER=$* THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/views.tcl, \
+	    $(VIEWS)/$(DESIGN)_$*.lib)
+
+# The layout, netlist and parasitics as the flow leaves them. The flow
+# extracts once, with the platform's rules, and reads the one SPEF at every
+# corner.
+views-copies: final
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
+
+# The power check's own runs, with a report of every window
+views-power: export SIM_COMMAND = $(CHECK_SIM)
+views-power: export ACTIVITY_COMMAND = $(CHECK_ACTIVITY)
+views-power: export STA_COMMAND = $(CHECK_STA)
+views-power: final $(CHECK_NETLIST)
+	@mkdir -p $(VIEWS)
+	$(call run_stage,views_power,$(CHECK_NETLIST) $(CHECK_SPEF) scripts/check_power.py scripts/power_window.tcl \
+	    scripts/ixu_power_top.sv scripts/gate_files.py rtl/ixu_pkg.sv tb/ixu_tb.sv $(wildcard tb/models/*.sv), \
+	    python3 scripts/check_power.py --work $(VIEWS_WORK)/power --spef $(CHECK_SPEF) \
+	    --report $(VIEWS)/$(DESIGN)_power.rpt $(CHECK_NETLIST),$(VIEWS)/$(DESIGN)_power.rpt)
+	@cat $(VIEWS)/$(DESIGN)_power.rpt
+
+# The generated LEF and Liberty views are committed. One copy takes the
+# latest build.
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # ------------------------------------------------------------------------------
 # Model, continuous integration and sign-off
