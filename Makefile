@@ -174,7 +174,8 @@ view_libraries_ff := $(FAST_LIBRARIES) $(MACRO_LIBRARIES)
 
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
 
-.PHONY: typical-libraries views views-lef views-sdc views-liberty views-copies views-power views-commit
+.PHONY: typical-libraries views views-lef views-sdc views-liberty views-copies views-power views-commit \
+    views-check views-check-pins views-check-constraints views-check-timing views-check-faults
 
 views: views-lef views-sdc views-liberty views-copies views-power
 	@ls -l $(VIEWS)
@@ -225,6 +226,66 @@ views-power: final $(CHECK_NETLIST)
 views-commit: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+
+VIEWS_CHECK_ENV := READER_COMMAND='$(CHECK_READER)' STA_COMMAND='$(CHECK_TIMER)' \
+                   LAYOUT_TIMER_COMMAND='$(CHECK_LAYOUT_TIMER)'
+CHECK_VIEWS     := $(VIEWS_CHECK_ENV) $(STREAM) scripts/check_views.py
+
+views-check: views-check-pins views-check-constraints views-check-timing views-check-faults
+
+views-check-pins: views
+	$(CHECK_VIEWS) pins --lef $(VIEWS)/$(DESIGN).lef --gds $(VIEWS)/$(DESIGN).gds \
+	    --netlist $(VIEWS)/$(DESIGN).v --layer-map $(PLATFORM)/KLayout/asap7.lyt
+
+views-check-constraints: views
+	@for mode in $(VIEW_MODES); do \
+	    report=$(BUILD)/reports/final_timing.rpt; \
+	    [ $$mode = func ] || report=$(BUILD)/reports/final_$${mode}_timing.rpt; \
+	    $(CHECK_VIEWS) constraints --mode $$mode --sdc $(VIEWS)/$(DESIGN)_$$mode.sdc --report $$report \
+	        --slow $(view_libraries_ss) --fast $(view_libraries_ff) --netlist $(VIEWS)/$(DESIGN).v \
+	        --spef $(VIEWS)/$(DESIGN).spef --work $(VIEW_CHECK)/$$mode || exit 1; \
+	done
+
+views-check-timing: views
+	@for corner in $(VIEW_CORNERS); do \
+	    case $$corner in ss) libraries="$(view_libraries_ss)";; tt) libraries="$(view_libraries_tt)";; \
+	        ff) libraries="$(view_libraries_ff)";; esac; \
+	    $(CHECK_VIEWS) timing --corner $$corner --view $(VIEWS)/$(DESIGN)_$$corner.lib --lef $(VIEWS)/$(DESIGN).lef \
+	        --tech-lef $(TECH_LEF) --liberty $$libraries --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef \
+	        --sdc $(VIEWS_WORK)/$(DESIGN)_func_model.sdc --work $(VIEW_CHECK)/$$corner || exit 1; \
+	done
+
+# Each read-back has to find a planted fault and end with exit 1. A pass, or
+# a run that cannot start, fails this target.
+define expect_fault
+	@status=0; $(2) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "views-check-faults: $(1): exit $$status, where 1 was due"; exit 1; fi; \
+	echo "views-check-faults: $(1): found"
+endef
+
+FAULTS := $(VIEW_CHECK)/faults
+
+views-check-faults: views-check-pins views-check-constraints views-check-timing
+	@mkdir -p $(FAULTS)
+	$(CHECK_VIEWS) move-pin $(VIEWS)/$(DESIGN).lef $(FAULTS)/$(DESIGN).lef --pin trv_ent_valid --dy 0.048
+	$(call expect_fault,LEF with trv_ent_valid one M4 track off, \
+	    $(CHECK_VIEWS) pins --lef $(FAULTS)/$(DESIGN).lef --gds $(VIEWS)/$(DESIGN).gds \
+	    --netlist $(VIEWS)/$(DESIGN).v --layer-map $(PLATFORM)/KLayout/asap7.lyt)
+	sed 's/-name core_clk -period 900.0000/-name core_clk -period 905.0000/' $(VIEWS)/$(DESIGN)_func.sdc \
+	    > $(FAULTS)/$(DESIGN)_func.sdc
+	$(call expect_fault,func constraints with a core_clk period of 905 ps, \
+	    $(CHECK_VIEWS) constraints --mode func --sdc $(FAULTS)/$(DESIGN)_func.sdc \
+	    --report $(BUILD)/reports/final_timing.rpt --slow $(view_libraries_ss) --fast $(view_libraries_ff) \
+	    --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --work $(FAULTS)/func)
+	$(call expect_fault,FF view against the SS flat run, \
+	    $(CHECK_VIEWS) timing --corner ss --view $(VIEWS)/$(DESIGN)_ff.lib --lef $(VIEWS)/$(DESIGN).lef \
+	    --tech-lef $(TECH_LEF) --liberty $(view_libraries_ss) --netlist $(VIEWS)/$(DESIGN).v \
+	    --spef $(VIEWS)/$(DESIGN).spef --sdc $(VIEWS_WORK)/$(DESIGN)_func_model.sdc --flat $(VIEW_CHECK)/ss \
+	    --work $(FAULTS)/ff_at_ss)
 
 # ------------------------------------------------------------------------------
 # Model, continuous integration and sign-off
