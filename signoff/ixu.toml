@@ -77,3 +77,16 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make views builds them from the final layout, make views-commit copies them.
+[[rebuilt]]
+committed = "views/ixu.lef"
+built     = "build/ixu/views/ixu.lef"
+
+[[rebuilt]]
+committed = "views/ixu_*.lib"
+built     = "build/ixu/views/ixu_*.lib"
