@@ -316,7 +316,7 @@ ci:
 
 signoff: final
 	$(SIGNOFF) run signoff/$(DESIGN).toml
-	$(MAKE) --no-print-directory check-flow check-floorplan checks
+	$(MAKE) --no-print-directory check-flow check-floorplan checks views views-check
 
 # The README's picture, reduced from the final layout picture
 readme-picture: final
