@@ -121,8 +121,8 @@ per rail (21 mV at TT 0.70 V) from its M7 pins down. The drop in the top
 level's grid adds to it and must be budgeted by the top level.
 
 For IR analysis the macros are taken at the power in the table, at full
-rate. The standard-cell power at the three loads (idle, partial and full)
-comes with the hand-off views. Early figures from the placed netlist, before
+rate. The power of the routed block at the three loads (idle, partial and
+full) is given in section 8.6. Early figures from the placed netlist, before
 the clock tree and without parasitics, are in the Baroghila-IXU Block
 Specification, section 10.
 
@@ -136,19 +136,210 @@ fakeram7_256x32      1      2.0 mW       2.0 mW
 8 Hand-off views
 ================
 
-The Makefile builds the views in the table from the signed-off database.
+8.1 Views
+---------
 
-=============  ============================================================
-View           Content
-=============  ============================================================
-GDS            merged layout of the block with the macros
-LEF            abstract with pins, obstructions and the M7 band
-Liberty        timing and power models at SS, TT and FF
-Netlist        final Verilog netlist
-SPEF           extracted parasitics of the final layout
-SDC            constraints for the func and shift modes
-Power          standard-cell power at idle, partial and full load
-=============  ============================================================
+The views are built from the final layout database into ``build/ixu/views``.
+The LEF abstract and the three Liberty views are also committed in
+``views/``, so that the top level can start from them without a build. The
+sizes in the table are those of run ``views-1``.
 
-At this revision no view has been built. The block is signed off only when
-the ``signoff`` command reports SIGNOFF PASS on it.
+=========================  ===========  ===================================================
+File                       Size         Content
+=========================  ===========  ===================================================
+``ixu.gds``                149.5 MB     merged layout, the SRAMs as empty cells that the
+                                        top level fills with the memory layouts
+``ixu.lef``                200 kB       abstract with the size, pins, obstructions and
+                                        the open M7 band (committed)
+``ixu_ss.lib``             3.3 MB       timing view at SS, 0.63 V, 100 C (committed)
+``ixu_tt.lib``             3.3 MB       timing view at TT, 0.70 V, 25 C (committed)
+``ixu_ff.lib``             3.3 MB       timing view at FF, 0.77 V, 0 C (committed)
+``ixu.v``                  17.6 MB      final Verilog netlist, without fill and tap cells
+``ixu.spef``               112.5 MB     extracted parasitics of the final layout
+``ixu_func.sdc``           627 kB       stand-alone functional mode constraints
+``ixu_shift.sdc``          628 kB       stand-alone shift mode constraints
+``ixu_power.rpt``          1 kB         power at idle, partial and full load at TT
+=========================  ===========  ===================================================
+
+Every generated view starts with a comment line that names the make target
+that wrote it. The flow extracts the parasitics once, with the platform's
+extraction rules, and reads the one SPEF at every corner, so there is one
+SPEF for all corners.
+
+8.2 Building
+------------
+
+``make views`` builds every view from the final layout, running the flow
+first where its inputs have changed. Each corner and each mode is written in
+a session of its own. ``make views-commit`` builds the views and copies the
+LEF and Liberty files into ``views/``. In run ``views-1`` a second build of
+the LEF and the Liberty views equalled the first byte for byte. The sign-off
+command's ``rebuilt`` check compares the committed views with a new build. ``make views-check`` reads every view back as described in
+section 8.7. ``make signoff`` runs both targets after the sign-off command has
+passed.
+
+8.3 Abstract
+------------
+
+The abstract has the die size of 220.86 x 147.42 um, the 1,251 signal pins on
+their layers (M4, M5 and M6) and the supply pins VDD and VSS. M1 to M6 and
+the implant layers are obstructed over the whole block, since cells, macros
+and wires fill it. M7 is obstructed from x = 80 um to the east edge, where
+the block's own M7 signal wires run.
+
+The M7 band from x = 0 to 80 um is left open for the top level's wires. The
+only M7 shapes in it are the block's supply straps, 8 VDD and 8 VSS straps of
+0.288 um at a pitch of 10.8 um, which run from y = 1.071 to 146.349 um and
+are given as they are, as pin shapes of VDD and VSS. The top level routes its
+M7 wires between them.
+
+The supply pins are the block's 21 VDD and 21 VSS straps on M7 over the
+whole width of the block. M8 and M9 belong to the top level. Its M8 straps
+cross the block's M7 straps and join them with V7 vias at the crossings, for
+example through a grid over the block that connects M7 and M8 only.
+
+8.4 Timing views
+----------------
+
+Each Liberty view models the routed block with its parasitics at one corner
+in functional mode, with ``scan_en`` held at 0. It holds setup and hold arcs
+from ``core_clk`` or ``cfg_clk`` for every input that reaches a register,
+early and late clock-to-output arcs for every output that a register drives,
+the clock tree latency, pulse width and minimum period of both clocks, the
+pin capacitances, the area of 21,130 um2 (standard cells and SRAMs) and the
+leakage of the whole block at that corner. The SRAMs have one typical view, which is read at every corner
+as in the flow, so their part of the timing and leakage is an estimate.
+
+=======  ===================  ==============
+Corner   Supply, temperature  Leakage
+=======  ===================  ==============
+SS       0.63 V, 100 C        2.88 mW
+TT       0.70 V, 25 C         1.75 mW
+FF       0.77 V, 0 C          1.67 mW
+=======  ===================  ==============
+
+The SRAMs' typical view gives 1.55 mW of the leakage at every corner.
+
+The views were written from the functional constraints without their driving
+cells, so that the driver of the top level is not counted twice. Their
+setup and hold arcs include the block's on-chip derates. Their delay arcs,
+the clock-to-output arcs, do not, and the top level must apply the block's
+derates of 0.95 (early) and 1.05 (late) to them, as its own
+``set_timing_derate`` on cell delays does for every cell. In a trial
+read-back of run ``views-1`` without the derates, the outputs read 14 to 32 ps
+better through the SS view than in the flat block.
+
+With the derates, no port read better through a view than in the flat block
+by more than 0.31 ps (section 8.7). Inputs that reach registers with
+different clock arrivals read worse, because a view has one arc for each
+input and clock, which pairs the latest data with the earliest capture
+clock. The largest such loss is 10.0 ps, on
+``axi_araddr[2]`` at SS.
+
+Apart from the two clocks, the ports without arcs are ``scan_en``, the unread
+inputs (``axi_wstrb`` and ``axi_wdata[31:5]``) and the constant outputs
+(``axi_bresp`` and ``axi_rresp``).
+
+8.5 Constraints and shift mode
+------------------------------
+
+The stand-alone SDC files hold the func and shift constraints with every
+value written out and port by port, and source nothing. The port budgets of
+section 4 count from a reference pin for each clock, a register near the
+mean clock arrival, which the file names together with the mean arrivals at
+SS and FF. The header of each file states the budgets and the clock port skew
+allowance of 20 ps, which the paths between the two clocks carry on top of
+the clock uncertainty.
+
+The shift mode is covered by the stand-alone shift SDC, with which the top
+level times the block's netlist and SPEF in shift mode, and by the block's
+own sign-off in both modes. The Liberty views are functional only. Their
+scan port arcs (setup and hold of ``scan_in``, clock-to-output of
+``scan_out``) also stand for shift mode, because the chains run through the
+same cells and clock paths in both modes. ``scan_en`` is constant in each
+mode and has no arcs. The read-back of section 8.7 compared the scan port
+arcs in functional mode only.
+
+8.6 Power
+---------
+
+The power of the block at TT was computed from the testbench's idle,
+partial-load and full-load windows (``test=workload``) on the final netlist
+with its parasitics, in run ``views-1``. The SRAM figures and the totals rest
+on the SRAMs' typical-only views and are estimates.
+
+=========  ===============  ==============  ==============  ==============  ==========
+Load       Window (ns)      Standard cells  SRAMs           Block           Cells to
+                                            (estimate)      (estimate)      full load
+=========  ===============  ==============  ==============  ==============  ==========
+Idle       228 to 498       2.08 mW         37.41 mW        39.50 mW        3.3%
+Partial    500 to 1,076     10.62 mW        37.47 mW        48.09 mW        16.6%
+Full       1,269 to 1,809   63.96 mW        37.59 mW        101.55 mW       100%
+=========  ===============  ==============  ==============  ==============  ==========
+
+The standard-cell power includes 0.24 to 0.41 mW of leakage. The SRAM power
+hardly changes with the load, because their typical views give most of it to
+the clock pin, which toggles in every cycle. The whole block at idle and at
+partial load draws 38.9% and 47.4% of its full-load power. The sign-off run
+full-2 gave 142.4 mW for the full-load window, 78.3 mW of it the SRAMs'
+stated power, which leaves 64.1 mW for the rest, close to the 63.96 mW
+above.
+
+8.7 Read-back
+-------------
+
+``make views-check`` reads every view back. A view that cannot be built or
+read fails the target.
+
+The LEF pins were compared with the GDS pin shapes and labels and with the
+netlist ports. All 1,293 pin shapes of the 1,251 signal pins and the two
+supply pins lie on GDS pin shapes of the same layer and position, each pin has
+its label, no GDS pin shape is left over, and the names and directions match
+the 1,251 ports of the netlist.
+
+Each Liberty view was instantiated with the LEF in a wrapper and timed alone,
+and its port slacks were compared with those of the flat block (final
+netlist and SPEF, the same constraints) at the same corner. The budgets of
+the flat run count from the reference pins, so the wrapper's port delays add
+the reference pins' clock arrivals of the flat run. A port may read at most
+1 ps better through the view, since the view stands in for the block at the
+top level, and at most 18 ps worse (2% of the 900 ps period, the bound that
+sign-off sets on a recorded slack), for the reason given in section 8.4. The
+table gives the result of run ``views-1`` (view less flat).
+
+======  =====  =======  ====================  ====================  ======
+Corner  Ports  Untimed  Setup (ps)            Hold (ps)             Result
+======  =====  =======  ====================  ====================  ======
+SS      1,248  35       +0.14 to -10.02       +0.31 to -2.28        pass
+TT      1,248  35       +0.11 to -8.01        +0.28 to -2.71        pass
+FF      1,248  35       +0.14 to -6.33        +0.07 to -1.91        pass
+======  =====  =======  ====================  ====================  ======
+
+The two clocks and ``scan_en`` are not compared, and the 35 untimed ports
+have no timed path in either run. The LEF and the Liberty views name the same
+pins in every wrapper.
+
+The stand-alone SDC files were read on the final netlist with the SPEF at SS
+and FF by the flow's own timer. The worst slacks agree with the flow's final
+timing reports within 0.1 ps, against a bound of 0.5 ps.
+
+=====  ======  ==========================  ==========================
+Mode   Corner  Setup (read / report, ps)   Hold (read / report, ps)
+=====  ======  ==========================  ==========================
+func   SS      18.8 / 18.8                 31.4 / 31.4
+func   FF      225.2 / 225.1               14.6 / 14.6
+shift  SS      5,463.2 / 5,463.2           31.4 / 31.4
+shift  FF      5,728.7 / 5,728.7           14.6 / 14.6
+=====  ======  ==========================  ==========================
+
+In the SPEF 184 drivers have no parasitics: 168 adder outputs and 16 read bits
+of the tag SRAM, none of which drives a pin.
+
+Each read-back was shown to fail on a bad input, and the target plants these
+faults every time it runs. A LEF with ``trv_ent_valid`` moved by one M4 track
+(48 nm) gave 3 differences. The func SDC with a core_clk period of 905 ps
+gave 4 slacks beyond the bound. The FF view timed against the SS flat run gave
+2,358 port checks beyond the bounds. Each run ended with exit 1.
+
+The block is signed off only when the ``signoff`` command reports SIGNOFF
+PASS on it.

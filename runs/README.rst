@@ -43,3 +43,5 @@ the sign-off's standard-cell area without fill, taps and macros.
 - ``full-1.rst``: the first whole sign-off run, its failures and their fixes.
 - ``full-2.rst``: the first passing whole sign-off run, and ``clean-1``, the
   same from a clean checkout by ``make signoff``.
+- ``views-1.rst``: the hand-off views of the route-1 layout and their
+  read-back. It changes no figure of the table above, so it has no row.

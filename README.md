@@ -73,7 +73,10 @@ verdict is the project's sign-off.
 |---|---|
 | `make ci` | the test command: reference model checks, the function checks of sign-off, the flow to GDS, the flow results against `signoff/pending`, the floorplan, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks |
 | `make final` | synthesis, floorplan, power grid, scan, placement, stitching, clock trees, routing, finish and GDS (`build/ixu/`) |
-| `make signoff` | the flow, the whole sign-off run and the project's own checks |
+| `make signoff` | the flow, the whole sign-off run, the project's own checks, the hand-off views and their read-back |
+| `make views` | the hand-off views in `build/ixu/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and power report |
+| `make views-check` | the views read back: LEF against GDS and netlist, each Liberty view in a wrapper against the flat block, the stand-alone SDC against the flow's timing, and a planted fault for each |
+| `make views-commit` | the views, with the LEF and Liberty files copied into `views/` |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 | `python3 tests/unit/run_unit.py` | unit benches of the lane and the reciprocal |
 
@@ -95,3 +98,4 @@ a link to a folder outside the checkout.
 | `signoff/` | the sign-off configuration, limits and pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
+| `views/` | the generated LEF and Liberty hand-off views (`make views-commit`) |
