@@ -314,7 +314,10 @@ CI_STEPS := reference function final check-flow check-floorplan early equivalenc
 ci:
 	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 
-signoff: final
+# The sign-off command compares the committed LEF and Liberty views with a
+# new build of them, so those are built first. The other views and the
+# read-back follow once it has passed.
+signoff: final views-lef views-liberty
 	$(SIGNOFF) run signoff/$(DESIGN).toml
 	$(MAKE) --no-print-directory check-flow check-floorplan checks views views-check
 

@@ -175,8 +175,9 @@ a session of its own. ``make views-commit`` builds the views and copies the
 LEF and Liberty files into ``views/``. In run ``views-1`` a second build of
 the LEF and the Liberty views equalled the first byte for byte. The sign-off
 command's ``rebuilt`` check compares the committed views with a new build. ``make views-check`` reads every view back as described in
-section 8.7. ``make signoff`` runs both targets after the sign-off command has
-passed.
+section 8.7. ``make signoff`` builds the LEF and Liberty views before the
+sign-off command, whose ``rebuilt`` check compares them with the committed
+ones, and the other views and the read-back once it has passed.
 
 8.3 Abstract
 ------------
