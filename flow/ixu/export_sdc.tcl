@@ -51,12 +51,16 @@ set written [split [read $input] \n]
 close $input
 
 # Each corner's libraries repeat the derates of the SRAM cells, which are
-# written once.
+# written once. The driving cells are written without the slow library's
+# name, as in the block's own constraints, so that any corner finds them.
 set lines [dict create]
 set seen [dict create]
 foreach line $written {
     if {[string trim $line] eq "" || [string match "#*" $line] || [string match "current_design *" $line]} {
         continue
+    }
+    if {[string match "set_driving_cell *" $line]} {
+        regsub { -library \S+} $line "" line
     }
     if {[dict exists $seen $line]} {
         continue
