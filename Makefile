@@ -34,6 +34,7 @@ library_sources   = $(foreach flavour,$(LIBRARY_FLAVOURS),$(foreach group,$(LIBR
     $(firstword $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_*.lib*))))
 LIBRARIES        := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(call library_sources,SS))))
 FAST_LIBRARIES   := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(call library_sources,FF))))
+TYPICAL_LIBRARIES := $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(call library_sources,TT))))
 MACRO_LIBRARIES  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 
 $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
@@ -45,6 +46,8 @@ $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 	cp $< $@
 
 libraries: $(LIBRARIES) $(FAST_LIBRARIES)
+
+typical-libraries: $(TYPICAL_LIBRARIES)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -154,6 +157,138 @@ include tools/equivalence.mk
 include tb/probe.mk
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS        := $(BUILD)/views
+VIEWS_WORK   := $(BUILD)/views_work
+VIEW_CHECK   := build/views_check
+VIEW_THREADS := 4
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+TECH_LEF     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+# Cell libraries of each corner, the SRAMs' typical views with every one
+view_libraries_ss := $(LIBRARIES) $(MACRO_LIBRARIES)
+view_libraries_tt := $(TYPICAL_LIBRARIES) $(MACRO_LIBRARIES)
+view_libraries_ff := $(FAST_LIBRARIES) $(MACRO_LIBRARIES)
+
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+
+.PHONY: typical-libraries views views-lef views-sdc views-liberty views-copies views-power views-commit \
+    views-check views-check-pins views-check-constraints views-check-timing views-check-faults
+
+views: views-lef views-sdc views-liberty views-copies views-power
+	@ls -l $(VIEWS)
+
+views-lef: final
+	$(call run_stage,views_lef,$(BUILD)/final.odb $(SETUP) flow/ixu/abstract.tcl, \
+	    THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/abstract.tcl,$(VIEWS)/$(DESIGN).lef)
+
+# Each mode and each corner is read in a session of its own.
+views-sdc: final
+	$(call run_stage,views_sdc_func,$(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(CONSTRAINTS) \
+	    flow/ixu/export_sdc.tcl,TIMING_MODE=func THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/export_sdc.tcl, \
+	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS_WORK)/$(DESIGN)_func_model.sdc)
+	$(call run_stage,views_sdc_shift,$(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(CONSTRAINTS) \
+	    flow/ixu/export_sdc.tcl,TIMING_MODE=shift THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/export_sdc.tcl, \
+	    $(VIEWS)/$(DESIGN)_shift.sdc)
+
+views-liberty: $(addprefix views-liberty-,$(VIEW_CORNERS))
+
+views-liberty-%: views-sdc typical-libraries
+	$(call run_stage,views_liberty_$*,$(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS_WORK)/$(DESIGN)_func_model.sdc \
+	    $(SETUP) flow/ixu/views.tcl $(view_libraries_$*),VIEW_CORNER=$* THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/views.tcl, \
+	    $(VIEWS)/$(DESIGN)_$*.lib)
+
+# The layout, netlist and parasitics as the flow leaves them. The flow
+# extracts once, with the platform's rules, and reads the one SPEF at every
+# corner.
+views-copies: final
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
+
+# The power check's own runs, with a report of every window
+views-power: export SIM_COMMAND = $(CHECK_SIM)
+views-power: export ACTIVITY_COMMAND = $(CHECK_ACTIVITY)
+views-power: export STA_COMMAND = $(CHECK_STA)
+views-power: final $(CHECK_NETLIST)
+	@mkdir -p $(VIEWS)
+	$(call run_stage,views_power,$(CHECK_NETLIST) $(CHECK_SPEF) scripts/check_power.py scripts/power_window.tcl \
+	    scripts/ixu_power_top.sv scripts/gate_files.py rtl/ixu_pkg.sv tb/ixu_tb.sv $(wildcard tb/models/*.sv), \
+	    python3 scripts/check_power.py --work $(VIEWS_WORK)/power --spef $(CHECK_SPEF) \
+	    --report $(VIEWS)/$(DESIGN)_power.rpt $(CHECK_NETLIST),$(VIEWS)/$(DESIGN)_power.rpt)
+	@cat $(VIEWS)/$(DESIGN)_power.rpt
+
+# The generated LEF and Liberty views are committed. One copy takes the
+# latest build.
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+
+VIEWS_CHECK_ENV := READER_COMMAND='$(CHECK_READER)' STA_COMMAND='$(CHECK_TIMER)' \
+                   LAYOUT_TIMER_COMMAND='$(CHECK_LAYOUT_TIMER)'
+CHECK_VIEWS     := $(VIEWS_CHECK_ENV) $(STREAM) scripts/check_views.py
+
+views-check: views-check-pins views-check-constraints views-check-timing views-check-faults
+
+views-check-pins: views
+	$(CHECK_VIEWS) pins --lef $(VIEWS)/$(DESIGN).lef --gds $(VIEWS)/$(DESIGN).gds \
+	    --netlist $(VIEWS)/$(DESIGN).v --layer-map $(PLATFORM)/KLayout/asap7.lyt
+
+views-check-constraints: views
+	@for mode in $(VIEW_MODES); do \
+	    report=$(BUILD)/reports/final_timing.rpt; \
+	    [ $$mode = func ] || report=$(BUILD)/reports/final_$${mode}_timing.rpt; \
+	    $(CHECK_VIEWS) constraints --mode $$mode --sdc $(VIEWS)/$(DESIGN)_$$mode.sdc --report $$report \
+	        --slow $(view_libraries_ss) --fast $(view_libraries_ff) --netlist $(VIEWS)/$(DESIGN).v \
+	        --spef $(VIEWS)/$(DESIGN).spef --work $(VIEW_CHECK)/$$mode || exit 1; \
+	done
+
+views-check-timing: views
+	@for corner in $(VIEW_CORNERS); do \
+	    case $$corner in ss) libraries="$(view_libraries_ss)";; tt) libraries="$(view_libraries_tt)";; \
+	        ff) libraries="$(view_libraries_ff)";; esac; \
+	    $(CHECK_VIEWS) timing --corner $$corner --view $(VIEWS)/$(DESIGN)_$$corner.lib --lef $(VIEWS)/$(DESIGN).lef \
+	        --tech-lef $(TECH_LEF) --liberty $$libraries --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef \
+	        --sdc $(VIEWS_WORK)/$(DESIGN)_func_model.sdc --work $(VIEW_CHECK)/$$corner || exit 1; \
+	done
+
+# Each read-back has to find a planted fault and end with exit 1. A pass, or
+# a run that cannot start, fails this target.
+define expect_fault
+	@status=0; $(2) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "views-check-faults: $(1): exit $$status, where 1 was due"; exit 1; fi; \
+	echo "views-check-faults: $(1): found"
+endef
+
+FAULTS := $(VIEW_CHECK)/faults
+
+views-check-faults: views-check-pins views-check-constraints views-check-timing
+	@mkdir -p $(FAULTS)
+	$(CHECK_VIEWS) move-pin $(VIEWS)/$(DESIGN).lef $(FAULTS)/$(DESIGN).lef --pin trv_ent_valid --dy 0.048
+	$(call expect_fault,LEF with trv_ent_valid one M4 track off, \
+	    $(CHECK_VIEWS) pins --lef $(FAULTS)/$(DESIGN).lef --gds $(VIEWS)/$(DESIGN).gds \
+	    --netlist $(VIEWS)/$(DESIGN).v --layer-map $(PLATFORM)/KLayout/asap7.lyt)
+	sed 's/-name core_clk -period 900.0000/-name core_clk -period 905.0000/' $(VIEWS)/$(DESIGN)_func.sdc \
+	    > $(FAULTS)/$(DESIGN)_func.sdc
+	$(call expect_fault,func constraints with a core_clk period of 905 ps, \
+	    $(CHECK_VIEWS) constraints --mode func --sdc $(FAULTS)/$(DESIGN)_func.sdc \
+	    --report $(BUILD)/reports/final_timing.rpt --slow $(view_libraries_ss) --fast $(view_libraries_ff) \
+	    --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --work $(FAULTS)/func)
+	$(call expect_fault,FF view against the SS flat run, \
+	    $(CHECK_VIEWS) timing --corner ss --view $(VIEWS)/$(DESIGN)_ff.lib --lef $(VIEWS)/$(DESIGN).lef \
+	    --tech-lef $(TECH_LEF) --liberty $(view_libraries_ss) --netlist $(VIEWS)/$(DESIGN).v \
+	    --spef $(VIEWS)/$(DESIGN).spef --sdc $(VIEWS_WORK)/$(DESIGN)_func_model.sdc --flat $(VIEW_CHECK)/ss \
+	    --work $(FAULTS)/ff_at_ss)
+
+# ------------------------------------------------------------------------------
 # Model, continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
@@ -180,9 +315,12 @@ CI_STEPS := reference function check-probe final check-flow check-floorplan earl
 ci:
 	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 
-signoff: final
+# The sign-off command compares the committed LEF and Liberty views with a
+# new build of them, so those are built first. The other views and the
+# read-back follow once it has passed.
+signoff: final views-lef views-liberty
 	$(SIGNOFF) run signoff/$(DESIGN).toml
-	$(MAKE) --no-print-directory check-flow check-floorplan checks
+	$(MAKE) --no-print-directory check-flow check-floorplan checks views views-check
 
 # The README's picture, reduced from the final layout picture
 readme-picture: final

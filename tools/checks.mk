@@ -22,3 +22,13 @@ CHECK_PROBE    := $(CHECK_SIM) --two-state=random:{seed} --two-state-module ixu 
 
 CHECK_ENV = SIM_COMMAND='$(CHECK_SIM)' ACTIVITY_COMMAND='$(CHECK_ACTIVITY)' STA_COMMAND='$(CHECK_STA)' \
             PROBE_COMMAND='$(CHECK_PROBE)'
+
+# ------------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ------------------------------------------------------------------------------
+
+CHECK_TIMER  := sta -threads $(CHECK_THREADS) -no_init -no_splash -exit {script}
+CHECK_READER := openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit {script}
+
+# The stand-alone constraints are read by the flow's own timer.
+CHECK_LAYOUT_TIMER := laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit {script}
