@@ -319,7 +319,7 @@ ci:
 # new build of them, so those are built first. The other views and the
 # read-back follow once it has passed.
 signoff: final views-lef views-liberty
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-flow check-floorplan checks views views-check
 
 # The README's picture, reduced from the final layout picture

@@ -1025,13 +1025,9 @@ backpressure, random, the testbench runs with the probe's checks
 resets
 ====================  ===============================================================
 
-A run of the sign-off command at commit 501fed0 covered the design, bench and
-coverage checks. The design check passed, and the bench failed on run
-fillrace alone (section 13.5), which also kept coverage from being measured.
-The same commit with the stale flag corrected as section 13.5 describes passed
-all three, with 99.6% of the lines and 98.7% of the branches covered. The gate-level runs
-were not part of either. The bench's figures are given in the table against
-the specification's limits.
+The closing sign-off run of section 13.4 gives the bench, coverage and
+mutant figures. The bench's figures are given in the table against the
+specification's limits.
 
 =====================================  ==================================  ============  ========
 Figure                                 Value                               Limit         Run
