@@ -3,8 +3,9 @@
 # Tool commands of the flow
 # ==============================================================================
 
-SYNTH    := gatesyn tools/synth.tcl
-PNR      := LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -exit
-PICTURE  := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-STREAM   := $(or $(PYTHON_EXE),python3)
-SIGNOFF  := signoff
+SYNTH     := gatesyn tools/synth.tcl
+PNR_HOOKS := tools/layout_hooks.tcl
+PNR       := LAYOUT_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -exit
+PICTURE   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+STREAM    := $(or $(PYTHON_EXE),python3)
+SIGNOFF   := signoff
