@@ -21,7 +21,7 @@ export FLOW_HOME THREADS
 RTL         := rtl/ixu_pkg.sv $(filter-out rtl/ixu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
-SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB))
+SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB)) $(PNR_HOOKS)
 
 # ------------------------------------------------------------------------------
 # Libraries

@@ -11,6 +11,22 @@ set block [ord::get_db_block]
 
 file mkdir $build/reports
 
+# Latest arrival at each register of a clock, or earliest with early 1.
+proc register_arrivals {clock {early 0}} {
+    set property [expr {$early ? "arrival_min_rise" : "arrival_max_rise"}]
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"] {
+        if {[get_name [get_property $pin clocks]] eq $clock} {
+            lappend arrivals [get_property $pin $property]
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
@@ -51,6 +67,32 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# cfg_clk balance
+# ------------------------------------------------------------------------------
+
+# cfg_clk comes from the same origin as core_clk, but its tree of 50 flops is
+# half as deep, so its registers were clocked about 110 ps (FF) before those
+# of core_clk, and every path from cfg_clk into core_clk needed that much hold
+# delay. Buffers at the cfg_clk pin bring its mean arrival to that of
+# core_clk.
+set cfg_pin [[$block findBTerm cfg_clk] getBBox]
+set cfg_location [list [microns [$cfg_pin xCenter]] [expr {[microns [[$block getCoreArea] yMax]] - 1.0}]]
+for {set count 0} {$count <= $clock_balance_limit} {incr count} {
+    set gap [expr {[mean [register_arrivals core_clk 1]] - [mean [register_arrivals cfg_clk 1]]}]
+    puts [format "cfg_clk balance: %d buffers, %.1f ps ahead of core_clk at the fast corner" $count $gap]
+    if {$gap < $clock_balance_step / 2} {
+        break
+    }
+    if {$count == $clock_balance_limit} {
+        error [format "cfg_clk is still %.1f ps ahead of core_clk after %d buffers" $gap $count]
+    }
+    insert_buffer -net cfg_clk -buffer_cell $clock_balance_buffer -location $cfg_location \
+        -buffer_name cfg_clk_delay$count -net_name cfg_clk_delay$count
+    estimate_parasitics -placement
+}
+
 report_stage_timing $build/reports/cts_tree_timing.rpt
 
 # ------------------------------------------------------------------------------
@@ -62,16 +104,9 @@ report_stage_timing $build/reports/cts_tree_timing.rpt
 # would clock them well ahead of the registers that feed them. Each SRAM's
 # arrival must lie within the spread of the core_clk registers, widened by
 # the skew limit.
-set earliest 1e30
-set latest   -1e30
-foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"] {
-    if {[get_name [get_property $pin clocks]] ne "core_clk"} {
-        continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set earliest [expr {min($earliest, $arrival)}]
-    set latest   [expr {max($latest, $arrival)}]
-}
+set arrivals [lsort -real [register_arrivals core_clk]]
+set earliest [lindex $arrivals 0]
+set latest   [lindex $arrivals end]
 puts [format "core_clk register arrival: %.1f to %.1f ps" $earliest $latest]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -89,10 +124,7 @@ foreach inst [$block getInsts] {
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# The scan flops' SI checks carry no condition on SE, so hold on the chains
-# is timed and repaired under the functional constraints as well.
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Hold is left to the repair on global routes.
 repair_timing -setup
 
 # ------------------------------------------------------------------------------

@@ -25,9 +25,16 @@ report_stage_timing $build/reports/global_route_timing.rpt
 # Timing repair on global routes
 # ------------------------------------------------------------------------------
 
+# Hold is repaired here alone, on the estimate nearest the routed wires. A
+# repair at the tree as well padded about 1,700 ends twice, because their
+# slack moved by a few ps between the two estimates. The scan flops' SI
+# checks carry no condition on SE, so hold on the chains is repaired under
+# the functional constraints as well.
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options "repair_timing -hold"]
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 
@@ -47,6 +54,12 @@ if {$setup_slack < -$route_setup_limit} {
 # ------------------------------------------------------------------------------
 
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# Ends that the extracted wires leave under the routed hold margin get their
+# delay cells here, with the router's own repair where the tool has one.
+unset_dont_use $hold_cells
+tool_step routed_repair
+set_dont_use $hold_cells
 
 check_antennas -report_file $build/reports/antenna.rpt
 

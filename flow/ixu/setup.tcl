@@ -164,6 +164,17 @@ set clock_max_skew     30
 set clock_root_reach   20
 set hold_margin        15
 
+# Delay cells for hold repair alone. One HB4 gives about 40 ps at the fast
+# corner, as much as three BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# cfg_clk is delayed at its pin to the mean arrival of core_clk at the fast
+# corner, where the hold checks between the clocks bind, in steps of one
+# buffer of about 17 ps.
+set clock_balance_buffer BUFx4_ASAP7_75t_R
+set clock_balance_step   17
+set clock_balance_limit  16
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -171,6 +182,10 @@ set hold_margin        15
 # Detailed routing waits for a setup miss of no more than this after global
 # routing, in ps.
 set route_setup_limit  30
+
+# Hold slack that every end keeps on the extracted wires of the routed block,
+# in ps, against the hold margin of 15 ps on global routes.
+set routed_hold_margin 5
 
 # Gaps take fillers of the flavour beside them, so that no implant is broken.
 set filler_cells       {

@@ -51,6 +51,14 @@ proc tool_options {command} {
     return {}
 }
 
+# Steps that the layout tool adds between OpenROAD's commands, set by its
+# hooks. A tool without the step skips it.
+proc tool_step {name} {
+    if {[info exists ::tool_steps($name)]} {
+        uplevel #0 $::tool_steps($name)
+    }
+}
+
 # Extraction, read by each corner for itself
 proc read_extracted {spef corners} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
