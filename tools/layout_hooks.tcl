@@ -7,6 +7,11 @@
 # port budgets, counted from the mean arrival, cannot take.
 set tool_options(clock_tree_synthesis) [list -max_skew $clock_max_skew]
 
+# Setup repair on global routes changes the cells of failing paths alone. By
+# default it sizes every cell for slack and area, which there swapped 11,500
+# cells, most of them to SLVT, and took the block over its SLVT limit.
+set {tool_options(repair_timing -setup)} [list -few_cells]
+
 # Hold repair pads only the ends under the margin. By default it also keeps
 # slack in hand at ends that meet it, which cost a delay cell at most ends
 # that the earlier repair had left at the margin.
