@@ -31,7 +31,7 @@ report_stage_timing $build/reports/global_route_timing.rpt
 # checks carry no condition on SE, so hold on the chains is repaired under
 # the functional constraints as well.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup {*}[tool_options "repair_timing -setup"]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options "repair_timing -hold"]
 set_dont_use $hold_cells
