@@ -126,6 +126,11 @@ finish: route
 	$(call run_stage,shift_timing,$(BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/timing.tcl, \
 	    TIMING_MODE=shift $(PNR) flow/ixu/timing.tcl,$(BUILD)/reports/final_shift_timing.rpt)
 	@head -n 3 $(BUILD)/reports/final_shift_timing.rpt
+	$(call run_stage,worst_paths_func,$(BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/worst_paths.tcl, \
+	    TIMING_MODE=func $(PNR) flow/ixu/worst_paths.tcl,$(BUILD)/reports/worst_paths_func_hold.txt)
+	$(call run_stage,worst_paths_shift,$(BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/worst_paths.tcl, \
+	    TIMING_MODE=shift $(PNR) flow/ixu/worst_paths.tcl,$(BUILD)/reports/worst_paths_shift_hold.txt)
+	python3 flow/lib/worst_paths.py --reports $(BUILD)/reports --output $(BUILD)/reports/worst_paths.rpt
 
 gds: finish
 	$(call run_stage,gds,$(BUILD)/final.def flow/lib/stream_gds.py, \
