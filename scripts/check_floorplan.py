@@ -21,11 +21,16 @@ TOLERANCE = 0.3
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"set\s+(\w+)\s+(.*?)\s*$", line)
-            if not match or "[" in match.group(2) or "$" in match.group(2):
-                continue
-            settings[match.group(1)] = match.group(2).strip("{}").split()
+        lines = iter(handle.read().splitlines())
+    for line in lines:
+        match = re.match(r"set\s+(\w+)\s+(.*?)\s*$", line)
+        if not match or "[" in match.group(2) or "$" in match.group(2):
+            continue
+        value = match.group(2)
+        # A braced list may run over several lines.
+        while value.count("{") > value.count("}"):
+            value += " " + next(lines).strip()
+        settings[match.group(1)] = value.replace("{", " ").replace("}", " ").split()
     return settings
 
 
@@ -152,6 +157,53 @@ def box_of(component, sizes, dbu):
 
 def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def check_regions(checks, settings, components, cells, macros, core, halo, limit):
+    def matching(pattern):
+        return [box for name, box in macros.items() if fnmatch.fnmatchcase(name, pattern)]
+
+    store = matching(settings["store_macros"][0])
+    cache = matching(settings["tag_macros"][0]) + matching(settings["matrix_macros"][0])
+    if not store or not cache:
+        checks.expect(False, "store and cache macros found for the regions")
+        return
+    west_right = max(box[2] for box in store) + halo
+    cache_top = max(box[3] for box in cache) + halo
+    regions = [
+        ("west", (core[0], core[1], west_right, core[3]), settings["west_region"]),
+        ("cache", (west_right, core[1], core[2], cache_top), settings["cache_region"]),
+        ("lanes", (west_right, cache_top, core[2], core[3]), settings["lane_region"]),
+    ]
+    share_limit = number(settings, "region_share")
+
+    def inside(box, region):
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        return region[0] <= x < region[2] and region[1] <= y < region[3]
+
+    members = {name: [0.0, 0.0] for name, _, _ in regions}
+    for name, box in cells.items():
+        plain = name.replace("\\", "")
+        for region, outline, patterns in regions:
+            if any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns):
+                area = (box[2] - box[0]) * (box[3] - box[1])
+                members[region][0] += area
+                members[region][1] += area if inside(box, outline) else 0.0
+                break
+
+    for region, outline, _ in regions:
+        room = (outline[2] - outline[0]) * (outline[3] - outline[1])
+        room -= sum(overlap(outline, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+                    for box in macros.values())
+        used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells.values() if inside(box, outline))
+        total, placed = members[region]
+        share = placed / total if total else 0.0
+        checks.expect(total > 0 and share >= share_limit,
+                      f"region {region}: {placed:.0f} of its units' {total:.0f} um2 of cells inside it "
+                      f"({100 * share:.1f}%, at least {100 * share_limit:.0f}%)")
+        checks.expect(used / room <= limit,
+                      f"region {region}: {used:.0f} um2 of cells in {room:.0f} um2 "
+                      f"({100 * used / room:.1f}%, at most {100 * limit:.0f}%)")
 
 
 def read_nets(path):
@@ -446,6 +498,9 @@ def main():
     limit = number(settings, "place_density") + 0.05
     checks.expect(densest <= limit, f"densest {square:.0f} um square at {100 * densest:.1f}%, "
                                     f"at most {100 * limit:.0f}%")
+
+    # Regions: each holds its units and stays under the placement density
+    check_regions(checks, settings, components, cells, macros, core, halo, limit)
 
     # Macros: inside the core, apart, flush and facing a channel
     for name, box in sorted(macros.items()):

@@ -148,24 +148,16 @@ if {$gap < $channel_minimum} {
 # Regions
 # ------------------------------------------------------------------------------
 
-# Reciprocals and result take a full-height column east of the store block at
-# the planned density, the lanes and registers the rest over the cache row,
-# and intake, issue and the memories' logic the room north of the store block.
-set east_units   {u_recip* u_result*}
-set lane_units   {g_lane* u_lane* u_regs*}
-set north_units  {u_intake* u_issue* u_store* u_xcache*}
-
-set lanes_left [expr {ceil(10 * ($store_right + $macro_halo \
-    + [unit_area $east_units] / ($region_density * $core_height))) / 10}]
+# The west reaches from the core's west edge to the halo east of the store
+# block, and the cache region covers the cache row to the top of its halo.
+set west_right [expr {$store_right + $macro_halo}]
 set cache_top  [expr {$core_bottom + [macro_height $tag] + $macro_halo}]
 
-report_region "reciprocal and result" $east_units \
-    [expr {$store_right + $macro_halo}] $core_bottom $lanes_left $core_top
-report_region "lanes and registers" $lane_units \
-    $lanes_left $cache_top $core_right $core_top
-report_region "intake and issue" $north_units \
-    [expr {$west_x - $macro_halo}] [expr {$store_top + $macro_halo}] \
-    [expr {$store_right + $macro_halo}] $core_top
+set regions [list \
+    west  [list $core_left  $core_bottom $west_right $core_top]  $west_region \
+    cache [list $west_right $core_bottom $core_right $cache_top] $cache_region \
+    lanes [list $west_right $cache_top   $core_right $core_top]  $lane_region]
+report_regions $regions
 
 # ------------------------------------------------------------------------------
 # Pins

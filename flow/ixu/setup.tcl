@@ -87,6 +87,25 @@ set channel_minimum       8.0
 set region_density  0.65
 set tap_row_minimum 14.0
 
+# Regions along the data flow, each named by the instance patterns of its
+# units. A cell belongs to the first region that it matches. The west takes
+# the rows beside the store block, the cache region the rows of the cache
+# row and the lane region those above it. The cache's hit stage and the
+# issue unit's ray sideband serve the intake and the result, so they go west
+# with them. The a and c operands of the lanes are loaded from the matrix
+# registers over the cache row.
+set west_region {
+    u_intake* u_store* u_result* u_recip* u_regs* u_cfg_reset* u_core_reset*
+    u_xcache.line_valid* u_xcache.origin* u_xcache.direction* u_xcache.tmax* u_xcache._*
+    u_issue.g_sideband* u_issue.sideband*
+}
+set cache_region {u_xcache* u_issue.lane_a* u_issue.lane_c*}
+set lane_region  {g_lane* u_issue*}
+
+# Share of a region's cell area, by its patterns, that placement must put
+# inside it.
+set region_share    0.75
+
 set store_macros   *u_ray*
 set matrix_macros  *u_mat*
 set tag_macros     *u_tag*

@@ -115,33 +115,71 @@ proc port_flop_area {names} {
     return $area
 }
 
-# Cell area of the instances whose names match one of the patterns, flops at
-# the size of their scan twin.
-proc unit_area {patterns} {
-    set area 0.0
+# Free room of a box, less the macros and their halos inside it.
+proc region_room {box} {
+    lassign $box x0 y0 x1 y1
+    set room [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set halo $::macro_halo
     foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {![[$inst getMaster] isBlock]} {
             continue
         }
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                set twin [scan_twin [$master getName]]
-                if {$twin ne ""} {
-                    set master [[ord::get_db] findMaster $twin]
+        set bbox [$inst getBBox]
+        set width  [expr {min($x1, [microns [$bbox xMax]] + $halo) - max($x0, [microns [$bbox xMin]] - $halo)}]
+        set height [expr {min($y1, [microns [$bbox yMax]] + $halo) - max($y0, [microns [$bbox yMin]] - $halo)}]
+        if {$width > 0 && $height > 0} {
+            set room [expr {$room - $width * $height}]
+        }
+    }
+    return $room
+}
+
+# Cell area of each region's units, flops at the size of their scan twin,
+# against its room. Regions come as name, box and patterns. A cell counts in
+# the first region that it matches, and top-level cells of no unit apart.
+proc report_regions {regions} {
+    set area [dict create]
+    foreach {name box patterns} $regions {
+        dict set area $name 0.0
+    }
+    set unplanned 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} {
+            set master [[ord::get_db] findMaster $twin]
+        }
+        set cell [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set region ""
+        foreach {name box patterns} $regions {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    set region $name
+                    break
                 }
-                set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            }
+            if {$region ne ""} {
                 break
             }
         }
+        if {$region eq ""} {
+            set unplanned [expr {$unplanned + $cell}]
+        } else {
+            dict set area $region [expr {[dict get $area $region] + $cell}]
+        }
     }
-    return $area
-}
-
-proc report_region {name patterns x0 y0 x1 y1} {
-    set area [unit_area $patterns]
-    set room [expr {max(0.0, ($x1 - $x0) * ($y1 - $y0))}]
-    set density [expr {$room > 0 ? $area / $room : 1e9}]
-    puts [format "region %-22s %7.0f um2 of cells in %7.0f um2, %5.0f%%%s" $name $area $room \
-        [expr {100 * $density}] [expr {$density > $::region_density ? ", over the planned density" : ""}]]
+    foreach {name box patterns} $regions {
+        set room [region_room $box]
+        set density [expr {[dict get $area $name] / $room}]
+        puts [format "region %-6s %7.0f um2 of cells in %7.0f um2, %5.1f%%" $name [dict get $area $name] $room \
+            [expr {100 * $density}]]
+        if {$density > $::region_density} {
+            error [format "region $name is planned at %.1f%%, over %.0f%%" \
+                [expr {100 * $density}] [expr {100 * $::region_density}]]
+        }
+    }
+    puts [format "region none   %7.0f um2 of top-level cells" $unplanned]
 }
