@@ -188,6 +188,17 @@ signoff: final
 	$(SIGNOFF) run signoff/$(DESIGN).toml
 	$(MAKE) --no-print-directory check-flow check-floorplan checks
 
-# The README's picture, reduced from the final layout picture
+# ------------------------------------------------------------------------------
+# Pictures for the documents
+# ------------------------------------------------------------------------------
+
+# Drawn from the final DEF by the same KLayout Python as the GDS stream.
+PICTURE_SCRIPT := $(STREAM) flow/lib/layout_picture.py $(BUILD)/final.def --lef-dir $(PLATFORM)/lef
+
+.PHONY: readme-picture units-picture
+
 readme-picture: final
-	convert $(BUILD)/final.png -resize 600x -colors 64 doc/images/ixu_layout.png
+	$(PICTURE_SCRIPT) --style floorplan --width 1200 --output doc/images/ixu_layout.png
+
+units-picture: final
+	$(PICTURE_SCRIPT) --style units --width 1600 --output doc/images/ixu_units.png
