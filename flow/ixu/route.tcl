@@ -31,6 +31,11 @@ report_stage_timing $build/reports/global_route_timing.rpt
 # checks carry no condition on SE, so hold on the chains is repaired under
 # the functional constraints as well.
 global_route -start_incremental
+
+# Slew and load keep a margin on global routes, because sign-off's extraction
+# read up to 5% more slew than the flow's on a net of seven loads that the
+# setup repair had left at the limit.
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup {*}[tool_options "repair_timing -setup"]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options "repair_timing -hold"]

@@ -202,6 +202,10 @@ set clock_balance_limit  16
 # routing, in ps.
 set route_setup_limit  30
 
+# Share of the slew and capacitance limits kept in hand on global routes, in
+# percent.
+set design_margin      10
+
 # Hold slack that every end keeps on the extracted wires of the routed block,
 # in ps, against the hold margin of 15 ps on global routes.
 set routed_hold_margin 5
