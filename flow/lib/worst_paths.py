@@ -157,9 +157,11 @@ def main():
         f"The {arguments.count} worst setup paths at the slow corner and hold paths at the fast corner",
         "of each mode, one per endpoint. Depth counts the cells of the data path after the",
         "launching register or port. Skew is the launch latency less the capture latency",
-        "for setup, and the reverse for hold. The largest contributor is the term that",
-        "costs the path most: for setup a cell, a wire, the skew, the uncertainty, the",
-        "setup time or a port delay; for hold the skew, the uncertainty or the hold time.",
+        "for setup, and the reverse for hold; the clock skew term of the largest contributor",
+        "is the same less the credit for the common clock path. The largest contributor is",
+        "the term that costs the path most: for setup a cell, a wire, the skew, the",
+        "uncertainty, the setup time or a port delay; for hold the skew, the uncertainty or",
+        "the hold time.",
     ]
     try:
         for mode in arguments.modes:
