@@ -15,7 +15,7 @@ set {tool_options(repair_timing -setup)} [list -few_cells]
 # Hold repair pads only the ends under the margin. By default it also keeps
 # slack in hand at ends that meet it, which cost a delay cell at most ends
 # that the earlier repair had left at the margin.
-set {tool_options(repair_timing -hold)} [list -hold_missed_only]
+set {tool_options(repair_timing -hold)} [list -hold_missed_only -few_cells]
 
 # Timing repair on the extracted wires, which routes its own cells, writes the
 # router's report again and keeps a round only where it gains.
