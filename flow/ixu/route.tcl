@@ -25,9 +25,10 @@ report_stage_timing $build/reports/global_route_timing.rpt
 # Timing repair on global routes
 # ------------------------------------------------------------------------------
 
-# Hold is repaired here alone, on the estimate nearest the routed wires. A
-# repair at the tree as well padded about 1,700 ends twice, because their
-# slack moved by a few ps between the two estimates. The scan flops' SI
+# Hold is repaired here alone, on the estimate nearest the routed wires. With
+# a repair at the tree as well, 597 ends came here a few ps under the margin
+# and took 2,224 more buffers, since their slack moved between the two
+# estimates. The scan flops' SI
 # checks carry no condition on SE, so hold on the chains is repaired under
 # the functional constraints as well.
 global_route -start_incremental
