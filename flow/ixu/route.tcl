@@ -33,10 +33,14 @@ report_stage_timing $build/reports/global_route_timing.rpt
 # the functional constraints as well.
 global_route -start_incremental
 
-# Slew and load keep a margin on global routes, because sign-off's extraction
-# read up to 5% more slew than the flow's on a net of seven loads that the
-# setup repair had left at the limit.
+# Slew and load keep a margin on global routes. Case analysis holds scan_en in
+# the functional constraints and hides its buffer tree from the repair, so it
+# is freed here as at stitching. Without that an INVx1 of the tree drove
+# seven loads at 0.34 ns of slew against 0.32 ns at SS, which the flow did
+# not see and sign-off failed.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup {*}[tool_options "repair_timing -setup"]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options "repair_timing -hold"]
