@@ -79,10 +79,11 @@ been made yet.
      - high
      - Store block moved to the west, lanes over 14,120 um2 in the east,
        and all regions derived at no more than 65% density.
-     - synth-1 areas, place-1 and the floorplan check. Lanes 61%,
-       reciprocal and result 65%, densest 20 um square 66.0%. The intake
-       and issue cells are reported at 193% of their strip and are left
-       for the placer to spread (Block Specification, section 11.2).
+     - synth-1 areas, hold-1 and the floorplan check. The west, cache and
+       lane regions are planned at 49.0%, 32.9% and 55.1%, and placed at
+       58.1%, 46.0% and 55.4% with 99.0%, 80.2% and 95.8% of their units'
+       cells inside them. Densest 20 um square 66.0% (Block Specification,
+       section 11.2).
    * - DR-7
      - With pin channels the store row needs 107.6 um and the cache row
        140.7 um, against 90 and 125 um planned, so the cache row ran into the

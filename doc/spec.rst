@@ -579,6 +579,12 @@ of the paths between the two clocks. Setup uncertainty is 25 ps and hold
 uncertainty 8 ps on all paths, with 5% OCV at all corners. Timing is signed
 off at SS 0.63 V 100 C for setup, and hold is also met at FF.
 
+Inside the block the cfg_clk tree of 50 flip-flops is delayed at its pin, so
+that the mean clock arrival of its registers equals that of core_clk at FF,
+where the hold checks between the clocks bind. Without that delay its
+registers were clocked 114 ps before those of core_clk (route-1), and every
+path from cfg_clk into core_clk needed as much hold delay.
+
 The port budgets are the external share of the cycle. The table derives the
 time that is left inside the block before OCV.
 
@@ -746,38 +752,49 @@ after the freeze needs a reason from a report, a review or a failing test.
 11.2 Regions
 ------------
 
-The regions follow the data flow from west to east. Entries and exits arrive
-at the west edge, the store sits next to them, the reciprocals and the result
-assembly follow, and the lanes fill the east over the cache row. The regions
-are reported by the floorplan but not fenced in placement. No region is
-planned above 65% cell density. The table gives the regions of place-1 in die
-coordinates, with cell areas at scan size.
+The regions follow the data flow. Entries and exits arrive on the upper half
+of the west edge and results leave on its lower half, so the units that take
+a ray in and give it back sit in the rows beside the store block. Fill
+responses arrive on the south edge, and the lanes take their operands from
+the cache row and fill the east above it. Each region is named by the
+instance patterns of its units, and a cell belongs to the first region whose
+pattern it matches. The regions are not fenced in placement. No region is
+planned above 65% cell density, and on the placed layout each region must
+hold at least 75% of its units' cell area and stay under 70% cell density
+(floorplan check).
 
-======================  =====================================  ======================  =========  =========  =======
-Region                  Units                                  Place (um)              Cells um2  Room um2   Density
-======================  =====================================  ======================  =========  =========  =======
-Port strip              entry, exit and result link registers  x 1.08 to 15.08,        131
-                                                               full height
-Store block             five store macros                      x 16.08 to 65.02,       macros
-                                                               y 1.08 to 129.08
-Intake and issue        intake, issue, store and cache         x 15.08 to 66.02,       1,600      828        193%
-                        control                                y 130.08 to 146.34
-Reciprocal and result   two reciprocal pipes, result           x 66.02 to 81.7,        1,473      2,278      65%
-                        assembly, skid buffer                  full height
-Cache row               tag macro and three matrix pairs       x 78.10 to 219.78,      macros
-                                                               y 1.08 to 43.08
-Lanes and registers     three lanes, AXI4-Lite slave, CTRL,    x 81.7 to 219.78,       8,671      14,120     61%
-                        counters                               y 44.08 to 146.34
-======================  =====================================  ======================  =========  =========  =======
+Two units are split by function. The cache's hit stage (valid bits, the
+ray's origin, direction and tmax, and its unnamed logic) serves the intake
+and goes west, while its fill response and matrix registers stay over the
+cache row. The issue unit's ray sideband runs to the result in the west,
+while the lanes' a and c operands, loaded from the matrix registers, sit
+over the cache row and the b operands and the pass control with the lanes.
 
-The port strip is 14 um of rows, the least that still gets taps beside a
-macro, because its link registers would need only 1.4 um at 65%. The
-reciprocal and result column is as wide as its cells need at 65%. The intake
-and issue cells do not fit the strip north of the store block, which is 193%
-full. The placer is free to spread them into the room around it, which
-includes the area north of the store's two-macro east column. Over the whole
-core the densest 20 um square of place-1 is at 66.0% (floorplan check), just
-above the planned 65%.
+The table gives the regions in die coordinates. The planned cell areas are
+those of synth-1 at scan size, as the floorplan reports them, and the room
+is the region less the macros and their halos. The placed figures are those
+of the floorplan check on the placement of hold-1, whose stages up to
+placement are those of place-1. The 94 um2 of top-level cells belong to no
+region.
+
+=======  ==================================  ======================  =======  ======  =======  ======  =======
+Region   Units                               Place (um)              Planned  Room    Planned  Placed  Placed
+                                                                     um2      um2     density  share   density
+=======  ==================================  ======================  =======  ======  =======  ======  =======
+West     intake, cache hit stage, store      x 1.08 to 66.02,        2,624    5,351   49.0%    99.0%   58.1%
+         control, result, reciprocals,       full height
+         registers, issue ray sideband
+Cache    cache fill and matrix registers,    x 66.02 to 219.78,      454      1,379   32.9%    80.2%   46.0%
+         lane operands a and c               y 1.08 to 44.08
+Lanes    three lanes, lane operands b,       x 66.02 to 219.78,      8,667    15,721  55.1%    95.8%   55.4%
+         pass control                        y 44.08 to 146.34
+=======  ==================================  ======================  =======  ======  =======  ======  =======
+
+The placed density counts every cell whose centre lies in the region, taps
+and repair buffers included. The west region holds the port strip of 14 um,
+the least that still gets taps beside a macro, the store's channel and the
+rows north of the store block. The densest 20 um square of the placement is
+at 66.0%, among the lanes at x = 120 to 140 um and y = 120 to 140 um.
 
 11.3 Macro rows
 ---------------
@@ -1035,8 +1052,43 @@ load
 Floorplan check on place-1          passed, no failure
 ==================================  =====================  ===============
 
-The floorplan check covers utilization, density, keep-outs, macro placement
-and orientation, pin edges and layers, the M7 band and the routing layers.
+The floorplan check covers utilization, density, the regions of section
+11.2, keep-outs, macro placement and orientation, pin edges and layers, the
+M7 band and the routing layers.
+
+After placement the flow stitches the scan chains, builds the clock trees,
+delays the cfg_clk tree to the mean arrival of core_clk (section 7), and
+repairs setup. Hold is repaired once, on the global routes, whose estimate is
+nearest to the routed wires, to a margin of 15 ps at FF. The library's delay
+cells HB1 to HB4 are allowed for that repair alone, because one HB4 gives
+about 40 ps at FF where a BUFx2 gives 12 ps. On the global routes the flow
+also repairs slew and load with 10% of each limit in hand, with scan_en freed
+from its case analysis so that its buffer tree is seen, and setup repair, also
+inside the hold repair, changes the cells of failing paths alone, which keeps
+SLVT cells far under their limit. After detailed routing the ends that the
+extracted wires leave under 5 ps of hold get a delay cell each.
+
+The table compares route-1 with hold-1, which was built with this flow from
+the same placement. Timing is the flow's own, on its extracted wires.
+
+==================================  ==================  ==================
+Figure                              route-1             hold-1
+==================================  ==================  ==================
+Hold cells                          5,746 buffers       1,967 (1,686 delay
+                                                        cells, 281 buffers)
+Area of the hold cells              481.3 um2           152.8 um2
+Standard cells                      91,478              87,494
+Design area, utilization            21,437 um2, 67%     21,014 um2, 66%
+Setup at SS, func                   +18.8 ps            +11.6 ps
+Hold at FF, func and shift          +14.6 ps            +6.3 ps
+Hold at SS, func and shift          +31.4 ps            +31.5 ps
+SLVT share of the cells             24.8%               18.36%
+==================================  ==================  ==================
+
+The finish stage also writes the ten worst setup paths at SS and hold paths
+at FF of each mode to ``build/ixu/reports/worst_paths.rpt``, with the term
+that costs each path most. ``make units-picture`` draws the final placement
+coloured by unit (``doc/images/ixu_units.png``).
 
 13.4 Sign-off
 -------------
@@ -1102,8 +1154,13 @@ The weaknesses below are known and open.
 * Only three lanes are simulated. One and two lanes are covered by the
   protocol models alone, and the hit-stage admission rule of section 3.3 by
   the testbench alone (section 3.8).
-* The intake and issue cells are reported at 193% of their region, and the
-  densest 20 um square of place-1 is at 66.0% against the planned 65%
-  (section 11.2).
-* SLVT cells are 24.8% of the routed design against the limit of 28%, because
-  timing repair uses them. Further repair must keep to that margin.
+* The densest 20 um square of the placement is at 66.0% against the planned
+  65%, among the lanes (section 11.2).
+* Every traversal and fill input bit needs a hold delay cell, because its
+  minimum input delay of 0 counts from the mean clock arrival and its
+  register is clocked later than the mean. The SRAMs' write data need one
+  as well for their hold time of 50 ps. Together these take 1,543 of the
+  1,967 hold cells of hold-1.
+* Hold at FF keeps 6.3 ps on the flow's extracted wires, where route-1 kept
+  14.6 ps, because the margin of 15 ps is held on the global routes and the
+  ends that extraction moves below 5 ps are mended after routing.
