@@ -21,7 +21,7 @@ export FLOW_HOME THREADS
 RTL         := rtl/ixu_pkg.sv $(filter-out rtl/ixu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
-SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB))
+SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB)) $(PNR_HOOKS)
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -129,6 +129,11 @@ finish: route
 	$(call run_stage,shift_timing,$(BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/timing.tcl, \
 	    TIMING_MODE=shift $(PNR) flow/ixu/timing.tcl,$(BUILD)/reports/final_shift_timing.rpt)
 	@head -n 3 $(BUILD)/reports/final_shift_timing.rpt
+	$(call run_stage,worst_paths_func,$(BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/worst_paths.tcl, \
+	    TIMING_MODE=func $(PNR) flow/ixu/worst_paths.tcl,$(BUILD)/reports/worst_paths_func_hold.txt)
+	$(call run_stage,worst_paths_shift,$(BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/worst_paths.tcl, \
+	    TIMING_MODE=shift $(PNR) flow/ixu/worst_paths.tcl,$(BUILD)/reports/worst_paths_shift_hold.txt)
+	python3 flow/lib/worst_paths.py --reports $(BUILD)/reports --output $(BUILD)/reports/worst_paths.rpt
 
 gds: finish
 	$(call run_stage,gds,$(BUILD)/final.def flow/lib/stream_gds.py, \
@@ -322,6 +327,17 @@ signoff: final views-lef views-liberty
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-flow check-floorplan checks views views-check
 
-# The README's picture, reduced from the final layout picture
+# ------------------------------------------------------------------------------
+# Pictures for the documents
+# ------------------------------------------------------------------------------
+
+# Drawn from the final DEF by the same KLayout Python as the GDS stream.
+PICTURE_SCRIPT := $(STREAM) flow/lib/layout_picture.py $(BUILD)/final.def --lef-dir $(PLATFORM)/lef
+
+.PHONY: readme-picture units-picture
+
 readme-picture: final
-	convert $(BUILD)/final.png -resize 600x -colors 64 doc/images/ixu_layout.png
+	$(PICTURE_SCRIPT) --style floorplan --width 1200 --output doc/images/ixu_layout.png
+
+units-picture: final
+	$(PICTURE_SCRIPT) --style units --width 1600 --output doc/images/ixu_units.png

@@ -87,6 +87,25 @@ set channel_minimum       8.0
 set region_density  0.65
 set tap_row_minimum 14.0
 
+# Regions along the data flow, each named by the instance patterns of its
+# units. A cell belongs to the first region that it matches. The west takes
+# the rows beside the store block, the cache region the rows of the cache
+# row and the lane region those above it. The cache's hit stage and the
+# issue unit's ray sideband serve the intake and the result, so they go west
+# with them. The a and c operands of the lanes are loaded from the matrix
+# registers over the cache row.
+set west_region {
+    u_intake* u_store* u_result* u_recip* u_regs* u_cfg_reset* u_core_reset*
+    u_xcache.line_valid* u_xcache.origin* u_xcache.direction* u_xcache.tmax* u_xcache._*
+    u_issue.g_sideband* u_issue.sideband*
+}
+set cache_region {u_xcache* u_issue.lane_a* u_issue.lane_c*}
+set lane_region  {g_lane* u_issue*}
+
+# Share of a region's cell area, by its patterns, that placement must put
+# inside it.
+set region_share    0.75
+
 set store_macros   *u_ray*
 set matrix_macros  *u_mat*
 set tag_macros     *u_tag*
@@ -164,6 +183,17 @@ set clock_max_skew     30
 set clock_root_reach   20
 set hold_margin        15
 
+# Delay cells for hold repair alone. One HB4 gives about 40 ps at the fast
+# corner, as much as three BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# cfg_clk is delayed at its pin to the mean arrival of core_clk at the fast
+# corner, where the hold checks between the clocks bind, in steps of one
+# buffer of about 17 ps.
+set clock_balance_buffer BUFx4_ASAP7_75t_R
+set clock_balance_step   17
+set clock_balance_limit  16
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -172,12 +202,26 @@ set hold_margin        15
 # routing, in ps.
 set route_setup_limit  30
 
+# Share of the slew and capacitance limits kept in hand on global routes, in
+# percent.
+set design_margin      10
+
+# Hold slack that every end keeps on the extracted wires of the routed block,
+# in ps, against the hold margin of 15 ps on global routes.
+set routed_hold_margin 5
+
 # Gaps take fillers of the flavour beside them, so that no implant is broken.
 set filler_cells       {
     FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set worst_path_count   10
 
 # ------------------------------------------------------------------------------
 # Tool hooks
