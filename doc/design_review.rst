@@ -246,3 +246,44 @@ been made yet.
        core_clk cycle around counter and CTRL reads and writes.
      - make check-probe (restart, seeds 1 to 6), resets. A copy without the
        reset of the stale flag fails 3 of the 6 restart seeds.
+   * - DR-21
+     - route-1 inserted 5,746 hold buffers (6% of the placed cells, 481 um2).
+       The cfg_clk tree of 50 flops was clocked 114 ps before core_clk at
+       FF, hold was repaired twice (at the tree and on global routes, where
+       597 ends came back a few ps under the margin) and padded ends that
+       already met it, and the platform's pattern barred the delay cells, so
+       each port bit took three or four buffers. Only 116 of the buffers sat
+       on scan inputs.
+     - medium
+     - cfg_clk balanced to core_clk at its pin, one hold repair on global
+       routes with the HB delay cells and only the missed ends padded, and
+       a routed repair of the ends that extraction leaves under its margin.
+     - hold-1 (1,967 hold cells of 152.8 um2, full-load standard-cell power
+       63.96 to 61.85 mW) and the closing run.
+   * - DR-22
+     - The intake and issue cells were reported at 193% of their strip, so
+       the region plan was not true of the layout.
+     - medium
+     - Regions derived from the measured unit areas along the data flow
+       (west, cache, lanes), each held by the floorplan check to at most
+       70% density and to at least 75% of its units' cells. A fence over
+       the cache row overflowed global routing (GRT-0116), so the cache
+       region instead reaches 11 rows over the macros' halo for the cache's
+       output registers, sized from their area.
+     - hold-1, the closing run and the floorplan check.
+   * - DR-23
+     - The floorplan derived the outline from each synthesized netlist.
+       After the stale-flag fix of DR-18 synthesis gave 819 fewer cells and
+       the die shrank to 220.48 x 147.15 um, off the frozen outline.
+     - high
+     - The frozen die is a setting of the flow, and the floorplan check
+       compares the die with it.
+     - The sign-off goal on the die area (which caught it), the floorplan
+       check and the closing run.
+   * - DR-24
+     - Sign-off read the hold of fill inputs up to 7 ps worse than the flow,
+       with its own extraction and reference pins, and five ends missed by up
+       to 1.6 ps at FF where the flow showed +5.4 ps.
+     - high
+     - The routed hold repair keeps 12 ps on every end in place of 5 ps.
+     - The closing run.
