@@ -19,8 +19,7 @@ Die         220.86 x 147.42 um  3:2, origin at the south-west corner
 Core        218.70 x 145.26 um  1.08 um inside the die on every side
 ==========  ==================  =========================================
 
-The floorplan derives the outline from each synthesized netlist, so a change
-of the cell area moves it.
+The outline is frozen with the RTL and does not follow later netlists.
 
 2 Clocks
 ========

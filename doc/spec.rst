@@ -748,6 +748,12 @@ The RTL is frozen with this outline (commit f62db33). The die of
 220.86 x 147.42 um, the core of 218.70 x 145.26 um, the M7 band at x = 0 to
 80 um and the pin ranges of section 11.4 are fixed from then on. An RTL change
 after the freeze needs a reason from a report, a review or a failing test.
+The floorplan script takes the die as a setting and only reports the
+utilization that a netlist gives in it. Until the stale-flag fix of DR-18 it
+derived the outline from each synthesis. After that fix synthesis gave 819
+fewer cells (76,689), and the die shrank to 220.48 x 147.15 um. The
+sign-off goal on the die area caught it, and the floorplan check now compares
+the die with the frozen outline.
 
 11.2 Regions
 ------------

@@ -169,7 +169,7 @@ def check_regions(checks, settings, components, cells, macros, core, halo, limit
         checks.expect(False, "store and cache macros found for the regions")
         return
     west_right = max(box[2] for box in store) + halo
-    cache_top = max(box[3] for box in cache) + halo
+    cache_top = max(box[3] for box in cache) + halo + number(settings, "cache_band")
     regions = [
         ("west", (core[0], core[1], west_right, core[3]), settings["west_region"]),
         ("cache", (west_right, core[1], core[2], cache_top), settings["cache_region"]),
@@ -473,6 +473,10 @@ def main():
     aspect = number(settings, "aspect_ratio")
     checks.expect(abs(die_width / die_height - aspect) < 0.01,
                   f"die {die_width:.2f} x {die_height:.2f} um is {aspect}:1 within 1%")
+    frozen = (number(settings, "die_width"), number(settings, "die_height"))
+    checks.expect(abs(die_width - frozen[0]) < 0.001 and abs(die_height - frozen[1]) < 0.001,
+                  f"die {die_width:.3f} x {die_height:.3f} um is the frozen outline "
+                  f"{frozen[0]:.2f} x {frozen[1]:.2f} um")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macros.values())
     cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells.values())

@@ -16,10 +16,9 @@ set block [ord::get_db_block]
 # Outline
 # ------------------------------------------------------------------------------
 
-# Cells and macros fill the core to the starting utilization, with every flop
-# counted at the size of its scan twin. The die is 3:2 with equal margins, so
-# the core follows from
-#   (aspect * H - 2m) (H - 2m) = area
+# The die is the frozen outline with equal margins. Cells and macros are
+# counted with every flop at the size of its scan twin, for the utilization
+# that the netlist gives in it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,21 +34,16 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_goal [expr {($cell_area + $macro_area) / $utilization}]
 
 set m $core_margin
-set die_height [expr {((1 + $aspect_ratio) * $m + sqrt(pow((1 + $aspect_ratio) * $m, 2) \
-    - 4 * $aspect_ratio * (4 * $m * $m - $core_goal))) / (2 * $aspect_ratio)}]
+set row_height  [microns [[find_site $site] getHeight]]
+set site_width  [microns [[find_site $site] getWidth]]
+set core_height [expr {floor(($die_height - 2 * $m) / $row_height + 1e-6) * $row_height}]
+set core_width  [expr {floor(($die_width - 2 * $m) / $site_width + 1e-6) * $site_width}]
 
-set row_height [microns [[find_site $site] getHeight]]
-set site_width [microns [[find_site $site] getWidth]]
-set core_height [expr {ceil(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width  [expr {ceil(($aspect_ratio * $die_height - 2 * $m) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $m}]
-set die_height  [expr {$core_height + 2 * $m}]
-
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%" \
-    $cell_area $macro_area $core_goal [expr {100 * $utilization}]]
+puts [format "outline: cells %.0f um2, macros %.0f um2, %.1f%% of the core of %.0f um2" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {$core_width * $core_height}]]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" \
     $die_width $die_height $core_width $core_height]
 
@@ -149,9 +143,10 @@ if {$gap < $channel_minimum} {
 # ------------------------------------------------------------------------------
 
 # The west reaches from the core's west edge to the halo east of the store
-# block, and the cache region covers the cache row to the top of its halo.
+# block, and the cache region covers the cache row, its halo and the band of
+# its output registers.
 set west_right [expr {$store_right + $macro_halo}]
-set cache_top  [expr {$core_bottom + [macro_height $tag] + $macro_halo}]
+set cache_top  [expr {$core_bottom + [macro_height $tag] + $macro_halo + $cache_band}]
 
 set regions [list \
     west  [list $core_left  $core_bottom $west_right $core_top]  $west_region \

@@ -70,6 +70,11 @@ set utilization    0.62
 set aspect_ratio   1.5
 set core_margin    1.08
 
+# Outline frozen with the RTL. It was sized from the first synthesis at the
+# starting utilization, and no later netlist moves it.
+set die_width      220.86
+set die_height     147.42
+
 # Halo on every side of a macro. Rows inside it are cut, so no cell and no tap
 # lands there. One um instead of the platform's two lets the store block and
 # the cache row share the south edge of the outline at 62%.
@@ -101,6 +106,12 @@ set west_region {
 }
 set cache_region {u_xcache* u_issue.lane_a* u_issue.lane_c*}
 set lane_region  {g_lane* u_issue*}
+
+# The cache region reaches over the cache row's halo by a band for the cache's
+# output registers, which load the lanes above: the matrix and the lanes' a
+# and c operands, 280 um2 at scan size, take 2.8 um of the 153 um wide rows
+# at the planned density, rounded up to 11 rows.
+set cache_band      2.97
 
 # Share of a region's cell area, by its patterns, that placement must put
 # inside it.
@@ -207,8 +218,10 @@ set route_setup_limit  30
 set design_margin      10
 
 # Hold slack that every end keeps on the extracted wires of the routed block,
-# in ps, against the hold margin of 15 ps on global routes.
-set routed_hold_margin 5
+# in ps, against the hold margin of 15 ps on global routes. Sign-off read the
+# hold of fill inputs up to 7 ps worse than the flow, with its own extraction
+# and reference pins, so 5 ps left five ends short by up to 1.6 ps.
+set routed_hold_margin 12
 
 # Gaps take fillers of the flavour beside them, so that no implant is broken.
 set filler_cells       {
