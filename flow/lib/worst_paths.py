@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 CHECKS = (("setup", "slow (SS)"), ("hold", "fast (FF)"))
-TOLERANCE_PS = 0.5
+ROUNDING_PS = 0.05
 
 PIN_ROW = re.compile(r"^\s*(-?\d+\.\d)\s+(-?\d+\.\d)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$")
 NOTE_ROW = re.compile(r"^\s*(-?\d+\.\d)\s+(-?\d+\.\d)\s+(?:[\^v]\s+)?(\S.*?)\s*$")
@@ -109,11 +109,12 @@ def parse_path(block, check):
     output_delay = notes.get("output external delay", 0.0)
     data = sum(term[0] for term in terms)
 
-    # The terms must add up to the reported slack.
+    # The terms must add up to the reported slack, within the rounding of the
+    # report's rows to 0.1 ps.
     required = capture_edge + capture_latency + pessimism + uncertainty + library + output_delay
     arrival = launch_edge + launch_latency + input_delay + data
     total = required - arrival if check == "setup" else arrival - required
-    if abs(total - slack) > TOLERANCE_PS:
+    if abs(total - slack) > ROUNDING_PS * (len(arrival_rows) + len(required_rows) + 2):
         raise ParseError(f"path from {start} to {end}: terms give {total:.1f} ps, the report {slack:.1f} ps")
 
     if check == "setup":
