@@ -1123,6 +1123,14 @@ Placed cells                91,478
 Utilization                 67.5%
 ==========================  ===========  ====================================
 
+The layout of hold-1 (section 13.3) passed the command's slack, electrical
+and clocks checks, with +16.8 ps of setup at SS, +4.6 ps of hold at FF and
+13.8 ps of port-register skew. The project's own checks on it gave 99.08% of
+the flip-flops behind clock gates, 18.36% SLVT cells, no unknown control
+output after reset, a shift through all eight chains with no mismatch, and
+power ratios of 3.2% (idle) and 16.7% (partial load) of the full-load
+61.85 mW. The whole run has not been repeated on hold-1.
+
 Paths through the SRAMs, and the power and IR drop, rest on the SRAMs'
 typical-only views and are estimates. The DRC deck ran on 69 of the die's 345
 windows. The project's own checks on the layout of route-1 gave 99.08% of the

@@ -24,6 +24,7 @@ route-1    f62db33  GDS          +18.8    0          +14.6  0         0      21,
 full-1     f62db33  sign-off     pass     \-         pass   \-        150    \-
 full-2     02a2bb3  sign-off     +24.4    0          +14.0  \-        0      13,218
 clean-1    b9fa7b2  sign-off     +24.4    0          +14.0  \-        0      13,218
+hold-1     67624f9  GDS          +15.0    0          +5.4   0         0      20,997
 =========  =======  ===========  =======  =========  =====  ========  =====  ==========
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -43,3 +44,6 @@ the sign-off's standard-cell area without fill, taps and macros.
 - ``full-1.rst``: the first whole sign-off run, its failures and their fixes.
 - ``full-2.rst``: the first passing whole sign-off run, and ``clean-1``, the
   same from a clean checkout by ``make signoff``.
+- ``hold-1.rst``: the cause of route-1's hold buffers and the flow after the
+  tree that cut them from 5,746 to 1,660, with sign-off's slack, electrical
+  and clocks checks on its layout.
