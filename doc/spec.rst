@@ -776,31 +776,36 @@ cache row. The issue unit's ray sideband runs to the result in the west,
 while the lanes' a and c operands, loaded from the matrix registers, sit
 over the cache row and the b operands and the pass control with the lanes.
 
+The cache region reaches 2.97 um (11 rows) over the halo of the cache row.
+That band holds the cache's output registers, the matrix and the lanes' a
+and c operands (280 um2 at scan size), at the planned density over the
+153 um of rows. With the region ending at the halo, its top ran through
+that cluster and only 74.7% of the unit lay inside it (close-0).
+
 The table gives the regions in die coordinates. The planned cell areas are
-those of synth-1 at scan size, as the floorplan reports them, and the room
-is the region less the macros and their halos. The placed figures are those
-of the floorplan check on the placement of hold-1, whose stages up to
-placement are those of place-1. The 94 um2 of top-level cells belong to no
-region.
+those of the closing synthesis at scan size, as the floorplan reports them,
+and the room is the region less the macros and their halos. The placed
+figures are those of the floorplan check on the placement of close-1. The
+95 um2 of top-level cells belong to no region.
 
 =======  ==================================  ======================  =======  ======  =======  ======  =======
 Region   Units                               Place (um)              Planned  Room    Planned  Placed  Placed
                                                                      um2      um2     density  share   density
 =======  ==================================  ======================  =======  ======  =======  ======  =======
-West     intake, cache hit stage, store      x 1.08 to 66.02,        2,624    5,351   49.0%    99.0%   58.1%
+West     intake, cache hit stage, store      x 1.08 to 66.02,        2,619    5,351   48.9%    99.1%   57.4%
          control, result, reciprocals,       full height
          registers, issue ray sideband
-Cache    cache fill and matrix registers,    x 66.02 to 219.78,      454      1,379   32.9%    80.2%   46.0%
-         lane operands a and c               y 1.08 to 44.08
-Lanes    three lanes, lane operands b,       x 66.02 to 219.78,      8,667    15,721  55.1%    95.8%   55.4%
-         pass control                        y 44.08 to 146.34
+Cache    cache fill and matrix registers,    x 66.02 to 219.78,      454      1,833   24.8%    90.2%   45.5%
+         lane operands a and c               y 1.08 to 47.05
+Lanes    three lanes, lane operands b,       x 66.02 to 219.78,      8,603    15,267  56.4%    94.6%   55.6%
+         pass control                        y 47.05 to 146.34
 =======  ==================================  ======================  =======  ======  =======  ======  =======
 
 The placed density counts every cell whose centre lies in the region, taps
 and repair buffers included. The west region holds the port strip of 14 um,
 the least that still gets taps beside a macro, the store's channel and the
 rows north of the store block. The densest 20 um square of the placement is
-at 66.0%, among the lanes at x = 120 to 140 um and y = 120 to 140 um.
+at 66.1% (close-1).
 
 11.3 Macro rows
 ---------------
@@ -1216,13 +1221,19 @@ The weaknesses below are known and open.
 * Only three lanes are simulated. One and two lanes are covered by the
   protocol models alone, and the hit-stage admission rule of section 3.3 by
   the testbench alone (section 3.8).
-* The densest 20 um square of the placement is at 66.0% against the planned
-  65%, among the lanes (section 11.2).
+* The densest 20 um square of the placement is at 66.1% against the planned
+  65% (close-1, section 11.2).
 * Every traversal and fill input bit needs a hold delay cell, because its
   minimum input delay of 0 counts from the mean clock arrival and its
   register is clocked later than the mean. The SRAMs' write data need one
-  as well for their hold time of 50 ps. Together these take 1,543 of the
-  1,967 hold cells of hold-1.
-* Hold at FF keeps 6.3 ps on the flow's extracted wires, where route-1 kept
-  14.6 ps, because the margin of 15 ps is held on the global routes and the
-  ends that extraction moves below 5 ps are mended after routing.
+  as well for their hold time of 50 ps. Together these took 1,543 of the
+  1,967 hold cells of hold-1. The count moved from 1,660 to 1,997 between
+  trial runs of the same flow, mostly on the result's delay line.
+* The sign-off command reads the hold of port inputs up to 7 ps worse than
+  the flow (close-0), so the routed repair keeps 12 ps. The sign-off hold
+  slack of the closing layout is given in section 13.4.
+* Figures that rest on the SRAMs' typical-only views (their paths, their
+  power and the IR drop) are estimates.
+* A region fence was tried once for the cache row and overflowed global
+  routing (close-1 record), so the regions are held by the floorplan check
+  and not by the placer.

@@ -25,6 +25,9 @@ full-1     f62db33  sign-off     pass     \-         pass   \-        150    \-
 full-2     02a2bb3  sign-off     +24.4    0          +14.0  \-        0      13,218
 clean-1    b9fa7b2  sign-off     +24.4    0          +14.0  \-        0      13,218
 hold-1     1305b9b  GDS          +11.6    0          +6.3   0         0      21,014
+close-0    036811c  GDS          +12.8    0          +5.4   0         0      \-
+fence-1    \-       global route  \-       \-         \-     yes       \-     \-
+close-1    42fdc8d  GDS          +14.8    0          +12.0  0         0      20,796
 =========  =======  ===========  =======  =========  =====  ========  =====  ==========
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -44,6 +47,8 @@ the sign-off's standard-cell area without fill, taps and macros.
 - ``full-1.rst``: the first whole sign-off run, its failures and their fixes.
 - ``full-2.rst``: the first passing whole sign-off run, and ``clean-1``, the
   same from a clean checkout by ``make signoff``.
+- ``close-1.rst``: the closing layout after the stale-flag fix, with close-0
+  (outline and hold misses) and fence-1 (a fence that overflowed routing).
 - ``hold-1.rst``: the cause of route-1's hold buffers and the flow after the
   tree that cut them from 5,746 to 1,967, with sign-off's slack, electrical
   and clocks checks on its layout.
