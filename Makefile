@@ -325,7 +325,7 @@ ci:
 # read-back follow once it has passed.
 signoff: final views-lef views-liberty
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-flow check-floorplan checks views views-check
+	$(MAKE) --no-print-directory check-flow check-floorplan checks check-probe views views-check
 
 # ------------------------------------------------------------------------------
 # Pictures for the documents
