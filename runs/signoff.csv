@@ -11,17 +11,17 @@ ixu,bench_lanes,3
 ixu,bench_partial_end_ns,1072.35
 ixu,bench_partial_start_ns,496.35
 ixu,bench_restore_latency,5
-ixu,cell_area_um2,13218.3
+ixu,cell_area_um2,12576.3
 ixu,core_area_um2,31768.4
 ixu,die_area_um2,32559.2
 ixu,entry_throughput,1
 ixu,excepted_endpoints,0
 ixu,exceptions,2
-ixu,hold_slack_ns,0.013986
+ixu,hold_slack_ns,0.0069
 ixu,link_throughput,1
 ixu,period_ns,0.9
-ixu,power_mw,142.352
-ixu,setup_slack_ns,0.024355
-ixu,synth_cells,77508
+ixu,power_mw,138.757
+ixu,setup_slack_ns,0.023152
+ixu,synth_cells,76689
 ixu,timed_endpoints,49896
-ixu,wire_length_um,658855
+ixu,wire_length_um,650331
