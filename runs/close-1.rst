@@ -64,7 +64,9 @@ check compares it. The routed hold repair keeps 12 ps. The cache region
 reaches 2.97 um (11 rows) over the halo, the height that the 280 um2 of
 matrix and operand registers need at the planned density over the 153 um of
 rows. The table gives the layout's figures. Timing is the flow's, on its
-extracted wires, and the sign-off figures are from the partial runs named.
+extracted wires. The sign-off figures are from run rec3 of the command's
+bench, size, placement, routing, slack and power checks, which renewed
+``runs/signoff.csv``.
 
 =====================================  ================  ================
 Figure                                 hold-1            close-1
@@ -72,16 +74,19 @@ Figure                                 hold-1            close-1
 Synthesized cells                      77,508            76,689
 Die                                    220.86 x 147.42   220.86 x 147.42
 Hold cells                             1,967             1,840
+Area of the hold cells                 152.8 um2         134.2 um2
 Setup at SS, func (flow)               +11.6 ps          +14.8 ps
 Hold at FF, func and shift (flow)      +6.3 ps           +12.0 ps
 Setup and hold, sign-off slack check   +16.8 / +4.6 ps   +23.2 / +6.9 ps
 SLVT share of the cells                18.36%            18.40%
 Flops behind clock gates               99.08%            99.08%
+Full-load standard-cell power          61.85 mW          60.46 mW
 Idle and partial load / full           3.2%, 16.7%       2.7%, 16.2%
 Cache region, its units inside         80.2%             90.2%
 =====================================  ================  ================
 
-The checks that passed on close-1 are the sign-off command's size,
-placement, electrical and slack, the project's flow, floorplan, early
-sign-off, probe, gating, SLVT, four-state, power and scan checks. The whole
+On close-1 the command's size, placement, electrical, slack, routing,
+power and bench checks passed in two partial runs, and so did the project's
+flow, floorplan, early sign-off, probe, gating, SLVT, four-state, power and
+scan checks. The whole
 sign-off run on this layout is the release run (``release-1.0.rst``).
