@@ -5,12 +5,13 @@ Baroghila-IXU Integration Notes
 1 Block
 =======
 
-``ixu`` is one flat ASAP7 block with 12 SRAM macros and 77,508 standard cells
-in its first synthesis, placed once beside the traversal unit of each
-ray-tracing core. The table gives the outline of the first placement
-(place-1), derived from the synthesized area in the Baroghila-IXU Block
-Specification, section 11.1. The block routes signals and
-supplies up to M7, and M8 and M9 belong to the top level.
+``ixu`` is one flat ASAP7 block with 12 SRAM macros and 76,689 standard cells
+in its release synthesis, placed once beside the traversal unit of each
+ray-tracing core. The table gives the outline, which was derived from the
+first synthesis (Baroghila-IXU Block Specification, section 11.1) and is
+frozen with the RTL. The block routes signals and supplies up to M7, and M8
+and M9 belong to the top level. The figures of these notes come from the
+release run release-1.0 (commit 6734330) unless another run is named.
 
 ==========  ==================  =========================================
 Item        Size                Note
@@ -84,8 +85,9 @@ together.
 5 Pins
 ======
 
-The signal pins are placed on three edges, as given in the table (place-1).
-The east edge has no pins.
+The signal pins are placed on three edges, as given in the table for
+release-1.0. The pin regions have not changed since place-1, and the east
+edge has no pins.
 
 =====  ==============================================================  =====  =======
 Edge   Ports                                                           Pins   Layers
@@ -115,9 +117,20 @@ first global route without it showed the least vertical demand.
 =======
 
 The supply pins VDD and VSS are on the block's M7 straps, where the top
-level's M8 connects. The block's static IR drop is held to 3% of the supply
-per rail (21 mV at TT 0.70 V) from its M7 pins down. The drop in the top
-level's grid adds to it and must be budgeted by the top level.
+level's M8 connects. The limit of 3% of the supply per rail (21 mV at TT
+0.70 V) covers the block and the top level together, because their drops
+add. The table gives the block's own static drop from its M7 pins down, fed
+ideally over all 21 pin shapes of each rail, on the full-load power of the
+workload. It rests on the SRAMs' typical-only views and is an estimate. The
+top level has the rest of the limit for its own grid, 2.05% (14.4 mV) on VDD
+and 2.18% (15.3 mV) on VSS.
+
+======  ===============  =================================
+Rail    Block's drop     Worst point
+======  ===============  =================================
+VDD     0.95% (6.63 mV)  clkbuf_leaf_50_core_clk (157.0, 42.9)
+VSS     0.82% (5.71 mV)  clkbuf_leaf_47_core_clk (105.7, 43.2)
+======  ===============  =================================
 
 For IR analysis the macros are taken at the power in the table, at full
 rate. The power of the routed block at the three loads (idle, partial and
@@ -141,22 +154,22 @@ fakeram7_256x32      1      2.0 mW       2.0 mW
 The views are built from the final layout database into ``build/ixu/views``.
 The LEF abstract and the three Liberty views are also committed in
 ``views/``, so that the top level can start from them without a build. The
-sizes in the table are those of run ``views-1``.
+sizes in the table are those of the release run ``release-1.0``.
 
 =========================  ===========  ===================================================
 File                       Size         Content
 =========================  ===========  ===================================================
-``ixu.gds``                149.5 MB     merged layout, the SRAMs as empty cells that the
+``ixu.gds``                150.2 MB     merged layout, the SRAMs as empty cells that the
                                         top level fills with the memory layouts
 ``ixu.lef``                200 kB       abstract with the size, pins, obstructions and
                                         the open M7 band (committed)
-``ixu_ss.lib``             3.3 MB       timing view at SS, 0.63 V, 100 C (committed)
+``ixu_ss.lib``             3.4 MB       timing view at SS, 0.63 V, 100 C (committed)
 ``ixu_tt.lib``             3.3 MB       timing view at TT, 0.70 V, 25 C (committed)
 ``ixu_ff.lib``             3.3 MB       timing view at FF, 0.77 V, 0 C (committed)
-``ixu.v``                  17.6 MB      final Verilog netlist, without fill and tap cells
-``ixu.spef``               112.5 MB     extracted parasitics of the final layout
-``ixu_func.sdc``           627 kB       stand-alone functional mode constraints
-``ixu_shift.sdc``          628 kB       stand-alone shift mode constraints
+``ixu.v``                  17.0 MB      final Verilog netlist, without fill and tap cells
+``ixu.spef``               108.4 MB     extracted parasitics of the final layout
+``ixu_func.sdc``           585 kB       stand-alone functional mode constraints
+``ixu_shift.sdc``          586 kB       stand-alone shift mode constraints
 ``ixu_power.rpt``          1 kB         power at idle, partial and full load at TT
 =========================  ===========  ===================================================
 
@@ -206,16 +219,16 @@ in functional mode, with ``scan_en`` held at 0. It holds setup and hold arcs
 from ``core_clk`` or ``cfg_clk`` for every input that reaches a register,
 early and late clock-to-output arcs for every output that a register drives,
 the clock tree latency, pulse width and minimum period of both clocks, the
-pin capacitances, the area of 21,130 um2 (standard cells and SRAMs) and the
+pin capacitances, the area of 20,488 um2 (standard cells and SRAMs) and the
 leakage of the whole block at that corner. The SRAMs have one typical view, which is read at every corner
 as in the flow, so their part of the timing and leakage is an estimate.
 
 =======  ===================  ==============
 Corner   Supply, temperature  Leakage
 =======  ===================  ==============
-SS       0.63 V, 100 C        2.88 mW
-TT       0.70 V, 25 C         1.75 mW
-FF       0.77 V, 0 C          1.67 mW
+SS       0.63 V, 100 C        2.51 mW
+TT       0.70 V, 25 C         1.69 mW
+FF       0.77 V, 0 C          1.63 mW
 =======  ===================  ==============
 
 The SRAMs' typical view gives 1.55 mW of the leakage at every corner.
@@ -230,11 +243,11 @@ read-back of run ``views-1`` without the derates, the outputs read 14 to 32 ps
 better through the SS view than in the flat block.
 
 With the derates, no port read better through a view than in the flat block
-by more than 0.31 ps (section 8.7). Inputs that reach registers with
-different clock arrivals read worse, because a view has one arc for each
-input and clock, which pairs the latest data with the earliest capture
-clock. The largest such loss is 10.0 ps, on
-``axi_araddr[2]`` at SS.
+by more than 0.27 ps in the release run (section 8.7). Inputs that reach
+registers with different clock arrivals read worse, because a view has one
+arc for each input and clock, which pairs the latest data with the earliest
+capture clock. The largest such loss is 15.1 ps of hold, on
+``axi_araddr[4]`` at SS.
 
 Apart from the two clocks, the ports without arcs are ``scan_en``, the unread
 inputs (``axi_wstrb`` and ``axi_wdata[31:5]``) and the constant outputs
@@ -265,25 +278,24 @@ arcs in functional mode only.
 
 The power of the block at TT was computed from the testbench's idle,
 partial-load and full-load windows (``test=workload``) on the final netlist
-with its parasitics, in run ``views-1``. The SRAM figures and the totals rest
+with its parasitics, in the release run ``release-1.0``. The SRAM figures and the totals rest
 on the SRAMs' typical-only views and are estimates.
 
 =========  ===============  ==============  ==============  ==============  ==========
 Load       Window (ns)      Standard cells  SRAMs           Block           Cells to
                                             (estimate)      (estimate)      full load
 =========  ===============  ==============  ==============  ==============  ==========
-Idle       228 to 498       2.08 mW         37.41 mW        39.50 mW        3.3%
-Partial    500 to 1,076     10.62 mW        37.47 mW        48.09 mW        16.6%
-Full       1,269 to 1,809   63.96 mW        37.59 mW        101.55 mW       100%
+Idle       228 to 498       1.62 mW         37.41 mW        39.03 mW        2.7%
+Partial    500 to 1,076     9.78 mW         37.47 mW        47.25 mW        16.2%
+Full       1,269 to 1,809   60.46 mW        37.59 mW        98.05 mW        100%
 =========  ===============  ==============  ==============  ==============  ==========
 
-The standard-cell power includes 0.24 to 0.41 mW of leakage. The SRAM power
+The standard-cell power includes 0.16 to 0.28 mW of leakage. The SRAM power
 hardly changes with the load, because their typical views give most of it to
 the clock pin, which toggles in every cycle. The whole block at idle and at
-partial load draws 38.9% and 47.4% of its full-load power. The sign-off run
-full-2 gave 142.4 mW for the full-load window, 78.3 mW of it the SRAMs'
-stated power, which leaves 64.1 mW for the rest, close to the 63.96 mW
-above.
+partial load draws 39.8% and 48.2% of its full-load power. The sign-off
+command's power check gave 138.8 mW for the full-load window of the same
+run, because it takes the SRAMs at their stated power.
 
 8.7 Read-back
 -------------
@@ -305,14 +317,14 @@ the reference pins' clock arrivals of the flat run. A port may read at most
 1 ps better through the view, since the view stands in for the block at the
 top level, and at most 18 ps worse (2% of the 900 ps period, the bound that
 sign-off sets on a recorded slack), for the reason given in section 8.4. The
-table gives the result of run ``views-1`` (view less flat).
+table gives the result of the release run (view less flat).
 
 ======  =====  =======  ====================  ====================  ======
 Corner  Ports  Untimed  Setup (ps)            Hold (ps)             Result
 ======  =====  =======  ====================  ====================  ======
-SS      1,248  35       +0.14 to -10.02       +0.31 to -2.28        pass
-TT      1,248  35       +0.11 to -8.01        +0.28 to -2.71        pass
-FF      1,248  35       +0.14 to -6.33        +0.07 to -1.91        pass
+SS      1,248  35       +0.27 to -9.06        +0.23 to -15.11       pass
+TT      1,248  35       +0.09 to -6.56        +0.26 to -10.72       pass
+FF      1,248  35       +0.05 to -6.04        +0.05 to -8.21        pass
 ======  =====  =======  ====================  ====================  ======
 
 The two clocks and ``scan_en`` are not compared, and the 35 untimed ports
@@ -326,20 +338,21 @@ timing reports within 0.1 ps, against a bound of 0.5 ps.
 =====  ======  ==========================  ==========================
 Mode   Corner  Setup (read / report, ps)   Hold (read / report, ps)
 =====  ======  ==========================  ==========================
-func   SS      18.8 / 18.8                 31.4 / 31.4
-func   FF      225.2 / 225.1               14.6 / 14.6
-shift  SS      5,463.2 / 5,463.2           31.4 / 31.4
-shift  FF      5,728.7 / 5,728.7           14.6 / 14.6
+func   SS      14.8 / 14.8                 27.9 / 27.9
+func   FF      224.7 / 224.7               12.0 / 12.0
+shift  SS      5,471.9 / 5,471.9           27.9 / 27.9
+shift  FF      5,717.4 / 5,717.4           12.0 / 12.0
 =====  ======  ==========================  ==========================
 
-In the SPEF 184 drivers have no parasitics: 168 adder outputs and 16 read bits
-of the tag SRAM, none of which drives a pin.
+In the SPEF of the release run 165 drivers have no parasitics. In views-1
+these were adder outputs and read bits of the tag SRAM that drive no pin.
+The release run's list was not broken down.
 
 Each read-back was shown to fail on a bad input, and the target plants these
 faults every time it runs. A LEF with ``trv_ent_valid`` moved by one M4 track
 (48 nm) gave 3 differences. The func SDC with a core_clk period of 905 ps
 gave 4 slacks beyond the bound. The FF view timed against the SS flat run gave
-2,358 port checks beyond the bounds. Each run ended with exit 1.
+2,334 port checks beyond the bounds (release run). Each run ended with exit 1.
 
-The block is signed off only when the ``signoff`` command reports SIGNOFF
-PASS on it.
+The release run gave SIGNOFF PASS with the release bars on the layout from
+which these views were built.

@@ -1111,7 +1111,11 @@ also repairs slew and load with 10% of each limit in hand, with scan_en freed
 from its case analysis so that its buffer tree is seen, and setup repair, also
 inside the hold repair, changes the cells of failing paths alone, which keeps
 SLVT cells far under their limit. After detailed routing the ends that the
-extracted wires leave under 5 ps of hold get a delay cell each.
+extracted wires leave under 12 ps of hold get a delay cell each. The margin
+was 5 ps in hold-1, and the sign-off command, which reads port-input hold up
+to 7 ps worse than the flow, then failed five fill inputs (close-0). The die
+is a setting of the flow, the frozen outline, and is not derived from the
+netlist.
 
 The table compares route-1 with hold-1, which was built with this flow from
 the same placement. Timing is the flow's own, on its extracted wires.
@@ -1129,6 +1133,10 @@ Hold at FF, func and shift          +14.6 ps            +6.3 ps
 Hold at SS, func and shift          +31.4 ps            +31.5 ps
 SLVT share of the cells             24.8%               18.36%
 ==================================  ==================  ==================
+
+The closing layout close-1, with the routed margin of 12 ps, the frozen die
+and the RTL of the stale-flag fix, has 1,840 hold cells of 134.2 um2, +14.8 ps
+of setup at SS and +12.0 ps of hold at FF in the flow's timing.
 
 The finish stage also writes the ten worst setup paths at SS and hold paths
 at FF of each mode to ``build/ixu/reports/worst_paths.rpt``, with the term
@@ -1148,41 +1156,42 @@ throughput and latency goals, and power on the workload. Only SIGNOFF PASS is
 sign-off, and each item that is not met stands in ``signoff/pending`` with
 its figure.
 
-The clock trees, repair, routing and GDS of route-1 (commit f62db33) gave
-+18.8 ps of setup at the slow corner and +14.6 ps of hold at the fast one in
-the flow's own timing, with no overflow and no router violation. The first
-whole run (full-1) failed on M4 spacing at the SRAM pin edges, on two unlisted
-structure items and on the crossings between the clocks. After the fixes,
-the whole run full-2 (commit 02a2bb3) ended in SIGNOFF PASS with 28 checks
-passed. Its figures are in the table.
+The release run (release-1.0) was ``make signoff`` with the release bars
+from a clean checkout of commit 6734330. It rebuilt the block to GDS and gave
+SIGNOFF PASS with 30 checks passed and nothing pending, and every one of the
+project's own checks and the read-back of the hand-off views passed on the
+same layout. The layout is that of close-1, whose flow is described in
+section 13.3. The table gives its figures.
 
-==========================  ===========  ====================================
-Figure (full-2)             Value        Limit
-==========================  ===========  ====================================
-Setup slack                 +24.4 ps     0, every mode and corner
-Hold slack                  +14.0 ps     0, every mode and corner
-Port-register skew          11.6 ps      30 ps
-Clock slew at the flops     26.0 ps      60 ps at the typical corner
-Static IR drop              1.15%        3% per rail
-Placed cells                91,478
-Utilization                 67.5%
-==========================  ===========  ====================================
+==========================  ======================  ====================================
+Figure (release-1.0)        Value                   Limit
+==========================  ======================  ====================================
+Setup slack                 +23.2 ps                0, every mode and corner
+Hold slack                  +6.9 ps                 0, every mode and corner
+Port-register skew          11.5 ps                 45 ps for core_clk (sign-off bar)
+Clock slew at the flops     28.2 ps                 60 ps at the typical corner
+Static IR drop              0.95% VDD, 0.82% VSS    3% per rail
+Synthesized cells           76,689
+Hold cells                  1,840 (134.2 um2)
+Flip-flops behind gates     99.08%                  at least 92%
+SLVT cells                  18.40%                  at most 28%
+Idle and partial load       2.7%, 16.2% of full     15% and 35%
+Coverage                    99.6% lines,            90%
+                            98.7% branches
+Mutants caught              93.3% (95% control)     85% (70%)
+==========================  ======================  ====================================
 
-The layout of hold-1 (section 13.3) passed the command's slack, electrical
-and clocks checks, with +16.8 ps of setup at SS, +4.6 ps of hold at FF and
-13.8 ps of port-register skew. The project's own checks on it gave 99.08% of
-the flip-flops behind clock gates, 18.36% SLVT cells, no unknown control
-output after reset, a shift through all eight chains with no mismatch, and
-power ratios of 3.2% (idle) and 16.7% (partial load) of the full-load
-61.85 mW. The whole run has not been repeated on hold-1.
+Eight faults of the design's own hazards, each a patch in ``tests/faults``
+that undoes one fix of the design review, are planted by the sign-off
+command, and each failed its covering bench run. Paths through the SRAMs,
+and the power and IR drop, rest on the SRAMs' typical-only views and are
+estimates. The DRC deck ran on 69 of the die's 345 windows.
 
-Paths through the SRAMs, and the power and IR drop, rest on the SRAMs'
-typical-only views and are estimates. The DRC deck ran on 69 of the die's 345
-windows. The project's own checks on the layout of route-1 gave 99.08% of the
-flip-flops behind clock gates, 24.8% SLVT cells, no unknown control output
-after reset, a shift through all eight scan chains with no mismatch, and
-power ratios of 3.3% (idle) and 16.6% (partial load) of full load at TT with
-extracted parasitics.
+The first whole run (full-1, route-1's layout) failed on M4 spacing at the
+SRAM pin edges, on two unlisted structure items and on the crossings between
+the clocks, and full-2 and clean-1 passed after the fixes. The close-0 layout
+after the stale-flag fix failed the die-area goal and hold on five fill
+inputs in partial runs (runs/close-1.rst).
 
 13.5 Known weaknesses
 ---------------------

@@ -15,27 +15,30 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, hold at
 the fast corner. A dash means that the run did not reach the stage that gives
 the figure.
 
-=========  =======  ===========  =======  =========  =====  ========  =====  ==========
-Run        Commit   Stage        WNS ps   TNS ps     Hold   Overflow  DRC    Area um2
-=========  =======  ===========  =======  =========  =====  ========  =====  ==========
-synth-1    c147410  synthesis    -230.8   -292076    \-     \-        \-     18,972
-place-1    c147410  placement    -43.0    -63.3      \-     0         \-     12,304 + 8,281
-route-1    f62db33  GDS          +18.8    0          +14.6  0         0      21,437
-full-1     f62db33  sign-off     pass     \-         pass   \-        150    \-
-full-2     02a2bb3  sign-off     +24.4    0          +14.0  \-        0      13,218
-clean-1    b9fa7b2  sign-off     +24.4    0          +14.0  \-        0      13,218
-hold-1     1305b9b  GDS          +11.6    0          +6.3   0         0      21,014
-close-0    036811c  GDS          +12.8    0          +5.4   0         0      \-
-fence-1    \-       global route  \-       \-         \-     yes       \-     \-
-close-1    42fdc8d  GDS          +14.8    0          +12.0  0         0      20,796
-=========  =======  ===========  =======  =========  =====  ========  =====  ==========
+===========  =======  ============  =======  =========  =====  ========  =====  ==============
+Run          Commit   Stage         WNS ps   TNS ps     Hold   Overflow  DRC    Area um2
+===========  =======  ============  =======  =========  =====  ========  =====  ==============
+synth-1      c147410  synthesis     -230.8   -292076    \-     \-        \-     18,972
+place-1      c147410  placement     -43.0    -63.3      \-     0         \-     12,304 + 8,281
+route-1      f62db33  GDS           +18.8    0          +14.6  0         0      21,437
+full-1       f62db33  sign-off      pass     \-         pass   \-        150    \-
+full-2       02a2bb3  sign-off      +24.4    0          +14.0  \-        0      13,218
+clean-1      b9fa7b2  sign-off      +24.4    0          +14.0  \-        0      13,218
+hold-1       1305b9b  GDS           +11.6    0          +6.3   0         0      21,014
+close-0      036811c  GDS           +12.8    0          +5.4   0         0      \-
+fence-1      \-       global route  \-       \-         \-     yes       \-     \-
+close-1      42fdc8d  GDS           +14.8    0          +12.0  0         0      20,796
+release-1.0  6734330  sign-off      +23.2    0          +6.9   \-        0      12,576
+===========  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
 fan-out wires, before any repair. The placement area is the movable cells plus
 the macros and taps inside the core, the routed area the design area that the
 flow reports. The DRC count of full-1 is the sign-off deck's markers, which
-the fix of the SRAM stream took to 0 (``drc-lvs-2``). The area of full-2 is
-the sign-off's standard-cell area without fill, taps and macros.
+the fix of the SRAM stream took to 0 (``drc-lvs-2``). The area of full-2,
+clean-1 and release-1.0 is the sign-off's standard-cell area without fill,
+taps and macros. The hold column of the sign-off runs is the sign-off
+command's, that of the GDS runs the flow's own.
 
 2 Records
 =========
@@ -47,6 +50,9 @@ the sign-off's standard-cell area without fill, taps and macros.
 - ``full-1.rst``: the first whole sign-off run, its failures and their fixes.
 - ``full-2.rst``: the first passing whole sign-off run, and ``clean-1``, the
   same from a clean checkout by ``make signoff``.
+- ``release-1.0.rst``: the release run, ``make signoff`` with the release
+  bars from a clean checkout, with the own checks, the hand-off views and the
+  worst paths.
 - ``close-1.rst``: the closing layout after the stale-flag fix, with close-0
   (outline and hold misses) and fence-1 (a fence that overflowed routing).
 - ``hold-1.rst``: the cause of route-1's hold buffers and the flow after the

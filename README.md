@@ -10,7 +10,7 @@ block at 900 ps (1.11 GHz) with three transform lanes, two reciprocal pipes, a
 
 ![Routed layout of ixu](doc/images/ixu_layout.png)
 
-The picture is the final layout of run `hold-1` (die 220.86 x 147.42 um),
+The picture is the final layout of run `close-1` (die 220.86 x 147.42 um),
 made by `make readme-picture` from the final DEF. The five store macros sit at
 the west end under the M7 band, outlined in red (x = 0 to 80 um), the cache
 macros along the south edge, and the lanes above them. The pins are marked
@@ -21,55 +21,71 @@ same layout with its cells coloured by unit (`doc/images/ixu_units.png`).
 
 ## Targets and results
 
-The table holds each target of the specification against the latest
-measurement, with the commit and run that gave it. Runs are described in
-`runs/`.
+The table holds each target of the specification against the release run
+`release-1.0`, a `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of commit 6734330, unless another run is named. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, own checks pass | b9fa7b2, `make signoff` from a clean checkout (`clean-1`) |
-| Setup at SS, 5% OCV | met in every mode and corner | +16.8 ps | 1305b9b, `hold-1` (sign-off slack check) |
-| Hold, SS and FF | met in every mode and corner | +4.6 ps | 1305b9b, `hold-1` (sign-off slack check) |
-| Port-register skew | 30 ps | 13.8 ps | 1305b9b, `hold-1` (sign-off clocks check) |
-| Static IR drop per rail | at most 3% | 1.15% (8.0 mV) | 02a2bb3, `full-2` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 77,508 (LANES = 3); 87,494 placed, 1,967 of them hold cells | c147410, `synth-1`; 1305b9b, `hold-1` |
-| Utilization | 62% at the start | 62.7% at the floorplan, 66% routed (flow) | c147410, `place-1`; 1305b9b, `hold-1` |
-| Flops behind clock gates | at least 92% | 99.08% | 1305b9b, `hold-1` |
-| SLVT cells | at most 28% | 18.36% | 1305b9b, `hold-1` |
-| Idle power / full load | at most 15% | 3.2% (full load 61.85 mW) | 1305b9b, `hold-1` |
-| Partial-load power / full load | at most 35% | 16.7% | 1305b9b, `hold-1` |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | 02a2bb3, `full-2` (bench `test=latency`) |
-| Restore latency | at most 5 cycles | 5 | 02a2bb3, `full-2` (bench `test=latency`) |
-| Entry throughput (one every 6/LANES cycles) | at least 1.0 | 1.0 (300 entries in 600 cycles) | 02a2bb3, `full-2` (bench `test=workload`) |
-| Link throughput (entries + exits per cycle) | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 02a2bb3, `full-2` (bench `test=workload`) |
-| Scan shift through every chain | all 8 chains | 11,865 flops, no mismatch | 1305b9b, `hold-1` |
-| No unknown control output after reset | none | 0 of 600 samples, RTL and netlist | 1305b9b, `hold-1` |
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 30 checks passed, nothing pending | 6734330, `release-1.0` |
+| Own checks | every one passes | flow, floorplan, gating, SLVT, four-state, power, scan shift, probe bench and view read-back all pass | 6734330, `release-1.0` |
+| Setup at SS, 5% OCV | met in every mode and corner | +23.2 ps | 6734330, `release-1.0` |
+| Hold, SS and FF | met in every mode and corner | +6.9 ps | 6734330, `release-1.0` |
+| Port-register skew | 45 ps (sign-off bar, core_clk) | 11.5 ps | 6734330, `release-1.0` |
+| Clock slew | 60 ps at the typical corner | 28.2 ps | 6734330, `release-1.0` |
+| Static IR drop per rail | at most 3% | 0.95% VDD, 0.82% VSS (estimate) | 6734330, `release-1.0` |
+| Die area (frozen outline) | 220.86 x 147.42 um | 32,559.2 um2 | 6734330, `release-1.0` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 76,689 (LANES = 3) | 6734330, `release-1.0` |
+| Hold cells | no limit (5,746 in route-1) | 1,840 (134.2 um2) | 42fdc8d, `close-1` |
+| Flops behind clock gates | at least 92% | 99.08% | 6734330, `release-1.0` |
+| SLVT cells | at most 28% | 18.40% | 6734330, `release-1.0` |
+| Idle power / full load | at most 15% | 2.7% (full load 60.46 mW) | 6734330, `release-1.0` |
+| Partial-load power / full load | at most 35% | 16.2% | 6734330, `release-1.0` |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 6734330, `release-1.0` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 6734330, `release-1.0` (bench `test=latency`) |
+| Entry throughput (one every 6/LANES cycles) | at least 1.0 | 1.0 (300 entries in 600 cycles) | 6734330, `release-1.0` (bench `test=workload`) |
+| Link throughput (entries + exits per cycle) | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 6734330, `release-1.0` (bench `test=workload`) |
+| Scan shift through every chain | all 8 chains | 11,865 flops, no mismatch | 6734330, `release-1.0` |
+| No unknown control output after reset | none | 0 of 600 samples, RTL and netlist | 6734330, `release-1.0` |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 6734330, `release-1.0` |
 
-Power figures are at TT, 0.70 V, 25 C, from the testbench's idle, partial and
-full-load windows on the final netlist with extracted parasitics. Figures that
-rest on the SRAM views are estimates, because those views have typical timing
-and power only.
+Power is at TT, 0.70 V, 25 C, from the testbench's idle, partial and
+full-load windows on the final netlist with extracted parasitics, by the
+project's power check. The SRAMs have typical-only timing and power views, so
+the paths through them, their power and the static IR drop are estimates.
 
 ## Status
 
-The block was signed off at b9fa7b2: `make signoff` from a clean checkout
-(`clean-1`) rebuilt it to GDS and gave SIGNOFF PASS, and every one of the
-project's own checks passed on the same layout. The flow after the clock tree
-has changed since (`hold-1`), which cut the hold cells from 5,746 to 1,967.
-Its layout passed sign-off's slack, electrical and clocks checks, the
-project's own checks and equivalence, but the whole sign-off run has not been
-repeated on it, so the other figures above still rest on `full-2` and
-`clean-1`. The first whole run (`full-1`) had failed on
-the M4 spacing at the SRAM pin edges, on two unlisted structure items and on
-the crossings between the two clocks, each fixed since. Figures that rest on
-the SRAM views (their paths, power and IR drop) are estimates, because the
-views have typical timing only. The equivalence checks and sign-off compare
-the netlist with scan_en at 0; the scan chains are covered by the project's
-scan shift check.
+The block is signed off. The release run `release-1.0`, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 6734330, rebuilt it from
+synthesis to GDS and gave SIGNOFF PASS with 30 checks passed and nothing
+pending, and the project's own checks and the read-back of every hand-off
+view passed on the same layout (`runs/release-1.0.rst`). The clean checkout
+lay outside the workspace that holds the locked limits, so the lock check
+was not applicable there. `signoff lock` in the workspace, with the same
+limits file, passed. CI
+(`make ci`) passed from a clean clone of 35fd27d in 13.4 minutes.
 
-The RTL is frozen with the outline of route-1: die 220.86 x 147.42 um, core
-218.70 x 145.26 um, the M7 band at x = 0 to 80 um, and the pins by edge as the
-specification's section 11 gives them.
+Open items: three mutants survive the sign-off mutant check. No port shows
+them in zero-delay simulation, and the project's probe bench catches each of
+them (`make check-probe`). The remaining known weaknesses are listed in the
+Baroghila-IXU Block Specification, section 13.5.
+
+The RTL is frozen with the outline: die 220.86 x 147.42 um, core
+218.70 x 145.26 um, the M7 band at x = 0 to 80 um, and the pins by edge as
+the specification's section 11 gives them. The floorplan takes the die as a
+setting, and the floorplan check compares it.
+
+## Hand-off views
+
+`make views` builds the views from the final layout into `build/ixu/views/`:
+the GDS (with the SRAMs as empty cells that the top level fills), the LEF
+abstract with the open M7 band, Liberty timing views at SS, TT and FF, the
+final netlist, the SPEF, stand-alone SDC files of both modes and a power
+report at the three loads. `make views-check` reads each back with the tool
+that would consume it. The LEF and the Liberty views are committed in
+`views/` (`make views-commit`), and sign-off's rebuilt check proves them
+current.
 
 ## Building and testing
 
