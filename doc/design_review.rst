@@ -7,14 +7,17 @@ it: area and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. DR-1 to
 DR-8 come from that review. DR-9 to DR-13 come from a second pass over the
 corrected plan, and DR-14 to DR-17 are faults that the pipeline model found
-in the corrected rules. The fixes below are part of the Baroghila-IXU Block
-Specification, and no requirement was eased. The table gives each case with
+in the corrected rules. DR-18 to DR-24 come from a reading of the signed-off
+block and from the closing runs after it. The fixes below are part of the
+Baroghila-IXU Block Specification, and no requirement was eased. The table gives each case with
 the test or run that covers it. Testbench runs are named as in the Block
 Specification, section 13.2, and they ran on the RTL with three lanes.
 "Pipeline model" and "message model" are the Murphi models of the same
 document, section 3.8, with the configurations named. synth-1 and place-1 are
-the first synthesis and placement, and "not run" marks a check that has not
-been made yet.
+the first synthesis and placement, and the other runs are those of the runs
+table. A sign-off fault is a patch in ``tests/faults`` that undoes the fix,
+which the sign-off command plants in a copy of the project, and the run named
+with it is the one that fails. All eight failed their runs in release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +262,8 @@ been made yet.
        routes with the HB delay cells and only the missed ends padded, and
        a routed repair of the ends that extraction leaves under its margin.
      - hold-1 (1,967 hold cells of 152.8 um2, full-load standard-cell power
-       63.96 to 61.85 mW) and the closing run.
+       63.96 to 61.85 mW), close-1 (1,840 hold cells of 134.2 um2, 60.46 mW)
+       and release-1.0.
    * - DR-22
      - The intake and issue cells were reported at 193% of their strip, so
        the region plan was not true of the layout.
@@ -270,7 +274,8 @@ been made yet.
        the cache row overflowed global routing (GRT-0116), so the cache
        region instead reaches 11 rows over the macros' halo for the cache's
        output registers, sized from their area.
-     - hold-1, the closing run and the floorplan check.
+     - hold-1, close-1 (99.1%, 90.2% and 94.6% of the units inside) and the
+       floorplan check in release-1.0.
    * - DR-23
      - The floorplan derived the outline from each synthesized netlist.
        After the stale-flag fix of DR-18 synthesis gave 819 fewer cells and
@@ -279,11 +284,11 @@ been made yet.
      - The frozen die is a setting of the flow, and the floorplan check
        compares the die with it.
      - The sign-off goal on the die area (which caught it), the floorplan
-       check and the closing run.
+       check and release-1.0.
    * - DR-24
      - Sign-off read the hold of fill inputs up to 7 ps worse than the flow,
        with its own extraction and reference pins, and five ends missed by up
        to 1.6 ps at FF where the flow showed +5.4 ps.
      - high
      - The routed hold repair keeps 12 ps on every end in place of 5 ps.
-     - The closing run.
+     - release-1.0 (hold +6.9 ps at FF).

@@ -1049,12 +1049,12 @@ restart (seeds 1-6)   from the random power-up state, both resets together, the 
 counters              every counter preloaded to 2^k - 2 for k = 1 to 32 and
                       counted across bit k, and across the wrap at 2^32, read over
                       AXI4-Lite
-backpressure, random, the testbench runs with the probe's checks
-resets
+backpressure,         the testbench runs with the probe's checks
+random, resets
 ====================  ===============================================================
 
-The closing sign-off run of section 13.4 gives the bench, coverage and
-mutant figures. The bench's figures are given in the table against the
+The release run of section 13.4 gives the bench, coverage and mutant
+figures. The bench's figures are given in the table against the
 specification's limits.
 
 =====================================  ==================================  ============  ========

@@ -51,13 +51,13 @@ not read, as the register map states. The two clocks keep a fixed phase, so
 they were declared related and their paths left to timing. A run of structure
 and crossings alone (``structure-1``) passed both (commit 092ce90).
 
-===========  ==========  ==========
-Check        full-1      After
-===========  ==========  ==========
-drc          150 markers 0 markers
-structure    35 items    pass
-crossings    618         pass
-===========  ==========  ==========
+===========  ===========  ==========
+Check        full-1       After
+===========  ===========  ==========
+drc          150 markers  0 markers
+structure    35 items     pass
+crossings    618          pass
+===========  ===========  ==========
 
 The run also gave the mutant survivors that the specification lists as known
 weaknesses: the issue unit's step bit in the lanes' valid (it changes no
