@@ -328,6 +328,29 @@ signoff: final views-lef views-liberty
 	$(MAKE) --no-print-directory check-flow check-floorplan checks check-probe views views-check
 
 # ------------------------------------------------------------------------------
+# Release 1.1: hashed cache set as an ECO
+# ------------------------------------------------------------------------------
+
+# The 1.0 sources stay as they are. The patches in eco/ apply to copies in
+# the ECO's build folder, which the ECO's synthesis, bench and sign-off read.
+ECO           := $(DESIGN)_eco1
+ECO_BUILD     := build/$(ECO)
+ECO_SOURCES   := $(ECO_BUILD)/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_ORIGINALS := $(RTL) tb/ixu_tb.sv tb/ixu_probe_tb.sv $(wildcard tb/models/*.sv) \
+                 $(wildcard model/*.py) $(wildcard tests/cases/*)
+
+.PHONY: eco-sources
+
+eco-sources:
+	@rm -rf $(ECO_SOURCES)
+	@mkdir -p $(ECO_SOURCES)
+	cp --parents $(ECO_ORIGINALS) $(ECO_SOURCES)
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco-sources: $$patch"; patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
 # Pictures for the documents
 # ------------------------------------------------------------------------------
 
