@@ -16,11 +16,12 @@ EQUIV_NETLIST  := $(EQUIV_DIR)/$(DESIGN)_$(EQUIV_LAYOUT).v
 
 # Synthesis writes its inner stages, which guide the proof and leave the
 # netlist as it is.
-SYNTH_ENV += SYNTH_STAGES=$(EQUIV_STAGES)
+SYNTH_ENV += SYNTH_STAGES=$(synth_folder)/stages
 
-EQUIV_JOB := python3 tools/eqcheck/write_job.py --top $(DESIGN) --rtl $(RTL) \
-    --liberty $(LIBRARIES) $(MACRO_LIBRARIES) --stages $(EQUIV_STAGES) \
+EQUIV_JOB_FOR = python3 tools/eqcheck/write_job.py --top $(DESIGN) --rtl $(1) \
+    --liberty $(LIBRARIES) $(MACRO_LIBRARIES) --stages $(2) \
     --clock $(EQUIV_CLOCKS) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
+EQUIV_JOB := $(call EQUIV_JOB_FOR,$(RTL),$(EQUIV_STAGES))
 
 # Scan shift held off, scan chains out of the comparison
 EQUIV_SCAN := --constant scan_en=0 --remove-port scan_out
@@ -67,3 +68,35 @@ equivalence-mutant: equivalence-layout
 	    echo "equivalence-mutant: exit $$status, where 1 (not equivalent) was due"; exit 1; \
 	fi; \
 	echo "equivalence-mutant: the changed gate was found"
+
+# ------------------------------------------------------------------------------
+# Release 1.1 ECO against the patched RTL
+# ------------------------------------------------------------------------------
+
+ECO_EQUIV_NETLIST = $(EQUIV_DIR)/$(ECO)_final.v
+ECO_EQUIV_JOB     = $(call EQUIV_JOB_FOR,$(ECO_RTL),$(ECO_BUILD)/synth/stages)
+
+.PHONY: equivalence-eco equivalence-eco-synth equivalence-eco-layout equivalence-eco-base
+
+equivalence-eco: equivalence-eco-synth equivalence-eco-layout equivalence-eco-base
+
+equivalence-eco-synth: eco-synth
+	$(ECO_EQUIV_JOB) --netlist $(ECO_BUILD)/synth/$(DESIGN).v --out $(EQUIV_DIR)/eco_synth
+	$(call EQUIV_RUN,$(EQUIV_DIR)/eco_synth)
+
+equivalence-eco-layout: eco-layout eco-synth
+	@mkdir -p $(EQUIV_DIR)
+	NETLIST_DATABASE=$(ECO_BUILD)/final.odb NETLIST_VERILOG=$(ECO_EQUIV_NETLIST) $(PNR) scripts/write_netlist.tcl
+	$(ECO_EQUIV_JOB) --netlist $(ECO_EQUIV_NETLIST) $(EQUIV_SCAN) --out $(EQUIV_DIR)/eco_layout
+	$(call EQUIV_RUN,$(EQUIV_DIR)/eco_layout)
+
+# The 1.0 layout against the patched RTL has to fail: the proof sees the
+# change.
+equivalence-eco-base: equivalence-netlist eco-synth
+	$(ECO_EQUIV_JOB) --netlist $(EQUIV_NETLIST) $(EQUIV_SCAN) --out $(EQUIV_DIR)/eco_base
+	cd "$$(realpath $(EQUIV_DIR)/eco_base)" || exit 1; \
+	status=0; eqcheck --config job.yaml || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "equivalence-eco-base: exit $$status, where 1 (not equivalent) was due"; exit 1; \
+	fi; \
+	echo "equivalence-eco-base: the 1.0 layout differs from the patched RTL"
