@@ -73,14 +73,18 @@ define run_stage
 	fi
 endef
 
-SYNTH_ENV := TOP=$(DESIGN) \
-    SYNTH_RTL="$(RTL)" \
+# The ECO's synthesis sets its own sources and folder.
+synth_sources = $(RTL)
+synth_folder  = $(BUILD)/synth
+
+SYNTH_ENV = TOP=$(DESIGN) \
+    SYNTH_RTL="$(synth_sources)" \
     SYNTH_SDC=constraints/ixu_func.sdc \
     SYNTH_LIBERTY="$(LIBRARIES) $(MACRO_LIBRARIES)" \
     SYNTH_LEF="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
         $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef" \
-    SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN).v \
-    SYNTH_REPORTS=$(BUILD)/synth
+    SYNTH_NETLIST=$(synth_folder)/$(DESIGN).v \
+    SYNTH_REPORTS=$(synth_folder)
 
 .PHONY: libraries synth floorplan pdn scan place stitch cts route finish gds final picture \
     check-floorplan early
@@ -180,18 +184,23 @@ view_libraries_ff := $(FAST_LIBRARIES) $(MACRO_LIBRARIES)
 
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
 
+# The ECO builds its views by these rules in its own folder, from its own
+# layout and its patched bench.
+LAYOUT_TARGET ?= final
+BENCH_ROOT    ?=
+
 .PHONY: typical-libraries views views-lef views-sdc views-liberty views-copies views-power views-commit \
     views-check views-check-pins views-check-constraints views-check-timing views-check-faults
 
 views: views-lef views-sdc views-liberty views-copies views-power
 	@ls -l $(VIEWS)
 
-views-lef: final
+views-lef: $(LAYOUT_TARGET)
 	$(call run_stage,views_lef,$(BUILD)/final.odb $(SETUP) flow/ixu/abstract.tcl, \
 	    THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/abstract.tcl,$(VIEWS)/$(DESIGN).lef)
 
 # Each mode and each corner is read in a session of its own.
-views-sdc: final
+views-sdc: $(LAYOUT_TARGET)
 	$(call run_stage,views_sdc_func,$(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(CONSTRAINTS) \
 	    flow/ixu/export_sdc.tcl,TIMING_MODE=func THREADS=$(VIEW_THREADS) $(PNR) flow/ixu/export_sdc.tcl, \
 	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS_WORK)/$(DESIGN)_func_model.sdc)
@@ -209,7 +218,7 @@ views-liberty-%: views-sdc typical-libraries
 # The layout, netlist and parasitics as the flow leaves them. The flow
 # extracts once, with the platform's rules, and reads the one SPEF at every
 # corner.
-views-copies: final
+views-copies: $(LAYOUT_TARGET)
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
@@ -219,12 +228,12 @@ views-copies: final
 views-power: export SIM_COMMAND = $(CHECK_SIM)
 views-power: export ACTIVITY_COMMAND = $(CHECK_ACTIVITY)
 views-power: export STA_COMMAND = $(CHECK_STA)
-views-power: final $(CHECK_NETLIST)
+views-power: $(LAYOUT_TARGET) $(CHECK_NETLIST)
 	@mkdir -p $(VIEWS)
 	$(call run_stage,views_power,$(CHECK_NETLIST) $(CHECK_SPEF) scripts/check_power.py scripts/power_window.tcl \
-	    scripts/ixu_power_top.sv scripts/gate_files.py rtl/ixu_pkg.sv tb/ixu_tb.sv $(wildcard tb/models/*.sv), \
+	    scripts/ixu_power_top.sv scripts/gate_files.py $(BENCH_ROOT)rtl/ixu_pkg.sv $(BENCH_ROOT)tb/ixu_tb.sv $(wildcard tb/models/*.sv), \
 	    python3 scripts/check_power.py --work $(VIEWS_WORK)/power --spef $(CHECK_SPEF) \
-	    --report $(VIEWS)/$(DESIGN)_power.rpt $(CHECK_NETLIST),$(VIEWS)/$(DESIGN)_power.rpt)
+	    --report $(VIEWS)/$(DESIGN)_power.rpt$(if $(BENCH_ROOT), --sources $(BENCH_ROOT)) $(CHECK_NETLIST),$(VIEWS)/$(DESIGN)_power.rpt)
 	@cat $(VIEWS)/$(DESIGN)_power.rpt
 
 # The generated LEF and Liberty views are committed. One copy takes the
@@ -297,7 +306,7 @@ views-check-faults: views-check-pins views-check-constraints views-check-timing
 # Model, continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: model reference function check-flow ci signoff
+.PHONY: model reference function eco-reference eco-function check-flow ci signoff signoff-1.0
 
 model:
 	bash model/murphi/run.sh
@@ -310,20 +319,34 @@ reference:
 function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
+eco-reference: eco-sources
+	cd $(ECO_SOURCES) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+eco-function: eco-sources
+	$(SIGNOFF) run signoff/$(ECO).toml --only lock,design,bench --out build/ci/eco_function
+
 check-flow: final
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --pending signoff/pending
 
 # The steps of one CI run, in order. .ci/run runs each and counts them.
 CI_STEPS := reference function check-probe final check-flow check-floorplan early equivalence \
-            check-gating check-vt check-fourstate check-scan
+            check-gating check-vt check-fourstate check-scan \
+            eco-reference eco-function eco eco-check-flow equivalence-eco
 
 ci:
 	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 
 # The sign-off command compares the committed LEF and Liberty views with a
 # new build of them, so those are built first. The other views and the
-# read-back follow once it has passed.
-signoff: final views-lef views-liberty
+# read-back follow once it has passed. make signoff signs off the current
+# release, 1.1, whose ECO rebuilds 1.0 first. make signoff-1.0 signs off
+# release 1.0's configuration as it was released.
+signoff: eco
+	$(ECO_MAKE) views-lef views-liberty
+	$(SIGNOFF) run signoff/$(ECO).toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-checks eco-views-check
+
+signoff-1.0: final views-lef views-liberty
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-flow check-floorplan checks check-probe views views-check
 
@@ -342,13 +365,90 @@ ECO_ORIGINALS := $(RTL) tb/ixu_tb.sv tb/ixu_probe_tb.sv $(wildcard tb/models/*.s
 
 .PHONY: eco-sources
 
+# The copies are made afresh and only files that differ are replaced, so
+# that a run reading them meanwhile sees no gap.
 eco-sources:
-	@rm -rf $(ECO_SOURCES)
-	@mkdir -p $(ECO_SOURCES)
-	cp --parents $(ECO_ORIGINALS) $(ECO_SOURCES)
+	@rm -rf $(ECO_SOURCES).new
+	@mkdir -p $(ECO_SOURCES).new $(ECO_SOURCES)
+	@cp --parents $(ECO_ORIGINALS) $(ECO_SOURCES).new
 	@for patch in $(ECO_PATCHES); do \
-	    echo "eco-sources: $$patch"; patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; \
+	    echo "eco-sources: $$patch"; patch -s -p1 -d $(ECO_SOURCES).new < $$patch || exit 1; \
 	done
+	@rsync -rc --delete $(ECO_SOURCES).new/ $(ECO_SOURCES)/
+	@rm -rf $(ECO_SOURCES).new
+
+# The patched RTL's synthesis is the reference of the ECO's equivalence
+# proof. The layout keeps the 1.0 netlist and takes the change by hand.
+ECO_RTL       := $(addprefix $(ECO_SOURCES)/,$(RTL))
+
+.PHONY: eco-synth
+
+eco-synth: synth_sources = $(ECO_RTL)
+eco-synth: synth_folder  = $(ECO_BUILD)/synth
+eco-synth: eco-sources libraries
+	@mkdir -p $(ECO_BUILD)/synth
+	$(call run_stage,eco1_synth,$(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl $(LIBRARIES), \
+	    $(SYNTH_ENV) $(SYNTH),$(ECO_BUILD)/synth/$(DESIGN).v)
+
+# The ECO's folder holds its layout under the names of the 1.0 folder, so
+# that the timing, view and check scripts of 1.0 read it unchanged.
+ECO_STAGE := BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS)
+
+.PHONY: eco-layout eco-gds eco
+
+$(ECO_BUILD)/lib: | libraries
+	@mkdir -p $(ECO_BUILD)
+	ln -sfn ../$(DESIGN)/lib $@
+
+eco-layout: final $(ECO_BUILD)/lib
+	$(call run_stage,eco1_layout,$(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(CONSTRAINTS) flow/ixu/eco1.tcl, \
+	    BUILD_DIR=$(BUILD) ECO_DIR=$(ECO_BUILD) $(PNR) flow/ixu/eco1.tcl, \
+	    $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v)
+	@head -n 3 $(ECO_BUILD)/reports/final_timing.rpt
+	@cat $(ECO_BUILD)/reports/set_uses_after.rpt
+	$(call run_stage,eco1_shift_timing,$(ECO_BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/timing.tcl, \
+	    TIMING_MODE=shift $(ECO_STAGE) $(PNR) flow/ixu/timing.tcl,$(ECO_BUILD)/reports/final_shift_timing.rpt)
+	@head -n 3 $(ECO_BUILD)/reports/final_shift_timing.rpt
+
+eco-gds: eco-layout
+	$(call run_stage,eco1_gds,$(ECO_BUILD)/final.def flow/lib/stream_gds.py, \
+	    $(STREAM) flow/lib/stream_gds.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds,$(ECO_BUILD)/final.gds)
+
+eco: eco-synth eco-gds
+
+# Views and own checks of the ECO run the 1.0 rules on the ECO's folder.
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_TARGET=eco-built \
+            BENCH_ROOT=$(ECO_SOURCES)/ CHECK_BUILD=build/checks_eco1 VIEW_CHECK=build/views_check_eco1 \
+            SCAN_CHAINS=$(BUILD)/scan_chains.txt SCAN_BUILD=build/scan_eco1 \
+            PROBE_RTL=$(ECO_SOURCES)/rtl PROBE_BUILD=build/probe_eco1
+
+ECO_COMMITTED_VIEWS := views/eco1
+
+.PHONY: eco-built eco-views eco-views-check eco-views-commit eco-checks eco-check-flow eco-check-floorplan
+
+# Built by the caller before the ECO's own make
+eco-built:
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+eco-views-check: eco-views
+	$(ECO_MAKE) views-check
+
+eco-views-commit: eco-views
+	@mkdir -p $(ECO_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO_BUILD)/views/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS)/
+
+eco-check-flow: eco
+	python3 scripts/check_flow.py --reports $(ECO_BUILD)/reports --pending signoff/pending
+
+# Placement is 1.0's, so the placed DEF and the chains are read from there.
+eco-check-floorplan: eco
+	python3 scripts/check_floorplan.py --setup flow/ixu/setup.tcl --lef-dir $(PLATFORM)/lef \
+	    --chains $(BUILD)/scan_chains.txt --routed $(ECO_BUILD)/final.def $(BUILD)/place.def
+
+eco-checks: eco eco-check-flow eco-check-floorplan
+	$(ECO_MAKE) checks check-probe
 
 # ------------------------------------------------------------------------------
 # Pictures for the documents

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/ixu_func.sdc")
     parser.add_argument("--work", default="build/checks/power", help="folder for the runs")
     parser.add_argument("--report", default="", help="power report of the hand-off views to write")
+    parser.add_argument("--sources", default="", help="folder of a patched copy of rtl/ and tb/ to simulate")
     arguments = parser.parse_args()
 
     try:
@@ -122,7 +123,9 @@ def measure(arguments):
             raise StepError(f"netlist: no TT library for cell {instance.cell}")
 
     try:
-        file_list = write_file_list(arguments.netlist, work, commands["FLOW_HOME"], BENCH_FILES)
+        bench_files = [os.path.join(arguments.sources, name) if name.startswith(("rtl/", "tb/")) else name
+                       for name in BENCH_FILES]
+        file_list = write_file_list(arguments.netlist, work, commands["FLOW_HOME"], bench_files)
     except OSError as error:
         raise StepError(f"simulation: {error}")
 
