@@ -90,3 +90,36 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
+
+# ------------------------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------------------------
+
+# Bounds derived from the change before the run: at most three cells and
+# three new nets for each of the 24 hashed bits, the three register nets of
+# each bit, and the 34 repeater-tree nets that give up a moved load.
+[[goal]]
+figure = "cells_added"
+max    = 72
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 178
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make eco-views builds them from the ECO's layout, make eco-views-commit
+# copies them.
+[[rebuilt]]
+committed = "views/eco1/ixu.lef"
+built     = "build/ixu_eco1/views/ixu.lef"
+
+[[rebuilt]]
+committed = "views/eco1/ixu_*.lib"
+built     = "build/ixu_eco1/views/ixu_*.lib"
