@@ -292,3 +292,79 @@ with it is the one that fails. All eight failed their runs in release-1.0.
      - high
      - The routed hold repair keeps 12 ps on every end in place of 5 ps.
      - release-1.0 (hold +6.9 ps at FF).
+
+Release 1.1
+===========
+
+Release 1.1 hashes the cache set from all three bytes of the instance ID
+(Baroghila-IXU Block Specification, section 3.3) and is made as an ECO on the
+routed layout of release 1.0. Its plan was reviewed by working the
+testbench's instance pools, its run count and the sign-off checks of the
+frozen layout through the new set. ECO-1 to ECO-5 come from that review.
+
+The five uses of the set given in section 3.3 of the Block Specification were
+checked against the cache RTL and found complete. Set and tag together still
+identify the instance. Apart from the address of its repeated read, the stall
+does not use the set, because the valid bit sampled with the lookup is held
+and only an invalidate clears it. The special cases (invalidate races, the
+disabled cache and a core reset during a fill) do not depend on the set
+either.
+
+The table gives each case with its fix and the test or run that covers it.
+Testbench runs are named as in the Block Specification, section 13.2, and
+run on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - ECO-1
+     - The latency run draws its instances from 0x20kkkk, k = 0 to 5, and
+       all six hash to set 0x20. Every lookup misses on the tag of the
+       instance before it, so no uncontended hit is measured and the run
+       fails without measuring the entry latency goal.
+     - high
+     - Every pool of the testbench is chosen again by its hash. Each run
+       checks at its start that the sets of its pool are distinct where it
+       expects hits and equal where it expects conflicts.
+     - latency on the patched RTL with its pool check, with entry_latency
+       taken from hits.
+   * - ECO-2
+     - Conflict traffic of release 1.0 turns into hits. 0x000105 and
+       0x000205 hash to sets 0x04 and 0x07, the 24 miss IDs of saturate
+       spread over 24 sets, and the stride pools of the random runs spread
+       as well. A rule that the upper bytes be nonzero misses that a slip
+       at a use of the set shows only where ID[15:8] and ID[23:16] differ.
+     - medium
+     - The rule is ID[15:8] != ID[23:16]. Conflict pools are rebuilt from
+       equal hashes, such as 0x000105 with 0x000206 (set 0x04).
+     - reentry, saturate and random (seeds 2 and 3) with their pool checks,
+       and a fault planted at each use of the set.
+   * - ECO-3
+     - Two new testbench runs would make 14, where the sign-off command
+       takes twelve, so the design check fails in sign-off and in CI.
+     - medium
+     - Both new streams run inside existing runs, each with FIGURE lines of
+       its own.
+     - The design check of the release 1.1 configuration.
+   * - ECO-4
+     - The frozen check's placement item compares only cells with signal
+       pins. A filler that gives way to a new cell is never reported, and
+       an exception for the fillers matches no change and fails.
+     - medium
+     - Placement is kept frozen without an exception, and the ECO's run
+       record gives the fillers' reason.
+     - The frozen check of the release 1.1 configuration.
+   * - ECO-5
+     - The DRC check draws about a fifth of the die's 10 um windows by seed
+       (69 of 345 in release-1.0), so a release run can pass without
+       checking any added cell or rerouted net.
+     - medium
+     - The ECO's run record lists the windows of the edit, and DRC is run
+       with further seeds until each of them has been checked.
+     - DRC runs with the recorded seeds on the ECO layout.

@@ -356,3 +356,17 @@ gave 4 slacks beyond the bound. The FF view timed against the SS flat run gave
 
 The release run gave SIGNOFF PASS with the release bars on the layout from
 which these views were built.
+
+9 Release 1.1
+=============
+
+Release 1.1 changes only the set of the transform cache (Baroghila-IXU
+Interface Specification, section 6) and was made as an ECO on the routed
+layout of release 1.0. The ports, pins, outline, M7 band, clock requirements
+and port budgets are those of release 1.0. The LEF abstract is expected to
+equal that of release 1.0, which the release 1.1 run is to confirm. The views
+of release 1.1 replace those of release 1.0 at the top level.
+
+The base layers of the block hold no spare cells. A change after release 1.1
+therefore needs new cells and must be made as an all-layer ECO like this
+one, not as a metal-only change.

@@ -19,6 +19,18 @@ drives come straight from flip-flops, and so do all other outputs
 ``axi_rresp`` included). No ready of the block depends on a valid input
 through logic in the same cycle.
 
+This specification describes release 1.1. The releases are given in the
+table.
+
+=======  ====================================================================
+Release  Change
+=======  ====================================================================
+1.0      first release
+1.1      cache set hashed from all three bytes of the instance ID (section
+         6), so that instances that differ only in bits 23:8 no longer share
+         a set
+=======  ====================================================================
+
 2 Ports
 =======
 
@@ -200,9 +212,24 @@ load it admits one entry every 6/LANES cycles.
 =====================================
 
 The store keeps one saved ray per ray ID (its slot), the cache one matrix per
-set (instance ID[7:0]), and the fill link one outstanding request. The table
-gives the outcome wherever requests meet on one of them. An entry is
-transferred in cycle a and an exit in cycle b.
+set, and the fill link one outstanding request. The cache has 256 sets, and
+the set of an instance is the XOR of the three bytes of its ID::
+
+    set = ID[7:0] ^ ID[15:8] ^ ID[23:16]
+
+The tag is ID[23:8], and set and tag together identify the instance, because
+ID[7:0] = set ^ ID[15:8] ^ ID[23:16]. Release 1.0 used ID[7:0] as the set.
+Instances that differ only in bits 23:8 (0x000100, 0x000200 and 0x000300)
+then shared set 0, and a ray stream that alternated between them missed on
+every entry. With the hash they fall in sets 0x01, 0x02 and 0x03. Two
+instances now share a set when their hashes are equal, for example 0x000105
+and 0x000206 (set 0x04). The set is seen by software only in the HITS,
+MISSES, FILLS and DROPS counts of a given ray stream. Results, latency
+figures, throughput, the invalidate and the outcomes in the table are the
+same in both releases.
+
+The table gives the outcome wherever requests meet on one of these
+resources. An entry is transferred in cycle a and an exit in cycle b.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +254,7 @@ transferred in cycle a and an exit in cycle b.
      - Both return the same save. A read does not clear the slot.
    * - Exit with no entry of its ray since the last core reset
      - Empty restore with bits 319:0 zero. EMPTY counts it.
-   * - Entries of two instances on one set
+   * - Entries of two instances on one set (equal hashes)
      - Each miss fills the set and replaces the other instance. Results are
        correct in any order.
    * - Entry behind an entry that waits for a fill

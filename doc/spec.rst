@@ -22,6 +22,18 @@ only be smaller still. The ports, payload fields, registers and the outcome
 of colliding requests are specified in the Baroghila-IXU Interface
 Specification. This document gives the design behind them.
 
+This document describes release 1.1, which was made as an ECO on the routed
+layout of release 1.0. The releases are given in the table.
+
+=======  ====================================================================
+Release  Change
+=======  ====================================================================
+1.0      first release
+1.1      cache set hashed from all three bytes of the instance ID (section
+         3.3), so that instances that differ only in bits 23:8 no longer share
+         a set
+=======  ====================================================================
+
 2 Units
 =======
 
@@ -88,7 +100,7 @@ Cycle         Step
 ============  ===============================================================
 a             Entry transferred on the entry link
 a+1           Intake register holds the entry. The tag macro and the six
-              matrix macros are read at index instance ID[7:0].
+              matrix macros are read at the instance's set (section 3.3).
 a+2 = s       Hit check from the macros' read data (valid bit, tag equal to
               instance ID[23:8], cache enable). On a hit the direction pass is
               issued and the result's link cycle s+15 is claimed. The matrix
@@ -141,17 +153,43 @@ is the throughput that the specification asks for.
 3.3 Lookup, miss, fill and replay
 ---------------------------------
 
+The cache has 256 sets. The set of an instance is the XOR of the three bytes
+of its ID, and its tag is ID[23:8]::
+
+    set = ID[7:0] ^ ID[15:8] ^ ID[23:16]
+
+Set and tag together identify the instance, because
+ID[7:0] = set ^ ID[15:8] ^ ID[23:16]. Release 1.0 took ID[7:0] as the set.
+Instances that differ only in bits 23:8 (0x000100, 0x000200, 0x000300) then
+shared set 0, and a ray stream that alternated between them missed on every
+entry. The hash places them in sets 0x01, 0x02 and 0x03. Instances with equal
+hashes share a set instead, such as 0x000105 and 0x000206 (set 0x04). The
+set is used in the five places given in the table, and each forms it from
+the instance ID that it holds.
+
+==============================================  =================================
+Use of the set                                  Instance ID taken from
+==============================================  =================================
+Macro address of a lookup (entry move)          entry's ID field, as the hit
+                                                stage loads it
+Valid bit sampled with the lookup               entry's ID field
+Macro address of the repeated read in a stall   hit-stage ID register
+Macro address of a fill write                   fill receive register
+Valid bit set by a fill                         fill receive register
+==============================================  =================================
+
 An entry moves from the intake register into the hit stage when the hit stage
 is empty or when the entry ahead of it is in its last issue cycle. In the
-cycle of that move it reads the tag macro and the six matrix macros at index
-instance ID[7:0], and its hit check follows in the next cycle. The issue is
-always free in that cycle, so a hit is issued in the cycle of its hit check.
-An entry that does not wait moves in cycle a+1 and is checked and issued in
-cycle a+2, as in section 3.1. An entry that waits in the intake register reads
-the macros only when it moves, so its hit check uses data read after every
-earlier fill write, and an entry of the same instance behind a miss hits on
-the new fill. No macro read is made in the cycle of a fill write. The two
-cannot meet, because the hit stage holds the waiting entry in that cycle.
+cycle of that move it reads the tag macro and the six matrix macros at its set
+and samples that set's valid bit, and its hit check follows in the next cycle.
+The issue is always free in that cycle, so a hit is issued in the cycle of its
+hit check. An entry that does not wait moves in cycle a+1 and is checked and
+issued in cycle a+2, as in section 3.1. An entry that waits in the intake
+register reads the macros only when it moves, so its hit check uses data read
+after every earlier fill write, and an entry of the same instance behind a
+miss hits on the new fill. No macro read is made in the cycle of a fill write.
+The two cannot meet, because the hit stage holds the waiting entry in that
+cycle.
 
 On a miss the entry stays in the hit stage, and the entries behind it wait in
 the intake register and on the entry link. Its save is still written in cycle
@@ -163,18 +201,18 @@ response can answer only a request transferred in an earlier cycle.
 
 A response is a match when its instance ID equals the outstanding request's
 and it is not stale. The fill receive register takes the response, and a match
-is used in the next cycle that a stall does not freeze. In that cycle it is
-written to the tag macro and the six matrix macros at index ID[7:0], with the
-valid bit set, when cache enable is 1, and the waiting entry is issued with
-the response's matrix directly, whatever the cache enable. Its result goes to
-the link 15 cycles after that issue (16 with one lane), claimed at the issue
-as on a hit. The replay never waits for the issue pacing, because the entry
-entered the hit stage only after the entry ahead had issued all its passes.
-This holds for any fill latency, with one lane too. Because the replay does
-not read the macros again, an entry completes even when the cache is disabled
-or when another fill has since replaced the set. With cache enable 0 all
-lookups miss, fills write nothing, and each entry fetches its matrix once. The
-cycles between the miss, the request and the response depend on the fill
+is used in the next cycle that a stall does not freeze. In that cycle, when
+cache enable is 1, it is written to the tag macro and the six matrix macros at
+the set of its instance ID, and that set's valid bit is set. The waiting entry
+is issued with the response's matrix directly, whatever the cache enable. Its
+result goes to the link 15 cycles after that issue (16 with one lane), claimed
+at the issue as on a hit. The replay never waits for the issue pacing, because
+the entry entered the hit stage only after the entry ahead had issued all its
+passes. This holds for any fill latency, with one lane too. Because the replay
+does not read the macros again, an entry completes even when the cache is
+disabled or when another fill has since replaced the set. With cache enable 0
+all lookups miss, fills write nothing, and each entry fetches its matrix once.
+The cycles between the miss, the request and the response depend on the fill
 source and are not fixed at the ports.
 
 An invalidate (CTRL bit 4) clears all valid bits at the edge that ends the
@@ -189,9 +227,9 @@ of a fill write drops that response, and the valid bit stays clear.
 An entry whose hit check is in the cycle of the invalidate still uses the old
 matrix, and one whose hit check is in a later cycle misses. Once checked, an
 entry stays in the hit stage only when a result-link stall holds it. During
-the stall the macros are read again and an invalidate clears the sampled
-valid bit, so the check after the stall sees the invalidate, and a hit is
-issued only from a cycle in which it hits.
+the stall the macros are read again at the set of the hit-stage entry, and an
+invalidate clears the sampled valid bit, so the check after the stall sees the
+invalidate, and a hit is issued only from a cycle in which it hits.
 
 All other responses are accepted, dropped and counted in DROPS: a response
 with no request outstanding and one with another instance ID. HITS and MISSES
@@ -323,7 +361,10 @@ pipeline model is checked in two parts, because the whole did not finish
 within the five-minute limit. The schedule part keeps exits, the store and
 the slot table with one ray slot and one cached instance whose invalidate and
 fill timing are free, so that replays fall in every phase. The cache part has
-two sets with two instances each and no exits or slot table.
+two sets with two instances each and no exits or slot table. Both models give
+each instance a set and a tag that together identify it, as both releases
+do, so their results do not depend on the set function. They were not
+changed for release 1.1.
 
 The pipeline model found four faults in the earlier rules. Sections 3.3 and
 3.7 contain the fixes.
@@ -503,7 +544,7 @@ wdata, rdata). Their instances and contents are given in the table.
 Instances                               Macro                 Contents at index
 ======================================  ====================  ================================================
 ``u_xcache/u_tag``                      fakeram7_256x32       [15:0] instance ID bits 23:8, [31:16] zero,
-                                        (8.36 x 42 um)        index instance ID[7:0]
+                                        (8.36 x 42 um)        index the instance's set (section 3.3)
 ``u_xcache/u_mat0`` to ``u_mat5``       fakeram_256x64        macro k holds row k/2, [63:32] column
                                         (16.72 x 42 um)       2(k mod 2), [31:0] column 2(k mod 2)+1
 ``u_store/u_ray0`` to ``u_ray4``        fakeram_256x64        saved trv_ent_data bits [319:256], [255:192],
@@ -1031,6 +1072,33 @@ fillrace              invalidate reaching the core from before to after a fill
                       back with an immediate fill source
 ====================  ===============================================================
 
+The testbench's model forms the set of section 3.3 by itself. A use of the
+set that took ID[7:0] instead would go unseen for every ID whose bytes 15:8
+and 23:16 are equal, because they cancel in the hash (0x050505 falls in set
+0x05 either way). Every run that exercises a use of the set therefore draws
+its instance IDs with ID[15:8] != ID[23:16]. Each such run checks its pool
+of instance IDs at its start, before any traffic, and fails unless the sets
+are distinct among the instances on which it expects hits and equal among
+those that it expects to conflict.
+
+Two streams show the change of release 1.1. Each runs inside an existing
+run with FIGURE lines of its own, so the bench keeps its twelve runs. The
+table gives the streams.
+
+======  ============  ===================================================  ==================
+Stream  Run           Content                                              FIGURE lines
+======  ============  ===================================================  ==================
+stride  @RUN_STRIDE@  a stride through instances that differ only in       stride_lookups,
+                      bits 23:8. With the set of release 1.0 every lookup  stride_hits,
+                      after the first round misses, and with the hash      stride_misses
+                      they hit.
+pair    @RUN_PAIR@    0x000105 and 0x000206 alternated. Their ID[7:0]      pair_lookups,
+                      differ, but both hash to set 0x04, so they           pair_hits,
+                      conflict in release 1.1.                             pair_misses
+======  ============  ===================================================  ==================
+
+The sign-off configuration of release 1.1 holds the stride stream to a goal.
+
 A probe bench around the testbench adds the checks that no port shows. It
 checks the lanes' valid bits against the pass schedule of section 3.2 and the
 clock pin of every clock gate against the two clocks, fills every macro word
@@ -1192,6 +1260,17 @@ SRAM pin edges, on two unlisted structure items and on the crossings between
 the clocks, and full-2 and clean-1 passed after the fixes. The close-0 layout
 after the stale-flag fix failed the die-area goal and hold on five fill
 inputs in partial runs (runs/close-1.rst).
+
+Release 1.1 is signed off with a configuration of its own, on the patched
+RTL and the layout of release 1.0 changed by the ECO. The ports, pins, pin
+order, outline, placement and clock tree of release 1.0 are held frozen, and
+no exception is taken. The fillers that give way to the new cells have no
+signal pins, so the placement item does not compare them, and the ECO's run
+record gives their reason. The DRC check draws its windows by seed, so the
+record lists the windows of the edit, and DRC is run with further seeds until
+each of them has been checked. The RTL, testbench, models, constraints and
+flow of release 1.0 are unchanged, and they still build and sign off release
+1.0.
 
 13.5 Known weaknesses
 ---------------------
