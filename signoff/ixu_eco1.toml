@@ -110,6 +110,16 @@ max    = 0
 figure = "nets_rerouted"
 max    = 178
 
+# The stride stream cycles four times through 16 instances that differ only
+# in bits 23:8. With the hashed set only the first round misses.
+[[goal]]
+figure = "bench_stride_hits"
+min    = 48
+
+[[goal]]
+figure = "bench_stride_misses"
+max    = 16
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -123,3 +133,77 @@ built     = "build/ixu_eco1/views/ixu.lef"
 [[rebuilt]]
 committed = "views/eco1/ixu_*.lib"
 built     = "build/ixu_eco1/views/ixu_*.lib"
+
+# ------------------------------------------------------------------------------
+# Faults of the design's own hazards
+# ------------------------------------------------------------------------------
+
+# Each is planted in the patched copies that make eco-sources writes. patch
+# changes to the copies' folder first, so the patch file is named from there.
+
+# The raw ID[7:0] at one use of the set
+[[fault]]
+name  = "set_slip_lookup_address"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../eco/faults/set_slip_lookup_address.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "set_slip_stall_read"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../eco/faults/set_slip_stall_read.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name  = "set_slip_fill_address"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../eco/faults/set_slip_fill_address.patch"
+fails = "bench:run/test=fillrace"
+
+[[fault]]
+name  = "set_slip_lookup_valid"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../eco/faults/set_slip_lookup_valid.patch"
+fails = "bench:run/test=saturate"
+
+[[fault]]
+name  = "set_slip_fill_valid"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../eco/faults/set_slip_fill_valid.patch"
+fails = "bench:run/test=invalidate"
+
+# Release 1.0 faults. The macro models that the bench reads are the ones
+# named under Macros, outside the copies, so the model fault is planted there.
+[[fault]]
+patch = "tests/faults/sram_write_merges.patch"
+fails = "bench:run/test=reentry"
+
+[[fault]]
+name  = "exit_in_save_gap"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../tests/faults/exit_in_save_gap.patch"
+fails = "bench:run/test=saturate"
+
+[[fault]]
+name  = "restore_slot_fixed"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../tests/faults/restore_slot_fixed.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "stale_fill_replayed"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../tests/faults/stale_fill_replayed.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name  = "direction_offset_positive"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../tests/faults/direction_offset_positive.patch"
+fails = "bench:run/test=fpcorner"
+
+[[fault]]
+name  = "disabled_cache_filled"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../tests/faults/disabled_cache_filled.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name  = "outstanding_kept_over_reset"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../tests/faults/outstanding_kept_over_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name  = "refetch_marked_stale"
+build = "patch -s -p1 -d build/ixu_eco1/src -i ../../../tests/faults/refetch_marked_stale.patch"
+fails = "bench:run/test=fillrace"
