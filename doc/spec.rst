@@ -1085,19 +1085,21 @@ Two streams show the change of release 1.1. Each runs inside an existing
 run with FIGURE lines of its own, so the bench keeps its twelve runs. The
 table gives the streams.
 
-======  ============  ===================================================  ==================
-Stream  Run           Content                                              FIGURE lines
-======  ============  ===================================================  ==================
-stride  @RUN_STRIDE@  a stride through instances that differ only in       stride_lookups,
-                      bits 23:8. With the set of release 1.0 every lookup  stride_hits,
-                      after the first round misses, and with the hash      stride_misses
-                      they hit.
-pair    @RUN_PAIR@    0x000105 and 0x000206 alternated. Their ID[7:0]      pair_lookups,
-                      differ, but both hash to set 0x04, so they           pair_hits,
-                      conflict in release 1.1.                             pair_misses
-======  ============  ===================================================  ==================
+======  =======  =========================================================  ==================
+Stream  Run      Content                                                    FIGURE lines
+======  =======  =========================================================  ==================
+stride  latency  Four rounds through the 16 instances 0x000100 x k (k = 1   stride_lookups,
+                 to 16), which differ only in bits 23:8. With the set of    stride_hits,
+                 release 1.0 every lookup after the first round misses.     stride_misses
+                 With the hash 48 of the 64 lookups hit.
+pair    reentry  The instances 0x000105 and 0x000206 alternated, ten        pair_lookups,
+                 entries one at a time and ten back to back. Their ID[7:0]  pair_hits,
+                 differ, but both hash to set 0x04, so each of the 20       pair_misses
+                 lookups misses.
+======  =======  =========================================================  ==================
 
-The sign-off configuration of release 1.1 holds the stride stream to a goal.
+The sign-off configuration of release 1.1 holds the stride stream to goals
+of at least 48 hits and at most 16 misses.
 
 A probe bench around the testbench adds the checks that no port shows. It
 checks the lanes' valid bits against the pass schedule of section 3.2 and the
