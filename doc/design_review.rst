@@ -368,3 +368,32 @@ run on the patched RTL.
      - The ECO's run record lists the windows of the edit, and DRC is run
        with further seeds until each of them has been checked.
      - DRC runs with the recorded seeds on the ECO layout.
+
+
+   * - ECO-6
+     - The first ECO stage moved each set load of the entry register onto
+       one new hash gate, off the repeater tree that had buffered it. The
+       upper bytes' registers lie about 95 um away, and the sampled valid
+       bit missed setup at SS by 143.9 ps (+95.9 ps in 1.0).
+     - high
+     - Where most loads serve the set, the hash drives the register's old
+       net with its tree, and the few other loads move to the register.
+       SLVT XOR2x2 gates drive the long wire, and 30 gates of the touched
+       paths take the SLVT flavour of the same footprint. Setup +22.7 ps
+       on that path, +22.8 ps for the block at sign-off.
+     - eco-1 and rec-eco1 (runs, eco-1).
+   * - ECO-7
+     - A new net took the name of its new cell, and the sign-off command's
+       netlist reader refused the final netlist (a signal of that name
+       already exists), which failed the structure and crossings checks.
+     - medium
+     - New nets are named eco1_net_*, new cells eco1_*.
+     - eco-layout (runs, eco-1).
+   * - ECO-8
+     - The DRC check draws 69 of 345 windows a seed, so 35 seeds covered 68
+       of the 77 windows of the edit. Nine windows with rerouted wires alone
+       were never checked by the deck.
+     - medium
+     - None in this release. The windows and seeds are listed, and more
+       seeds are the next step.
+     - DRC runs of seeds 0 to 34 (runs, eco-1, section 6).

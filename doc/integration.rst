@@ -363,8 +363,9 @@ which these views were built.
 Release 1.1 changes only the set of the transform cache (Baroghila-IXU
 Interface Specification, section 6) and was made as an ECO on the routed
 layout of release 1.0. The ports, pins, outline, M7 band, clock requirements
-and port budgets are those of release 1.0. The LEF abstract is expected to
-equal that of release 1.0, which the release 1.1 run is to confirm. The views
+and port budgets are those of release 1.0. The LEF abstract built from the
+ECO layout equals that of release 1.0 but for its first comment line, which
+names the database that it was built from (make eco-views, run rec-eco1). The views
 of release 1.1 replace those of release 1.0 at the top level.
 
 The base layers of the block hold no spare cells. A change after release 1.1

@@ -1327,3 +1327,11 @@ The weaknesses below are known and open.
 * A region fence was tried once for the cache row and overflowed global
   routing (close-1 record), so the regions are held by the floorplan check
   and not by the placer.
+* Release 1.1: the DRC deck checked 68 of the 77 windows that the ECO's
+  cells and rerouted wires touch, over seeds 0 to 34 (eco-1 record). Nine
+  windows that hold rerouted wires alone were never drawn.
+* Release 1.1: no hash expression was drawn by the mutant check. The five
+  set-slip faults are the only test of the uses of the set.
+* Release 1.1: the ECO's gating, SLVT, four-state, power-check, scan and
+  probe runs (``make eco-checks``) and a release run from a clean checkout
+  were not made yet.

@@ -29,6 +29,9 @@ close-0      036811c  GDS           +12.8    0          +5.4   0         0      
 fence-1      \-       global route  \-       \-         \-     yes       \-     \-
 close-1      42fdc8d  GDS           +14.8    0          +12.0  0         0      20,796
 release-1.0  6734330  sign-off      +23.2    0          +6.9   \-        0      12,576
+eco-1        e6fd1a0  ECO, GDS      +14.8    0          +12.1  0         0      \-
+eco-layout   e6fd1a0  sign-off      +22.8    0          +8.2   \-        0      12,584
+rec-eco1     736dd41  sign-off      +22.8    0          +8.2   \-        0      12,584
 ===========  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -55,6 +58,10 @@ command's, that of the GDS runs the flow's own.
   worst paths.
 - ``close-1.rst``: the closing layout after the stale-flag fix, with close-0
   (outline and hold misses) and fence-1 (a fence that overflowed routing).
+- ``eco-1.rst``: the release 1.1 ECO on the routed 1.0 block (eco-a to
+  eco-1), its bound and frozen figures, the entry-side slack before and
+  after, its partial sign-off run eco-layout, the DRC windows of the edit,
+  and rec-eco1, the whole sign-off run of the ECO's configuration.
 - ``hold-1.rst``: the cause of route-1's hold buffers and the flow after the
   tree that cut them from 5,746 to 1,967, with sign-off's slack, electrical
   and clocks checks on its layout.

@@ -25,3 +25,35 @@ ixu,setup_slack_ns,0.023152
 ixu,synth_cells,76689
 ixu,timed_endpoints,49896
 ixu,wire_length_um,650331
+ixu-eco1,bench_entry_latency,17
+ixu-eco1,bench_full_cycles,600
+ixu-eco1,bench_full_end_ns,1804.95
+ixu-eco1,bench_full_entries,300
+ixu-eco1,bench_full_exits,300
+ixu-eco1,bench_full_start_ns,1264.95
+ixu-eco1,bench_idle_end_ns,494.55
+ixu-eco1,bench_idle_start_ns,224.55
+ixu-eco1,bench_lanes,3
+ixu-eco1,bench_pair_hits,0
+ixu-eco1,bench_pair_lookups,20
+ixu-eco1,bench_pair_misses,20
+ixu-eco1,bench_partial_end_ns,1072.35
+ixu-eco1,bench_partial_start_ns,496.35
+ixu-eco1,bench_restore_latency,5
+ixu-eco1,bench_stride_hits,48
+ixu-eco1,bench_stride_lookups,64
+ixu-eco1,bench_stride_misses,16
+ixu-eco1,cell_area_um2,12584.4
+ixu-eco1,core_area_um2,31768.4
+ixu-eco1,die_area_um2,32559.2
+ixu-eco1,entry_throughput,1
+ixu-eco1,excepted_endpoints,0
+ixu-eco1,exceptions,2
+ixu-eco1,hold_slack_ns,0.00815
+ixu-eco1,link_throughput,1
+ixu-eco1,period_ns,0.9
+ixu-eco1,power_mw,138.76
+ixu-eco1,setup_slack_ns,0.022838
+ixu-eco1,synth_cells,78596
+ixu-eco1,timed_endpoints,49896
+ixu-eco1,wire_length_um,652952

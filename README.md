@@ -21,33 +21,38 @@ same layout with its cells coloured by unit (`doc/images/ixu_units.png`).
 
 ## Targets and results
 
-The table holds each target of the specification against the release run
-`release-1.0`, a `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of commit 6734330, unless another run is named. Runs are described in `runs/`.
+Release 1.1 changes the transform cache's set to ID[7:0] ^ ID[15:8] ^
+ID[23:16], made as an ECO on the routed 1.0 layout (`runs/eco-1.rst`). The
+table holds each target of the specification against run `rec-eco1`, a whole
+`signoff run signoff/ixu_eco1.toml --record` in the workspace at commit
+736dd41, unless another run is named. Release 1.0's figures are those of
+`release-1.0` (commit 6734330, `runs/release-1.0.rst`). Runs are described
+in `runs/`.
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 30 checks passed, nothing pending | 6734330, `release-1.0` |
-| Own checks | every one passes | flow, floorplan, gating, SLVT, four-state, power, scan shift, probe bench and view read-back all pass | 6734330, `release-1.0` |
-| Setup at SS, 5% OCV | met in every mode and corner | +23.2 ps | 6734330, `release-1.0` |
-| Hold, SS and FF | met in every mode and corner | +6.9 ps | 6734330, `release-1.0` |
-| Port-register skew | 45 ps (sign-off bar, core_clk) | 11.5 ps | 6734330, `release-1.0` |
-| Clock slew | 60 ps at the typical corner | 28.2 ps | 6734330, `release-1.0` |
-| Static IR drop per rail | at most 3% | 0.95% VDD, 0.82% VSS (estimate) | 6734330, `release-1.0` |
-| Die area (frozen outline) | 220.86 x 147.42 um | 32,559.2 um2 | 6734330, `release-1.0` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 76,689 (LANES = 3) | 6734330, `release-1.0` |
-| Hold cells | no limit (5,746 in route-1) | 1,840 (134.2 um2) | 42fdc8d, `close-1` |
-| Flops behind clock gates | at least 92% | 99.08% | 6734330, `release-1.0` |
-| SLVT cells | at most 28% | 18.40% | 6734330, `release-1.0` |
-| Idle power / full load | at most 15% | 2.7% (full load 60.46 mW) | 6734330, `release-1.0` |
-| Partial-load power / full load | at most 35% | 16.2% | 6734330, `release-1.0` |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | 6734330, `release-1.0` (bench `test=latency`) |
-| Restore latency | at most 5 cycles | 5 | 6734330, `release-1.0` (bench `test=latency`) |
-| Entry throughput (one every 6/LANES cycles) | at least 1.0 | 1.0 (300 entries in 600 cycles) | 6734330, `release-1.0` (bench `test=workload`) |
-| Link throughput (entries + exits per cycle) | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 6734330, `release-1.0` (bench `test=workload`) |
-| Scan shift through every chain | all 8 chains | 11,865 flops, no mismatch | 6734330, `release-1.0` |
-| No unknown control output after reset | none | 0 of 600 samples, RTL and netlist | 6734330, `release-1.0` |
-| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 6734330, `release-1.0` |
+| Target | Limit | 1.1 measured | 1.0 measured | Commit, run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 passed (not a release run) | SIGNOFF PASS with the release bars | 736dd41, `rec-eco1` |
+| Setup at SS, 5% OCV | met in every mode and corner | +22.8 ps | +23.2 ps | 736dd41, `rec-eco1` |
+| Hold, SS and FF | met in every mode and corner | +8.2 ps | +6.9 ps | 736dd41, `rec-eco1` |
+| Port-register skew | 45 ps (core_clk) | 11.6 ps | 11.5 ps | 736dd41, `rec-eco1` |
+| Clock slew | 60 ps at the typical corner | 28.2 ps | 28.2 ps | 736dd41, `rec-eco1` |
+| Static IR drop per rail | at most 3% | 0.95% (estimate) | 0.95% VDD, 0.82% VSS | 736dd41, `rec-eco1` |
+| Die area (frozen outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 736dd41, `rec-eco1` |
+| ECO cells added | at most 72 (derived bound) | 57 | \- | 736dd41, `rec-eco1` |
+| ECO nets rerouted | at most 178 (derived bound) | 152 | \- | 736dd41, `rec-eco1` |
+| ECO cells moved | 0 | 0 (30 resized to SLVT in place) | \- | 736dd41, `rec-eco1` |
+| Stride stream (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | every lookup after round 1 misses | 736dd41, `rec-eco1` (bench `test=latency`) |
+| Equal-hash pair 0x000105 / 0x000206 | conflicts | 0 hits of 20 | \- | 736dd41, `rec-eco1` (bench `test=reentry`) |
+| Faults | each caught | 13 of 13 | 8 of 8 | 736dd41, `rec-eco1` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 78,596 (patched RTL's synthesis) | 76,689 | 736dd41, `rec-eco1` |
+| Flops behind clock gates | at least 92% | not run on 1.1 | 99.08% | 6734330, `release-1.0` |
+| SLVT cells | at most 28% | not run on 1.1 (30 + 57 SLVT cells over 1.0's 18.40%) | 18.40% | 6734330, `release-1.0` |
+| Idle power / full load | at most 15% | 2.7% (full load 60.46 mW) | 2.7% | 2260414, `make eco-views` |
+| Partial-load power / full load | at most 35% | 16.2% | 16.2% | 2260414, `make eco-views` |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 736dd41, `rec-eco1` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 5 | 736dd41, `rec-eco1` (bench `test=latency`) |
+| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 736dd41, `rec-eco1` (bench `test=workload`) |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 736dd41, `rec-eco1` |
 
 Power is at TT, 0.70 V, 25 C, from the testbench's idle, partial and
 full-load windows on the final netlist with extracted parasitics, by the
@@ -56,25 +61,29 @@ the paths through them, their power and the static IR drop are estimates.
 
 ## Status
 
-The block is signed off. The release run `release-1.0`, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of 6734330, rebuilt it from
-synthesis to GDS and gave SIGNOFF PASS with 30 checks passed and nothing
-pending, and the project's own checks and the read-back of every hand-off
-view passed on the same layout (`runs/release-1.0.rst`). The clean checkout
-lay outside the workspace that holds the locked limits, so the lock check
-was not applicable there. `signoff lock` in the workspace, with the same
-limits file, passed. CI
-(`make ci`) passed from a clean clone of 35fd27d in 13.4 minutes.
+Release 1.0 is signed off (`runs/release-1.0.rst`). `make signoff-1.0` signs
+off its configuration, `signoff/ixu.toml`, as released, and `make final`
+still builds it.
 
-Open items: three mutants survive the sign-off mutant check. No port shows
-them in zero-delay simulation, and the project's probe bench catches each of
-them (`make check-probe`). The remaining known weaknesses are listed in the
-Baroghila-IXU Block Specification, section 13.5.
+Release 1.1 is not yet released. Its configuration, `signoff/ixu_eco1.toml`,
+gave SIGNOFF PASS in the whole run `rec-eco1` in the workspace, but the
+release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout)
+was not made. Of the ECO's own checks, the equivalence proofs, the ECO's
+flow check, the views and their read-back were run; the gating, SLVT,
+four-state, power-check, scan and probe runs of `make eco-checks` were not
+run on the ECO. The DRC deck checked 68 of the 77 windows that the edit
+touches, over 35 seeds. The other nine hold only rerouted wires
+(`runs/eco-1.rst`, section 6).
 
-The RTL is frozen with the outline: die 220.86 x 147.42 um, core
+Open items: three mutants survive the sign-off mutant check in both
+releases. No port shows them in zero-delay simulation, and the project's
+probe bench catches each of them (`make check-probe`). The remaining known
+weaknesses are listed in the Baroghila-IXU Block Specification, section 13.5.
+
+The RTL of 1.0 is frozen with the outline: die 220.86 x 147.42 um, core
 218.70 x 145.26 um, the M7 band at x = 0 to 80 um, and the pins by edge as
-the specification's section 11 gives them. The floorplan takes the die as a
-setting, and the floorplan check compares it.
+the specification's section 11 gives them. Release 1.1 keeps them, with the
+1.0 placement and clock trees.
 
 ## Hand-off views
 
@@ -96,10 +105,14 @@ verdict is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model checks, the function checks of sign-off, the probe bench runs (`make check-probe`), the flow to GDS, the flow results against `signoff/pending`, the floorplan, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks |
+| `make ci` | the test command: reference model checks, the function checks of sign-off, the probe bench runs (`make check-probe`), the flow to GDS, the flow results against `signoff/pending`, the floorplan, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks, then the patched model, the ECO bench, the ECO stage to GDS, its flow check and its equivalence |
 | `make final` | synthesis, floorplan, power grid, scan, placement, stitching, clock trees, routing, finish with the worst-path report, and GDS (`build/ixu/`) |
 | `make readme-picture`, `make units-picture` | the pictures in `doc/images/` from the final layout |
-| `make signoff` | the flow, the whole sign-off run, the project's own checks, the hand-off views and their read-back |
+| `make signoff` | release 1.1: the 1.0 flow, the ECO (`make eco`), the whole sign-off run of `signoff/ixu_eco1.toml`, the ECO's own checks, its hand-off views and their read-back |
+| `make signoff-1.0` | release 1.0: the flow, the whole sign-off run of `signoff/ixu.toml`, the own checks, the views and their read-back |
+| `make eco` | the patched sources (`eco/*.patch` applied to copies in `build/ixu_eco1/src/`), their synthesis, and the ECO stage on the routed 1.0 database to GDS (`build/ixu_eco1/`) |
+| `make eco-views`, `make eco-views-check`, `make eco-views-commit` | the views of release 1.1 in `build/ixu_eco1/views/`, their read-back, and the LEF and Liberty copied into `views/eco1/` |
+| `make equivalence-eco` | the ECO layout and the patched RTL's synthesis proved equal to the patched RTL, and the 1.0 layout shown to differ |
 | `make views` | the hand-off views in `build/ixu/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and power report |
 | `make views-check` | the views read back: LEF against GDS and netlist, each Liberty view in a wrapper against the flat block, the stand-alone SDC against the flow's timing, and a planted fault for each |
 | `make views-commit` | the views, with the LEF and Liberty files copied into `views/` |
@@ -124,4 +137,5 @@ a link to a folder outside the checkout.
 | `signoff/` | the sign-off configuration, limits and pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
-| `views/` | the generated LEF and Liberty hand-off views (`make views-commit`) |
+| `views/` | the generated LEF and Liberty hand-off views of 1.0 (`make views-commit`) and of 1.1 in `views/eco1/` (`make eco-views-commit`) |
+| `eco/` | the release 1.1 patches of the RTL, testbench and model, the ECO's design file and its fault patches |
