@@ -26,12 +26,13 @@ RUNS = ([f"+test=restart +seed={seed}" for seed in RESTART_SEEDS]
         + ["+test=counters +seed=1", "+test=backpressure +seed=7", "+test=random +seed=8", "+test=resets +seed=9"])
 
 
-def write_file_list(work, rtl_dir):
-    """File list of the probe bench, with the RTL taken from rtl_dir."""
+def write_file_list(work, rtl_dir, tb_dir):
+    """File list of the probe bench, with the RTL taken from rtl_dir and the benches from tb_dir."""
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     paths = [os.path.join(rtl_dir, os.path.relpath(name, "rtl")) for name in design["files"]]
-    paths += [os.path.join(ROOT, name) for name in MODELS + BENCH_FILES]
+    paths += [os.path.join(ROOT, name) for name in MODELS]
+    paths += [os.path.join(tb_dir, os.path.relpath(name, "tb")) for name in BENCH_FILES]
     for path in paths:
         if not os.path.isfile(path):
             raise FileNotFoundError(f"no file {path}")
@@ -45,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser(description="Probe bench runs from random start states.")
     parser.add_argument("--work", default="build/probe", help="folder for the runs")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL under test")
+    parser.add_argument("--tb", default=os.path.join(ROOT, "tb"), help="folder of the testbench and probe bench")
     arguments = parser.parse_args()
 
     if not os.environ.get("PROBE_COMMAND"):
@@ -53,7 +55,7 @@ def main():
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
     try:
-        file_list = write_file_list(work, os.path.abspath(arguments.rtl))
+        file_list = write_file_list(work, os.path.abspath(arguments.rtl), os.path.abspath(arguments.tb))
     except OSError as error:
         print(f"probe: cannot run: {error}")
         return 1
