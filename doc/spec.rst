@@ -1332,6 +1332,4 @@ The weaknesses below are known and open.
   windows that hold rerouted wires alone were never drawn.
 * Release 1.1: no hash expression was drawn by the mutant check. The five
   set-slip faults are the only test of the uses of the set.
-* Release 1.1: the ECO's gating, SLVT, four-state, power-check, scan and
-  probe runs (``make eco-checks``) and a release run from a clean checkout
-  were not made yet.
+* Release 1.1: a release run from a clean checkout was not made yet.

@@ -210,3 +210,15 @@ power 138.8 mW, static IR drop 0.95%, port skew 11.6 ps, clock slew 28.2 ps,
 57 cells added, 152 nets rerouted, 0 cells moved, and the bench's stride stream 48 hits and 16 misses in 64 lookups,
 the pair 0 hits in 20 lookups. It was not a release run: ``--release`` from
 a clean checkout was not made in this session.
+
+8 Own checks
+============
+
+``make eco-checks`` on eco-1 passed the flow check, the floorplan check,
+gating (99.08%), SLVT (18.48%), four-state, the power ratios (2.7% and
+16.2%), scan shift through the 8 chains and the probe bench (10 of 10). Its
+first run failed 4 of the 10 probe runs (restart seed 6, counters, backpressure
+and random), because the probe script took the 1.0 testbench, whose model
+sets by ID[7:0], beside the patched RTL. The script now takes the benches
+from the patched copies as well (``PROBE_TB``), and the 1.0 probe runs still
+pass 10 of 10.

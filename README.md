@@ -45,8 +45,8 @@ in `runs/`.
 | Equal-hash pair 0x000105 / 0x000206 | conflicts | 0 hits of 20 | \- | 736dd41, `rec-eco1` (bench `test=reentry`) |
 | Faults | each caught | 13 of 13 | 8 of 8 | 736dd41, `rec-eco1` |
 | Synthesized cells | about 84,000 (ceiling 168,000) | 78,596 (patched RTL's synthesis) | 76,689 | 736dd41, `rec-eco1` |
-| Flops behind clock gates | at least 92% | not run on 1.1 | 99.08% | 6734330, `release-1.0` |
-| SLVT cells | at most 28% | not run on 1.1 (30 + 57 SLVT cells over 1.0's 18.40%) | 18.40% | 6734330, `release-1.0` |
+| Flops behind clock gates | at least 92% | 99.08% | 99.08% | c352981 + probe fix, `make eco-checks` |
+| SLVT cells | at most 28% | 18.48% | 18.40% | c352981 + probe fix, `make eco-checks` |
 | Idle power / full load | at most 15% | 2.7% (full load 60.46 mW) | 2.7% | 2260414, `make eco-views` |
 | Partial-load power / full load | at most 35% | 16.2% | 16.2% | 2260414, `make eco-views` |
 | Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 736dd41, `rec-eco1` (bench `test=latency`) |
@@ -68,10 +68,12 @@ still builds it.
 Release 1.1 is not yet released. Its configuration, `signoff/ixu_eco1.toml`,
 gave SIGNOFF PASS in the whole run `rec-eco1` in the workspace, but the
 release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout)
-was not made. Of the ECO's own checks, the equivalence proofs, the ECO's
-flow check, the views and their read-back were run; the gating, SLVT,
-four-state, power-check, scan and probe runs of `make eco-checks` were not
-run on the ECO. The DRC deck checked 68 of the 77 windows that the edit
+was not made. The ECO's own checks passed in the workspace: the equivalence
+proofs, `make eco-checks` (flow, floorplan, gating 99.08%, SLVT 18.48%,
+four-state, power ratios 2.7% and 16.2%, scan shift through 8 chains, probe
+bench 10 of 10), and the views with their read-back. The probe bench first
+failed 4 of 10 runs on the ECO because it took the 1.0 testbench, whose model
+sets by ID[7:0], beside the patched RTL. It now takes the patched benches. The DRC deck checked 68 of the 77 windows that the edit
 touches, over 35 seeds. The other nine hold only rerouted wires
 (`runs/eco-1.rst`, section 6).
 
