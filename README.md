@@ -45,8 +45,8 @@ in `runs/`.
 | Equal-hash pair 0x000105 / 0x000206 | conflicts | 0 hits of 20 | \- | 736dd41, `rec-eco1` (bench `test=reentry`) |
 | Faults | each caught | 13 of 13 | 8 of 8 | 736dd41, `rec-eco1` |
 | Synthesized cells | about 84,000 (ceiling 168,000) | 78,596 (patched RTL's synthesis) | 76,689 | 736dd41, `rec-eco1` |
-| Flops behind clock gates | at least 92% | 99.08% | 99.08% | c352981 + probe fix, `make eco-checks` |
-| SLVT cells | at most 28% | 18.48% | 18.40% | c352981 + probe fix, `make eco-checks` |
+| Flops behind clock gates | at least 92% | 99.08% | 99.08% | d6b60a3, `make eco-checks` |
+| SLVT cells | at most 28% | 18.48% | 18.40% | d6b60a3, `make eco-checks` |
 | Idle power / full load | at most 15% | 2.7% (full load 60.46 mW) | 2.7% | 2260414, `make eco-views` |
 | Partial-load power / full load | at most 35% | 16.2% | 16.2% | 2260414, `make eco-views` |
 | Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 736dd41, `rec-eco1` (bench `test=latency`) |
