@@ -450,6 +450,27 @@ eco-check-floorplan: eco
 eco-checks: eco eco-check-flow eco-check-floorplan
 	$(ECO_MAKE) checks check-probe
 
+# Sign-off's DRC check runs the deck on a draw of the windows and cannot be
+# pointed at one. These windows of the edit hold rerouted wires over the
+# store's SRAMs and were drawn by none of the seeds 0 to 34 (runs/eco-1.rst,
+# section 6). The flow's deck runs on each, clipped from the 1.0 and the ECO
+# GDS, and the ECO may add no marker. The -bad target plants an M5 square
+# and must fail.
+ECO_DRC_WINDOWS := 2,4 5,4 2,5 5,6 6,6 5,7 2,8 5,8 2,10
+DRC_WINDOWS     := $(STREAM) scripts/drc_edit_windows.py --def $(BUILD)/final.def \
+                   --before $(BUILD)/final.gds --after $(ECO_BUILD)/final.gds --deck $(PLATFORM)/drc/asap7.lydrc
+
+.PHONY: eco-drc-windows eco-drc-windows-bad
+
+eco-drc-windows: eco
+	$(DRC_WINDOWS) --out build/drc_windows_eco1 $(ECO_DRC_WINDOWS)
+
+eco-drc-windows-bad: eco
+	@if $(DRC_WINDOWS) --plant --out build/drc_windows_bad 6,6 > build/drc_windows_bad.txt; then \
+	    cat build/drc_windows_bad.txt; echo "eco-drc-windows-bad: the planted square passed"; exit 1; fi
+	@cat build/drc_windows_bad.txt
+	@grep -q "new marker: M5" build/drc_windows_bad.txt
+
 # ------------------------------------------------------------------------------
 # Pictures for the documents
 # ------------------------------------------------------------------------------

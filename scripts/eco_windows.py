@@ -7,6 +7,7 @@
 import argparse
 import glob
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -147,6 +148,7 @@ def main():
     parser.add_argument("--final", required=True, help="DEF of the layout after the ECO")
     parser.add_argument("--lef-dir", required=True, help="folder of the cells' LEF")
     parser.add_argument("--checked", nargs="*", default=[], help="drc folders of sign-off runs, as SEED=FOLDER")
+    parser.add_argument("--jobs", type=int, default=4, help="folders read at once")
     arguments = parser.parse_args()
 
     try:
@@ -193,9 +195,11 @@ def main():
 
     checked = {}
     try:
-        for entry in arguments.checked:
-            seed, _, folder = entry.partition("=")
-            for window in checked_windows(folder, grid):
+        entries = [entry.partition("=")[::2] for entry in arguments.checked]
+        with multiprocessing.Pool(min(arguments.jobs, max(1, len(entries)))) as pool:
+            found = pool.starmap(checked_windows, [(folder, grid) for _, folder in entries])
+        for (seed, _), windows in zip(entries, found):
+            for window in windows:
                 checked.setdefault(window, []).append(seed)
     except (OSError, ReadError, ImportError) as error:
         print(f"eco_windows: cannot run: {error}")
@@ -213,6 +217,13 @@ def main():
         print(f"{window[0]:3d},{window[1]:<4d} " + " ".join(f"{value:8.2f}" for value in grid.box(window))
               + f" {len(cells.get(window, ())):6d} {len(nets.get(window, ())):5d}  {' '.join(seeds) or '-'}")
     if arguments.checked:
+        # How often the runs drew each window, north row first; * marks the edit
+        print(f"draws per window over {len(arguments.checked)} runs (* = window of the edit)")
+        print("row " + "".join(f"{column:>4d}" for column in range(grid.columns)))
+        for row in reversed(range(grid.rows)):
+            print(f"{row:3d} " + "".join(f"{len(checked.get((column, row), ())):>3d}"
+                                         + ("*" if (column, row) in cells or (column, row) in nets else " ")
+                                         for column in range(grid.columns)))
         print(f"eco_windows: {len(edit) - unchecked} of {len(edit)} windows of the edit checked"
               + ("" if not unchecked else f", {unchecked} not yet"))
         return 0 if not unchecked else 1

@@ -114,6 +114,7 @@ verdict is the project's sign-off.
 | `make signoff-1.0` | release 1.0: the flow, the whole sign-off run of `signoff/ixu.toml`, the own checks, the views and their read-back |
 | `make eco` | the patched sources (`eco/*.patch` applied to copies in `build/ixu_eco1/src/`), their synthesis, and the ECO stage on the routed 1.0 database to GDS (`build/ixu_eco1/`) |
 | `make eco-views`, `make eco-views-check`, `make eco-views-commit` | the views of release 1.1 in `build/ixu_eco1/views/`, their read-back, and the LEF and Liberty copied into `views/eco1/` |
+| `make eco-drc-windows`, `make eco-drc-windows-bad` | the flow's DRC deck on the windows of the edit that no draw of sign-off's DRC check reached, clipped from the 1.0 and the ECO GDS, with no marker allowed that 1.0 lacks; the second plants an M5 square and must fail |
 | `make equivalence-eco` | the ECO layout and the patched RTL's synthesis proved equal to the patched RTL, and the 1.0 layout shown to differ |
 | `make views` | the hand-off views in `build/ixu/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and power report |
 | `make views-check` | the views read back: LEF against GDS and netlist, each Liberty view in a wrapper against the flat block, the stand-alone SDC against the flow's timing, and a planted fault for each |
