@@ -390,10 +390,15 @@ run on the patched RTL.
      - New nets are named eco1_net_*, new cells eco1_*.
      - eco-layout (runs, eco-1).
    * - ECO-8
-     - The DRC check draws 69 of 345 windows a seed, so 35 seeds covered 68
-       of the 77 windows of the edit. Nine windows with rerouted wires alone
-       were never checked by the deck.
+     - The DRC check draws 69 of 345 windows a seed, and its draw is
+       uneven: over 51 seeds it drew the windows over the SRAMs 0 to
+       3 times each, windows of logic up to 28 times. It
+       drew 71 of the 77 windows of the edit. The other 6 lie over
+       the store's SRAMs with rerouted wires alone, and the command cannot
+       be pointed at a window.
      - medium
-     - None in this release. The windows and seeds are listed, and more
-       seeds are the next step.
-     - DRC runs of seeds 0 to 34 (runs, eco-1, section 6).
+     - A stand-in check (make eco-drc-windows) runs the flow's deck on
+       those windows, clipped from the 1.0 and the ECO GDS, and fails on a
+       marker that 1.0 lacks; a planted M5 square fails it. The item stays
+       pending with a 'tool:' reason.
+     - DRC runs of seeds 0 to 46, 100 to 101 and 200 to 201 and drc-windows (runs, eco-1, section 6).

@@ -365,8 +365,10 @@ Interface Specification, section 6) and was made as an ECO on the routed
 layout of release 1.0. The ports, pins, outline, M7 band, clock requirements
 and port budgets are those of release 1.0. The LEF abstract built from the
 ECO layout equals that of release 1.0 but for its first comment line, which
-names the database that it was built from (make eco-views, run rec-eco1). The views
-of release 1.1 replace those of release 1.0 at the top level.
+names the database that it was built from (make eco-views). The release run
+of release 1.1 built them again from a clean checkout, and sign-off's rebuilt
+check found the LEF and Liberty equal to the committed ones. The views of
+release 1.1 replace those of release 1.0 at the top level.
 
 The base layers of the block hold no spare cells. A change after release 1.1
 therefore needs new cells and must be made as an all-layer ECO like this

@@ -1269,10 +1269,21 @@ order, outline, placement and clock tree of release 1.0 are held frozen, and
 no exception is taken. The fillers that give way to the new cells have no
 signal pins, so the placement item does not compare them, and the ECO's run
 record gives their reason. The DRC check draws its windows by seed, so the
-record lists the windows of the edit, and DRC is run with further seeds until
-each of them has been checked. The RTL, testbench, models, constraints and
-flow of release 1.0 are unchanged, and they still build and sign off release
-1.0.
+record lists the windows of the edit, and DRC was run with further seeds.
+The windows that no seed drew are checked by the project's stand-in (section
+13.5). The RTL, testbench, models, constraints and flow of release 1.0 are
+unchanged, and they still build and sign off release 1.0.
+
+The release run of release 1.1 (release-1.1) was ``make signoff`` with the
+release bars from a clean checkout of commit 2c024e9. It rebuilt release 1.0
+and the ECO and gave SIGNOFF PASS ixu-eco1 with 32 checks passed and nothing
+in sign-off's pending list, and the ECO's own checks and the read-back of its
+views passed.
+Its figures equal those of the table above but for setup (+22.8 ps), hold
+(+8.2 ps), port skew (11.6 ps), 78,596 synthesized cells of the patched RTL,
+SLVT 18.48% and 13 of 13 faults. In the same checkout, release 1.0's
+configuration gave SIGNOFF PASS with the release bars and release-1.0's
+figures (release-1.0b).
 
 13.5 Known weaknesses
 ---------------------
@@ -1327,9 +1338,12 @@ The weaknesses below are known and open.
 * A region fence was tried once for the cache row and overflowed global
   routing (close-1 record), so the regions are held by the floorplan check
   and not by the placer.
-* Release 1.1: the DRC deck checked 68 of the 77 windows that the ECO's
-  cells and rerouted wires touch, over seeds 0 to 34 (eco-1 record). Nine
-  windows that hold rerouted wires alone were never drawn.
+* Release 1.1: sign-off's DRC check drew 71 of the 77 windows that the
+  ECO's cells and rerouted wires touch, over 51 seeds (eco-1 record).
+  The other 6, over the store's SRAMs with rerouted wires alone, were
+  checked only by the project's stand-in, which runs the flow's deck on
+  clips of the 1.0 and the ECO layout and compares their markers. A
+  violation that the clip's border hides, or that 1.0 has at the same place,
+  would pass it.
 * Release 1.1: no hash expression was drawn by the mutant check. The five
   set-slip faults are the only test of the uses of the set.
-* Release 1.1: a release run from a clean checkout was not made yet.

@@ -15,31 +15,33 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, hold at
 the fast corner. A dash means that the run did not reach the stage that gives
 the figure.
 
-===========  =======  ============  =======  =========  =====  ========  =====  ==============
-Run          Commit   Stage         WNS ps   TNS ps     Hold   Overflow  DRC    Area um2
-===========  =======  ============  =======  =========  =====  ========  =====  ==============
-synth-1      c147410  synthesis     -230.8   -292076    \-     \-        \-     18,972
-place-1      c147410  placement     -43.0    -63.3      \-     0         \-     12,304 + 8,281
-route-1      f62db33  GDS           +18.8    0          +14.6  0         0      21,437
-full-1       f62db33  sign-off      pass     \-         pass   \-        150    \-
-full-2       02a2bb3  sign-off      +24.4    0          +14.0  \-        0      13,218
-clean-1      b9fa7b2  sign-off      +24.4    0          +14.0  \-        0      13,218
-hold-1       1305b9b  GDS           +11.6    0          +6.3   0         0      21,014
-close-0      036811c  GDS           +12.8    0          +5.4   0         0      \-
-fence-1      \-       global route  \-       \-         \-     yes       \-     \-
-close-1      42fdc8d  GDS           +14.8    0          +12.0  0         0      20,796
-release-1.0  6734330  sign-off      +23.2    0          +6.9   \-        0      12,576
-eco-1        e6fd1a0  ECO, GDS      +14.8    0          +12.1  0         0      \-
-eco-layout   e6fd1a0  sign-off      +22.8    0          +8.2   \-        0      12,584
-rec-eco1     736dd41  sign-off      +22.8    0          +8.2   \-        0      12,584
-===========  =======  ============  =======  =========  =====  ========  =====  ==============
+============  =======  ============  =======  =========  =====  ========  =====  ==============
+Run           Commit   Stage         WNS ps   TNS ps     Hold   Overflow  DRC    Area um2
+============  =======  ============  =======  =========  =====  ========  =====  ==============
+synth-1       c147410  synthesis     -230.8   -292076    \-     \-        \-     18,972
+place-1       c147410  placement     -43.0    -63.3      \-     0         \-     12,304 + 8,281
+route-1       f62db33  GDS           +18.8    0          +14.6  0         0      21,437
+full-1        f62db33  sign-off      pass     \-         pass   \-        150    \-
+full-2        02a2bb3  sign-off      +24.4    0          +14.0  \-        0      13,218
+clean-1       b9fa7b2  sign-off      +24.4    0          +14.0  \-        0      13,218
+hold-1        1305b9b  GDS           +11.6    0          +6.3   0         0      21,014
+close-0       036811c  GDS           +12.8    0          +5.4   0         0      \-
+fence-1       \-       global route  \-       \-         \-     yes       \-     \-
+close-1       42fdc8d  GDS           +14.8    0          +12.0  0         0      20,796
+release-1.0   6734330  sign-off      +23.2    0          +6.9   \-        0      12,576
+eco-1         e6fd1a0  ECO, GDS      +14.8    0          +12.1  0         0      \-
+eco-layout    e6fd1a0  sign-off      +22.8    0          +8.2   \-        0      12,584
+rec-eco1      736dd41  sign-off      +22.8    0          +8.2   \-        0      12,584
+release-1.1   2c024e9  sign-off      +22.8    0          +8.2   \-        0      12,584
+release-1.0b  2c024e9  sign-off      +23.2    0          +6.9   \-        0      12,576
+============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
 fan-out wires, before any repair. The placement area is the movable cells plus
 the macros and taps inside the core, the routed area the design area that the
 flow reports. The DRC count of full-1 is the sign-off deck's markers, which
-the fix of the SRAM stream took to 0 (``drc-lvs-2``). The area of full-2,
-clean-1 and release-1.0 is the sign-off's standard-cell area without fill,
+the fix of the SRAM stream took to 0 (``drc-lvs-2``). The area of the sign-off
+runs from full-2 on is the sign-off's standard-cell area without fill,
 taps and macros. The hold column of the sign-off runs is the sign-off
 command's, that of the GDS runs the flow's own.
 
@@ -56,6 +58,11 @@ command's, that of the GDS runs the flow's own.
 - ``release-1.0.rst``: the release run, ``make signoff`` with the release
   bars from a clean checkout, with the own checks, the hand-off views and the
   worst paths.
+- ``release-1.1.rst``: the release run of release 1.1, ``make signoff`` with
+  the release bars from a clean checkout, which rebuilt 1.0 and the ECO and
+  ran the ECO's own checks and views, its figures against 1.0, the command's
+  notes that limit a check, the DRC windows of the edit, and release-1.0b,
+  ``make signoff-1.0`` with the release bars in the same checkout.
 - ``close-1.rst``: the closing layout after the stale-flag fix, with close-0
   (outline and hold misses) and fence-1 (a fence that overflowed routing).
 - ``eco-1.rst``: the release 1.1 ECO on the routed 1.0 block (eco-a to

@@ -165,28 +165,86 @@ The edit touches 77 windows. The added cells lie in 18 of them, the other 59
 hold only wires of rerouted nets, most of them the long nets from the upper
 bytes' registers to the mix gates and on to the hash.
 
-``signoff run signoff/ixu_eco1.toml --only drc --seed N --out
-build/drc_seedN`` ran for seeds 1 to 34, each with its own folder, beside
-the eco-layout run (seed 0). Every run passed, with no marker outside the
-rules that stock blocks break (34,293 to 36,375 such markers in 11 to 13
-rules, which sign-off does not judge). Together they checked 68 of the 77
-windows, every window that holds an added cell among them. Nine windows,
-each with wires of rerouted nets alone, were drawn by none of the 35 seeds,
-and stay unchecked by the deck::
+``signoff run signoff/ixu_eco1.toml --only drc --seed N -j 4 --out
+build/drc_seedN`` ran on the same ECO layout (its DEF equal to release-1.1's)
+for seeds 1 to 34, beside the eco-layout run (seed 0), and then for seeds 35 to 46, 100 to 101 and 200 to 201
+(run drc-seeds). Every run passed, with no marker outside the rules that stock
+blocks break (33,186 to 38,633 such markers in 11 to 13 rules, which sign-off does
+not judge).
 
+Seeds 0 to 34 checked 68 of the 77 windows, every window that holds an added
+cell among them. The draw is not even: ``eco_windows.py`` counts how often the
+runs drew each window, and the windows of logic were drawn up to 20 times in
+35 seeds, the windows over the SRAMs 0 to 3 times. The nine windows of the
+edit that no seed up to 34 drew lie over the store's SRAMs (u_store.u_ray0 to
+u_ray4, x = 16.1 to 32.8 um and 48.3 to 65.0 um), and hold rerouted wires
+alone::
+
+   window       x0       y0       x1       y1  cells  nets  drawn by seed
    2,4       19.21    39.31    28.81    49.14      0     1  -
    5,4       48.01    39.31    57.62    49.14      0    11  -
-   2,5       19.21    49.14    28.81    58.97      0     2  -
+   2,5       19.21    49.14    28.81    58.97      0     2  45
    5,6       48.01    58.97    57.62    68.80      0     4  -
-   6,6       57.62    58.97    67.22    68.80      0    16  -
+   6,6       57.62    58.97    67.22    68.80      0    16  37
    5,7       48.01    68.80    57.62    78.62      0     4  -
    2,8       19.21    78.62    28.81    88.45      0     1  -
-   5,8       48.01    78.62    57.62    88.45      0     7  -
+   5,8       48.01    78.62    57.62    88.45      0     7  35
    2,10      19.21    98.28    28.81   108.11      0     2  -
 
-No further seeds were run. The router's own check found
-no violation on these nets (``route_drc.rpt``, 0 violations after the last
-iteration). The command to list the windows and their seeds is::
+Over all 51 seeds the command drew 71 of the 77 windows. The map of
+draws per window, as ``eco_windows.py`` prints it, has the north row first
+and marks each window of the edit with a star. The store's SRAMs lie under
+columns 2 and 5, the cache's under rows 0 to 3 from column 8 east::
+
+   row    0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16  17  18  19  20  21  22
+    14   1   4  12  14  23  12   2   1   0   0   7   9  21  12  20  19  17  13   0   0   1   2   1 
+    13   9  12   7   9  21  15   6  13  19   6  12  14  19  16  23  20  28  24  10  20  16   9   1 
+    12  16   9*  1   7* 12* 14* 16* 19  13  12  19  15   9  22  18  16  17  23  15  17  13  15  10 
+    11   8   6*  1   4*  9*  6* 11* 11  12  16  14  11  19  16  15  13  17  22  20  17  18  15  22 
+    10   9* 10*  0* 10* 11* 10* 16* 19  20  22  23   8   4  20  20  20  19   6  26  24  20  20  17 
+     9  14   8   1* 10* 12* 10* 20* 17  17  23  21  17   5  12  19  14  17   3  16  21  21  20  13 
+     8  13  11   0*  6* 11*  1*  4* 28* 25  18  26  26   9  16  14  13  17  12  16  15  22  23  11 
+     7  15   4   3* 10*  7*  0*  1* 20* 24  20  22  19  19  13  10  16  10  11   5  16  20  17   2 
+     6  11   7   1* 12* 10*  0*  1* 19* 18  22  23   6  14  12   9  12  12  10  17  18  12   7   4 
+     5   9  11*  1* 11* 10*  1*  2* 14*  8  13   8  15   9  11  13  11   5  13  14  12  19  15   8 
+     4   9  10*  0* 14* 10*  0*  2* 12* 11  14  13  20   7   6   4   5   8  10   5   3  12  10   1 
+     3  15  11*  2*  7* 13*  3*  5*  4*  3   3   4   7   0   0   1   6   6   0   0   0   7   2   0 
+     2  14   9*  1*  7* 17*  3*  3*  2*  1   1   1   9   0   0   0   6   5   0   0   0  14   2   0 
+     1   8  12   0   3* 11*  3*  2*  4*  3   2   2  10   3   0   1   5   7   0   0   0   7   1   0 
+     0   4   5   1  10  19*  2*  9* 23*  5   1   5   8   2   0   0   5   2   0   0   1   5   1   0 
+
+The command cannot be pointed at a window, so the windows over the SRAMs
+would need many more seeds. This is listed as pending with a reason that
+starts with 'tool:' (README), and a stand-in of the project's own runs
+instead (run drc-windows, ``make eco-drc-windows`` at 795c5b5). It clips each of the nine
+windows, with a border of 1 um, from the 1.0 and the ECO GDS, runs the flow's
+KLayout deck on both clips and fails on any marker of the ECO clip that the
+1.0 clip lacks, by rule and place. The changed area is the XOR of the two
+clips over all layers, which shows that each window holds part of the edit::
+
+   window       x0       y0       x1       y1  changed um2    1.0    ECO   new
+   2,4      19.21    39.31    28.81    49.14       0.2839      8      8     0
+   5,4      48.01    39.31    57.62    49.14       3.8014    617    617     0
+   2,5      19.21    49.14    28.81    58.97       0.6552     18     18     0
+   5,6      48.01    58.97    57.62    68.80       1.3484    538    538     0
+   6,6      57.62    58.97    67.22    68.80       0.7050    321    321     0
+   5,7      48.01    68.80    57.62    78.62       1.4081    631    631     0
+   2,8      19.21    78.62    28.81    88.45       0.2839     14     14     0
+   5,8      48.01    78.62    57.62    88.45       1.8683   1249   1249     0
+   2,10     19.21    98.28    28.81   108.11       0.9068      7      7     0
+   drc_edit_windows: PASS: 9 of 9 windows with no marker that the layout before the ECO lacks
+
+The markers that both clips share lie in the rules of the cells' own layers
+(well, active, gate, local interconnect) and in metal width and via rules,
+many of them at the clips' cut edges. The check does not judge them, since
+1.0 has each of them at the same place. ``make
+eco-drc-windows-bad`` plants a 20 x 20 nm M5 square in the middle of window
+6,6 of the ECO clip, and the check failed on it as it must (3 new markers,
+M5.W.1 and M5.W.5). The stand-in is weaker than the command's check in two
+ways: a violation that the clip's border cuts off, or that 1.0 has at the
+same place, passes it.
+
+The command to list the windows, their seeds and the map is::
 
    python scripts/eco_windows.py --start build/ixu/final.def \
        --final build/ixu_eco1/final.def --lef-dir PLATFORM/lef \
@@ -208,8 +266,9 @@ It wrote the configuration's figures to ``runs/signoff.csv`` (record not
 compared in that run). Its figures: setup +22.8 ps (SS), hold +8.2 ps (FF),
 power 138.8 mW, static IR drop 0.95%, port skew 11.6 ps, clock slew 28.2 ps,
 57 cells added, 152 nets rerouted, 0 cells moved, and the bench's stride stream 48 hits and 16 misses in 64 lookups,
-the pair 0 hits in 20 lookups. It was not a release run: ``--release`` from
-a clean checkout was not made in this session.
+the pair 0 hits in 20 lookups. It was not a release run. The release run,
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 2c024e9,
+gave the same figures (``runs/release-1.1.rst``).
 
 8 Own checks
 ============

@@ -23,36 +23,37 @@ same layout with its cells coloured by unit (`doc/images/ixu_units.png`).
 
 Release 1.1 changes the transform cache's set to ID[7:0] ^ ID[15:8] ^
 ID[23:16], made as an ECO on the routed 1.0 layout (`runs/eco-1.rst`). The
-table holds each target of the specification against run `rec-eco1`, a whole
-`signoff run signoff/ixu_eco1.toml --record` in the workspace at commit
-736dd41, unless another run is named. Release 1.0's figures are those of
-`release-1.0` (commit 6734330, `runs/release-1.0.rst`). Runs are described
-in `runs/`.
+table holds each target of the specification against run `release-1.1`,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+2c024e9, with the sign-off command, the ECO's own checks and its views
+(`runs/release-1.1.rst`). Release 1.0's figures are those of `release-1.0`
+(commit 6734330, `runs/release-1.0.rst`). Runs are described in `runs/`.
 
 | Target | Limit | 1.1 measured | 1.0 measured | Commit, run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 passed (not a release run) | SIGNOFF PASS with the release bars | 736dd41, `rec-eco1` |
-| Setup at SS, 5% OCV | met in every mode and corner | +22.8 ps | +23.2 ps | 736dd41, `rec-eco1` |
-| Hold, SS and FF | met in every mode and corner | +8.2 ps | +6.9 ps | 736dd41, `rec-eco1` |
-| Port-register skew | 45 ps (core_clk) | 11.6 ps | 11.5 ps | 736dd41, `rec-eco1` |
-| Clock slew | 60 ps at the typical corner | 28.2 ps | 28.2 ps | 736dd41, `rec-eco1` |
-| Static IR drop per rail | at most 3% | 0.95% (estimate) | 0.95% VDD, 0.82% VSS | 736dd41, `rec-eco1` |
-| Die area (frozen outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 736dd41, `rec-eco1` |
-| ECO cells added | at most 72 (derived bound) | 57 | \- | 736dd41, `rec-eco1` |
-| ECO nets rerouted | at most 178 (derived bound) | 152 | \- | 736dd41, `rec-eco1` |
-| ECO cells moved | 0 | 0 (30 resized to SLVT in place) | \- | 736dd41, `rec-eco1` |
-| Stride stream (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | every lookup after round 1 misses | 736dd41, `rec-eco1` (bench `test=latency`) |
-| Equal-hash pair 0x000105 / 0x000206 | conflicts | 0 hits of 20 | \- | 736dd41, `rec-eco1` (bench `test=reentry`) |
-| Faults | each caught | 13 of 13 | 8 of 8 | 736dd41, `rec-eco1` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 78,596 (patched RTL's synthesis) | 76,689 | 736dd41, `rec-eco1` |
-| Flops behind clock gates | at least 92% | 99.08% | 99.08% | d6b60a3, `make eco-checks` |
-| SLVT cells | at most 28% | 18.48% | 18.40% | d6b60a3, `make eco-checks` |
-| Idle power / full load | at most 15% | 2.7% (full load 60.46 mW) | 2.7% | 2260414, `make eco-views` |
-| Partial-load power / full load | at most 35% | 16.2% | 16.2% | 2260414, `make eco-views` |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 736dd41, `rec-eco1` (bench `test=latency`) |
-| Restore latency | at most 5 cycles | 5 | 5 | 736dd41, `rec-eco1` (bench `test=latency`) |
-| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 736dd41, `rec-eco1` (bench `test=workload`) |
-| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 736dd41, `rec-eco1` |
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 2c024e9, `release-1.1` |
+| Setup at SS, 5% OCV | met in every mode and corner | +22.8 ps | +23.2 ps | 2c024e9, `release-1.1` |
+| Hold, SS and FF | met in every mode and corner | +8.2 ps | +6.9 ps | 2c024e9, `release-1.1` |
+| Port-register skew | 45 ps (core_clk) | 11.6 ps | 11.5 ps | 2c024e9, `release-1.1` |
+| Clock slew | 60 ps at the typical corner | 28.2 ps | 28.2 ps | 2c024e9, `release-1.1` |
+| Static IR drop per rail | at most 3% | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 2c024e9, `release-1.1` |
+| Die area (frozen outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 2c024e9, `release-1.1` |
+| ECO cells added | at most 72 (derived bound) | 57 | \- | 2c024e9, `release-1.1` |
+| ECO nets rerouted | at most 178 (derived bound) | 152 | \- | 2c024e9, `release-1.1` |
+| ECO cells moved | 0 | 0 (30 resized to SLVT in place) | \- | 2c024e9, `release-1.1` |
+| Stride stream (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | every lookup after round 1 misses | 2c024e9, `release-1.1` (bench `test=latency`) |
+| Equal-hash pair 0x000105 / 0x000206 | conflicts | 0 hits of 20 | \- | 2c024e9, `release-1.1` (bench `test=reentry`) |
+| Faults | each caught | 13 of 13 | 8 of 8 | 2c024e9, `release-1.1` |
+| DRC windows of the edit | each checked by the deck | 71 of 77 drawn by sign-off over 51 seeds; the other 6 by the stand-in, no new marker (pending, tool) | \- | 795c5b5, `drc-seeds`, `drc-windows` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 78,596 (patched RTL's synthesis) | 76,689 | 2c024e9, `release-1.1` |
+| Flops behind clock gates | at least 92% | 99.08% | 99.08% | 2c024e9, `release-1.1` (`make eco-checks`) |
+| SLVT cells | at most 28% | 18.48% | 18.40% | 2c024e9, `release-1.1` (`make eco-checks`) |
+| Idle power / full load | at most 15% | 2.7% (full load 60.46 mW) | 2.7% | 2c024e9, `release-1.1` (`make eco-checks`) |
+| Partial-load power / full load | at most 35% | 16.2% | 16.2% | 2c024e9, `release-1.1` (`make eco-checks`) |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 2c024e9, `release-1.1` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 5 | 2c024e9, `release-1.1` (bench `test=latency`) |
+| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 2c024e9, `release-1.1` (bench `test=workload`) |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 2c024e9, `release-1.1` |
 
 Power is at TT, 0.70 V, 25 C, from the testbench's idle, partial and
 full-load windows on the final netlist with extracted parasitics, by the
@@ -65,17 +66,27 @@ Release 1.0 is signed off (`runs/release-1.0.rst`). `make signoff-1.0` signs
 off its configuration, `signoff/ixu.toml`, as released, and `make final`
 still builds it.
 
-Release 1.1 is not yet released. Its configuration, `signoff/ixu_eco1.toml`,
-gave SIGNOFF PASS in the whole run `rec-eco1` in the workspace, but the
-release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout)
-was not made. The ECO's own checks passed in the workspace: the equivalence
-proofs, `make eco-checks` (flow, floorplan, gating 99.08%, SLVT 18.48%,
-four-state, power ratios 2.7% and 16.2%, scan shift through 8 chains, probe
-bench 10 of 10), and the views with their read-back. The probe bench first
-failed 4 of 10 runs on the ECO because it took the 1.0 testbench, whose model
-sets by ID[7:0], beside the patched RTL. It now takes the patched benches. The DRC deck checked 68 of the 77 windows that the edit
-touches, over 35 seeds. The other nine hold only rerouted wires
-(`runs/eco-1.rst`, section 6).
+Release 1.1 is signed off (`runs/release-1.1.rst`). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 2c024e9, beside the
+locked limits, rebuilt 1.0 and the ECO and gave SIGNOFF PASS ixu-eco1 with
+the release bars (32 passed; not applicable antenna and levels), and the
+ECO's own checks (flow, floorplan, gating 99.08%, SLVT 18.48%, four-state,
+power ratios 2.7% and 16.2%, scan shift through 8 chains, probe bench 10 of
+10) and the read-back of its views passed. `make signoff-1.0
+SIGNOFF_FLAGS=--release` in the same checkout gave SIGNOFF PASS ixu for 1.0's
+configuration (31 passed), with every figure of release-1.0. The 1.0 final
+DEF of that checkout equals the one built from 6734330, the release 1.0
+commit. CI (`.ci/run`) passed from a clean clone of 795c5b5 in 1,216 s.
+
+The DRC check of sign-off draws 69 of the die's 345 windows by seed. Over
+51 seeds (seeds 0 to 46, 100 to 101 and 200 to 201) it drew 71 of the 77 windows that the edit
+touches. The other 6 lie over the store's SRAMs, which the draw
+reaches rarely, and hold only rerouted wires. `make eco-drc-windows` stands
+in for them (`runs/eco-1.rst`, section 6).
+
+| Pending item | Reason |
+|---|---|
+| ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 3 times in 51 seeds against up to 28 for windows of logic. 6 windows of the edit, (2,4), (5,4), (5,6), (5,7), (2,8), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). |
 
 Open items: three mutants survive the sign-off mutant check in both
 releases. No port shows them in zero-delay simulation, and the project's
