@@ -67,8 +67,9 @@ command's, that of the GDS runs the flow's own.
   (outline and hold misses) and fence-1 (a fence that overflowed routing).
 - ``eco-1.rst``: the release 1.1 ECO on the routed 1.0 block (eco-a to
   eco-1), its bound and frozen figures, the entry-side slack before and
-  after, its partial sign-off run eco-layout, the DRC windows of the edit,
-  and rec-eco1, the whole sign-off run of the ECO's configuration.
+  after, its partial sign-off run eco-layout, the DRC windows of the edit
+  (drc-seeds, the DRC check alone over further seeds, and drc-windows, the
+  stand-in for the windows that no seed drew), and rec-eco1, the whole sign-off run of the ECO's configuration.
 - ``hold-1.rst``: the cause of route-1's hold buffers and the flow after the
   tree that cut them from 5,746 to 1,967, with sign-off's slack, electrical
   and clocks checks on its layout.
