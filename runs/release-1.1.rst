@@ -107,9 +107,8 @@ Stride stream                 every lookup after        48 hits, 16 misses
 
 The two verdicts differ in count because the 1.0 release run lay outside the
 workspace, where the lock check had nothing to compare, and the 1.0
-configuration has no frozen layout. The stock markers are counted on each
-run's own draw of 69 windows, so the two counts come from different windows
-as well as different layouts.
+configuration has no frozen layout. Each stock marker count comes from its
+own configuration's draw of 69 windows on its own layout.
 
 4 Frozen figures and goals
 ==========================
@@ -166,9 +165,19 @@ estimated; none of them is a failure.
 - lvs: the SRAMs are black boxes taken as their LEF pins. The kit has no LVS
   deck, so the GDS's metal and vias were traced to the cells' pins, and no
   device was extracted.
-- routing: nets with a non-default rule were held to the LEF's spacing.
+- routing: nets with a non-default rule were held to the LEF's spacing, not
+  to that rule's.
 - crossings: cfg_clk and core_clk are declared related and left to timing;
-  mode shift was not searched.
+  mode shift was not searched; an input that the SDC times against a clock
+  is taken as synchronous.
+- coverage: 11 points in constant functions, or in code that constants
+  switch off, are not counted.
+- electrical: neither Liberty nor the SDC limits fanout, so fanout was not
+  judged.
+- structure: 4 constant outputs and 31 unread inputs are listed with their
+  reasons in the configuration, and were not judged.
+- antenna and levels were not applicable: the kit has no antenna rules, and
+  no macro is a hardened block.
 
 6 DRC windows of the edit
 =========================

@@ -44,7 +44,7 @@ table holds each target of the specification against run `release-1.1`,
 | Stride stream (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | every lookup after round 1 misses | 2c024e9, `release-1.1` (bench `test=latency`) |
 | Equal-hash pair 0x000105 / 0x000206 | conflicts | 0 hits of 20 | \- | 2c024e9, `release-1.1` (bench `test=reentry`) |
 | Faults | each caught | 13 of 13 | 8 of 8 | 2c024e9, `release-1.1` |
-| DRC windows of the edit | each checked by the deck | 71 of 77 drawn by sign-off over 51 seeds; the other 6 by the stand-in, no new marker (pending, tool) | \- | 795c5b5, `drc-seeds`, `drc-windows` |
+| DRC windows of the edit | each checked by the deck | 71 of 77 drawn by sign-off over 51 seeds; the other 6 by the stand-in, no new marker (pending, tool) | \- | `drc-seeds` (workspace, on the release-1.1 layout); 795c5b5, `drc-windows` |
 | Synthesized cells | about 84,000 (ceiling 168,000) | 78,596 (patched RTL's synthesis) | 76,689 | 2c024e9, `release-1.1` |
 | Flops behind clock gates | at least 92% | 99.08% | 99.08% | 2c024e9, `release-1.1` (`make eco-checks`) |
 | SLVT cells | at most 28% | 18.48% | 18.40% | 2c024e9, `release-1.1` (`make eco-checks`) |
