@@ -478,10 +478,17 @@ eco-drc-windows-bad: eco
 # Drawn from the final DEF by the same KLayout Python as the GDS stream.
 PICTURE_SCRIPT := $(STREAM) flow/lib/layout_picture.py $(BUILD)/final.def --lef-dir $(PLATFORM)/lef
 
-.PHONY: readme-picture units-picture
+.PHONY: readme-picture units-picture eco-picture
 
 readme-picture: final
 	$(PICTURE_SCRIPT) --style floorplan --width 1200 --output doc/images/ixu_layout.png
 
 units-picture: final
 	$(PICTURE_SCRIPT) --style units --width 1600 --output doc/images/ixu_units.png
+
+# The ECO's added cells and the windows of its edit, marked by whether a
+# sign-off DRC run drew them. The table is eco_windows.py's output over the
+# DRC runs of the edit, committed in runs/ (runs/eco-1.rst, section 6).
+eco-picture: eco
+	$(STREAM) flow/lib/layout_picture.py $(ECO_BUILD)/final.def --lef-dir $(PLATFORM)/lef --style eco \
+	    --windows runs/eco-1-windows.txt --width 1400 --output doc/images/ixu_eco1_edit.png

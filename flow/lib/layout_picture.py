@@ -35,6 +35,7 @@ CLOCK_GATE = re.compile(r"ICG")
 OTHER = ("other: top level, port buffers, rebuilt logic", "#bfbfbf")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 MACRO = re.compile(r"^fakeram")
+ECO_PREFIX = "eco1_"
 
 # Pin groups of the floorplan picture, by port name.
 PIN_GROUPS = [
@@ -164,7 +165,25 @@ def legend(picture, entries, x, y, size):
         y -= int(1.8 * size)
 
 
-def draw(design, sizes, style):
+def read_windows(path):
+    """Windows of an ECO's edit and whether a DRC run drew them, from eco_windows.py's table."""
+    if not path:
+        raise ValueError("--style eco needs --windows")
+    windows, grid = {}, None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"grid (\d+) x (\d+) windows", line)
+            if match:
+                grid = (int(match.group(1)), int(match.group(2)))
+            match = re.match(r"\s*(\d+),(\d+)\s+(?:[\d.]+\s+){4}(\d+)\s+(\d+)\s+(.*)$", line)
+            if match:
+                windows[(int(match.group(1)), int(match.group(2)))] = match.group(5).strip() != "-"
+    if not grid or not windows:
+        raise ValueError(f"{path}: no grid or no windows")
+    return grid, windows
+
+
+def draw(design, sizes, style, windows=None):
     dbu = design["dbu"]
     picture = Picture(dbu)
     x0, y0, x1, y1 = design["die"]
@@ -189,6 +208,11 @@ def draw(design, sizes, style):
             unit = unit_of(name, master)
             picture.box(unit[0], box, unit[2])
             seen[unit[0]] = unit[2]
+        elif style == "eco" and name.startswith(ECO_PREFIX):
+            # Added cells are small: mark each with a 2 um square around it
+            centre = box.center()
+            picture.box("added cells", db.Box(centre.x - um, centre.y - um, centre.x + um, centre.y + um), "#d62728")
+            seen["added"] = seen.get("added", 0) + 1
         else:
             picture.box("cells", box, "#d0d0d0")
 
@@ -204,6 +228,21 @@ def draw(design, sizes, style):
         short = name.split(".")[-2].replace("u_", "")
         picture.label(short, box.left + um, box.top - 4 * um, 2.5)
     entries.append(("SRAM macros", "#606060" if style == "units" else "#9ab8d8", style != "units"))
+
+    if style == "eco":
+        (columns, rows), edit = windows
+        width, height = (x1 - x0) / columns, (y1 - y0) / rows
+        drawn = sum(edit.values())
+        for (column, row), checked in edit.items():
+            box = db.Box(int(x0 + column * width), int(y0 + row * height),
+                         int(x0 + (column + 1) * width), int(y0 + (row + 1) * height))
+            if checked:
+                picture.box("drawn windows", box, "#2ca02c", False, 3)
+            else:
+                picture.box("windows never drawn", box, "#ff7f0e", False, 5)
+        entries.append((f"added cells ({seen.get('added', 0)})", "#d62728", True))
+        entries.append((f"edit windows drawn by sign-off DRC ({drawn})", "#2ca02c", False))
+        entries.append((f"edit windows never drawn ({len(edit) - drawn})", "#ff7f0e", False))
 
     picture.box("die", die, "#000000", False, 2)
     entries.insert(0, (f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um", "#000000", False))
@@ -246,14 +285,16 @@ def main():
     parser = argparse.ArgumentParser(description="Picture of a layout coloured by unit, or of its floorplan.")
     parser.add_argument("def_file")
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--style", choices=("units", "floorplan"), default="units")
+    parser.add_argument("--style", choices=("units", "floorplan", "eco"), default="units")
+    parser.add_argument("--windows", help="for --style eco: the table that scripts/eco_windows.py printed")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     try:
         design = read_def(arguments.def_file)
-        picture, frame = draw(design, read_sizes(arguments.lef_dir), arguments.style)
+        windows = read_windows(arguments.windows) if arguments.style == "eco" else None
+        picture, frame = draw(design, read_sizes(arguments.lef_dir), arguments.style, windows)
     except (OSError, ValueError) as error:
         print(f"layout_picture: cannot run: {error}")
         return 1
