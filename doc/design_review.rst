@@ -391,9 +391,9 @@ run on the patched RTL.
      - eco-layout (runs, eco-1).
    * - ECO-8
      - The DRC check draws 69 of 345 windows a seed, and its draw is
-       uneven: over 51 seeds it drew the windows over the SRAMs 0 to
-       3 times each, windows of logic up to 28 times. It
-       drew 71 of the 77 windows of the edit. The other 6 lie over
+       uneven: over 78 seeds it drew the windows over the SRAMs 0 to
+       4 times each, windows of logic up to 41 times. It
+       drew 73 of the 77 windows of the edit. The other 4 lie over
        the store's SRAMs with rerouted wires alone, and the command cannot
        be pointed at a window.
      - medium
@@ -401,4 +401,4 @@ run on the patched RTL.
        those windows, clipped from the 1.0 and the ECO GDS, and fails on a
        marker that 1.0 lacks; a planted M5 square fails it. The item stays
        pending with a 'tool:' reason.
-     - DRC runs of seeds 0 to 46, 100 to 101 and 200 to 201 and drc-windows (runs, eco-1, section 6).
+     - DRC runs of seeds 0 to 55, 100 to 110 and 200 to 210 and drc-windows (runs, eco-1, section 6).

@@ -1338,9 +1338,9 @@ The weaknesses below are known and open.
 * A region fence was tried once for the cache row and overflowed global
   routing (close-1 record), so the regions are held by the floorplan check
   and not by the placer.
-* Release 1.1: sign-off's DRC check drew 71 of the 77 windows that the
-  ECO's cells and rerouted wires touch, over 51 seeds (eco-1 record).
-  The other 6, over the store's SRAMs with rerouted wires alone, were
+* Release 1.1: sign-off's DRC check drew 73 of the 77 windows that the
+  ECO's cells and rerouted wires touch, over 78 seeds (eco-1 record).
+  The other 4, over the store's SRAMs with rerouted wires alone, were
   checked only by the project's stand-in, which runs the flow's deck on
   clips of the 1.0 and the ECO layout and compares their markers. A
   violation that the clip's border hides, or that 1.0 has at the same place,

@@ -167,7 +167,7 @@ bytes' registers to the mix gates and on to the hash.
 
 ``signoff run signoff/ixu_eco1.toml --only drc --seed N -j 4 --out
 build/drc_seedN`` ran on the same ECO layout (its DEF equal to release-1.1's)
-for seeds 1 to 34, beside the eco-layout run (seed 0), and then for seeds 35 to 46, 100 to 101 and 200 to 201
+for seeds 1 to 34, beside the eco-layout run (seed 0), and then for seeds 35 to 55, 100 to 110 and 200 to 210
 (run drc-seeds). Every run passed, with no marker outside the rules that stock
 blocks break (33,186 to 38,633 such markers in 11 to 13 rules, which sign-off does
 not judge).
@@ -181,37 +181,41 @@ u_ray4, x = 16.1 to 32.8 um and 48.3 to 65.0 um), and hold rerouted wires
 alone::
 
    window       x0       y0       x1       y1  cells  nets  drawn by seed
-   2,4       19.21    39.31    28.81    49.14      0     1  -
+   2,4       19.21    39.31    28.81    49.14      0     1  51
    5,4       48.01    39.31    57.62    49.14      0    11  -
-   2,5       19.21    49.14    28.81    58.97      0     2  45
+   2,5       19.21    49.14    28.81    58.97      0     2  45 103
    5,6       48.01    58.97    57.62    68.80      0     4  -
-   6,6       57.62    58.97    67.22    68.80      0    16  37
+   6,6       57.62    58.97    67.22    68.80      0    16  37 50 204
    5,7       48.01    68.80    57.62    78.62      0     4  -
-   2,8       19.21    78.62    28.81    88.45      0     1  -
-   5,8       48.01    78.62    57.62    88.45      0     7  35
+   2,8       19.21    78.62    28.81    88.45      0     1  205
+   5,8       48.01    78.62    57.62    88.45      0     7  35 203 204
    2,10      19.21    98.28    28.81   108.11      0     2  -
 
-Over all 51 seeds the command drew 71 of the 77 windows. The map of
+Over all 78 seeds the command drew 73 of the 77 windows. The map of
 draws per window, as ``eco_windows.py`` prints it, has the north row first
 and marks each window of the edit with a star. The store's SRAMs lie under
 columns 2 and 5, the cache's under rows 0 to 3 from column 8 east::
 
    row    0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16  17  18  19  20  21  22
-    14   1   4  12  14  23  12   2   1   0   0   7   9  21  12  20  19  17  13   0   0   1   2   1 
-    13   9  12   7   9  21  15   6  13  19   6  12  14  19  16  23  20  28  24  10  20  16   9   1 
-    12  16   9*  1   7* 12* 14* 16* 19  13  12  19  15   9  22  18  16  17  23  15  17  13  15  10 
-    11   8   6*  1   4*  9*  6* 11* 11  12  16  14  11  19  16  15  13  17  22  20  17  18  15  22 
-    10   9* 10*  0* 10* 11* 10* 16* 19  20  22  23   8   4  20  20  20  19   6  26  24  20  20  17 
-     9  14   8   1* 10* 12* 10* 20* 17  17  23  21  17   5  12  19  14  17   3  16  21  21  20  13 
-     8  13  11   0*  6* 11*  1*  4* 28* 25  18  26  26   9  16  14  13  17  12  16  15  22  23  11 
-     7  15   4   3* 10*  7*  0*  1* 20* 24  20  22  19  19  13  10  16  10  11   5  16  20  17   2 
-     6  11   7   1* 12* 10*  0*  1* 19* 18  22  23   6  14  12   9  12  12  10  17  18  12   7   4 
-     5   9  11*  1* 11* 10*  1*  2* 14*  8  13   8  15   9  11  13  11   5  13  14  12  19  15   8 
-     4   9  10*  0* 14* 10*  0*  2* 12* 11  14  13  20   7   6   4   5   8  10   5   3  12  10   1 
-     3  15  11*  2*  7* 13*  3*  5*  4*  3   3   4   7   0   0   1   6   6   0   0   0   7   2   0 
-     2  14   9*  1*  7* 17*  3*  3*  2*  1   1   1   9   0   0   0   6   5   0   0   0  14   2   0 
-     1   8  12   0   3* 11*  3*  2*  4*  3   2   2  10   3   0   1   5   7   0   0   0   7   1   0 
-     0   4   5   1  10  19*  2*  9* 23*  5   1   5   8   2   0   0   5   2   0   0   1   5   1   0 
+    14   2   5  20  22  32  16   4   2   1   1  10  15  29  19  32  28  25  17   0   0   1   2   1 
+    13  13  18  18  14  29  23   7  16  26  14  19  18  25  30  38  30  37  29  13  26  26  15   3 
+    12  24  17*  1   8* 15* 21* 26* 26  21  19  29  25  17  34  24  22  25  33  27  26  23  21  13 
+    11  11   8*  1   9* 13*  8* 18* 17  20  24  20  12  27  26  25  23  26  30  32  27  26  26  31 
+    10  13* 14*  0* 15* 15* 20* 27* 28  34  41  33  10   6  30  27  28  25   9  35  35  30  33  25 
+     9  22  11   3* 12* 17* 14* 29* 25  22  34  36  25   8  19  28  25  27   4  27  36  34  28  21 
+     8  25  18   1* 11* 17*  3*  6* 41* 37  23  39  38  17  26  19  20  26  19  24  28  36  30  22 
+     7  21   6   3* 11* 10*  0*  3* 32* 35  26  40  29  25  24  16  25  16  17   8  25  27  24   4 
+     6  15   9   3* 18* 15*  0*  3* 29* 33  40  32  11  24  17  12  18  19  21  22  23  18  14   5 
+     5  18  17*  2* 16* 20*  1*  3* 24* 13  20  20  21  15  17  23  19  11  16  24  15  27  22  11 
+     4  23  16*  1* 19* 16*  0*  4* 16* 19  23  22  29   9   8   7   9  13  11  10   5  20  14   2 
+     3  22  17*  3*  9* 22*  3*  9*  5*  4   3   6   9   1   0   1   9  10   1   0   0  11   2   0 
+     2  22  18*  2*  8* 20*  3*  3*  2*  1   3   1  13   0   0   3   8  11   0   0   1  22   2   0 
+     1  11  16   0   3* 16*  3*  4*  4*  4   2   4  13   4   0   2   7  10   0   0   1  13   2   0 
+     0   8   7   2  13  29*  4* 11* 34*  7   2   5  17   3   0   0  10  10   1   0   1  14   2   0 
+
+The whole table is committed as ``runs/eco-1-windows.txt``, and ``make
+eco-picture`` draws the added cells and the windows of the edit, drawn or
+not, on the ECO layout (``doc/images/ixu_eco1_edit.png``).
 
 The command cannot be pointed at a window, so the windows over the SRAMs
 would need many more seeds. This is listed as pending with a reason that

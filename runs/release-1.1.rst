@@ -185,9 +185,9 @@ estimated; none of them is a failure.
 The release run's DRC check drew its own 69 windows (the default draw,
 counted as seed 0, the same as the eco-layout run's) and passed. The edit
 touches 77 windows of the 23 x 15 grid; ``runs/eco-1.rst``, section 6, lists
-them with the seeds that drew each. Over 51 seeds (seeds 0 to 46, 100 to 101 and 200 to 201) the command
-drew 71 of them, every window with an added cell among them. The other
-6, (2,4), (5,4), (5,6), (5,7), (2,8), (2,10), lie over the store's SRAMs, which the draw reaches
+them with the seeds that drew each. Over 78 seeds (seeds 0 to 55, 100 to 110 and 200 to 210) the command
+drew 73 of them, every window with an added cell among them. The other
+4, (5,4), (5,6), (5,7), (2,10), lie over the store's SRAMs, which the draw reaches
 rarely, and hold rerouted wires alone. For the nine windows that no seed up
 to 34 drew, the project's stand-in (``make eco-drc-windows``) ran the flow's
 deck on clips of the 1.0 and the ECO GDS and found no marker that 1.0 lacks;

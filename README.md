@@ -44,7 +44,7 @@ table holds each target of the specification against run `release-1.1`,
 | Stride stream (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | every lookup after round 1 misses | 2c024e9, `release-1.1` (bench `test=latency`) |
 | Equal-hash pair 0x000105 / 0x000206 | conflicts | 0 hits of 20 | \- | 2c024e9, `release-1.1` (bench `test=reentry`) |
 | Faults | each caught | 13 of 13 | 8 of 8 | 2c024e9, `release-1.1` |
-| DRC windows of the edit | each checked by the deck | 71 of 77 drawn by sign-off over 51 seeds; the other 6 by the stand-in, no new marker (pending, tool) | \- | `drc-seeds` (workspace, on the release-1.1 layout); 795c5b5, `drc-windows` |
+| DRC windows of the edit | each checked by the deck | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in, no new marker (pending, tool) | \- | `drc-seeds` (workspace, on the release-1.1 layout); 795c5b5, `drc-windows` |
 | Synthesized cells | about 84,000 (ceiling 168,000) | 78,596 (patched RTL's synthesis) | 76,689 | 2c024e9, `release-1.1` |
 | Flops behind clock gates | at least 92% | 99.08% | 99.08% | 2c024e9, `release-1.1` (`make eco-checks`) |
 | SLVT cells | at most 28% | 18.48% | 18.40% | 2c024e9, `release-1.1` (`make eco-checks`) |
@@ -79,14 +79,20 @@ DEF of that checkout equals the one built from 6734330, the release 1.0
 commit. CI (`.ci/run`) passed from a clean clone of 795c5b5 in 1,216 s.
 
 The DRC check of sign-off draws 69 of the die's 345 windows by seed. Over
-51 seeds (seeds 0 to 46, 100 to 101 and 200 to 201) it drew 71 of the 77 windows that the edit
-touches. The other 6 lie over the store's SRAMs, which the draw
+78 seeds (seeds 0 to 55, 100 to 110 and 200 to 210) it drew 73 of the 77 windows that the edit
+touches. The other 4 lie over the store's SRAMs, which the draw
 reaches rarely, and hold only rerouted wires. `make eco-drc-windows` stands
 in for them (`runs/eco-1.rst`, section 6).
 
+![Added cells and DRC windows of the release 1.1 ECO](doc/images/ixu_eco1_edit.png)
+
+The picture (`make eco-picture`) marks the 57 cells that the ECO added in
+red and the 77 windows of its edit: green where a sign-off DRC run drew the
+window, orange where none did.
+
 | Pending item | Reason |
 |---|---|
-| ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 3 times in 51 seeds against up to 28 for windows of logic. 6 windows of the edit, (2,4), (5,4), (5,6), (5,7), (2,8), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). |
+| ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 4 times in 78 seeds against up to 41 for windows of logic. 4 windows of the edit, (5,4), (5,6), (5,7), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). |
 
 Open items: three mutants survive the sign-off mutant check in both
 releases. No port shows them in zero-delay simulation, and the project's
