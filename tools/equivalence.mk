@@ -21,7 +21,7 @@ SYNTH_ENV += SYNTH_STAGES=$(synth_folder)/stages
 EQUIV_JOB_FOR = python3 tools/eqcheck/write_job.py --top $(DESIGN) --rtl $(1) \
     --liberty $(LIBRARIES) $(MACRO_LIBRARIES) --stages $(2) \
     --clock $(EQUIV_CLOCKS) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
-EQUIV_JOB := $(call EQUIV_JOB_FOR,$(RTL),$(EQUIV_STAGES))
+EQUIV_JOB := $(call EQUIV_JOB_FOR,$(addprefix $(RTL_ROOT),$(RTL)),$(EQUIV_STAGES))
 
 # Scan shift held off, scan chains out of the comparison
 EQUIV_SCAN := --constant scan_en=0 --remove-port scan_out
