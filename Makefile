@@ -20,8 +20,23 @@ export FLOW_HOME THREADS
 
 RTL         := rtl/ixu_pkg.sv $(filter-out rtl/ixu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# A speed grade other than 1.11 GHz (GRADE=1200) builds from its own copy of
+# the sources, with its own constraints and the settings of
+# flow/ixu/grade_$(GRADE).tcl, which setup.tcl reads when IXU_GRADE is set.
+GRADE       ?=
+RTL_ROOT    ?=
+FUNC_SDC    := $(if $(GRADE),constraints/ixu_$(GRADE)_func.sdc,constraints/ixu_func.sdc)
+export IXU_GRADE := $(GRADE)
+
+# core_clk period of each grade in ns, as its constraints and limits state it
+CORE_PERIOD_NS_1200 := 0.833
+CORE_PERIOD_NS      := $(if $(GRADE),$(CORE_PERIOD_NS_$(GRADE)),0.9)
 FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
 SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB)) $(PNR_HOOKS)
+ifneq ($(GRADE),)
+SETUP       += flow/ixu/grade_$(GRADE).tcl
+endif
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -74,12 +89,12 @@ define run_stage
 endef
 
 # The ECO's synthesis sets its own sources and folder.
-synth_sources = $(RTL)
+synth_sources = $(addprefix $(RTL_ROOT),$(RTL))
 synth_folder  = $(BUILD)/synth
 
 SYNTH_ENV = TOP=$(DESIGN) \
     SYNTH_RTL="$(synth_sources)" \
-    SYNTH_SDC=constraints/ixu_func.sdc \
+    SYNTH_SDC=$(FUNC_SDC) \
     SYNTH_LIBERTY="$(LIBRARIES) $(MACRO_LIBRARIES)" \
     SYNTH_LEF="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
         $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef" \
@@ -91,7 +106,7 @@ SYNTH_ENV = TOP=$(DESIGN) \
 
 synth: libraries
 	@mkdir -p $(BUILD)/synth
-	$(call run_stage,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl $(LIBRARIES), \
+	$(call run_stage,synth,$(synth_sources) $(CONSTRAINTS) tools/synth.tcl $(LIBRARIES), \
 	    $(SYNTH_ENV) $(SYNTH),$(BUILD)/synth/$(DESIGN).v)
 	@cat $(BUILD)/synth/units.rpt
 
@@ -233,7 +248,7 @@ views-power: $(LAYOUT_TARGET) $(CHECK_NETLIST)
 	$(call run_stage,views_power,$(CHECK_NETLIST) $(CHECK_SPEF) scripts/check_power.py scripts/power_window.tcl \
 	    scripts/ixu_power_top.sv scripts/gate_files.py $(BENCH_ROOT)rtl/ixu_pkg.sv $(BENCH_ROOT)tb/ixu_tb.sv $(wildcard tb/models/*.sv), \
 	    python3 scripts/check_power.py --work $(VIEWS_WORK)/power --spef $(CHECK_SPEF) \
-	    --report $(VIEWS)/$(DESIGN)_power.rpt$(if $(BENCH_ROOT), --sources $(BENCH_ROOT)) $(CHECK_NETLIST),$(VIEWS)/$(DESIGN)_power.rpt)
+	    --report $(VIEWS)/$(DESIGN)_power.rpt$(if $(BENCH_ROOT), --sources $(BENCH_ROOT)) $(POWER_ARGS) $(CHECK_NETLIST),$(VIEWS)/$(DESIGN)_power.rpt)
 	@cat $(VIEWS)/$(DESIGN)_power.rpt
 
 # The generated LEF and Liberty views are committed. One copy takes the
@@ -290,9 +305,15 @@ views-check-faults: views-check-pins views-check-constraints views-check-timing
 	$(call expect_fault,LEF with trv_ent_valid one M4 track off, \
 	    $(CHECK_VIEWS) pins --lef $(FAULTS)/$(DESIGN).lef --gds $(VIEWS)/$(DESIGN).gds \
 	    --netlist $(VIEWS)/$(DESIGN).v --layer-map $(PLATFORM)/KLayout/asap7.lyt)
-	sed 's/-name core_clk -period 900.0000/-name core_clk -period 905.0000/' $(VIEWS)/$(DESIGN)_func.sdc \
-	    > $(FAULTS)/$(DESIGN)_func.sdc
-	$(call expect_fault,func constraints with a core_clk period of 905 ps, \
+	@period=$$(sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' $(VIEWS)/$(DESIGN)_func.sdc); \
+	if [ -z "$$period" ]; then echo "views-check-faults: no core_clk period in $(VIEWS)/$(DESIGN)_func.sdc"; exit 1; fi; \
+	longer=$$(awk -v p=$$period 'BEGIN { printf "%.4f", p + 5 }'); \
+	sed "s/-name core_clk -period $$period /-name core_clk -period $$longer /" $(VIEWS)/$(DESIGN)_func.sdc \
+	    > $(FAULTS)/$(DESIGN)_func.sdc; \
+	if cmp -s $(VIEWS)/$(DESIGN)_func.sdc $(FAULTS)/$(DESIGN)_func.sdc; then \
+	    echo "views-check-faults: the period fault was not planted"; exit 1; fi; \
+	echo "views-check-faults: core_clk period $$period ps planted as $$longer ps"
+	$(call expect_fault,func constraints with a core_clk period 5 ps longer than the view's, \
 	    $(CHECK_VIEWS) constraints --mode func --sdc $(FAULTS)/$(DESIGN)_func.sdc \
 	    --report $(BUILD)/reports/final_timing.rpt --slow $(view_libraries_ss) --fast $(view_libraries_ff) \
 	    --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --work $(FAULTS)/func)
@@ -306,7 +327,7 @@ views-check-faults: views-check-pins views-check-constraints views-check-timing
 # Model, continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: model reference function eco-reference eco-function check-flow ci signoff signoff-1.0
+.PHONY: model reference function eco-reference eco-function check-flow ci signoff signoff-1.0 signoff-1.1
 
 model:
 	bash model/murphi/run.sh
@@ -316,8 +337,11 @@ reference:
 	python3 model/check_recip.py
 	python3 tests/cases/gen_vectors.py --check
 
+# Releases 1.0 and 1.1 keep their lock, design and bench checks in CI. Their
+# flows, the ECO stage, their equivalence and the rest of their sign-off run
+# in make signoff-1.0 and make signoff-1.1.
 function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out build/ci/function
 
 eco-reference: eco-sources
 	cd $(ECO_SOURCES) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -329,9 +353,11 @@ check-flow: final
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --pending signoff/pending
 
 # The steps of one CI run, in order. .ci/run runs each and counts them.
-CI_STEPS := reference function check-probe final check-flow check-floorplan early equivalence \
-            check-gating check-vt check-fourstate check-scan \
-            eco-reference eco-function eco eco-check-flow equivalence-eco
+# Release 2.0 runs its flow to GDS with its checks in full; 1.0 and 1.1 their
+# lock, design and bench checks.
+CI_STEPS := reference function eco-reference eco-function \
+            g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan g2-early g2-equivalence \
+            g2-check-gating g2-check-vt g2-check-fourstate g2-check-scan
 
 ci:
 	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -339,9 +365,15 @@ ci:
 # The sign-off command compares the committed LEF and Liberty views with a
 # new build of them, so those are built first. The other views and the
 # read-back follow once it has passed. make signoff signs off the current
-# release, 1.1, whose ECO rebuilds 1.0 first. make signoff-1.0 signs off
-# release 1.0's configuration as it was released.
-signoff: eco
+# release, 2.0, whose frozen ports and pins are compared with release 1.0's
+# final layout, which is built first. make signoff-1.1 and make signoff-1.0
+# sign off releases 1.1 and 1.0 as they were released.
+signoff: final g2-final
+	$(G2_MAKE) views-lef views-liberty
+	$(SIGNOFF) run signoff/$(G2).toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory g2-check-flow g2-check-floorplan g2-checks g2-check-probe g2-views-check
+
+signoff-1.1: eco
 	$(ECO_MAKE) views-lef views-liberty
 	$(SIGNOFF) run signoff/$(ECO).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-checks eco-views-check
@@ -366,16 +398,19 @@ ECO_ORIGINALS := $(RTL) tb/ixu_tb.sv tb/ixu_probe_tb.sv $(wildcard tb/models/*.s
 .PHONY: eco-sources
 
 # The copies are made afresh and only files that differ are replaced, so
-# that a run reading them meanwhile sees no gap.
+# that a run reading them meanwhile sees no gap. A lock keeps two makes from
+# writing them at once.
 eco-sources:
-	@rm -rf $(ECO_SOURCES).new
-	@mkdir -p $(ECO_SOURCES).new $(ECO_SOURCES)
-	@cp --parents $(ECO_ORIGINALS) $(ECO_SOURCES).new
-	@for patch in $(ECO_PATCHES); do \
+	@mkdir -p build
+	@exec 9> build/.eco-sources.lock && flock 9 && \
+	rm -rf $(ECO_SOURCES).new && \
+	mkdir -p $(ECO_SOURCES).new $(ECO_SOURCES) && \
+	cp --parents $(ECO_ORIGINALS) $(ECO_SOURCES).new && \
+	for patch in $(ECO_PATCHES); do \
 	    echo "eco-sources: $$patch"; patch -s -p1 -d $(ECO_SOURCES).new < $$patch || exit 1; \
-	done
-	@rsync -rc --delete $(ECO_SOURCES).new/ $(ECO_SOURCES)/
-	@rm -rf $(ECO_SOURCES).new
+	done && \
+	rsync -rc --delete $(ECO_SOURCES).new/ $(ECO_SOURCES)/ && \
+	rm -rf $(ECO_SOURCES).new
 
 # The patched RTL's synthesis is the reference of the ECO's equivalence
 # proof. The layout keeps the 1.0 netlist and takes the change by hand.
@@ -492,3 +527,96 @@ units-picture: final
 eco-picture: eco
 	$(STREAM) flow/lib/layout_picture.py $(ECO_BUILD)/final.def --lef-dir $(PLATFORM)/lef --style eco \
 	    --windows runs/eco-1-windows.txt --width 1400 --output doc/images/ixu_eco1_edit.png
+
+# ------------------------------------------------------------------------------
+# Release 2.0: the 1.20 GHz speed grade
+# ------------------------------------------------------------------------------
+
+# Release 1.1's function at 833 ps, as a new implementation. Its sources are
+# release 1.1's (the 1.0 files with the patches in eco/), with the patches in
+# speed/ on top, in the grade's build folder. The stages are 1.0's, run by a
+# make of their own on that folder with the grade's constraints and settings.
+G2          := $(DESIGN)_1200
+G2_BUILD    ?= build/$(G2)
+G2_SOURCES  := $(G2_BUILD)/src
+G2_PATCHES  := $(sort $(wildcard speed/*.patch))
+G2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 BUILD=$(G2_BUILD) RTL_ROOT=$(G2_SOURCES)/ \
+               BENCH_ROOT=$(G2_SOURCES)/ CHECK_BUILD=build/checks_1200 VIEW_CHECK=build/views_check_1200 \
+               SCAN_BUILD=build/scan_1200 EQUIV_DIR=build/eqcheck_1200 PROBE_RTL=$(G2_SOURCES)/rtl \
+               PROBE_TB=$(G2_SOURCES)/tb PROBE_BUILD=build/probe_1200
+
+.PHONY: g2-sources g2-synth g2-place g2-final
+
+g2-sources: eco-sources
+	@rm -rf $(G2_SOURCES).new
+	@mkdir -p $(G2_SOURCES).new $(G2_SOURCES)
+	@rsync -r $(ECO_SOURCES)/ $(G2_SOURCES).new/
+	@for patch in $(G2_PATCHES); do \
+	    echo "g2-sources: $$patch"; patch -s -p1 -d $(G2_SOURCES).new < $$patch || exit 1; \
+	done
+	@rsync -rc --delete $(G2_SOURCES).new/ $(G2_SOURCES)/
+	@rm -rf $(G2_SOURCES).new
+
+g2-synth: g2-sources
+	$(G2_MAKE) synth
+
+g2-place: g2-sources
+	$(G2_MAKE) place
+
+g2-final: g2-sources
+	$(G2_MAKE) final
+
+# Setup slack of every end at SS by unit, and the twenty worst paths, at the
+# placement, the clock tree and the routed block (runs/ records them).
+G2_HISTOGRAM_STAGES := place cts final
+
+.PHONY: g2-histogram
+
+g2-histogram: g2-final
+	@for stage in $(G2_HISTOGRAM_STAGES); do \
+	    HISTOGRAM_STAGE=$$stage BUILD_DIR=$(G2_BUILD) IXU_GRADE=1200 THREADS=$(THREADS) $(PNR) flow/ixu/histogram.tcl \
+	        > $(G2_BUILD)/logs/histogram_$$stage.log 2>&1 || { tail -n 20 $(G2_BUILD)/logs/histogram_$$stage.log; exit 1; }; \
+	    python3 flow/lib/histogram.py $(G2_BUILD)/reports/histogram_$$stage || exit 1; \
+	done
+
+# Own checks, views and their read-back run the 1.0 rules on the grade's
+# folder, with its sources and bench.
+.PHONY: g2-function g2-early g2-check-flow g2-check-floorplan g2-checks g2-check-probe g2-equivalence \
+    g2-views g2-views-check g2-views-commit $(addprefix g2-check-,gating vt fourstate scan power)
+
+g2-function: g2-sources
+	$(SIGNOFF) run signoff/$(G2).toml --only lock,design,bench,coverage,mutants --out build/ci/g2_function
+
+g2-early: g2-sources
+	$(G2_MAKE) stitch
+	$(SIGNOFF) run signoff/$(G2).toml --early $(G2_BUILD)/stitch.def --out build/ci/g2_early
+
+g2-check-flow: g2-final
+	python3 scripts/check_flow.py --reports $(G2_BUILD)/reports --pending signoff/pending
+
+g2-check-floorplan: g2-sources
+	$(G2_MAKE) check-floorplan
+
+g2-check-gating g2-check-vt g2-check-fourstate g2-check-scan g2-check-power: g2-check-%: g2-sources
+	$(G2_MAKE) check-$*
+
+g2-checks: g2-sources
+	$(G2_MAKE) checks
+
+g2-check-probe: g2-sources
+	$(G2_MAKE) check-probe
+
+g2-equivalence: g2-sources
+	$(G2_MAKE) equivalence
+
+g2-views: g2-sources
+	$(G2_MAKE) views
+
+g2-views-check: g2-sources
+	$(G2_MAKE) views-check
+
+G2_COMMITTED_VIEWS := views/$(G2)
+
+g2-views-commit: g2-views
+	@mkdir -p $(G2_COMMITTED_VIEWS)
+	cp $(addprefix $(G2_BUILD)/views/,$(COMMITTED_VIEWS)) $(G2_COMMITTED_VIEWS)/

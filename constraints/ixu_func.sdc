@@ -9,8 +9,13 @@
 
 # cfg_clk is divided from core_clk outside the block and rises with every
 # second core_clk edge, so both share one origin and their paths are timed.
-create_clock -name core_clk -period 900  [get_ports core_clk]
-create_clock -name cfg_clk  -period 1800 [get_ports cfg_clk]
+# The period is 900 ps (1.11 GHz) unless a speed grade's constraints set
+# ixu_core_period before reading these.
+if {![info exists ::ixu_core_period]} {
+    set ::ixu_core_period 900
+}
+create_clock -name core_clk -period $::ixu_core_period [get_ports core_clk]
+create_clock -name cfg_clk  -period [expr {2 * $::ixu_core_period}] [get_ports cfg_clk]
 
 # ------------------------------------------------------------------------------
 # Mode

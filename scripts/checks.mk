@@ -28,8 +28,13 @@ check-vt: $(CHECK_LAYOUT)
 check-fourstate: $(CHECK_NETLIST)
 	$(CHECK_ENV) python3 scripts/check_fourstate.py --work $(CHECK_BUILD)/fourstate $<
 
+# A speed grade passes its own constraints and core_clk period, since the
+# bench runs at 900 ps when it is given no period.
+POWER_ARGS = $(if $(GRADE),--sdc $(FUNC_SDC) --period-ns $(CORE_PERIOD_NS))
+
 check-power: $(CHECK_NETLIST)
-	$(CHECK_ENV) python3 scripts/check_power.py --work $(CHECK_BUILD)/power $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $<
+	$(CHECK_ENV) python3 scripts/check_power.py --work $(CHECK_BUILD)/power $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	    $(POWER_ARGS) $<
 
 check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(CHECK_ENV) python3 scripts/check_scan.py --chains $(SCAN_CHAINS) --work $(SCAN_BUILD) $(SCAN_NETLIST)

@@ -121,6 +121,40 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Useful skew
+# ------------------------------------------------------------------------------
+
+# A grade may delay the gated clock of named clock gates by one buffer at the
+# gate's output, which moves every register behind the gate later alike. Hold
+# is repaired on global routes, and the fast corner's hold is reported here.
+if {[info exists useful_skew_gates]} {
+    set delayed 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set matched 0
+        foreach pattern $useful_skew_gates {
+            if {[regexp "^${pattern}\$" $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        set tag [regsub -all {[^A-Za-z0-9]+} $name _]
+        insert_buffer -net [$net getName] -buffer_cell $useful_skew_cell \
+            -buffer_name ${tag}_skew -net_name ${tag}_skew
+        puts "useful skew: [$net getName] delayed by one $useful_skew_cell"
+        incr delayed
+    }
+    if {!$delayed} {
+        error "useful skew: no clock gate matches $useful_skew_gates"
+    }
+    estimate_parasitics -placement
+    puts [format "useful skew: worst hold %.1f ps, worst setup %.1f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 

@@ -19,7 +19,7 @@ file mkdir $views $work
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $build/final.odb
-read_sdc constraints/ixu_$mode.sdc
+read_sdc [set ${mode}_sdc]
 source $platform/setRC.tcl
 
 # The flow extracts once, with the platform's rules, so both modes read the

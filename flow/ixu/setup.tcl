@@ -237,6 +237,16 @@ set filler_cells       {
 set worst_path_count   10
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A speed grade other than the 1.11 GHz of releases 1.0 and 1.1 sets its own
+# constraints and the settings that it changes, in a file of its own.
+if {[info exists ::env(IXU_GRADE)] && $::env(IXU_GRADE) ne ""} {
+    source flow/ixu/grade_$::env(IXU_GRADE).tcl
+}
+
+# ------------------------------------------------------------------------------
 # Tool hooks
 # ------------------------------------------------------------------------------
 

@@ -10,6 +10,18 @@ read_stage place
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# A grade that sets a spare cluster gets its spare cells here, after global
+# placement and before the chains are stitched, so that the spare flops are
+# stitched like every other flop.
+if {[info exists spare_cluster]} {
+    source flow/lib/spares.tcl
+    create_spares $spare_cluster $spare_clusters $macro_halo
+}
+
+# ------------------------------------------------------------------------------
 # Flops by clock
 # ------------------------------------------------------------------------------
 
@@ -170,5 +182,9 @@ if {$reached != $select_pins || $inverted} {
 
 detailed_placement
 check_placement
+
+if {[info exists spare_cluster]} {
+    report_spares $build/reports/spares.rpt
+}
 
 write_stage stitch

@@ -11,7 +11,7 @@ set mode $::env(TIMING_MODE)
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $build/final.odb
-read_sdc constraints/ixu_$mode.sdc
+read_sdc [set ${mode}_sdc]
 source $platform/setRC.tcl
 
 read_extracted $build/final_${mode}.spef {slow fast}

@@ -10,7 +10,7 @@ set mode $::env(TIMING_MODE)
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $build/final.odb
-read_sdc constraints/ixu_$mode.sdc
+read_sdc [set ${mode}_sdc]
 source $platform/setRC.tcl
 
 foreach corner {slow fast} {

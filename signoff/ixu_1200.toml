@@ -1,0 +1,194 @@
+# ==============================================================================
+# ixu_1200.toml
+# Sign-off configuration of release 2.0, the 1.20 GHz speed grade
+# ==============================================================================
+
+include  = "signoff/ixu_1200.limits.toml"
+name     = "ixu_1200"
+design   = "speed/design.json"
+patience = 2
+
+# cfg_clk is divided from core_clk outside the block and rises with every
+# second core_clk edge, so the two keep a fixed phase and are timed together.
+related_clocks = [["cfg_clk", "core_clk"]]
+
+# Release 1.1's RTL with the patches in speed/, synthesized at 833 ps, is the
+# reference for equivalence.
+[files]
+synth = "build/ixu_1200/synth/ixu.v"
+def   = "build/ixu_1200/final.def"
+gds   = "build/ixu_1200/final.gds"
+
+# ------------------------------------------------------------------------------
+# Release 1.0's slot
+# ------------------------------------------------------------------------------
+
+# Placement and clock trees are new. Ports, pins, their order and the outline
+# are release 1.0's, so that the part is pin-compatible.
+[frozen]
+start  = "build/ixu/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new implementation in release 1.0's slot and pins"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ixu_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ixu_1200_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The platform's models OR a write into the old word, so a rewritten slot
+# reads wrong. These replace the word and read before write.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every access is answered OKAY, as the register map states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wstrb",
+          "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]",
+          "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
+          "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "writes are whole words, CTRL holds bits 4:0 and a counter clears on any write"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
+
+# ------------------------------------------------------------------------------
+# Cache set streams of release 1.1
+# ------------------------------------------------------------------------------
+
+# The stride stream cycles four times through 16 instances that differ only
+# in bits 23:8. With the hashed set only the first round misses.
+[[goal]]
+figure = "bench_stride_hits"
+min    = 48
+
+[[goal]]
+figure = "bench_stride_misses"
+max    = 16
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make g2-views builds them from the 2.0 layout, make g2-views-commit copies
+# them.
+[[rebuilt]]
+committed = "views/ixu_1200/ixu.lef"
+built     = "build/ixu_1200/views/ixu.lef"
+
+[[rebuilt]]
+committed = "views/ixu_1200/ixu_*.lib"
+built     = "build/ixu_1200/views/ixu_*.lib"
+
+# ------------------------------------------------------------------------------
+# Faults of the design's own hazards
+# ------------------------------------------------------------------------------
+
+# Each is planted in the copies that make g2-sources writes. patch changes to
+# the copies' folder first, so the patch file is named from there.
+
+[[fault]]
+name  = "set_slip_lookup_address"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../eco/faults/set_slip_lookup_address.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "set_slip_stall_read"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../eco/faults/set_slip_stall_read.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name  = "set_slip_fill_address"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../eco/faults/set_slip_fill_address.patch"
+fails = "bench:run/test=fillrace"
+
+[[fault]]
+name  = "set_slip_lookup_valid"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../eco/faults/set_slip_lookup_valid.patch"
+fails = "bench:run/test=saturate"
+
+[[fault]]
+name  = "set_slip_fill_valid"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../eco/faults/set_slip_fill_valid.patch"
+fails = "bench:run/test=invalidate"
+
+# Release 1.0 faults. The macro models that the bench reads are the ones
+# named under Macros, outside the copies, so the model fault is planted there.
+[[fault]]
+patch = "tests/faults/sram_write_merges.patch"
+fails = "bench:run/test=reentry"
+
+[[fault]]
+name  = "exit_in_save_gap"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../tests/faults/exit_in_save_gap.patch"
+fails = "bench:run/test=saturate"
+
+[[fault]]
+name  = "restore_slot_fixed"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../tests/faults/restore_slot_fixed.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "stale_fill_replayed"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../tests/faults/stale_fill_replayed.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name  = "direction_offset_positive"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../tests/faults/direction_offset_positive.patch"
+fails = "bench:run/test=fpcorner"
+
+[[fault]]
+name  = "disabled_cache_filled"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../tests/faults/disabled_cache_filled.patch"
+fails = "bench:run/test=invalidate"
+
+[[fault]]
+name  = "outstanding_kept_over_reset"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../tests/faults/outstanding_kept_over_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name  = "refetch_marked_stale"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../tests/faults/refetch_marked_stale.patch"
+fails = "bench:run/test=fillrace"
