@@ -127,6 +127,24 @@ built     = "build/ixu_1200/views/ixu_*.lib"
 # Each is planted in the copies that make g2-sources writes. patch changes to
 # the copies' folder first, so the patch file is named from there.
 
+# A slip in each kind of register replica of release 2.0: one copy loaded
+# with another stage's clock gate, or with another product's data.
+[[fault]]
+name  = "replica_sign_enable"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../speed/faults/replica_sign_enable.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "replica_select_data"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../speed/faults/replica_select_data.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "replica_offset_sign_enable"
+build = "patch -s -p1 -d build/ixu_1200/src -i ../../../speed/faults/replica_offset_sign_enable.patch"
+fails = "bench:run/test=latency"
+
+# Release 1.1 faults
 [[fault]]
 name  = "set_slip_lookup_address"
 build = "patch -s -p1 -d build/ixu_1200/src -i ../../../eco/faults/set_slip_lookup_address.patch"
