@@ -30,3 +30,17 @@ set spare_cluster {
     flop1 SDFHx1_ASAP7_75t_R
 }
 set spare_clusters 70
+
+# ------------------------------------------------------------------------------
+# Useful skew
+# ------------------------------------------------------------------------------
+
+# In each lane the paths from stage 3 into stage 4 (the block placement, the
+# 4:2 row and the 557-bit add) had the least slack, 3.7 ps in lane 0 of the
+# routed block with spares, and those from stage 4 into stage 5 51.7 ps. One
+# BUFx12 behind each lane's stage-4 clock gate moves that stage's registers
+# later (flow/ixu/clock.tcl). A BUFx4 there drove the gate's leaf buffers in
+# 87 ps, and the hold repair that followed put delay cells into the stage-3
+# paths (runs/speed-1.rst).
+set useful_skew_gates {{g_lane\[[0-9]\]\.u_lane\.g_gate\[4\]\.u_gate\.u_icg}}
+set useful_skew_cell  BUFx12_ASAP7_75t_R
