@@ -100,3 +100,16 @@ equivalence-eco-base: equivalence-netlist eco-synth
 	    echo "equivalence-eco-base: exit $$status, where 1 (not equivalent) was due"; exit 1; \
 	fi; \
 	echo "equivalence-eco-base: the 1.0 layout differs from the patched RTL"
+
+# ------------------------------------------------------------------------------
+# A speed grade's synthesis against release 1.1's RTL
+# ------------------------------------------------------------------------------
+
+# Release 2.0 replicates registers of release 1.1. With the registers free
+# (not paired one to one) the proof shows that the ports see the same values
+# in the same cycles.
+.PHONY: equivalence-1.1
+
+equivalence-1.1: synth
+	$(call EQUIV_JOB_FOR,$(ECO_RTL),$(EQUIV_STAGES)) --netlist $(BUILD)/synth/$(DESIGN).v --out $(EQUIV_DIR)/against_1.1
+	$(call EQUIV_RUN,$(EQUIV_DIR)/against_1.1)
