@@ -35,7 +35,7 @@ CORE_PERIOD_NS      := $(if $(GRADE),$(CORE_PERIOD_NS_$(GRADE)),0.9)
 FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
 SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB)) $(PNR_HOOKS)
 ifneq ($(GRADE),)
-SETUP       += flow/ixu/grade_$(GRADE).tcl
+SETUP       += flow/ixu/grade_$(GRADE).tcl views/ixu.lef
 endif
 
 # ------------------------------------------------------------------------------
@@ -620,3 +620,17 @@ G2_COMMITTED_VIEWS := views/$(G2)
 g2-views-commit: g2-views
 	@mkdir -p $(G2_COMMITTED_VIEWS)
 	cp $(addprefix $(G2_BUILD)/views/,$(COMMITTED_VIEWS)) $(G2_COMMITTED_VIEWS)/
+
+# Release 2.0's synthesized netlist against release 1.1's RTL
+.PHONY: g2-equivalence-1.1
+
+g2-equivalence-1.1: g2-sources
+	$(G2_MAKE) equivalence-1.1
+
+# Picture of the release 2.0 layout, coloured by unit, with the spare cells
+# marked.
+.PHONY: g2-picture
+
+g2-picture: g2-final
+	$(STREAM) flow/lib/layout_picture.py $(G2_BUILD)/final.def --lef-dir $(PLATFORM)/lef --style units --spares \
+	    --width 1600 --output doc/images/ixu_1200_units.png

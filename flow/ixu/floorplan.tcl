@@ -158,28 +158,34 @@ report_regions $regions
 # Pins
 # ------------------------------------------------------------------------------
 
-# The west edge is shared by the traversal links in proportion to their bits,
-# entries and exits to the north and results to the south.
-set entry_names  [port_names $entry_pins]
-set result_names [port_names $result_pins]
-set west_split   [expr {$core_bottom + $core_height * [llength $result_names] \
-    / ([llength $result_names] + [llength $entry_names])}]
+# A grade that names a pin source keeps the pins of an earlier release
+# exactly, from its block LEF.
+if {[info exists pin_source_lef]} {
+    place_pins_from_lef $pin_source_lef $pin_source_fixed
+} else {
+    # The west edge is shared by the traversal links in proportion to their bits,
+    # entries and exits to the north and results to the south.
+    set entry_names  [port_names $entry_pins]
+    set result_names [port_names $result_pins]
+    set west_split   [expr {$core_bottom + $core_height * [llength $result_names] \
+        / ([llength $result_names] + [llength $entry_names])}]
 
-set_io_pin_constraint -pin_names $result_names \
-    -region [format "left:%.3f-%.3f" $core_bottom $west_split]
-set_io_pin_constraint -pin_names $entry_names \
-    -region [format "left:%.3f-%.3f" $west_split $core_top]
-set_io_pin_constraint -pin_names [port_names $fill_pins] \
-    -region [format "bottom:%.3f-%.3f" $core_left $cache_left]
-set_io_pin_constraint -pin_names [port_names $north_pins] -region top:*
+    set_io_pin_constraint -pin_names $result_names \
+        -region [format "left:%.3f-%.3f" $core_bottom $west_split]
+    set_io_pin_constraint -pin_names $entry_names \
+        -region [format "left:%.3f-%.3f" $west_split $core_top]
+    set_io_pin_constraint -pin_names [port_names $fill_pins] \
+        -region [format "bottom:%.3f-%.3f" $core_left $cache_left]
+    set_io_pin_constraint -pin_names [port_names $north_pins] -region top:*
 
-# core_clk enters over cells near the middle of the north edge, clear of the
-# store block.
-set clock_x [expr {$die_width / 2}]
-place_pin -pin_name core_clk -layer [lindex $edge_layers 0] \
-    -location [list $clock_x $die_height] -force_to_die_boundary
+    # core_clk enters over cells near the middle of the north edge, clear of the
+    # store block.
+    set clock_x [expr {$die_width / 2}]
+    place_pin -pin_name core_clk -layer [lindex $edge_layers 0] \
+        -location [list $clock_x $die_height] -force_to_die_boundary
 
-place_pins -hor_layers $west_layers -ver_layers $edge_layers -exclude right:*
+    place_pins -hor_layers $west_layers -ver_layers $edge_layers -exclude right:*
+}
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -44,3 +44,13 @@ set spare_clusters 70
 # paths (runs/speed-1.rst).
 set useful_skew_gates {{g_lane\[[0-9]\]\.u_lane\.g_gate\[4\]\.u_gate\.u_icg}}
 set useful_skew_cell  BUFx12_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Release 1.0's pins, each on its layer and rectangle, from release 1.0's
+# committed LEF, so that the part is pin-compatible (flow/lib/floorplan.tcl).
+# core_clk was placed alone in 1.0, and stays FIXED as it was.
+set pin_source_lef   views/ixu.lef
+set pin_source_fixed {core_clk}

@@ -183,3 +183,69 @@ proc report_regions {regions} {
     }
     puts [format "region none   %7.0f um2 of top-level cells" $unplanned]
 }
+
+# Every signal pin placed with the layer and rectangle that a block LEF gives
+# it, so that a new implementation keeps the pins of an earlier one exactly.
+# The pins named in fixed are FIXED (FIRM in the database), the others
+# PLACED, as the earlier pin
+# placement left them. A port that the LEF lacks, or a pin of the LEF that
+# the block lacks, is an error.
+proc place_pins_from_lef {lef {fixed {}}} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set scale [$block getDbUnitsPerMicron]
+
+    # Each pin's use and rectangles, read line by line
+    set shapes {}
+    set uses   {}
+    set name   ""
+    set layer  ""
+    set file   [open $lef]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+            set name $pin
+            dict set shapes $name {}
+        } elseif {[regexp {^  END (\S+)$} $line -> pin] && $pin eq $name} {
+            set name ""
+        } elseif {$name ne "" && [regexp {^\s+USE (\S+) ;} $line -> use]} {
+            dict set uses $name $use
+        } elseif {$name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {$name ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            dict lappend shapes $name [list $layer $x1 $y1 $x2 $y2]
+        }
+    }
+    close $file
+
+    set placed 0
+    dict for {name rectangles} $shapes {
+        if {[dict exists $uses $name] && [dict get $uses $name] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength $rectangles] != 1} {
+            error "pin $name of $lef has [llength $rectangles] rectangles, where one was due"
+        }
+        lassign [lindex $rectangles 0] layer x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $lef is no port of the block"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
+            [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]
+        $bpin setPlacementStatus [expr {$name in $fixed ? "FIRM" : "PLACED"}]
+        incr placed
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![llength [$bterm getBPins]]} {
+            error "port [$bterm getName] has no pin in $lef"
+        }
+    }
+    puts "pins: $placed placed as $lef gives them"
+}

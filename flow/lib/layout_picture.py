@@ -36,6 +36,7 @@ OTHER = ("other: top level, port buffers, rebuilt logic", "#bfbfbf")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 MACRO = re.compile(r"^fakeram")
 ECO_PREFIX = "eco1_"
+SPARE_PREFIX = "spare"
 
 # Pin groups of the floorplan picture, by port name.
 PIN_GROUPS = [
@@ -183,7 +184,7 @@ def read_windows(path):
     return grid, windows
 
 
-def draw(design, sizes, style, windows=None):
+def draw(design, sizes, style, windows=None, spares=False):
     dbu = design["dbu"]
     picture = Picture(dbu)
     x0, y0, x1, y1 = design["die"]
@@ -204,7 +205,14 @@ def draw(design, sizes, style, windows=None):
         if MACRO.match(master):
             macros.append((name, box))
             continue
-        if style == "units":
+        if spares and name.startswith(SPARE_PREFIX):
+            # Spare cells are small: mark each with a 1.5 um square around it
+            centre = box.center()
+            half = 3 * um // 4
+            picture.box("spare cells", db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half),
+                        "#000000")
+            seen["spares"] = seen.get("spares", 0) + 1
+        elif style == "units":
             unit = unit_of(name, master)
             picture.box(unit[0], box, unit[2])
             seen[unit[0]] = unit[2]
@@ -228,6 +236,8 @@ def draw(design, sizes, style, windows=None):
         short = name.split(".")[-2].replace("u_", "")
         picture.label(short, box.left + um, box.top - 4 * um, 2.5)
     entries.append(("SRAM macros", "#606060" if style == "units" else "#9ab8d8", style != "units"))
+    if spares:
+        entries.append((f"spare cells ({seen.get('spares', 0)})", "#000000", True))
 
     if style == "eco":
         (columns, rows), edit = windows
@@ -287,6 +297,7 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--style", choices=("units", "floorplan", "eco"), default="units")
     parser.add_argument("--windows", help="for --style eco: the table that scripts/eco_windows.py printed")
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells (instances named spare*)")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -294,7 +305,7 @@ def main():
     try:
         design = read_def(arguments.def_file)
         windows = read_windows(arguments.windows) if arguments.style == "eco" else None
-        picture, frame = draw(design, read_sizes(arguments.lef_dir), arguments.style, windows)
+        picture, frame = draw(design, read_sizes(arguments.lef_dir), arguments.style, windows, arguments.spares)
     except (OSError, ValueError) as error:
         print(f"layout_picture: cannot run: {error}")
         return 1
