@@ -206,11 +206,11 @@ def draw(design, sizes, style, windows=None, spares=False):
             macros.append((name, box))
             continue
         if spares and name.startswith(SPARE_PREFIX):
-            # Spare cells are small: mark each with a 1.5 um square around it
+            # Spare cells are small: mark each with a 2 um open square around
+            # it, open, where the clock tree's cells are filled
             centre = box.center()
-            half = 3 * um // 4
-            picture.box("spare cells", db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half),
-                        "#000000")
+            picture.box("spare cells", db.Box(centre.x - um, centre.y - um, centre.x + um, centre.y + um),
+                        "#000000", False, 3)
             seen["spares"] = seen.get("spares", 0) + 1
         elif style == "units":
             unit = unit_of(name, master)
@@ -237,7 +237,7 @@ def draw(design, sizes, style, windows=None, spares=False):
         picture.label(short, box.left + um, box.top - 4 * um, 2.5)
     entries.append(("SRAM macros", "#606060" if style == "units" else "#9ab8d8", style != "units"))
     if spares:
-        entries.append((f"spare cells ({seen.get('spares', 0)})", "#000000", True))
+        entries.append((f"spare cells ({seen.get('spares', 0)})", "#000000", False))
 
     if style == "eco":
         (columns, rows), edit = windows
