@@ -57,3 +57,35 @@ ixu-eco1,setup_slack_ns,0.022838
 ixu-eco1,synth_cells,78596
 ixu-eco1,timed_endpoints,49896
 ixu-eco1,wire_length_um,652952
+ixu_1200,bench_entry_latency,17
+ixu_1200,bench_full_cycles,600
+ixu_1200,bench_full_end_ns,1672.59
+ixu_1200,bench_full_entries,300
+ixu_1200,bench_full_exits,300
+ixu_1200,bench_full_start_ns,1172.19
+ixu_1200,bench_idle_end_ns,458.283
+ixu_1200,bench_idle_start_ns,208.083
+ixu_1200,bench_lanes,3
+ixu_1200,bench_pair_hits,0
+ixu_1200,bench_pair_lookups,20
+ixu_1200,bench_pair_misses,20
+ixu_1200,bench_partial_end_ns,993.711
+ixu_1200,bench_partial_start_ns,459.951
+ixu_1200,bench_restore_latency,5
+ixu_1200,bench_stride_hits,48
+ixu_1200,bench_stride_lookups,64
+ixu_1200,bench_stride_misses,16
+ixu_1200,cell_area_um2,13406
+ixu_1200,core_area_um2,31768.4
+ixu_1200,die_area_um2,32559.2
+ixu_1200,entry_throughput,1
+ixu_1200,excepted_endpoints,0
+ixu_1200,exceptions,2
+ixu_1200,hold_slack_ns,0.008274
+ixu_1200,link_throughput,1
+ixu_1200,period_ns,0.833
+ixu_1200,power_mw,153.502
+ixu_1200,setup_slack_ns,0.022616
+ixu_1200,synth_cells,83417
+ixu_1200,timed_endpoints,50902
+ixu_1200,wire_length_um,655989
