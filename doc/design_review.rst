@@ -402,3 +402,103 @@ run on the patched RTL.
        marker that 1.0 lacks; a planted M5 square fails it. The item stays
        pending with a 'tool:' reason.
      - DRC runs of seeds 0 to 55, 100 to 110 and 200 to 210 and drc-windows (runs, eco-1, section 6).
+Release 2.0: the 1.20 GHz speed grade
+=====================================
+
+The plan for release 2.0 (release 1.1's function at 833 ps in release 1.0's
+slot) was reviewed once before design work, in one pass over the
+requirements, the plan, its draft limits and the released design's
+documents, scripts and Makefile, looking for faults between the plan's parts
+in ordinary operation, at mode changes and against the budgets. SG-1 to SG-5
+come from that review and were taken into the plan. SG-6 to SG-8 are what the
+work found. The runs are those of the run record speed-1 and of the runs
+table. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SG-1
+     - Spare scan flops with a tied clock stop the stitch stage ("clocked by
+       neither core_clk nor cfg_clk"), and spare flops created after
+       stitching sit in no chain, so the floorplan check ("every scan flop
+       in exactly one chain") and the scan check fail.
+     - high
+     - Spare flops are scan flops on core_clk, created at the stitch stage
+       before the chains are stitched and stitched like every other flop,
+       with only their data input tied (``flow/lib/spares.tcl``). They are
+       not dont_touch, so that stitching and the tree builder reach their
+       pins; the spare gates are.
+     - Stitching of g2-spare and later runs (140 spare flops in the eight
+       chains), the floorplan and scan checks on the 2.0 layout in CI and
+       in the release run.
+   * - SG-2
+     - CI took 1,216 s with the 1.0 flow and the 1.1 ECO. A third flow at
+       full size with its checks adds about 12 minutes.
+     - medium
+     - CI runs 2.0's flow and checks in full, and only the lock, design and
+       bench checks for 1.0 and 1.1. Their flows, the ECO stage and their
+       equivalence run in ``make signoff-1.0`` and ``make signoff-1.1``.
+     - CI from a clean clone (README).
+   * - SG-3
+     - The integration notes split the 3% IR limit between the block (0.95%
+       VDD, 0.82% VSS) and the top level. At 833 ps the block's drop rises,
+       so the split no longer adds up, although the block passes its limit.
+     - medium
+     - The limit stays 3% per rail. The integration notes give the block's
+       drop at 833 ps and restate the share left to the top level.
+     - The ir check of the 2.0 sign-off run, integration notes section 10.3.
+   * - SG-4
+     - The power check ran the workload without a period, and the locked
+       bench then runs at 900 ps, so 2.0's power figures and ratios would be
+       900 ps figures, about 8% low.
+     - medium
+     - The power check takes ``--period-ns``, and make passes the grade's
+       core_clk period (0.833 ns) and constraints to it, for the check and
+       the power view.
+     - The power check and the power view of the 2.0 release run.
+   * - SG-5
+     - The views' read-back planted its period fault by replacing
+       "-period 900.0000" in the stand-alone SDC. 2.0's SDC states 833.0000,
+       so no fault would be planted and the read-back target would stop on
+       "exit 0, where 1 was due".
+     - medium
+     - The read-back takes the core_clk period from the view's own SDC,
+       plants it 5 ps longer, and fails if the planted copy equals the
+       original.
+     - ``make g2-views-check`` in the 2.0 release run.
+   * - SG-6
+     - A new implementation places its pins anew. With release 1.0's pin
+       constraints, the pin placer put 992 of the 1,251 pins of the 2.0
+       netlist elsewhere on their edges, and the LEF differed from 1.0's in
+       those pins, so the part would not be pin-compatible and the frozen
+       check would fail.
+     - high
+     - The 2.0 floorplan places every signal pin on the layer and rectangle
+       of release 1.0's committed LEF, core_clk FIXED as in 1.0.
+     - The pins of the 2.0 floorplan equal those of 1.0's final DEF; the
+       2.0 LEF equals 1.0's but for its generator line; the frozen check of
+       the 2.0 sign-off.
+   * - SG-7
+     - Useful skew with a BUFx4 behind each lane's stage-4 clock gate
+       (skew-a): the gate drives its leaf buffers directly, so the BUFx4
+       took 87 ps, more than stage 4 to 5 could give. Hold at FF on the
+       stage-3 to stage-4 paths fell short, and the hold repair put delay
+       cells (an HB4 of 112 ps among them) into the stage-3 cones: setup
+       +2.1 ps, against +3.7 ps without the skew.
+     - medium
+     - A BUFx12 in its place; hold is repaired on the global routes and
+       checked at FF on the routed block.
+     - g2-skew and g2-pins (runs, speed-1).
+   * - SG-8
+     - Two makes that built release 2.0 into different folders wrote release
+       1.1's patched copies at once, and the second patch run found the
+       first's work ("Reversed (or previously applied) patch detected").
+     - low
+     - The copies are written under a lock.
+     - Two grade builds side by side (speed-1 runs).

@@ -373,3 +373,100 @@ release 1.1 replace those of release 1.0 at the top level.
 The base layers of the block hold no spare cells. A change after release 1.1
 therefore needs new cells and must be made as an all-layer ECO like this
 one, not as a metal-only change.
+
+10 Release 2.0: the 1.20 GHz speed grade
+========================================
+
+Release 2.0 is release 1.1's function at 833 ps (1.20 GHz) at SS, as a new
+implementation in release 1.0's die, pins and pin order (Baroghila-IXU Block
+Specification, section 14). Its views are built by ``make g2-views`` into
+``build/ixu_1200/views`` and read back by ``make g2-views-check`` as release
+1.0's are (section 8). The LEF and the three Liberty views are committed in
+``views/ixu_1200``. For the top level, release 2.0's views replace release
+1.1's.
+
+10.1 Clocks and port budgets
+----------------------------
+
+core_clk is 833 ps and cfg_clk 1.666 ns, with one origin, the second rising
+with every second core_clk edge. The external port delays stay in
+picoseconds: 360 ps for the traversal links, 450 ps for the fill path,
+900 ps for the AXI4-Lite slave, 450 ps for the core reset and scan, each
+counted from the mean clock arrival at the block's registers. The block's
+share of each port path is 67 ps shorter than at 1.11 GHz (Block
+Specification, section 14.1). The registers on port paths lie within 5% of
+the period of their clock's mean arrival: 41.7 ps for core_clk.
+
+10.2 Pins and abstract
+----------------------
+
+The pins are those of release 1.0, each on its layer and rectangle: the flow
+places them from release 1.0's committed LEF, and sign-off's frozen check
+compares ports, pins, pin order and outline with release 1.0's final layout.
+The LEF abstract built from the release 2.0 layout equals release 1.0's but
+for its first comment line, which names the database that it was built
+from. The M7 band, the supply straps and the blockages are unchanged.
+
+10.3 Power
+----------
+
+The limit stays 3% of the supply per rail (21 mV at TT 0.70 V) for the
+block and the top level together. The table gives release 2.0's own static
+drop from its M7 pins down, fed ideally over the 21 pin shapes of each rail,
+on the full-load power of the workload at 833 ps, with the SRAMs at their
+full-rate power scaled to 1.20 GHz (3.79 mW for each fakeram_256x64, 2.17 mW
+for the fakeram7_256x32). It is the ir check of sign-off run rec-1200 and
+rests on the SRAMs' typical-only views, so it is an estimate.
+
+======  ===============  ===============  =====================================
+Rail    Block's drop     Left to the top  Worst point
+======  ===============  ===============  =====================================
+VDD     0.85% (5.97 mV)  2.15% (15.0 mV)  clkbuf_leaf_102_core_clk (105.7, 42.9)
+VSS     0.79% (5.56 mV)  2.21% (15.4 mV)  clkbuf_leaf_102_core_clk (105.7, 43.2)
+======  ===============  ===============  =====================================
+
+The review of the plan expected the block's drop to rise with the clock, to
+about 1.03% and 0.89%. It fell instead, from 0.95% and 0.82% in release 1.0:
+the worst point is a leaf buffer of the new clock tree, and the new
+placement spreads the tree's leaves differently. The top level's grid
+carries more current in a faster part, so its own share, 2.15% on VDD and
+2.21% on VSS, must hold at 1.20 GHz. The block's power on the workload at
+833 ps, by the sign-off power check, is 153.5 mW in all (cells and SRAMs;
+138.8 mW at 900 ps in release 1.1). The project's power check gives the
+standard cells 2.71 mW at idle, 11.90 mW at partial load and 68.89 mW at
+full load at TT (3.9% and 17.3% of full load), and the power view of
+``make g2-views`` the same three loads with the SRAMs.
+
+10.4 Spare cells
+----------------
+
+The base layers of release 2.0 hold 910 spare cells for metal-only changes,
+in 70 clusters on a 17.5 um grid over the rows, clear of the SRAMs and their
+1 um halo. Each cluster holds the cells below. Every gate input and every
+spare flop's data input is on the cluster's tie-low net, the gates' outputs
+are open, and gates, tie cells and tie nets are dont_touch. The spare flops
+clock on core_clk through the clock tree, select on scan_en and sit in the
+scan chains like every other flop, so a change that uses one must keep its
+chain or restitch it.
+
+==================  =====  ===========  ======================================
+Cell                Each   In all       Use
+==================  =====  ===========  ======================================
+NAND2x1             1      70
+NOR2x1              1      70
+AND2x2              1      70
+OR2x2               1      70
+INVx2               2      140
+BUFx2               1      70
+XOR2x2              1      70
+XNOR2x2             1      70
+AO22x1              1      70           multiplexer, with an INVx2 on its
+                                        select (the library has no MUX2)
+SDFHx1 (scan flop)  2      140          core_clk, in the chains
+TIELOx1             1      70           the cluster's tie-low net
+==================  =====  ===========  ======================================
+
+``doc/ixu_1200_spares.txt`` lists every spare cell with its master and
+place, as the flow reported it after the detailed placement of the stitch
+stage (``make g2-spares-commit``). The clusters' rows run from south to
+north and, in each row, from west to east.

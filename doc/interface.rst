@@ -19,8 +19,11 @@ drives come straight from flip-flops, and so do all other outputs
 ``axi_rresp`` included). No ready of the block depends on a valid input
 through logic in the same cycle.
 
-This specification describes release 1.1. The releases are given in the
-table.
+This specification describes releases 1.1 and 2.0. The releases are given
+in the table. Release 2.0 has release 1.1's ports, pins, payloads, registers
+and cycle behaviour. Its core_clk period is 833 ps (1.20 GHz) and its
+cfg_clk period 1.666 ns, and the port budgets below stay the same in
+picoseconds.
 
 =======  ====================================================================
 Release  Change
@@ -29,6 +32,8 @@ Release  Change
 1.1      cache set hashed from all three bytes of the instance ID (section
          6), so that instances that differ only in bits 23:8 no longer share
          a set
+2.0      the 1.20 GHz speed grade: core_clk at 833 ps, cfg_clk at 1.666 ns,
+         the same ports, budgets in picoseconds and behaviour
 =======  ====================================================================
 
 2 Ports
@@ -42,9 +47,9 @@ with 5 fF.
 =================  ===  =====  ========  ==========================================
 Port               Dir  Width  Clock     Budget
 =================  ===  =====  ========  ==========================================
-core_clk           in   1                clock, 900 ps
-cfg_clk            in   1                clock, 1.8 ns, rises with every second
-                                         rising edge of core_clk
+core_clk           in   1                clock, 900 ps (2.0: 833 ps)
+cfg_clk            in   1                clock, 1.8 ns (2.0: 1.666 ns), rises with every
+                                         second rising edge of core_clk
 core_rst_n         in   1      core_clk  450 ps
 cfg_rst_n          in   1      cfg_clk   900 ps
 trv_ent_valid      in   1      core_clk  360 ps

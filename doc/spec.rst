@@ -22,8 +22,11 @@ only be smaller still. The ports, payload fields, registers and the outcome
 of colliding requests are specified in the Baroghila-IXU Interface
 Specification. This document gives the design behind them.
 
-This document describes release 1.1, which was made as an ECO on the routed
-layout of release 1.0. The releases are given in the table.
+This document describes releases 1.1 and 2.0. Release 1.1 was made as an
+ECO on the routed layout of release 1.0. Release 2.0 (revision 2.0 of this
+document, section 14) is release 1.1's function at 833 ps (1.20 GHz), as a
+new implementation in release 1.0's slot and pins. The releases are given in
+the table.
 
 =======  ====================================================================
 Release  Change
@@ -32,6 +35,9 @@ Release  Change
 1.1      cache set hashed from all three bytes of the instance ID (section
          3.3), so that instances that differ only in bits 23:8 no longer share
          a set
+2.0      the 1.20 GHz speed grade: release 1.1's function, cycle for cycle,
+         at 833 ps, with stage-3 registers of the lanes replicated by bit
+         group and 910 spare cells (section 14)
 =======  ====================================================================
 
 2 Units
@@ -1347,3 +1353,193 @@ The weaknesses below are known and open.
   would pass it.
 * Release 1.1: no hash expression was drawn by the mutant check. The five
   set-slip faults are the only test of the uses of the set.
+
+14 Release 2.0: the 1.20 GHz speed grade
+========================================
+
+Revision 2.0 of this specification. Release 2.0 is release 1.1's function,
+cycle for cycle, closed at 833 ps (1.20 GHz) at SS in release 1.0's die,
+pins and pin order. It is a new implementation: synthesis, placement, clock
+trees and routing are new. Its sources are release 1.1's RTL with the patch
+``speed/rtl.patch``, its constraints ``constraints/ixu_1200_func.sdc`` and
+``constraints/ixu_1200_shift.sdc``, its flow settings
+``flow/ixu/grade_1200.tcl`` over those of release 1.0, and its sign-off
+configuration ``signoff/ixu_1200.toml``. Sections 1 to 13 hold for release
+2.0 but where this section says otherwise.
+
+14.1 Clocks and budgets
+-----------------------
+
+==========  =======  =========  ============================================
+Clock       Period   Frequency  Registers
+==========  =======  =========  ============================================
+core_clk    833 ps   1.20 GHz   everything but the AXI4-Lite slave and CTRL
+cfg_clk     1.666 ns 600 MHz    AXI4-Lite slave, CTRL
+==========  =======  =========  ============================================
+
+cfg_clk stays core_clk divided by two, with one origin. Uncertainty (25 ps
+setup, 8 ps hold, 20 ps more between the clocks), 5% OCV and the corners (SS
+for setup, SS and FF for hold) are those of section 7. Scan shift stays at
+100 MHz. The external port delays stay in picoseconds, since the wires from
+the traversal unit and the fill path are no shorter in a faster part, so the
+block's own share of each port path shrinks by the full 67 ps:
+
+=================================  ===========  =========  =================================
+Path                               Period       External   Left inside the block
+=================================  ===========  =========  =================================
+Traversal ports to or from a flop  833 ps       360 ps     833 - 360 - 25 = 448 ps
+Fill ports to or from a flop       833 ps       450 ps     833 - 450 - 25 = 358 ps
+AXI4-Lite ports to or from a flop  1.666 ns     900 ps     1666 - 900 - 25 = 741 ps
+core_clk to cfg_clk, or back       833 ps       none       833 - 25 - 20 = 788 ps
+=================================  ===========  =========  =================================
+
+The port-register skew limit is restated for 833 ps: the registers on port
+paths lie within 5% of the period of their clock's mean arrival at every
+corner, 41.7 ps for core_clk (45 ps at 900 ps) and 83.3 ps for cfg_clk. The
+clock slew limit at the flops' clock pins, 60 ps at the typical corner, is
+a limit of the slew itself and does not change with the period. The SRAMs'
+full-rate power for the IR drop is 3.79 mW (256x64) and 2.17 mW (256x32),
+their 1.11 GHz figures scaled by 900/833. The bars on SLVT share (28%),
+static IR drop (3% per rail), gated flops (92%) and idle and partial power
+(15%, 35%) are those of sections 9, 10 and 12, measured at 833 ps.
+
+14.2 RTL changes and their proof
+--------------------------------
+
+The testbench checks the entry latency cycle for cycle, so release 2.0 adds
+no pipeline stage. The only RTL change replicates three kinds of stage-3
+registers of each lane (``ixu_lane``, stage 2 to 3) by bit group:
+
+=================================  =========  ======================================
+Register                           Copies     Loads of each copy
+=================================  =========  ======================================
+Product sign (3 a lane)            9 each     the sign fill and high bits of one
+                                              frame block
+Offset sign (1 a lane)             9          the sign fill of one frame block
+Block select (3 x 9 a lane)        2 each     one 32-bit half of the two blocks
+                                              that the select gates
+=================================  =========  ======================================
+
+The product sign register stays for the +1 corrections at frame bit 0. The
+single block select register is replaced by its two copies.
+
+Proof that the ports see the same values in the same cycles. Each copy is
+written in the same ``always_ff`` block as the register that it copies,
+clocked by the same stage-3 gated clock, with the same expression as data
+(``s2_sign[k]``, ``s2_c_negative``, ``block_select[k]``) and, like it, no
+reset. At every edge where the gate passes the clock both take the same
+value, and at every other edge both hold. So from the first stage-3 load on,
+each copy equals its original in every cycle, and each placed frame bit is
+the same function of the same values as before. Before the first load they
+are unknown, like the original, and no port reads them then: stage 4 loads
+only with a valid pass that stage 3 has loaded. The runs that show it:
+
+* the locked testbench (twelve runs, with the entry latency of 17 and the
+  restore latency of 5) and the probe testbench, whose runs start from a
+  random state of every flop, on the release 2.0 RTL;
+* the equivalence proofs of the synthesized and the routed netlist against
+  release 2.0's RTL (``make g2-equivalence``).
+
+A proof of release 2.0's synthesized netlist against release 1.1's RTL
+(``make g2-equivalence-1.1``, with the registers free) ended undecided (exit
+2, "no relation between the registers was found"): the copies have no reset,
+so from a free start state a copy can differ from its original until the
+first stage-3 load, and the proof found no relation that holds from every
+start. It is listed in section 14.6 and is not counted as a proof.
+
+Three faults plant a slip in each kind of copy (``speed/faults``): one sign
+copy loaded through stage 2's gate, one select copy loaded with another
+product's select, one offset sign copy loaded through stage 2's gate. Each
+fails the latency run (section 14.5).
+
+14.3 Closure
+------------
+
+The steps and the endpoint slack histogram of each are in the run record
+speed-1. Release 1.1's RTL, synthesized at 833 ps and placed on release
+1.0's floorplan, missed setup at 71 ends with ideal clocks, 70 of them in
+the lanes, and reached +8.3 ps with 622 ends within 25 ps on the routed
+block (flow timer). The failing ends start at a few wide-fan-out registers,
+so the closure changed RTL structure in the lanes and the clock of one
+stage, and no lane stage was rebalanced:
+
+#. Replicas of the stage-3 sign and select registers by bit group (section
+   14.2): +17.6 ps, 79 ends within 25 ps.
+#. Spare cells (section 14.4): the detailed placement around the clusters
+   cost 13.9 ps, +3.7 ps with 653 ends within 25 ps.
+#. Useful skew on named clock nets: one BUFx12 behind each lane's stage-4
+   clock gate moves that stage's registers later, where stage 3 to 4 had
+   the least slack and stage 4 to 5 about 50 ps. A BUFx4 there (87 ps) took
+   more than stage 4 to 5 could give, and the hold delay cells that followed
+   fell into the stage-3 paths. With the BUFx12: +18.5 ps, 7 ends within
+   25 ps, hold +12.1 ps at FF.
+#. Placement keeps release 1.0's regions along the data flow (section
+   11.2). Vt: SLVT is picked by the repair on failing paths only.
+#. Release 1.0's pins, placed from its LEF (Baroghila-IXU Integration
+   Notes, section 10.2): the layout of release 2.0, +13.5 ps with 151 ends
+   within 25 ps, hold +12.2 ps, SLVT 18.21% of the cells, 2,309 hold
+   cells (flow timer).
+
+14.4 Spare cells
+----------------
+
+Releases 1.0 and 1.1 have no spare cells. Release 2.0 carries 910 (about 1%
+of its cells) for metal-only changes: 70 clusters on a 17.5 um grid over the
+rows, clear of the macros and their halo (``flow/lib/spares.tcl``). Each
+cluster has a NAND2x1, a NOR2x1, an AND2x2, an OR2x2, two INVx2, a BUFx2, an
+XOR2x2, an XNOR2x2, an AO22x1 (a multiplexer with one of the inverters on its
+select; the library has no MUX2 cell), two SDFHx1 scan flops and a TIELOx1.
+The gates are created after global placement, at the stitch stage, with
+every input on the cluster's tie-low net and their outputs open; gates, tie
+cells and tie nets are dont_touch. The spare flops clock on core_clk, select
+on scan_en, have their data input on the tie-low net, and are created before
+the chains are stitched and stitched like every other flop. They are left
+free for the tree builder. The integration notes list the clusters by place.
+
+14.5 Sign-off
+-------------
+
+Release 2.0 is signed off with ``signoff/ixu_1200.toml``, which includes the
+locked limits of the speed grade, runs the twelve testbench runs of release
+1.1 at 833 ps (the command passes the first clock's period to the bench),
+proves equivalence against release 2.0's own synthesis, and keeps release
+1.0's ports, pins, pin order and outline frozen from release 1.0's final
+DEF. Its sixteen faults are the three replica slips of section 14.2 and the
+thirteen of release 1.1, planted in release 2.0's sources. The whole run
+rec-1200 on the closing layout gave SIGNOFF PASS ixu_1200 (31 passed) and
+wrote the record of its figures.
+
+==========================  ======================  ====================================
+Figure (rec-1200)           Value                   Limit
+==========================  ======================  ====================================
+Setup slack                 +22.6 ps                0, every mode and corner
+Hold slack                  +8.3 ps                 0, every mode and corner
+Port-register skew          9.8 ps                  41.7 ps for core_clk (5% of 833 ps)
+Clock slew at the flops     23.9 ps                 60 ps at the typical corner
+Static IR drop              0.85% VDD, 0.79% VSS    3% per rail
+Synthesized cells           83,417
+Hold cells                  2,309 (flow)
+Spare cells                 910
+Flip-flops behind gates     97.96%                  at least 92%
+SLVT cells                  18.21%                  at most 28%
+Idle and partial load       3.9%, 17.3% of full     15% and 35%
+Coverage                    99.6% lines,            90%
+                            98.8% branches
+Mutants caught              93.3% (95% control)     85% (70%)
+Faults                      16 of 16
+==========================  ======================  ====================================
+
+The release run of release 2.0 is recorded in the run record release-2.0.
+
+14.6 Known weaknesses of release 2.0
+------------------------------------
+
+* The equivalence of release 2.0's netlist with release 1.1's RTL is not
+  proved: the proof with the registers free ended undecided (section 14.2).
+  That the ports see the same values in the same cycles rests on the
+  argument of section 14.2 and on the testbench runs.
+* Whether each replica lies beside the bit group that it drives was not
+  measured (run record speed-1, section 6).
+* The stage-1 paths of the lanes through the 4:2 tree, with full adders of
+  up to 130 ps, miss at the placement with ideal clocks and are closed by
+  the repair after the tree. They were not changed.

@@ -10,7 +10,10 @@ ixu runs
 1 Table of runs
 ===============
 
-Each run below was made from a clean build of the named commit. Slack is at the
+Each run up to release-1.0b was made from a clean build of the named commit.
+The runs of release 2.0 (g2- and after) were made from builds of the named
+commits in which every stage whose inputs' content differed ran again.
+skew-a is a variant in the workspace, not a commit (speed-1.rst). Slack is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, hold at
 the fast corner. A dash means that the run did not reach the stage that gives
 the figure.
@@ -34,6 +37,13 @@ eco-layout    e6fd1a0  sign-off      +22.8    0          +8.2   \-        0     
 rec-eco1      736dd41  sign-off      +22.8    0          +8.2   \-        0      12,584
 release-1.1   2c024e9  sign-off      +22.8    0          +8.2   \-        0      12,584
 release-1.0b  2c024e9  sign-off      +23.2    0          +6.9   \-        0      12,576
+g2-measure    9205eb3  GDS (833 ps)  +8.3     0          +12.1  0         0      \-
+g2-lane       7e7587f  GDS (833 ps)  +17.6    0          +12.1  0         0      \-
+g2-spare      736c36c  GDS (833 ps)  +3.7     0          +12.3  0         0      \-
+skew-a        \-       GDS (833 ps)  +2.1     0          +12.2  0         0      \-
+g2-skew       0e0651f  GDS (833 ps)  +18.5    0          +12.1  0         0      \-
+g2-pins       7ed9f6b  GDS (833 ps)  +13.5    0          +12.2  0         0      \-
+rec-1200      308c1c9  sign-off      +22.6    0          +8.3   \-        0      13,406
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -75,3 +85,13 @@ command's, that of the GDS runs the flow's own.
   and clocks checks on its layout.
 - ``views-1.rst``: the hand-off views of the route-1 layout and their
   read-back. It changes no figure of the table above, so it has no row.
+- ``speed-1.rst``: release 2.0 at 833 ps: g2-measure (release 1.1's RTL at
+  833 ps on release 1.0's floorplan, the endpoint histogram by unit and the
+  twenty worst paths), g2-lane (register replicas), g2-spare (spare cells),
+  skew-a and g2-skew (useful skew on the lanes' stage-4 gates), g2-pins
+  (release 1.0's pins), each with its histogram, and rec-1200, the whole
+  sign-off run of release 2.0's configuration in the workspace, with
+  ``--record``.
+- ``release-2.0.rst``: the release run of release 2.0, ``make signoff`` with
+  the release bars from a clean checkout, its figures against 1.1, and the
+  command's notes that limit a check.
