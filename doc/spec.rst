@@ -1529,7 +1529,14 @@ Mutants caught              93.3% (95% control)     85% (70%)
 Faults                      16 of 16
 ==========================  ======================  ====================================
 
-The release run of release 2.0 is recorded in the run record release-2.0.
+The release run of release 2.0 (release-2.0) was ``make signoff`` with the
+release bars from a clean checkout of commit 2f1422b. It built release 1.0
+(whose final DEF equals release 1.0's, byte for byte) and release 2.0 to GDS
+and gave SIGNOFF PASS ixu_1200 with 32 checks passed and nothing pending;
+the frozen check found release 1.0's ports, pins, pin order and outline
+unchanged, the record check every figure equal to rec-1200's, and the
+project's own checks and the read-back of the views passed on the same
+layout, whose final DEF equals that of rec-1200.
 
 14.6 Known weaknesses of release 2.0
 ------------------------------------

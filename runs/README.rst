@@ -44,6 +44,7 @@ skew-a        \-       GDS (833 ps)  +2.1     0          +12.2  0         0     
 g2-skew       0e0651f  GDS (833 ps)  +18.5    0          +12.1  0         0      \-
 g2-pins       7ed9f6b  GDS (833 ps)  +13.5    0          +12.2  0         0      \-
 rec-1200      308c1c9  sign-off      +22.6    0          +8.3   \-        0      13,406
+release-2.0   2f1422b  sign-off      +22.6    0          +8.3   \-        0      13,406
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and

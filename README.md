@@ -34,36 +34,36 @@ implementation (`runs/speed-1.rst`, Baroghila-IXU Block Specification,
 section 14). Release 1.1 changed the transform cache's set to ID[7:0] ^
 ID[15:8] ^ ID[23:16] as an ECO on the routed 1.0 layout (`runs/eco-1.rst`).
 The table holds each target of the specification against run
-`rec-1200`, the whole sign-off run of `signoff/ixu_1200.toml` in the workspace at commit 308c1c9 on the layout of run `g2-pins`, with the sign-off command, the own checks and the
-views (`runs/speed-1.rst`, sections 7 and 8). Release 1.1's figures are those of `release-1.1`
+`release-2.0`, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b, with the sign-off command, the own checks and the
+views (`runs/release-2.0.rst`; the closure in `runs/speed-1.rst`). Release 1.1's figures are those of `release-1.1`
 (commit 2c024e9, `runs/release-1.1.rst`), release 1.0's those of
 `release-1.0` (commit 6734330, `runs/release-1.0.rst`). Runs are described
 in `runs/`.
 
 | Target | Limit | 2.0 measured (833 ps) | 1.1 measured (900 ps) | 1.0 measured (900 ps) | 2.0 commit, run |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 passed (workspace, not yet with the release bars) | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 308c1c9, `rec-1200` |
-| core_clk period at SS | 833 ps (2.0), 900 ps (1.x) | 833 ps | 900 ps | 900 ps | 308c1c9, `rec-1200` |
-| Setup at SS, 5% OCV | met in every mode and corner | +22.6 ps | +22.8 ps | +23.2 ps | 308c1c9, `rec-1200` |
-| Hold, SS and FF | met in every mode and corner | +8.3 ps | +8.2 ps | +6.9 ps | 308c1c9, `rec-1200` |
-| Port-register skew | 5% of the period: 41.7 ps (2.0), 45 ps (1.x), core_clk | 9.8 ps | 11.6 ps | 11.5 ps | 308c1c9, `rec-1200` |
-| Clock slew | 60 ps at the typical corner | 23.9 ps | 28.2 ps | 28.2 ps | 308c1c9, `rec-1200` |
-| Static IR drop per rail | at most 3% | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 308c1c9, `rec-1200` |
-| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 308c1c9, `rec-1200` |
-| Ports, pins, pin order, outline of 1.0 | unchanged (frozen check) | unchanged; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | 308c1c9, `rec-1200` |
-| Spare cells | about 1% of the cells | 910 in 70 clusters (140 scan flops in the chains) | none | none | 308c1c9, `rec-1200` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | 308c1c9, `rec-1200` |
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 2f1422b, `release-2.0` |
+| core_clk period at SS | 833 ps (2.0), 900 ps (1.x) | 833 ps | 900 ps | 900 ps | 2f1422b, `release-2.0` |
+| Setup at SS, 5% OCV | met in every mode and corner | +22.6 ps | +22.8 ps | +23.2 ps | 2f1422b, `release-2.0` |
+| Hold, SS and FF | met in every mode and corner | +8.3 ps | +8.2 ps | +6.9 ps | 2f1422b, `release-2.0` |
+| Port-register skew | 5% of the period: 41.7 ps (2.0), 45 ps (1.x), core_clk | 9.8 ps | 11.6 ps | 11.5 ps | 2f1422b, `release-2.0` |
+| Clock slew | 60 ps at the typical corner | 23.9 ps | 28.2 ps | 28.2 ps | 2f1422b, `release-2.0` |
+| Static IR drop per rail | at most 3% | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 2f1422b, `release-2.0` |
+| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 2f1422b, `release-2.0` |
+| Ports, pins, pin order, outline of 1.0 | unchanged (frozen check) | unchanged; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | 2f1422b, `release-2.0` |
+| Spare cells | about 1% of the cells | 910 in 70 clusters (140 scan flops in the chains) | none | none | 2f1422b, `release-2.0` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | 2f1422b, `release-2.0` |
 | Hold cells | \- | 2,309 | 1,840 | 1,840 | 7ed9f6b, `g2-pins` (flow) |
-| Flops behind clock gates | at least 92% | 97.96% | 99.08% | 99.08% | 308c1c9, `rec-1200` (`make g2-checks`) |
-| SLVT cells | at most 28% | 18.21% | 18.48% | 18.40% | 308c1c9, `rec-1200` (`make g2-checks`) |
-| Idle power / full load | at most 15% | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | 308c1c9, `rec-1200` (`make g2-checks`) |
-| Partial-load power / full load | at most 35% | 17.3% | 16.2% | 16.2% | 308c1c9, `rec-1200` (`make g2-checks`) |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 308c1c9, `rec-1200` (bench `test=latency`) |
-| Restore latency | at most 5 cycles | 5 | 5 | 5 | 308c1c9, `rec-1200` (bench `test=latency`) |
-| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | 308c1c9, `rec-1200` (bench `test=workload`) |
-| Stride stream (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | 308c1c9, `rec-1200` (bench `test=latency`) |
-| Faults | each caught | 16 of 16 | 13 of 13 | 8 of 8 | 308c1c9, `rec-1200` |
-| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 308c1c9, `rec-1200` |
+| Flops behind clock gates | at least 92% | 97.96% | 99.08% | 99.08% | 2f1422b, `release-2.0` (`make g2-checks`) |
+| SLVT cells | at most 28% | 18.21% | 18.48% | 18.40% | 2f1422b, `release-2.0` (`make g2-checks`) |
+| Idle power / full load | at most 15% | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | 2f1422b, `release-2.0` (`make g2-checks`) |
+| Partial-load power / full load | at most 35% | 17.3% | 16.2% | 16.2% | 2f1422b, `release-2.0` (`make g2-checks`) |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 2f1422b, `release-2.0` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 5 | 5 | 2f1422b, `release-2.0` (bench `test=latency`) |
+| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | 2f1422b, `release-2.0` (bench `test=workload`) |
+| Stride stream (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | 2f1422b, `release-2.0` (bench `test=latency`) |
+| Faults | each caught | 16 of 16 | 13 of 13 | 8 of 8 | 2f1422b, `release-2.0` |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 2f1422b, `release-2.0` |
 | ECO of 1.1: cells added, nets rerouted, cells moved | at most 72, 178, 0 | \- | 57, 152, 0 | \- | 2c024e9, `release-1.1` |
 | DRC windows of the 1.1 edit | each checked by the deck | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in, no new marker (pending, tool) | \- | `drc-seeds`; 795c5b5, `drc-windows` |
 
@@ -75,7 +75,16 @@ power and the static IR drop are estimates.
 
 ## Status
 
-Release 2.0 is closed at 833 ps: the whole sign-off run `rec-1200` of its configuration gave SIGNOFF PASS ixu_1200 in the workspace (31 passed; not applicable antenna, levels, record), and its own checks, probe bench, views and their read-back passed on the same layout. The release run from a clean checkout is next.
+Release 2.0 is signed off at 833 ps (`runs/release-2.0.rst`). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b, beside the
+locked limits, built release 1.0 (final DEF equal to release 1.0's) and
+release 2.0 to GDS and gave SIGNOFF PASS ixu_1200 with the release bars (32
+passed; not applicable antenna and levels), with release 1.0's ports, pins,
+pin order and outline unchanged by the frozen check. The own checks on the
+same layout passed (flow, floorplan, gating 97.96%, SLVT 18.21%, four-state,
+power ratios 3.9% and 17.3% at 833 ps, scan shift through 8 chains, probe bench 10 of 10), and so did the
+read-back of its views with their planted faults. CI (`.ci/run`) passed from
+a clean clone of 846e9df in 732 s (15 steps).
 
 Release 1.1 is signed off (`runs/release-1.1.rst`): `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 2c024e9 gave
