@@ -410,13 +410,14 @@ from. The M7 band, the supply straps and the blockages are unchanged.
 10.3 Power
 ----------
 
-The limit stays 3% of the supply per rail (21 mV at TT 0.70 V) for the
-block and the top level together. The table gives release 2.0's own static
-drop from its M7 pins down, fed ideally over the 21 pin shapes of each rail,
-on the full-load power of the workload at 833 ps, with the SRAMs at their
-full-rate power scaled to 1.20 GHz (3.79 mW for each fakeram_256x64, 2.17 mW
-for the fakeram7_256x32). It is the ir check of sign-off runs rec-1200 and
-release-2.0, which agree, and rests on the SRAMs' typical-only views, so it is an estimate.
+The limit stays 3% of the supply per rail (21 mV at TT 0.70 V) for the block
+and the top level together. The table gives release 2.0's own static drop from
+its M7 pins down, fed ideally over the 21 pin shapes of each rail, on the
+full-load power of the workload at 833 ps, with the SRAMs at their full-rate
+power scaled to 1.20 GHz (3.79 mW for each fakeram_256x64, 2.17 mW for the
+fakeram7_256x32). It is the ir check of sign-off runs rec-1200 and
+release-2.0, which agree, and rests on the SRAMs' typical-only views, so it is
+an estimate.
 
 ======  ===============  ===============  =====================================
 Rail    Block's drop     Left to the top  Worst point
