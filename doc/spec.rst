@@ -1536,7 +1536,10 @@ and gave SIGNOFF PASS ixu_1200 with 32 checks passed and nothing pending;
 the frozen check found release 1.0's ports, pins, pin order and outline
 unchanged, the record check every figure equal to rec-1200's, and the
 project's own checks and the read-back of the views passed on the same
-layout, whose final DEF equals that of rec-1200.
+layout, whose final DEF equals that of rec-1200. Since release 2.0,
+``make signoff`` signs off release 2.0, and the configurations of releases
+1.1 and 1.0 are signed off by ``make signoff-1.1`` and ``make
+signoff-1.0``.
 
 14.6 Known weaknesses of release 2.0
 ------------------------------------
