@@ -1539,7 +1539,8 @@ project's own checks and the read-back of the views passed on the same
 layout, whose final DEF equals that of rec-1200. Since release 2.0,
 ``make signoff`` signs off release 2.0, and the configurations of releases
 1.1 and 1.0 are signed off by ``make signoff-1.1`` and ``make
-signoff-1.0``.
+signoff-1.0``; both gave SIGNOFF PASS with the release bars in one clean
+checkout of commit 3d6454b (runs rel11-main and rel10-main).
 
 14.6 Known weaknesses of release 2.0
 ------------------------------------

@@ -10,9 +10,11 @@ ixu runs
 1 Table of runs
 ===============
 
-Each run up to release-1.0b was made from a clean build of the named commit.
-The runs of release 2.0 (g2- and after) were made from builds of the named
-commits in which every stage whose inputs' content differed ran again.
+Each run up to release-1.0b, and release-2.0, rel11-main and rel10-main, was
+made from a clean build of the named commit.
+The other runs of release 2.0 (g2-measure to rec-1200) were made from builds
+of the named commits in which every stage whose inputs' content differed ran
+again.
 skew-a is a variant in the workspace, not a commit (speed-1.rst). Slack is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, hold at
 the fast corner. A dash means that the run did not reach the stage that gives
@@ -45,6 +47,8 @@ g2-skew       0e0651f  GDS (833 ps)  +18.5    0          +12.1  0         0     
 g2-pins       7ed9f6b  GDS (833 ps)  +13.5    0          +12.2  0         0      \-
 rec-1200      308c1c9  sign-off      +22.6    0          +8.3   \-        0      13,406
 release-2.0   2f1422b  sign-off      +22.6    0          +8.3   \-        0      13,406
+rel11-main    3d6454b  sign-off      +22.8    0          +8.2   \-        0      12,584
+rel10-main    3d6454b  sign-off      +23.2    0          +6.9   \-        0      12,576
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -94,5 +98,7 @@ command's, that of the GDS runs the flow's own.
   sign-off run of release 2.0's configuration in the workspace, with
   ``--record``.
 - ``release-2.0.rst``: the release run of release 2.0, ``make signoff`` with
-  the release bars from a clean checkout, its figures against 1.1, and the
-  command's notes that limit a check.
+  the release bars from a clean checkout, its figures against 1.1, the
+  command's notes that limit a check, and rel11-main and rel10-main, ``make
+  signoff-1.1`` and ``make signoff-1.0`` with the release bars in one clean
+  checkout of main (section 7).

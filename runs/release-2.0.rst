@@ -208,3 +208,94 @@ outline (4 of 4 items). The LEF built in this run equals release 1.0's
 committed LEF but for its first comment line, which names the database that
 it was built from; sign-off's rebuilt check found it, and the three Liberty
 views, equal to those committed in ``views/ixu_1200``.
+
+7 Releases 1.1 and 1.0 from main
+================================
+
+Runs rel11-main and rel10-main were ``make signoff-1.1
+SIGNOFF_FLAGS=--release`` and then ``make signoff-1.0
+SIGNOFF_FLAGS=--release`` in one clean checkout of commit 3d6454b, whose
+design, bench and flow files equal those of the release commit 2f1422b,
+into an empty build folder, with the checkout beside the locked limits.
+rel11-main built release 1.0 to GDS, applied the ECO, built the ECO's LEF
+and Liberty views, ran the sign-off command on ``signoff/ixu_eco1.toml``,
+and then the ECO's own checks, its other views and their read-back. It took
+4,248 s (70.8 minutes). The command's last line was::
+
+   SIGNOFF PASS ixu-eco1: 32 passed; not applicable: antenna, levels
+
+Lines of its report, in the order of the run::
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 44 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 91 s
+   PASS  bench        16 of 16 items passed, 99 s
+   PASS  crossings    2 of 2 items passed, 101 s
+   PASS  grid         7 of 7 items passed, 109 s
+   PASS  design       14 of 14 items passed, 169 s
+   PASS  coverage     3 of 3 items passed, 169 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  mutants      2 of 2 items passed, 253 s
+   PASS  macros       11 of 11 items passed, 265 s
+   PASS  frozen       6 of 6 items passed, 281 s
+   PASS  parasitics   3 of 3 items passed, 338 s
+   PASS  electrical   13 of 13 items passed, 339 s
+   PASS  slack        36 of 36 items passed, 344 s
+   PASS  corners      11 of 11 items passed, 348 s
+   PASS  lvs          7 of 7 items passed, 395 s
+   PASS  gatesim      24 of 24 items passed, 558 s
+   PASS  rtl          7 of 7 items passed, 586 s
+   PASS  routing      6 of 6 items passed, 650 s
+   PASS  power        4 of 4 items passed, 660 s
+   PASS  drc          3 of 3 items passed, 688 s
+   PASS  ir           2 of 2 items passed, 797 s
+   PASS  exceptions   3 of 3 items passed, 2928 s
+   PASS  clocks       16 of 16 items passed, 2928 s
+   PASS  constrained  19 of 19 items passed, 2928 s
+   PASS  sdc          21 of 21 items passed, 2929 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 130 s
+   PASS  record       34 of 34 items passed, 0 s
+
+The run's figures equal release-1.1's: setup slack +22.8 ps (0.022838 ns)
+and hold slack +8.2 ps (0.00815 ns), cell area 12,584 um2, 78,596
+synthesized cells, 138.76 mW on the workload; the record check found all 34
+main figures within its bound of ``runs/signoff.csv``. The report's input
+checksums give the ECO's final DEF as sha256 31ea49f4...0aed, and this
+checkout's release 1.0 final DEF has md5
+b478178d321be1e52c5dc8d16b620f1f, release 1.0's. The notes that limit a
+check are those of release 1.1 (``release-1.1.rst``, section 5): DRC drew
+69 of the 345 windows, the three mutant survivors 4, 12 and 97, 96 of 36,863
+compare points of the rtl check on random cycles, SRAM timing and power
+typical only.
+
+The own checks that followed passed: flow results (FLOW CHECK: PASS),
+floorplan (0 failures), gated flops 99.08%, SLVT cells 18.48%, four-state
+0 of 600 unknown samples, power ratios 2.7% and 16.2% at 900 ps, scan shift
+through 8 chains of 11,865 flops, probe bench 10 of 10, the views' pins,
+constraints and Liberty at SS, TT and FF read back with no difference, and
+the three planted view faults (a LEF pin one M4 track off, the core_clk
+period planted as 905 ps, the FF view against the SS run) were each found.
+
+rel10-main then ran the sign-off command on ``signoff/ixu.toml`` on the
+release 1.0 layout of the same checkout, and then release 1.0's own checks,
+its views and their read-back. It took 3,835 s (63.9 minutes). The
+command's last line was::
+
+   SIGNOFF PASS ixu: 31 passed; not applicable: frozen, antenna, levels
+
+Its report passed the same checks as rel11-main's but frozen, which release
+1.0's configuration does not have (lock 3 of 3, rebuilt 4 of 4, slack 36 of
+36, clocks 16 of 16, sdc 21 of 21, exceptions 3 of 3, faults 8 of 8, record
+28 of 28 among them). The run's figures equal release-1.0's: setup slack
++23.2 ps (0.023152 ns), hold slack +6.9 ps (0.0069 ns), cell area 12,576
+um2, 76,689 synthesized cells. Its notes are those of release 1.0, with 97
+of 36,863 compare points of the rtl check on random cycles. The own checks
+passed: flow results, floorplan, gated flops 99.08%, SLVT cells 18.40%,
+four-state, power ratios 2.7% and 16.2% at 900 ps, scan shift through 8
+chains of 11,865 flops, probe bench 10 of 10, the views' read-back with no
+difference, and the three planted view faults were each found.

@@ -84,14 +84,24 @@ pin order and outline unchanged by the frozen check. The own checks on the
 same layout passed (flow, floorplan, gating 97.96%, SLVT 18.21%, four-state,
 power ratios 3.9% and 17.3% at 833 ps, scan shift through 8 chains, probe bench 10 of 10), and so did the
 read-back of its views with their planted faults. CI (`.ci/run`) passed from
-a clean clone of 846e9df in 732 s (15 steps).
+a clean clone of 3d6454b with an empty HOME in 649 s (15 steps).
 
 Release 1.1 is signed off (`runs/release-1.1.rst`): `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 2c024e9 gave
 SIGNOFF PASS ixu-eco1 with the release bars (32 passed). Its configuration
 is now signed off by `make signoff-1.1`. Release 1.0 is signed off
 (`runs/release-1.0.rst`), and `make signoff-1.0` signs off its
-configuration as released. 
+configuration as released. Both targets were run with the release bars in
+one clean checkout of commit 3d6454b, whose design, bench and flow files
+equal the release commit's (`runs/release-2.0.rst`, section 7):
+
+- `make signoff-1.1 SIGNOFF_FLAGS=--release` (run `rel11-main`) gave SIGNOFF
+  PASS ixu-eco1 (32 passed), with setup +22.8 ps and hold +8.2 ps as in
+  release 1.1, and its own checks and views' read-back passed.
+- `make signoff-1.0 SIGNOFF_FLAGS=--release` (run `rel10-main`) gave SIGNOFF
+  PASS ixu (31 passed), with setup +23.2 ps and hold +6.9 ps as in release
+  1.0, and its own checks and views' read-back passed. The 1.0 final DEF
+  equals release 1.0's, byte for byte.
 
 The DRC check of sign-off draws 69 of the die's 345 windows by seed. Over
 78 seeds (seeds 0 to 55, 100 to 110 and 200 to 210) it drew 73 of the 77
@@ -107,7 +117,7 @@ window, orange where none did.
 
 | Pending item | Reason |
 |---|---|
-| ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 4 times in 78 seeds against up to 41 for windows of logic. 4 windows of the edit, (5,4), (5,6), (5,7), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). |
+| ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 4 times in 78 seeds against up to 41 for windows of logic. 4 windows of the edit, (5,4), (5,6), (5,7), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). Tried again with sign-off 1.6d on 2026-12-25: its DRC check still draws its windows itself and takes no window to check. |
 
 Open items and misses:
 
@@ -153,7 +163,7 @@ verdict is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model checks and the lock, design and bench checks of releases 1.0 and 1.1, then release 2.0 in full: its function checks (lock, design, bench, coverage, mutants), the probe bench, the flow to GDS, the flow results against `signoff/pending`, the floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks. The flows of 1.0 and 1.1, the ECO stage and their equivalence run in `make signoff-1.0` and `make signoff-1.1`. CI passed from a clean clone of 846e9df in 732 s (15 steps). |
+| `make ci` | the test command: reference model checks and the lock, design and bench checks of releases 1.0 and 1.1, then release 2.0 in full: its function checks (lock, design, bench, coverage, mutants), the probe bench, the flow to GDS, the flow results against `signoff/pending`, the floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks. The flows of 1.0 and 1.1, the ECO stage and their equivalence run in `make signoff-1.0` and `make signoff-1.1`. CI passed from a clean clone of 3d6454b with an empty HOME in 649 s (15 steps). |
 | `make signoff` | release 2.0: release 1.0's flow (for the frozen ports and pins), 2.0's flow, the whole sign-off run of `signoff/ixu_1200.toml`, then 2.0's flow and floorplan checks, own checks, probe bench, views and their read-back |
 | `make signoff-1.1` | release 1.1: the 1.0 flow, the ECO (`make eco`), the whole sign-off run of `signoff/ixu_eco1.toml`, the ECO's own checks, its hand-off views and their read-back |
 | `make signoff-1.0` | release 1.0: the flow, the whole sign-off run of `signoff/ixu.toml`, the own checks, the views and their read-back |
