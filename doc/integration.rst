@@ -471,3 +471,149 @@ TIELOx1             1      70           the cluster's tie-low net
 place, as the flow reported it after the detailed placement of the stitch
 stage (``make g2-spares-commit``). The clusters' rows run from south to
 north and, in each row, from west to east.
+
+10.5 Clock-tree and idle power against release 1.1
+--------------------------------------------------
+
+Release 2.0's clock tree draws 9.77 mW on the workload's full-load window at
+TT, against 7.31 mW in release 1.1 (sign-off's clock figure, runs
+release-2.0 and rec-eco1), and its standard cells draw 2.71 mW in the idle
+window, against 1.62 mW (the project's power check, sections 8.6 and 10.3).
+The clock figure is the power of the cells whose every output lies on a
+clock net: the tree's buffers, the clock gates and the useful-skew buffers.
+The flops' clock pins are counted with the sequential cells and the hold
+cells with the combinational ones, so neither is part of it. Sign-off's
+power check alone (``signoff run --only power``) gave the two clock figures
+again on the same layouts (7.314 and 9.773 mW).
+
+Both rises were split by cell group in run power-split (``make
+power-split``, from ``scripts/power_split.mk``, in the workspace at commit
+9f894f2 with the split's scripts added), on release 1.1's routed ECO layout
+and on release 2.0's routed layout, which is unchanged. The run uses the
+power check's own method: its gate-level runs of the workload give the pin
+activity of each window, and the timer computes the power at TT with the
+layout's parasitics and functional constraints. The split's cell power
+equals the check's in both windows (1.617 and 2.714 mW at idle). Its clock
+group at full load reads 3% above sign-off's in both releases (7.53 and
+10.07 mW). Sign-off extracts its own parasitics and counts activity over a
+window that starts 3 to 4 ns before the check's, and the split does not
+reproduce its figure, so the shares below rest on the split's own figures.
+The target prints the tables of this section and writes them to
+``build/power_split/power_split_table.txt``.
+
+To compare at one period, release 1.1's internal and switching power is
+scaled by 900/833, because every clock net toggles twice a cycle and the
+windows are counted in cycles. Leakage is not scaled. The scaled column and
+the period row are derived, and every other figure was measured.
+
+The table gives the clock group at full load (mW).
+
+==========================================  =======  =======  =======  =======  ========
+Group                                       1.1      1.1 at   2.0      Change   Share of
+                                            900 ps   833 ps                     the rise
+==========================================  =======  =======  =======  =======  ========
+Shorter period                                                         +0.61    23.8%
+Gated tree buffers                          5.62     6.07     7.38     +1.30    51.2%
+Ungated tree buffers, less the spare flops  1.14     1.23     1.70     +0.47    18.6%
+Clock cells of the spare flops              none     none     0.30     +0.30    11.7%
+Useful-skew buffers                         none     none     0.04     +0.04    1.7%
+Clock gates                                 0.77     0.83     0.65     -0.18    -7.0%
+Hold cells (not clock cells)                0        0        0        0        0%
+Clock group                                 7.53     8.13     10.07    +2.54    100%
+==========================================  =======  =======  =======  =======  ========
+
+The clock cells of the spare flops are the 55 ungated buffers below which
+only spare flops lie, counted whole, and the switching power of the spare
+flops' own pin load on the 23 leaves that they share with other registers.
+The tree holds no inverters.
+
+The flops' own clock pins lie outside the clock figure, among the
+sequential cells. The table gives their power at full load (mW).
+
+==========================================  =======  =======  =======  =======  ========
+Clock pins                                  1.1      1.1 at   2.0      Change   Share of
+                                            900 ps   833 ps                     the rise
+==========================================  =======  =======  =======  =======  ========
+Shorter period                                                         +0.91    60.2%
+Gated flops (11,756 and 11,942)             11.21    12.11    12.50    +0.39    25.7%
+Ungated flops (109)                         0.14     0.15     0.15     +0.00    0.1%
+Spare flops (140)                           none     none     0.21     +0.21    14.0%
+All flops                                   11.35    12.26    12.86    +1.52    100%
+==========================================  =======  =======  =======  =======  ========
+
+The next table gives the standard cells in the idle window (mW). Every clock
+gate is closed there, so the ungated tree and the registers on it draw most
+of the power.
+
+==========================================  =======  =======  =======  =======  ========
+Group                                       1.1      1.1 at   2.0      Change   Share of
+                                            900 ps   833 ps                     the rise
+==========================================  =======  =======  =======  =======  ========
+Shorter period                                                         +0.108   9.8%
+Ungated tree buffers, less the spare flops  1.138    1.229    1.701    +0.472   43.0%
+Clock cells of the spare flops              none     none     0.298    +0.298   27.1%
+Spare flops (clock pins)                    none     none     0.212    +0.212   19.3%
+Ungated flops (clock pins)                  0.144    0.155    0.157    +0.002   0.2%
+Clock gates                                 0.062    0.067    0.063    -0.004   -0.3%
+Hold cells                                  <0.001   <0.001   <0.001   +0.000   0.0%
+Other cells, mostly leakage                 0.273    0.273    0.283    +0.009   0.9%
+Standard cells                              1.617    1.725    2.714    +1.097   100%
+==========================================  =======  =======  =======  =======  ========
+
+The last table gives the clock network of each layout, from the same run
+except for the latency, which is sign-off's at SS (release-2.0, section 3).
+Depth counts the clock cells from the port to a register, clock gates
+included.
+
+==============================================  ==================  ==================
+Figure                                          1.1                 2.0
+==============================================  ==================  ==================
+Clock latency at SS (sign-off)                  352 ps              416 ps
+Gated tree buffers                              719                 1,032
+Their clock input capacitance                   857 fF              1,233 fF
+Ungated tree buffers                            115                 294
+Their clock input capacitance                   124 fF              273 fF
+Of them, serving spare flops alone              none                55 (44 fF)
+Clock gates                                     74                  74
+Useful-skew buffers (BUFx12)                    none                3
+Depth to a gated flop, mean (range)             7.0 (7 to 12)       9.2 (8 to 14)
+Depth to an ungated flop, mean (range)          7.6 (6 to 11)       9.6 (8 to 13)
+Registers, gated / ungated / spare              11,756 / 109 / 0    11,942 / 109 / 140
+Register clock pin capacitance                  5,678 fF            5,865 fF
+Clock net wire capacitance                      3,731 fF            3,870 fF
+Hold cells                                      1,840               2,309
+==============================================  ==================  ==================
+
+Half of the clock-tree rise is the gated tree. It has 44% more buffers and
+44% more input capacitance than release 1.1's, and reaches a gated flop
+through 2.2 more clock cells on average, which goes with the 64 ps of added
+latency. Its load grew much less: the register clock pins by 3% (186 more
+gated flops) and the clock wire by 4%. The useful-skew buffers add
+0.04 mW at full load and nothing at idle, because they sit behind the lanes'
+stage-4 clock gates.
+
+The ungated tree feeds the clock gates, the SRAMs, the 109 ungated flops and
+the 140 spare flops, and toggles in every window, so it makes most of the
+idle rise. The spare flops cost 0.51 mW at idle (0.30 mW in the cells that
+clock them and 0.21 mW in their own clock pins), 46% of the idle rise, and
+0.30 mW of the clock figure. This is a lower bound. The buffers above them
+that also serve other sinks are counted in the ungated tree's row, which
+grew from 115 to 239 cells besides the spare flops' 55. How much of that
+growth the spare clusters' spread over the die calls for was not measured,
+since it would need a layout without them.
+
+The hold cells are data-path cells and add nothing to the clock figure. At
+idle they draw 0.1 uW in release 1.1 and 0.3 uW in release 2.0, mostly
+leakage. At full load they draw 0.29 mW, against 0.19 mW in release 1.1
+(0.20 mW at 833 ps), among the combinational cells.
+
+The split has these limits:
+
+- A flop's clock-pin power is its internal power with the toggles of its
+  data, scan and output pins removed and their duty kept, because the timer
+  gives no power by pin.
+- The register clock pins on the ungated clock (109 in 1.1, 249 in 2.0) take
+  the clock's rate of two edges a cycle from the timer, not the simulated
+  count, which for a free-running clock is one edge in 600 lower.
+- As in the power check, the activity comes from a run without cell delays,
+  so glitch power is left out.
