@@ -402,6 +402,7 @@ run on the patched RTL.
        marker that 1.0 lacks; a planted M5 square fails it. The item stays
        pending with a 'tool:' reason.
      - DRC runs of seeds 0 to 55, 100 to 110 and 200 to 210 and drc-windows (runs, eco-1, section 6).
+
 Release 2.0: the 1.20 GHz speed grade
 =====================================
 
@@ -502,3 +503,100 @@ table. No requirement was eased.
      - low
      - The copies are written under a lock.
      - Two grade builds side by side (speed-1 runs).
+
+Release 2.1: the direct-set mode
+================================
+
+Release 2.1 adds CACHE bit 0, which selects the cache set of release 1.0 in
+place of the hash, as a metal-only ECO on the routed layout of release 2.0
+with its spare cells (Baroghila-IXU Block Specification, section 15). Its
+plan was reviewed once before design work, in one pass over the
+requirements, the plan and release 2.0's documents, RTL, testbench,
+spare-cell list and sign-off configurations, which worked the change through
+cycle by cycle and against the places of the spare cells. DS-1 to DS-4 come
+from that review and were taken into the plan. The first draft of the plan
+put the mode in CTRL bit 5. No requirement was eased.
+
+The review found sound the aliasing case and the need to invalidate on every
+change of the bit, the cfg reset included, the stale marking of outstanding
+and held fills, the repeated read of a stall across a change, the reason that no
+core_clk flop can take the AXI4-Lite write data, the LEF staying equal to
+release 2.0's, and the time of CI.
+
+The table gives each case with its fix. The last column names the run that
+is to show the fix. Testbench runs are named as in the Block Specification,
+section 13.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DS-1
+     - The axi run writes 0xFFFFFFE0 | v to CTRL and expects v back. With
+       the mode in CTRL bit 5, the first write (v = 0) reads back 0x00000020
+       and sets the direct set with an invalidate that the testbench's model
+       does not expect, so the axi run fails on release 2.1 and the locked
+       testbench no longer runs unchanged. Any software that writes ones to
+       the unused CTRL bits would change the set as well.
+     - high
+     - The mode is bit 0 of a new register, CACHE at offset 0x08, which
+       reads 0 in release 2.0. The locked testbench reads 0x08 as 0 after
+       reset and never writes it (its writes to unused offsets fall at
+       0x04 + 12k).
+     - The locked testbench with release 1.1's patch, all twelve runs, on
+       release 2.1's RTL and on the ECO netlist (make e2-locked-bench).
+   * - DS-2
+     - With the change's invalidate high in cycle N, a mode that switches one
+       edge early (at the start of N) or late (N+2) shows the same port
+       values as the plan's edge, because the invalidate masks every lookup
+       and fill write in those cycles. Faults planted that way fail no run,
+       and the faults check fails. The hazards lie at the edge that starts
+       N-1, where an entry that moves in N-1 reads the new set with the old
+       valid bits and 0x000104 hits the matrix of 0x000105, and at the edge
+       that starts N+4, where a miss checked in N is written at the old set
+       in N+3 with a fill latency of one cycle.
+     - high
+     - The rule is a window. Every use of the set switches at an edge from
+       the start of cycle N to the start of N+3 (Block Specification,
+       section 15.2). The faults switch a use at the edge just outside each
+       end, and testbench cases reach both: an entry that moves in the
+       first core_clk cycle after the write reaches the core, and a miss
+       checked in the invalidate's cycle with a fill latency of one cycle.
+     - The two window faults, each failing a testbench run.
+   * - DS-3
+     - The mode's own paths had no budget. From the register unit (about x
+       19 to 47 um, y 130 to 147 um) the selects lie 70 to 150 um away. At
+       release 1.1's measured 145 ps for 95 um from an x1 driver at SS, the
+       mode reaches them 100 to 200 ps after its clock-to-output, 40 to
+       150 ps later than the hash, into paths whose worst end had +44.9 ps
+       in release 2.0, where no cell may be resized.
+     - high
+     - The mode is registered near the register unit and copied by a spare
+       flop beside each group of selects, which the window allows, so every
+       long wire lies on a path between flops. The ECO's record lists these
+       paths among the touched paths.
+     - The ECO's timing at SS, with the mode's paths listed before and
+       after the edit (run record eco-2).
+   * - DS-4
+     - Below y = 47 um there are spare clusters only at x of about 5, 40 and
+       198 um. The eight nearest AO22 cells to the fill receive register
+       (about x 72, y 23 um) lie 33 to 72 um away, a detour of 66 to 144 um
+       on each fill address and fill valid bit, which had +81.0 and
+       +90.8 ps at 900 ps in release 1.1.
+     - medium
+     - At every fill write the instance ID in the fill receive register
+       equals the one in the hit-stage ID register, so release 2.1's RTL
+       takes the fill write's address and valid bit from the hit stage's
+       set, as the repeated read of a stall does, and no fill selects are
+       needed. The Block Specification, section 15.4, gives the argument.
+     - The testbench's assertion of the equality at every fill write, and
+       release 1.1's two faults of the fill's uses of the set planted at
+       the new source.
+
+Cases that the work on release 2.1 finds are added below as rows of their
+own, with their fix and the run that shows it, as they are found.

@@ -19,11 +19,13 @@ drives come straight from flip-flops, and so do all other outputs
 ``axi_rresp`` included). No ready of the block depends on a valid input
 through logic in the same cycle.
 
-This specification describes releases 1.1 and 2.0. The releases are given
-in the table. Release 2.0 has release 1.1's ports, pins, payloads, registers
-and cycle behaviour. Its core_clk period is 833 ps (1.20 GHz) and its
-cfg_clk period 1.666 ns, and the port budgets below stay the same in
-picoseconds.
+This specification describes releases 1.1, 2.0 and 2.1. The releases are
+given in the table. Release 2.0 has release 1.1's ports, pins, payloads,
+registers and cycle behaviour. Its core_clk period is 833 ps (1.20 GHz) and
+its cfg_clk period 1.666 ns, and the port budgets below stay the same in
+picoseconds. Release 2.1 keeps release 2.0's ports, pins, clocks and
+budgets, and adds the register CACHE (section 9). With CACHE bit 0 at 0 it
+behaves as release 2.0 in every cycle.
 
 =======  ====================================================================
 Release  Change
@@ -34,6 +36,9 @@ Release  Change
          a set
 2.0      the 1.20 GHz speed grade: core_clk at 833 ps, cfg_clk at 1.666 ns,
          the same ports, budgets in picoseconds and behaviour
+2.1      direct-set mode: CACHE bit 0 at offset 0x08 selects the set ID[7:0]
+         of release 1.0 in place of the hash, and each change of the bit
+         invalidates the cache (sections 6 and 9)
 =======  ====================================================================
 
 2 Ports
@@ -233,6 +238,14 @@ MISSES, FILLS and DROPS counts of a given ray stream. Results, latency
 figures, throughput, the invalidate and the outcomes in the table are the
 same in both releases.
 
+Release 2.1 lets software choose the set with CACHE bit 0 (section 9). With
+the bit at 1 the set is ID[7:0], as in release 1.0, and with the bit at 0 it
+is the hash above. The tag is ID[23:8] in both modes. Set and tag written
+under one mode do not identify the instance under the other. Under the hash
+0x000105 is held in set 0x04 with tag 0x0001, and under the direct set
+0x000104 reads the same set and tag. Each change of the bit therefore
+invalidates the cache, and the outcomes in the table hold in either mode.
+
 The table gives the outcome wherever requests meet on one of these
 resources. An entry is transferred in cycle a and an exit in cycle b.
 
@@ -278,6 +291,12 @@ resources. An entry is transferred in cycle a and an exit in cycle b.
      - The response is stale and is not written. The valid bit stays clear.
    * - Invalidate with no request outstanding
      - All valid bits are cleared, and later lookups miss.
+   * - CACHE bit 0 changed by a write or by a cfg reset (release 2.1)
+     - The change acts as a CTRL invalidate written at the same cfg_clk
+       edge, and every outcome of an invalidate in this table applies.
+       Lookups and fill writes after it use the new set.
+   * - Write to CACHE that leaves bit 0 as it is (release 2.1)
+     - Nothing changes. The valid bits are kept and hits go on.
    * - Invalidate in the hit-check cycle of an entry
      - The entry uses the old matrix. An entry whose hit check comes later
        misses, a hit entry held in the hit stage by a result-link stall
@@ -371,6 +390,7 @@ are full-word writes.
 Offset  Name      Access  Reset       Content
 ======  ========  ======  ==========  =============================================
 0x00    CTRL      RW      0x0000000F  control bits below
+0x08    CACHE     RW      0           direct set in bit 0, from release 2.1 on
 0x10    ENTRIES   RC      0           entries transferred
 0x14    EXITS     RC      0           exits transferred
 0x18    HITS      RC      0           entries whose first lookup hit
@@ -418,6 +438,26 @@ edge. The window of a CTRL or counter write is therefore the core_clk cycle
 before that edge and the two after it, and the order of the write and a core
 event in the window is free.
 
+The CACHE bits are given in the table.
+
+====  ===============  =====  ========================================================
+Bit   Name             Reset  Function
+====  ===============  =====  ========================================================
+0     direct set       0      1 takes the cache set from ID[7:0], 0 from
+                              ID[7:0] ^ ID[15:8] ^ ID[23:16] (section 6). Each
+                              change invalidates the cache.
+31:1  reserved         0      reads 0, writes ignored
+====  ===============  =====  ========================================================
+
+CACHE takes a written value at the cfg_clk edge that ends the write's
+transfer cycle, as CTRL does. A change of bit 0 acts in the core as a CTRL
+invalidate written at that edge. It reaches the core in the second core_clk
+cycle after the edge, a hit check in that cycle still uses the old matrix,
+and the valid bits are clear from the next cycle on. Lookups and fill writes
+after that cycle use the new set. The window of a CACHE write is that of a
+CTRL write, and the order of the change and a core event in the window is
+free. A write that leaves bit 0 as it is has no effect in the core.
+
 The slave takes one read and one write at a time. ``axi_awready`` and
 ``axi_wready`` are always equal, and a write is taken only in a cycle in
 which ``axi_awvalid`` and ``axi_wvalid`` are both high, so the master must
@@ -460,11 +500,12 @@ Reset           Outcome
 core alone      Results and requests in flight are lost. Cache valid bits, store
                 written bits, the outstanding fill and the counters are cleared,
                 so each exit after the reset gives an empty restore until its
-                ray is saved again. CTRL keeps its value, and AXI accesses
-                continue.
+                ray is saved again. CTRL and CACHE keep their values, and AXI
+                accesses continue.
 cfg alone       AXI state is cleared, and a write or read in flight gets no
-                response. CTRL returns to 0x0000000F. The core keeps working,
-                and the counters keep counting.
+                response. CTRL returns to 0x0000000F and CACHE to 0. If CACHE
+                bit 0 was 1, the cache is invalidated as by a CTRL invalidate.
+                The core keeps working, and the counters keep counting.
 both            All of the above. The block starts as after power-up.
 ==============  ==================================================================
 

@@ -22,11 +22,13 @@ only be smaller still. The ports, payload fields, registers and the outcome
 of colliding requests are specified in the Baroghila-IXU Interface
 Specification. This document gives the design behind them.
 
-This document describes releases 1.1 and 2.0. Release 1.1 was made as an
-ECO on the routed layout of release 1.0. Release 2.0 (revision 2.0 of this
+This document describes releases 1.1, 2.0 and 2.1. Release 1.1 was made as
+an ECO on the routed layout of release 1.0. Release 2.0 (revision 2.0 of this
 document, section 14) is release 1.1's function at 833 ps (1.20 GHz), as a
-new implementation in release 1.0's slot and pins. The releases are given in
-the table.
+new implementation in release 1.0's slot and pins. Release 2.1 (revision 2.1,
+section 15) adds a register bit that selects the cache set of release 1.0,
+made as a metal-only ECO on the routed layout of release 2.0. The releases
+are given in the table.
 
 =======  ====================================================================
 Release  Change
@@ -38,6 +40,9 @@ Release  Change
 2.0      the 1.20 GHz speed grade: release 1.1's function, cycle for cycle,
          at 833 ps, with stage-3 registers of the lanes replicated by bit
          group and 910 spare cells (section 14)
+2.1      direct-set mode: CACHE bit 0 selects the set ID[7:0] of release
+         1.0 in place of the hash, with an invalidate on every change, made
+         with the spare cells of release 2.0 in metal only (section 15)
 =======  ====================================================================
 
 2 Units
@@ -590,6 +595,7 @@ Offset  Name      Reset       Content
 ======  ========  ==========  =========================================================
 0x00    CTRL      0x0000000F  [0] entry enable, [1] exit enable, [2] cache enable,
                               [3] count enable, [4] invalidate (write 1, reads 0)
+0x08    CACHE     0           [0] direct set (release 2.1, section 15.1)
 0x10    ENTRIES   0           entries transferred
 0x14    EXITS     0           exits transferred
 0x18    HITS      0           entries whose first lookup hit
@@ -600,7 +606,8 @@ Offset  Name      Reset       Content
 0x2C    DROPS     0           fill responses dropped
 ======  ========  ==========  =========================================================
 
-The enables reset to 1, and the block works without software. The counters
+Offset 0x08 reads 0 and ignores writes up to release 2.0. The enables reset
+to 1, and the block works without software. The counters
 are 32 bits wide, count on core_clk while count enable is 1, and wrap. A write
 of any value clears the counter written. The counters are read across the
 synchronous clock boundary of section 7 with no synchronizer.
@@ -1370,12 +1377,12 @@ configuration ``signoff/ixu_1200.toml``. Sections 1 to 13 hold for release
 14.1 Clocks and budgets
 -----------------------
 
-==========  =======  =========  ============================================
-Clock       Period   Frequency  Registers
-==========  =======  =========  ============================================
-core_clk    833 ps   1.20 GHz   everything but the AXI4-Lite slave and CTRL
-cfg_clk     1.666 ns 600 MHz    AXI4-Lite slave, CTRL
-==========  =======  =========  ============================================
+==========  ========  =========  ============================================
+Clock       Period    Frequency  Registers
+==========  ========  =========  ============================================
+core_clk    833 ps    1.20 GHz   everything but the AXI4-Lite slave and CTRL
+cfg_clk     1.666 ns  600 MHz    AXI4-Lite slave, CTRL
+==========  ========  =========  ============================================
 
 cfg_clk stays core_clk divided by two, with one origin. Uncertainty (25 ps
 setup, 8 ps hold, 20 ps more between the clocks), 5% OCV and the corners (SS
@@ -1554,3 +1561,227 @@ checkout of commit 3d6454b (runs rel11-main and rel10-main).
 * The stage-1 paths of the lanes through the 4:2 tree, with full adders of
   up to 130 ps, miss at the placement with ideal clocks and are closed by
   the repair after the tree. They were not changed.
+
+15 Release 2.1: the direct-set mode
+===================================
+
+Revision 2.1 of this specification. Release 2.1 lets software choose between
+the cache set of release 1.0 and the hashed set of release 1.1 through a new
+register, CACHE. Instances whose hashes collide, such as 0x000105 and
+0x000206 (set 0x04), conflict under the hash where release 1.0 kept them
+apart, and the direct set brings release 1.0's placement back. Its sources
+are release 2.0's RTL with the patch ``eco2/rtl.patch``. The ports, CTRL,
+the counters, the latencies, the throughput and the order rules do not
+change, and with CACHE bit 0 at 0 the ports show release 2.0's values in
+every cycle. Sections 1 to 14 hold for release 2.1 but where this section
+says otherwise.
+
+Release 2.1 is made as an ECO on the routed layout of release 2.0 and
+changes metal and vias only. It uses only the spare cells of section 14.4.
+No cell is added, removed, moved or resized, and no cell changes its
+threshold voltage, because a swap of flavour changes the implant masks. The
+inputs of the spare gates that are used leave their tie-low nets, and their
+open outputs are connected. No timing exception is added, and the clocks,
+budgets and corners of section 14.1 stay as they are.
+
+15.1 CACHE register
+-------------------
+
+CACHE is at offset 0x08, which reads 0 in release 2.0. Its bits are given in
+the table.
+
+=====  ==========  ======  =====  ===================================================
+Bit    Name        Access  Reset  Function
+=====  ==========  ======  =====  ===================================================
+0      direct set  RW      0      1 selects the set ID[7:0] of release 1.0, 0 the
+                                  hashed set of section 3.3
+31:1   reserved    RO      0      read 0, ignored on write
+=====  ==========  ======  =====  ===================================================
+
+The set under each mode is::
+
+    set = ID[7:0]                          direct set, bit 0 = 1
+    set = ID[7:0] ^ ID[15:8] ^ ID[23:16]   hashed set, bit 0 = 0
+
+The tag stays ID[23:8] in both modes, so set and tag identify the instance
+within one mode. They do not across a change. Under the hash, 0x000105 is
+held in set 0x04 with tag 0x0001. Under the direct set, 0x000104 reads set
+0x04, finds tag 0x0001 and would hit the matrix of 0x000105. A change of the
+mode therefore invalidates the cache (section 15.2).
+
+The bit is a register of its own and not a CTRL bit. Software written for
+release 2.0's map may write ones to CTRL bits 31:5, and the locked testbench
+does so in its CTRL read-back, which would change the set (Baroghila-IXU
+Design Review, DS-1). The locked testbench reads offset 0x08 after reset and
+never writes it.
+
+The bit is held in a cfg_clk flip-flop of the register unit
+(``cache_direct``), which takes ``axi_wdata[0]`` at the cfg_clk edge that
+ends an accepted write to 0x08. Bits 31:1 of the write data are not used.
+The cfg reset clears the bit together with the rest of the cfg logic
+(section 8), and the core reset keeps it, as it keeps CTRL. A read of 0x08
+returns the bit in bit 0 and zeros above it.
+
+In the ECO the flip-flop is a spare flop in the register unit's region. Its
+clock pin is moved by metal onto a cfg_clk leaf net beside it, and its scan
+input and output move from its core_clk chain into chain 7, which holds the
+cfg_clk flops alone (section 9). A core_clk flop cannot take the write data,
+because ``axi_wdata`` arrives 900 ps after a cfg_clk edge and a core_clk
+flop would be timed to the core_clk edge 833 ps after that edge.
+
+15.2 Change of the mode
+-----------------------
+
+Every change of the bit invalidates the cache as CTRL bit 4 does (section
+3.3). The valid bits are cleared, and an outstanding fill and one held in
+the fill receive register are made stale, so their responses are dropped and
+counted in DROPS. A change by a write and a change by the cfg reset, with
+the bit at 1, act alike. A write that leaves the bit as it is does not
+invalidate, and hits go on.
+
+The bit reaches the uses of the set through the registers in the table. All
+of them but ``cache_direct`` are on core_clk, and those without a reset
+follow ``cache_direct``, so a core reset keeps the mode.
+
+================  ========  =====  =================================================
+Register          Clock     Reset  Loaded at every edge with
+================  ========  =====  =================================================
+``cache_direct``  cfg_clk   cfg    ``axi_wdata[0]`` on an accepted write to 0x08,
+                                   else itself
+``direct_mode``   core_clk  none   ``cache_direct``
+``invalidate``    core_clk  core   the CTRL bit-4 pulse, or ``cache_direct`` XOR
+                                   ``direct_mode``
+``set_hash``      core_clk  none   NOT ``direct_mode``
+================  ========  =====  =================================================
+
+Let the bit change at cfg_clk edge E, which is also a core_clk edge. In the
+core_clk cycle that starts at E, ``cache_direct`` and ``direct_mode`` differ,
+so the invalidate is high in the next cycle, called N here. A CTRL
+invalidate written at edge E reaches the core in the same cycle N
+(Baroghila-IXU Interface Specification, section 9). ``direct_mode`` takes the
+new value at the edge that starts N and ``set_hash`` at the edge that starts
+N+1, so every use of the set switches at that edge.
+
+The two causes share one invalidate register, and a change together with a
+CTRL invalidate would give one invalidate. Through the ports the two never
+fall in one cycle. The slave takes a write at most every second cfg_clk
+cycle, and a cfg reset writes no invalidate, so a CTRL invalidate and a
+change are at least one cfg_clk cycle apart and give two invalidates.
+
+The invalidate register is held at 0 during a core reset, and a change of
+the bit then gives no invalidate. The core reset clears the valid bits and
+the outstanding fill itself. ``set_hash`` has switched by edge c+2 of the
+reset sequence of section 8, and the first entry taken after the reset moves
+into the hit stage in cycle c+3.
+
+The uses need not switch at edge N+1. A use may switch at any edge from the
+one that starts cycle N to the one that starts cycle N+3, and the ports show
+the same values. The table derives the bounds from the pipeline of section
+3.3, cycle by cycle around the invalidate.
+
+========  ========================================================================
+Cycle     Pipeline
+========  ========================================================================
+N-1       An entry that moves into the hit stage reads the macros and samples
+          its valid bit. Its hit check falls in cycle N, which still uses the
+          old matrix, so it must read the old set. At the new set it would
+          sample the old valid bits, and 0x000104 would hit the matrix of
+          0x000105.
+N         The invalidate is high. An entry that moves samples its valid bit
+          together with the invalidate and misses. A fill write in this cycle
+          is dropped. The valid bits are clear from the end of the cycle.
+N+1, N+2  Every lookup misses, because the valid bits are clear. No fill is
+          written, because a response used in these cycles answers a request
+          transferred in cycle N or earlier, which the invalidate made stale.
+N+3       The first fill that can be written. A miss checked in cycle N sends
+          its request in cycle N+1, a fill source that answers in the next
+          cycle returns the response in cycle N+2, and the fill is written in
+          cycle N+3. It must be written at the new set.
+========  ========================================================================
+
+A switch at the edge that starts N-1 therefore lets a lookup hit another
+instance's matrix, and one at the edge that starts N+4 writes a fill at the
+old set. The lower bound is set by the lookups and the upper one by the fill
+write. Between the bounds every lookup misses and no fill is written, so the
+uses need not switch together and the mode can be carried to them through
+registers. Two faults switch a use at the edge just outside each bound,
+and each must fail a testbench run (Baroghila-IXU Design Review, DS-2).
+
+A write taken in the first cycle of a cfg reset can set the bit and the
+reset clear it one cfg_clk cycle later. The two invalidates then fall two
+core_clk cycles apart, and their windows overlap. Every lookup from the
+first invalidate's cycle to the second cycle after the second invalidate
+misses, and the first fill can be written in the third cycle after it, so a
+use that switches within the window of each change gives the same port
+values.
+
+A checked entry that a result-link stall holds in the hit stage across a
+change reads the macros again at the hit stage's set, in either mode. The
+invalidate clears its sampled valid bit, so it misses after the stall, as it
+does for a CTRL invalidate.
+
+The selects lie 70 to 150 um from the register unit (Baroghila-IXU Design
+Review, DS-3). The ECO switches at the same edge as the RTL.
+``direct_mode`` is a spare flop near the register unit, and ``set_hash`` is
+a spare flop beside each group of selects, each loaded from ``direct_mode``
+in every cycle, so every long wire of the mode lies on a path between
+flops. Like the replicas of
+section 14.2, the copies are equal in every cycle after the first edge.
+
+15.3 Uses of the set
+--------------------
+
+Every use of the set of section 3.3 takes the mode from ``set_hash``::
+
+    set = ID[7:0] ^ (set_hash ? ID[15:8] ^ ID[23:16] : 0)
+
+The fill write takes its set from the hit stage (section 15.4), so two
+sources of the instance ID remain. The table gives the uses in release 2.1.
+
+==============================================  =================================
+Use of the set                                  Instance ID taken from
+==============================================  =================================
+Macro address of a lookup (entry move)          entry's ID field, as the hit
+                                                stage loads it
+Valid bit sampled with the lookup               entry's ID field
+Macro address of the repeated read in a stall   hit-stage ID register
+Macro address of a fill write                   hit-stage ID register
+Valid bit set by a fill                         hit-stage ID register
+==============================================  =================================
+
+In the ECO each of the 16 set bits of the two sources keeps its XOR, and the
+inputs of that XOR from ID[15:8] and ID[23:16] are gated with the local copy
+of the mode, with two spare gates per set bit. The set paths end at the SRAM
+address pins and at the 256:1 select of the valid bits, and their slack in
+release 2.0 decides which spare gates lie near enough.
+
+15.4 Set of a fill write
+------------------------
+
+At every fill write the instance ID in the fill receive register equals the
+one in the hit-stage ID register. Release 2.1 therefore takes the macro
+address of a fill write and the valid bit that a fill sets from the hit
+stage's set, as the repeated read of a stall does. The equality follows from
+the rules below.
+
+#. A response is used only when its instance ID equals that of the
+   outstanding request, ``fil_req_inst`` (section 3.3).
+#. ``fil_req_inst`` is loaded from the hit-stage ID register at the entry's
+   miss. A new request after a stale response keeps it.
+#. The hit-stage ID register loads only when an entry moves into the hit
+   stage. No entry moves in while the hit stage waits for a fill, so the
+   register holds the missing entry's ID up to its replay, which falls in
+   the cycle of the fill write.
+#. A core reset clears the outstanding request, so no request from before
+   the reset is answered after it.
+
+With equal IDs and one mode, both registers give the same set, so the ports
+see release 2.0's fill writes. The testbench checks the equality with an
+assertion at every fill write. Release 1.1's two faults of the fill's uses
+of the set are planted at the new source, and each must fail a testbench run
+(Baroghila-IXU Design Review, DS-4).
+
+In the ECO the loads of the fill write's macro address and of the valid
+bit's fill select move by metal onto the hit stage's set, whose selects the
+stall read already needs. The set logic of the fill receive register is left
+in place without loads, and no selects are needed there.
