@@ -360,3 +360,6 @@ set fill_flops $eco_fill_flops
 report_paths $eco/reports/paths_after.rpt
 report_final_timing $eco/reports/final_timing.rpt {slow fast}
 report_clock_skew -digits 1 >> $eco/reports/final_timing.rpt
+
+# Slew and load of the edit's nets, which sign-off limits
+report_check_types -max_slew -max_capacitance -violators > $eco/reports/electrical.rpt

@@ -367,7 +367,7 @@ class Plan:
             inverter = next(members[k] for k in ("inv0", "inv1") if members[k] in self.spares.free)
             self.spares.take(inverter, "set_hash copy, true output")
             hashed = self.edit.gate(inverter, f"set_hash_{cluster}", {"A": direct})
-            self.copies[cluster] = {"direct": direct, "hash": hashed}
+            self.copies[cluster] = {"direct": direct, "hash": hashed, "flop": flop}
         return self.copies[cluster][polarity]
 
     # Gates of the set selects are asked for first and placed together, so
@@ -511,6 +511,7 @@ class Plan:
         self.fill_sinks()
         self.build_register()
         self.build_sets()
+        self.build_mode_tree()
         self.build_fill()
 
     # --------------------------------------------------------------------------
@@ -709,6 +710,30 @@ class Plan:
         self.gating(f"entry_set_{bit}_middle", middle_n, n.place[mix_cell], 1, middle, rewire)
         self.gating(f"entry_set_{bit}_upper", pins[byte_pin], point, byte_inverted,
                     self.complement(pins[byte_pin]), apply)
+
+    # --------------------------------------------------------------------------
+    # Mode copies
+    # --------------------------------------------------------------------------
+
+    def build_mode_tree(self):
+        """The core's copy of the mode reaches the copies beside the selects
+        through the spare buffers of their clusters, as a tree of fanout two
+        or less from the nearest placed node, since one x1 output across the
+        south-west corner had 0.6 ns of slew at SS."""
+        n = self.netlist
+        root = n.place[self.seen_flop]
+        placed = [(root, self.seen_n, [])]
+        for cluster in sorted(self.copies, key=lambda k: distance(n.place[self.copies[k]["flop"]], root)):
+            flop = self.copies[cluster]["flop"]
+            buffer = self.spares.clusters[cluster]["buf"]
+            self.spares.take(buffer, "set_hash copy, feed")
+            parent = min((node for node in placed if len(node[2]) < 2),
+                         key=lambda node: distance(node[0], n.place[buffer]))
+            feed = self.edit.gate(buffer, f"set_hash_feed_{cluster}", {"A": parent[1]})
+            self.edit.connect(flop, "D", feed)
+            parent[2].append(cluster)
+            placed.append((n.place[buffer], feed, []))
+        self.mode_tree = [(node[1], node[2]) for node in placed]
 
     # --------------------------------------------------------------------------
     # Fill write at the hit stage's set
