@@ -771,3 +771,20 @@ include tb/e2.mk
 e2-search: g2-final
 	python3 flow/lib/eco2_search.py build/ixu_1200/final.v build/ixu_1200/final.def --start build/ixu_1200 \
 	    --table $(E2_PLACEMENT) --layout "$(PNR)" --work build/e2_search
+
+# Setup slack of every end at SS by unit on the routed 2.1 block, as for
+# release 2.0 (make g2-histogram).
+.PHONY: e2-histogram
+
+e2-histogram: e2
+	HISTOGRAM_STAGE=final BUILD_DIR=$(E2_BUILD) IXU_GRADE=1200 THREADS=$(THREADS) $(PNR) flow/ixu/histogram.tcl \
+	    > $(E2_BUILD)/logs_histogram_final.log 2>&1 || { tail -n 20 $(E2_BUILD)/logs_histogram_final.log; exit 1; }
+	python3 flow/lib/histogram.py $(E2_BUILD)/reports/histogram_final
+
+# Layers whose shapes differ between release 2.0's and 2.1's GDS, and cells of
+# the kit placed differently (none, for a metal-only change).
+.PHONY: e2-layers
+
+e2-layers: e2
+	$(STREAM) scripts/gds_layer_diff.py $(G2_BUILD)/final.gds $(E2_BUILD)/final.gds > $(E2_BUILD)/reports/layers.rpt
+	tail -n 3 $(E2_BUILD)/reports/layers.rpt

@@ -121,9 +121,10 @@ min    = 64
 # ------------------------------------------------------------------------------
 
 # Metal only: no cell of release 2.0 is added, removed, moved or resized. The
-# nets that the edit needs are those whose pins it changes: 232 in the edit
-# list of flow/lib/eco2_plan.py with the CACHE flop's clock and scan nets
-# (runs/eco-2.rst, section 1).
+# edit changes the pins of 213 nets (flow/lib/eco2_plan.py's list with the
+# CACHE flop's clock and scan nets), and the router may move a neighbouring
+# wire to make way for each: 2 x 213 nets rerouted at most (runs/eco-2.rst,
+# section 1).
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -142,7 +143,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 232
+max    = 426
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -203,6 +204,13 @@ fails = "bench:run/test=axi"
 name  = "fill_set_response"
 build = "patch -s -p1 -d build/ixu_1200_eco1/src -i ../../../eco2/faults/fill_set_response.patch"
 fails = "bench:run/test=reentry"
+
+# The valid bit's set with the mode two cycles late: a fill written three
+# cycles after a change's invalidate sets the old mode's bit.
+[[fault]]
+name  = "fill_set_mode_late"
+build = "patch -s -p1 -d build/ixu_1200_eco1/src -i ../../../eco2/faults/fill_set_mode_late.patch"
+fails = "bench:run/test=fillrace"
 
 # A slip in each kind of register replica of release 2.0: one copy loaded
 # with another stage's clock gate, or with another product's data.

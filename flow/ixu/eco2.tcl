@@ -101,6 +101,11 @@ proc bit_cells {cells bit} {
     return [list [lindex $cells $bit] [lindex $cells [expr {$bit + 8}]] [lindex $cells [expr {$bit + 16}]]]
 }
 
+proc slack_text {from to delay corner} {
+    set slack [worst_slack $from $to $delay $corner]
+    return [expr {$slack > 1e29 ? "-" : [format %.1f $slack]}]
+}
+
 proc report_bits {file} {
     set report [open $file w]
     puts $report [format "%-4s %-22s %9s %9s  %-22s %9s %9s  %-22s %9s %9s" bit \
@@ -108,18 +113,21 @@ proc report_bits {file} {
     for {set bit 0} {$bit < 8} {incr bit} {
         set entry [bit_cells $::entry_ids $bit]
         set stage [bit_cells $::stage_ids $bit]
-        puts $report [format "%-4d %-22s %9.1f %9.1f  %-22s %9.1f %9.1f  %-22s %9.1f %9.1f" $bit \
-            "" [worst_slack $entry $::set_address max slow] [worst_slack $entry $::set_address min fast] \
-            "" [worst_slack $entry $::set_valid max slow] [worst_slack $entry $::set_valid min fast] \
-            "" [worst_slack $stage $::set_address max slow] [worst_slack $stage $::set_address min fast]]
+        puts $report [format "%-4d %-22s %9s %9s  %-22s %9s %9s  %-22s %9s %9s" $bit \
+            "" [slack_text $entry $::set_address max slow] [slack_text $entry $::set_address min fast] \
+            "" [slack_text $entry $::set_valid max slow] [slack_text $entry $::set_valid min fast] \
+            "" [slack_text $stage $::set_address max slow] [slack_text $stage $::set_address min fast]]
     }
     puts $report ""
-    puts $report [format "%-4s %-22s %9s %9s  %-22s %9s %9s" bit "fill to address" "setup" "hold" "fill to valid bits" "setup" "hold"]
+    puts $report [format "%-4s %-22s %9s %9s  %-22s %9s %9s  %-22s %9s %9s" bit "fill to address" "setup" "hold" \
+        "fill to valid bits" "setup" "hold" "stage to valid bits" "setup" "hold"]
     for {set bit 0} {$bit < 8} {incr bit} {
         set response [bit_cells $::response_ids $bit]
-        puts $report [format "%-4d %-22s %9.1f %9.1f  %-22s %9.1f %9.1f" $bit \
-            "" [worst_slack $response $::set_address max slow] [worst_slack $response $::set_address min fast] \
-            "" [worst_slack $response $::fill_valid max slow] [worst_slack $response $::fill_valid min fast]]
+        set stage [bit_cells $::stage_ids $bit]
+        puts $report [format "%-4d %-22s %9s %9s  %-22s %9s %9s  %-22s %9s %9s" $bit \
+            "" [slack_text $response $::set_address max slow] [slack_text $response $::set_address min fast] \
+            "" [slack_text $response $::fill_valid max slow] [slack_text $response $::fill_valid min fast] \
+            "" [slack_text $stage $::fill_valid max slow] [slack_text $stage $::fill_valid min fast]]
     }
     close $report
 }
@@ -358,6 +366,7 @@ set seen_flop  $eco_seen_flop
 set copy_flops $eco_copy_flops
 set fill_flops $eco_fill_flops
 report_paths $eco/reports/paths_after.rpt
+report_bits $eco/reports/bits_after.rpt
 report_final_timing $eco/reports/final_timing.rpt {slow fast}
 report_clock_skew -digits 1 >> $eco/reports/final_timing.rpt
 
