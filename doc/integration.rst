@@ -617,3 +617,65 @@ The split has these limits:
   count, which for a free-running clock is one edge in 600 lower.
 - As in the power check, the activity comes from a run without cell delays,
   so glitch power is left out.
+
+11 Release 2.1: the direct-set mode
+===================================
+
+Release 2.1 adds the CACHE register to release 2.0 (Baroghila-IXU Interface
+Specification, section 9) as a metal-only ECO on release 2.0's routed
+layout. Ports, pins, pin order, outline, M7 band, clocks, port budgets and
+base layers are release 2.0's, and sign-off's frozen check proves them
+unchanged against release 2.0's final layout. The LEF abstract equals
+release 2.0's but for its first comment line. The Liberty views differ in
+their timing values, because the edit changes wires inside the block. The
+views of release 2.1 replace those of release 2.0 at the top level.
+
+11.1 CACHE register
+-------------------
+
+CACHE is at offset 0x08. Bit 0 (direct set, RW, reset 0 on cfg_rst_n, kept
+by core_rst_n) selects the cache set ID[7:0] of release 1.0 when 1, and the
+hashed set of release 1.1 when 0. A write that changes the bit invalidates
+the cache as CTRL bit 4 does, so software that changes the mode sees a
+cache without valid sets and the DROPS of outstanding fills, as after an
+invalidate. Bits 31:1 read 0. Software written for release 2.0 never writes
+0x08 and sees release 2.0's block.
+
+11.2 Spare cells and masks
+--------------------------
+
+The edit uses 88 of release 2.0's 910 spare cells and leaves 822. The table
+gives them by type, and ``doc/ixu_1200_eco1_spares.txt`` (made by ``make
+e2-spares-commit``) lists each by instance, place and use.
+
+==================  ====  ====  ==============================================
+Cell                Used  Left  Use in release 2.1
+==================  ====  ====  ==============================================
+AND2x2              9     61    set selects, register decode, invalidate
+OR2x2               10    60    set selects, register read-back, invalidate
+NAND2x1             10    60    set selects, register decode
+NOR2x1              12    58    set selects, register decode
+AO22x1              8     62    set selects, CACHE next state
+XOR2x2              1     69    change of the mode
+XNOR2x2             0     70
+INVx2               14    126   mode polarity, fill_set polarity
+BUFx2               7     63    feed of the mode copies
+SDFHx1              17    123   CACHE, direct_mode, 7 set_hash, 8 fill_set
+TIELOx1             0     70
+==================  ====  ====  ==============================================
+
+The used cells lie in clusters 1, 4, 6, 7, 10, 11, 12, 21 and 22 (south-west,
+by the cache's set logic) and 44, 45, 55, 56, 57, 68 and 69 (north-west, by
+the register unit). The five clusters on the column x = 38 um beside the
+cache's set logic (spare1, 4, 7, 10, 21) have only their XOR2, XNOR2, tie
+cell and at most two other cells left, so a later change there must reach
+the clusters at x = 3 um or x = 55 to 73 um.
+
+One spare flop changes clock. spare69_flop1 (42.4, 143.6 um), which holds
+CACHE bit 0, moved from the core_clk leaf clknet_leaf_78_core_clk to the
+cfg_clk leaf clknet_leaf_4_cfg_clk and from scan chain 2 to chain 7. Chain
+2 now has 1,735 flops and chain 7 51. The top level's scan patterns must
+take the new lengths.
+
+The masks that change are M1 to M6 and V1 to V5. The base layers, V6 and
+M7 are release 2.0's.

@@ -1652,6 +1652,7 @@ Register          Clock     Reset  Loaded at every edge with
 ``invalidate``    core_clk  core   the CTRL bit-4 pulse, or ``cache_direct`` XOR
                                    ``direct_mode``
 ``set_hash``      core_clk  none   NOT ``direct_mode``
+``fill_set``      core_clk  none   the hit stage's set (section 15.4)
 ================  ========  =====  =================================================
 
 Let the bit change at cfg_clk edge E, which is also a core_clk edge. In the
@@ -1749,11 +1750,11 @@ Macro address of a fill write                   hit-stage ID register
 Valid bit set by a fill                         hit-stage ID register
 ==============================================  =================================
 
-In the ECO each of the 16 set bits of the two sources keeps its XOR, and the
-inputs of that XOR from ID[15:8] and ID[23:16] are gated with the local copy
-of the mode, with two spare gates per set bit. The set paths end at the SRAM
-address pins and at the 256:1 select of the valid bits, and their slack in
-release 2.0 decides which spare gates lie near enough.
+In the ECO each of the 16 set bits of the two sources keeps its cells, and
+the mode enters through two spare gates per bit, beside a local copy of
+``set_hash`` (section 15.5). The set paths end at the SRAM address pins and
+at the 256:1 select of the valid bits, and their slack in release 2.0
+decides which spare gates lie near enough.
 
 15.4 Set of a fill write
 ------------------------
@@ -1776,12 +1777,77 @@ the rules below.
    the reset is answered after it.
 
 With equal IDs and one mode, both registers give the same set, so the ports
-see release 2.0's fill writes. The testbench checks the equality with an
+see release 2.0's fill writes.
+
+The valid bit that a fill sets is taken from ``fill_set``, a register loaded
+with the hit stage's set at every core_clk edge, so one cycle old. It equals
+the hit stage's set at every fill write. The hit-stage ID register holds
+from the entry's move, at least three cycles before the fill write, and
+``set_hash`` switches at the edge that starts cycle N+1 of a change, while
+the first fill write after the change falls in cycle N+3 (section 15.2). The
+register puts the long wire from the hit stage to the valid bits between
+flops (section 15.5). The fill write's macro address is taken from the hit
+stage's set itself. The testbench checks the equality with an
 assertion at every fill write. Release 1.1's two faults of the fill's uses
 of the set are planted at the new source, and each must fail a testbench run
 (Baroghila-IXU Design Review, DS-4).
 
-In the ECO the loads of the fill write's macro address and of the valid
-bit's fill select move by metal onto the hit stage's set, whose selects the
-stall read already needs. The set logic of the fill receive register is left
-in place without loads, and no selects are needed there.
+In the ECO the fill inputs of the eight address multiplexers move by metal
+onto the hit stage's set beside them, whose selects the stall read already
+needs, and the roots of the valid bits' decoder move onto ``fill_set``. The
+set logic of the fill receive register is left in place without loads, and
+no selects are needed there.
+
+15.5 ECO
+--------
+
+The edit is written by ``flow/lib/eco2_plan.py`` from release 2.0's final
+netlist and placement and applied by ``flow/ixu/eco2.tcl`` to its routed
+database. The table gives the registers of the change and the spare flops
+that hold them.
+
+=================  ======================  =====================================
+Register           Spare flops             Place
+=================  ======================  =====================================
+``cache_direct``   spare69_flop1           register unit (42.4, 143.6 um),
+                                           cfg_clk leaf clknet_leaf_4_cfg_clk,
+                                           chain 7
+``direct_mode``    spare44_flop1           beside the invalidate register
+                                           (42.5, 108.8 um)
+``set_hash``       seven copies: spare1,   beside the set selects, one in each
+                   4, 6, 7, 10, 11, 21     cluster that holds select gates
+                   flop0
+``fill_set``       eight: spare4, 7, 10,   between the address multiplexers
+                   11, 12, 22              and the valid bits
+=================  ======================  =====================================
+
+Each copy of ``set_hash`` gives the direct mode at its output and the hash
+mode through its cluster's inverter. The copies are fed from
+``direct_mode`` through their clusters' buffers as a tree of fanout two.
+
+A hit-stage set bit is an FA cell that sums the three bytes. Both its
+upper-byte inputs are gated to the same constant in direct mode (AND2 or
+AO22 with the hash mode, NOR2 of the other polarity with the direct mode,
+or OR2 and NAND2 for a constant 1), so the sum becomes the low byte. Entry
+bits 0, 1 and 3 to 6 are an AO32 mix of the low and middle bytes, XORed
+with the upper byte. The AO32 is rewired by metal to (~low & middle & h) |
+(low & g), with g = ~(middle & h) from one spare gate and h the hash mode,
+and the upper byte's input of the XOR is gated. Entry bit 2 mixes the
+middle and upper bytes first, and its AO32 becomes (~middle & upper & h) |
+(middle & g), g = ~upper & h. Entry bit 7 is an FA cell like the hit
+stage's. The planner evaluates each of the 16 set bits for every value of
+its three ID bits and the mode, and the fill pins for the polarity they
+had, before it writes the edit.
+
+The write select of offset 0x08 is built from the register unit's decode
+nets (accepted write, awaddr[1:0] = 0, awaddr[4] = 0 with the cfg reset,
+awaddr[7:5] = 0) and awaddr[3:2] with five gates, and the read-back of
+0x08 from araddr with seven gates into ``axi_rdata[0]``'s next state. The
+change is an XOR2 of ``cache_direct`` and ``direct_mode``, ANDed with the
+core reset and ORed into the invalidate register's next state.
+
+The edit uses 88 spare cells: 9 AND2, 10 OR2, 10 NAND2, 12 NOR2, 8 AO22, 1
+XOR2, 14 inverters, 7 buffers and 17 flops. Their nets are routed on M2 to
+M6, so the masks of M1 to M6 and V1 to V5 change, and V6 and M7 with the
+base layers stay release 2.0's. The integration notes list the spares used
+and those left, and the record of the ECO gives its runs.
