@@ -708,8 +708,8 @@ e2-layout: g2-final $(E2_BUILD)/lib
 	        --nearest $(E2_BUILD)/reports/spares_nearest.rpt, \
 	    $(E2_BUILD)/eco2_edits.tcl)
 	$(call run_stage,e2_layout,build/ixu_1200/final.odb build/ixu_1200/final.spef build/ixu_1200/scan_chains.txt \
-	        $(E2_BUILD)/eco2_edits.tcl $(SETUP) flow/ixu/grade_1200.tcl $(CONSTRAINTS) flow/ixu/eco2.tcl, \
-	    BUILD_DIR=build/ixu_1200 ECO_DIR=$(E2_BUILD) IXU_GRADE=1200 THREADS=$(THREADS) $(PNR) flow/ixu/eco2.tcl, \
+	        $(E2_BUILD)/eco2_edits.tcl $(SETUP) $(ECO_HOOKS) flow/ixu/grade_1200.tcl $(CONSTRAINTS) flow/ixu/eco2.tcl, \
+	    BUILD_DIR=build/ixu_1200 ECO_DIR=$(E2_BUILD) IXU_GRADE=1200 THREADS=$(THREADS) $(PNR_ECO) flow/ixu/eco2.tcl, \
 	    $(E2_BUILD)/final.odb $(E2_BUILD)/final.def $(E2_BUILD)/final.v $(E2_BUILD)/scan_chains.txt)
 	@head -n 3 $(E2_BUILD)/reports/final_timing.rpt
 	@cat $(E2_BUILD)/reports/paths_after.rpt
@@ -770,7 +770,7 @@ include tb/e2.mk
 
 e2-search: g2-final
 	python3 flow/lib/eco2_search.py build/ixu_1200/final.v build/ixu_1200/final.def --start build/ixu_1200 \
-	    --table $(E2_PLACEMENT) --layout "$(PNR)" --work build/e2_search
+	    --table $(E2_PLACEMENT) --layout "$(PNR_ECO)" --work build/e2_search
 
 # Setup slack of every end at SS by unit on the routed 2.1 block, as for
 # release 2.0 (make g2-histogram).

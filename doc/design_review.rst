@@ -598,5 +598,72 @@ section 13.2.
        release 1.1's two faults of the fill's uses of the set planted at
        the new source.
 
-Cases that the work on release 2.1 finds are added below as rows of their
-own, with their fix and the run that shows it, as they are found.
+The work on release 2.1 found the cases below. Runs e2-a to e2-g and e2
+are those of the ECO's record (eco-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - DS-5
+     - With the valid bit that a fill sets taken from the hit stage's set,
+       the path from the hit-stage ID register (y of about 40 um) runs down
+       to the valid bits' decoder roots (y of 2 to 9 um), which sat beside
+       the fill receive register, and back up into the 256 valid bits. Its
+       slack fell from +52.8 ps to between -91.0 and -222.2 ps in runs e2-a
+       to e2-c, whatever the placement of the select gates.
+     - high
+     - The valid bit is taken from ``fill_set``, a copy of the hit stage's
+       set one cycle old in eight spare flops, which equals the set at
+       every fill write (Block Specification, section 15.4). The RTL has
+       the register, and the long wire lies between flops (+177 ps).
+     - Sign-off's equivalence check on the ECO layout, the probe bench's
+       assertion of the equality at every fill write (make e2-fill-check),
+       and the ECO's timing from run e2-d on.
+   * - DS-6
+     - Only one spare cluster (spare7) lies within 12 um of the 20 selects
+       at y of about 40 um. Gates taken one select at a time, nearest
+       first, put later selects 30 to 60 um from their loads, and the set
+       paths missed setup by up to 53.6 ps (run e2-d).
+     - medium
+     - The 31 select gates are placed together by least detour, then moved
+       by trial ECO runs on the failing paths (make e2-search), and entry
+       bit 2's mix is rewired so that no gate lies on its later input. The
+       placement is committed with its generator.
+     - The ECO's timing at SS (+1.8 ps in run e2) and sign-off's slack
+       check in the release run.
+   * - DS-7
+     - The core's copy of the mode, one x1 flop output, fed the seven
+       ``set_hash`` copies across the south-west corner with 0.6 ns of slew
+       at SS, over the 0.32 ns limit, which sign-off's electrical check
+       failed on the layout of run e2-g.
+     - medium
+     - The copies are fed through their clusters' spare buffers as a tree
+       of fanout two.
+     - Sign-off's electrical check in the release run.
+   * - DS-8
+     - The plan asks for a change of the bit in the same cycle as a CTRL
+       invalidate. The slave takes a write at most every second cfg_clk
+       cycle, and a cfg reset writes no invalidate, so the two never fall
+       in one cycle through the ports, and the OR of the two causes in the
+       invalidate register is not exercised.
+     - low
+     - None in the design. The testbench drives the two writes back to
+       back in both orders, four core_clk cycles apart, with a fill
+       outstanding. The case is a listed miss.
+     - Not covered (testbench README, section 6).
+   * - DS-9
+     - The router moves neighbouring wires to make way for the edit's nets:
+       145 nets besides the edit's 213, one of them a clock leaf net, in
+       run e2.
+     - low
+     - None; the cells, places and sinks of the clock tree stay as they
+       were, and the bound on nets rerouted allows one neighbour for each
+       net of the edit (2 x 213).
+     - The frozen check's nets_rerouted figure against its goal in the
+       release run.
