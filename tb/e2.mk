@@ -24,7 +24,7 @@ e2_bench_runs = failed=0; for run in $(3); do \
             > $$log 2>&1; status=$$?; \
         verdicts=$$(grep -c '^BENCH ' $$log); \
         if [ $$status -eq 0 ] && [ $$verdicts -eq 1 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^ERROR' $$log \
-        && grep -q "^$${run%%,*}: [0-9]* entries" $$log && ! grep -q '^probe: .* 0 fill writes checked' $$log; then \
+        && grep -q "^$${run%%,*}: [0-9]* entries" $$log && ! grep -Eq '^probe: .* 0 (fill writes checked|for the set)' $$log; then \
             echo "$$run: BENCH PASS$$(grep '^probe: ' $$log | sed 's/^probe:/;/')"; \
         else \
             echo "$$run: failed, exit $$status, $$verdicts verdicts (log $$log)"; grep -m 3 '^ERROR' $$log; \
@@ -33,7 +33,8 @@ e2_bench_runs = failed=0; for run in $(3); do \
     done; \
     echo "$(1): $$(( $(words $(3)) - failed )) of $(words $(3)) runs passed"; [ $$failed -eq 0 ]
 
-.PHONY: e2-reference e2-locked-bench e2-locked-netlist e2-fill-check e2-fill-check-bad e2-fill-set-check-bad
+.PHONY: e2-reference e2-locked-bench e2-locked-netlist e2-fill-check e2-fill-check-bad e2-fill-set-check-bad \
+        e2-fill-set-stall
 
 # ------------------------------------------------------------------------------
 # Reference model
@@ -82,16 +83,14 @@ e2-fill-check: e2-sources
 	@printf '%s\n' $(addprefix $(E2_SOURCES)/,$(RTL)) $(E2_BENCH_MODELS) \
 	    $(E2_SOURCES)/tb/ixu_tb.sv $(E2_SOURCES)/tb/ixu_probe_tb.sv > $(E2_BENCH_BUILD)/fill/files.f
 	@$(call e2_bench_runs,$(E2_BENCH_BUILD)/fill,ixu_probe_tb,$(E2_BENCH_RUNS))
-	@for check in ID set; do \
-	    total=0; \
-	    for run in $(E2_BENCH_RUNS); do \
-	        count=$$(sed -n "s/^probe: .* \([0-9][0-9]*\) fill writes checked for the $$check\b.*/\1/p" \
-	            $(E2_BENCH_BUILD)/fill/$$run.log); \
-	        [ -n "$$count" ] || { echo "e2-fill-check: no $$check count in $$run.log"; exit 1; }; \
-	        total=$$((total + count)); \
-	    done; \
-	    echo "e2-fill-check: $$total fill writes checked for the $$check"; \
-	done
+	@id_total=0; set_total=0; \
+	for run in $(E2_BENCH_RUNS); do \
+	    counts=$$(sed -nE 's/^probe: .* ([0-9]+) fill writes checked for the ID, ([0-9]+) for the set$$/\1 \2/p' \
+	        $(E2_BENCH_BUILD)/fill/$$run.log); \
+	    [ -n "$$counts" ] || { echo "e2-fill-check: no fill write counts in $$run.log"; exit 1; }; \
+	    id_total=$$((id_total + $${counts% *})); set_total=$$((set_total + $${counts#* })); \
+	done; \
+	echo "e2-fill-check: $$id_total fill writes checked for the ID, $$set_total for the set"
 
 # A copy of the RTL whose fill response is used without its ID compared must
 # fail the check: the invalidate run sends a response of another instance
@@ -112,9 +111,8 @@ e2-fill-check-bad: e2-sources
 	@echo "e2-fill-check-bad: the fill write check found the planted slip"
 
 # A copy of the RTL whose fill_set is loaded from the entry's set when the
-# hit stage moves must fail the set check. An entry that moves in the cycle
-# of a change's invalidate takes the old mode's set, while the hit stage
-# reads the new mode from the next cycle on.
+# hit stage moves must fail the set check. An entry that waits in the hit
+# stage across a change keeps the old mode's set for its refetched fill.
 E2_FILL_SET_BAD := $(E2_BENCH_BUILD)/fill_set_bad
 
 e2-fill-set-check-bad: e2-sources
@@ -129,3 +127,24 @@ e2-fill-set-check-bad: e2-sources
 	@grep -q '^ERROR .*: fill write with fill_set [0-9a-f]* and hit-stage stage_set [0-9a-f]*' $(E2_FILL_SET_BAD)/fillrace.log \
 	    || { echo "e2-fill-set-check-bad: the run failed, but not on the fill set check"; exit 1; }
 	@echo "e2-fill-set-check-bad: the fill set check found the planted slip"
+
+# A copy of the RTL whose fill_set holds while the pipeline is stalled. A
+# fill written after a stall that lasts from cycle N+1 of a change up to the
+# write then sets the old mode's valid bit. The target passes only when a run of sign-off's
+# testbench fails on the copy. The probe bench's result is shown beside it.
+E2_FILL_STALL := $(E2_BENCH_BUILD)/fill_set_stall
+
+e2-fill-set-stall: e2-sources
+	@rm -rf $(E2_FILL_STALL) && mkdir -p $(E2_FILL_STALL)/bench $(E2_FILL_STALL)/probe
+	@cp -r $(E2_SOURCES)/rtl $(E2_FILL_STALL)/
+	patch -s -p1 -d $(E2_FILL_STALL) -i $(CURDIR)/eco2/faults/fill_set_stall_hold.patch
+	@printf '%s\n' $(addprefix $(E2_FILL_STALL)/,$(RTL)) $(E2_BENCH_MODELS) \
+	    $(E2_SOURCES)/tb/ixu_tb.sv > $(E2_FILL_STALL)/bench/files.f
+	@printf '%s\n' $(addprefix $(E2_FILL_STALL)/,$(RTL)) $(E2_BENCH_MODELS) \
+	    $(E2_SOURCES)/tb/ixu_tb.sv $(E2_SOURCES)/tb/ixu_probe_tb.sv > $(E2_FILL_STALL)/probe/files.f
+	@( $(call e2_bench_runs,$(E2_FILL_STALL)/probe,ixu_probe_tb,$(E2_BENCH_RUNS)) ) > $(E2_FILL_STALL)/probe/result.txt 2>&1; \
+	    grep -v 'BENCH PASS' $(E2_FILL_STALL)/probe/result.txt
+	@if ( $(call e2_bench_runs,$(E2_FILL_STALL)/bench,ixu_tb,$(E2_BENCH_RUNS)) ) > $(E2_FILL_STALL)/bench/result.txt 2>&1; then \
+	    tail -1 $(E2_FILL_STALL)/bench/result.txt; echo "e2-fill-set-stall: the planted slip passed sign-off's testbench"; exit 1; fi
+	@grep -v 'BENCH PASS' $(E2_FILL_STALL)/bench/result.txt
+	@echo "e2-fill-set-stall: sign-off's testbench found the planted slip"
