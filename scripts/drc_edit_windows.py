@@ -20,7 +20,9 @@
 
 import argparse
 import collections
+import multiprocessing
 import os
+import re
 import subprocess
 import sys
 
@@ -56,7 +58,7 @@ def clip(gds, box, out, plant):
     layout.write(out, options)
 
 
-def markers(report):
+def markers(report, judged=None):
     import klayout.rdb as rdb
 
     database = rdb.ReportDatabase("")
@@ -65,8 +67,19 @@ def markers(report):
     for item in database.each_item():
         category = database.category_by_id(item.category_id()).name()
         values = sorted(value.to_s() for value in item.each_value())
+        if judged and not touches(values, judged):
+            continue
         found[(category, tuple(values))] += 1
     return found
+
+
+def touches(values, box):
+    """Whether a marker's points reach into a box; a marker without points does."""
+    points = [(float(x), float(y)) for text in values for x, y in re.findall(r"(-?[\d.]+),(-?[\d.]+)", text)]
+    if not points:
+        return True
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    return min(xs) <= box[2] and max(xs) >= box[0] and min(ys) <= box[3] and max(ys) >= box[1]
 
 
 def changed_area(before, after):
@@ -93,7 +106,7 @@ def changed_area(before, after):
     return area
 
 
-def run_deck(deck, gds, report, log):
+def run_deck(deck, gds, report, log, judged=None):
     # The deck reads a relative report path from the GDS's folder
     gds, report = os.path.abspath(gds), os.path.abspath(report)
     command = ["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}", "-rd", f"report_file={report}"]
@@ -103,7 +116,47 @@ def run_deck(deck, gds, report, log):
         raise RuntimeError(f"deck exit {result.returncode} on {gds} (log {log})")
     if not os.path.exists(report):
         raise RuntimeError(f"deck wrote no report for {gds} (log {log})")
-    return markers(report)
+    return markers(report, judged)
+
+
+def check_window(job):
+    """Clips, deck runs and new markers of one window, as (error, lines, new markers)."""
+    arguments, grid, (column, row) = job
+    x0, y0, x1, y1 = grid.box((column, row))
+    box = (x0 - BORDER_UM, y0 - BORDER_UM, x1 + BORDER_UM, y1 + BORDER_UM)
+    stem = os.path.join(arguments.out, f"w{column}_{row}")
+
+    # With a halo the clip is cut wider and only markers that reach the
+    # window and its border count. A wire that the clip cuts leaves width
+    # and area markers at the cut, and where the edit moved wires across
+    # it those differ between the two clips.
+    halo = arguments.halo
+    cut = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+    try:
+        found = {}
+        for side, gds, plant in (("before", arguments.before, False),
+                                 ("after", arguments.after, arguments.plant)):
+            piece = f"{stem}_{side}.gds"
+            clip(gds, cut, piece, plant)
+            found[side] = run_deck(arguments.deck, piece, f"{stem}_{side}.lyrdb", f"{stem}_{side}.log",
+                                   box if halo else None)
+        changed = changed_area(f"{stem}_before.gds", f"{stem}_after.gds")
+    except (OSError, RuntimeError) as error:
+        return str(error), [], 0
+    new = found["after"] - found["before"]
+    allowed = {key: number for key, number in new.items() if key[0] in arguments.allowed_rules}
+    new = new - collections.Counter(allowed)
+    count = sum(new.values())
+    lines = [f"{column:>4d},{row:<3d} {x0:8.2f} {y0:8.2f} {x1:8.2f} {y1:8.2f} {changed:12.4f} "
+             f"{sum(found['before'].values()):6d} {sum(found['after'].values()):6d} {count:5d}"]
+    for rule, number in sorted(collections.Counter(key[0] for key in new.elements()).items()):
+        lines.append(f"         new marker: {rule} x {number}")
+    moved = collections.Counter()
+    for key, number in allowed.items():
+        moved[key[0]] += number
+    for rule, number in sorted(moved.items()):
+        lines.append(f"         moved marker of a rule sign-off allowed: {rule} x {number}")
+    return None, lines, count
 
 
 def main():
@@ -114,8 +167,28 @@ def main():
     parser.add_argument("--deck", required=True, help="the flow's KLayout DRC deck")
     parser.add_argument("--out", required=True, help="folder for clips, reports and logs")
     parser.add_argument("--plant", action="store_true", help="plant an M5 square in each ECO clip")
+    parser.add_argument("--labels", default="1.0,ECO", help="column titles of the two layouts, as BEFORE,AFTER")
+    parser.add_argument("--jobs", type=int, default=1, help="windows checked at once")
+    parser.add_argument("--threads", type=int, help="threads of each deck run, in place of the deck's own")
+    parser.add_argument("--halo", type=float, default=0.0, help="um cut beyond the border, whose markers don't count")
+    parser.add_argument("--allowed", help="violations list of a passing sign-off DRC run of the same layout: "
+                        "new markers of its rules are listed and do not fail")
     parser.add_argument("windows", nargs="+", help="windows as COLUMN,ROW")
     arguments = parser.parse_args()
+
+    # Rules whose markers the sign-off run allowed on the whole layout: the
+    # router's moved wires move their markers too, which the check would
+    # otherwise count as new.
+    arguments.allowed_rules = set()
+    if arguments.allowed:
+        with open(arguments.allowed) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) != 5:
+                    sys.exit(f"drc_edit_windows: {arguments.allowed}: unreadable line '{line.strip()}'")
+                arguments.allowed_rules.add(words[0])
+        if not arguments.allowed_rules:
+            sys.exit(f"drc_edit_windows: {arguments.allowed} lists no marker")
 
     try:
         _, die, _, _ = eco_windows.read_def(arguments.def_path)
@@ -134,31 +207,35 @@ def main():
         return 1
     os.makedirs(arguments.out, exist_ok=True)
 
+    # The deck sets its own thread count, so a copy with the count asked
+    # for runs in its place.
+    if arguments.threads:
+        with open(arguments.deck) as handle:
+            text = handle.read()
+        if len(re.findall(r"^threads\(\d+\)$", text, re.M)) != 1:
+            print(f"drc_edit_windows: cannot run: no single threads() line in {arguments.deck}")
+            return 1
+        arguments.deck = os.path.join(arguments.out, "deck_threads.lydrc")
+        with open(arguments.deck, "w") as handle:
+            handle.write(re.sub(r"^threads\(\d+\)$", f"threads({arguments.threads})", text, flags=re.M))
+
+    before_label, _, after_label = arguments.labels.partition(",")
     failed = 0
     print(f"{'window':>8s} {'x0':>8s} {'y0':>8s} {'x1':>8s} {'y1':>8s} {'changed um2':>12s} "
-          f"{'1.0':>6s} {'ECO':>6s} {'new':>5s}")
-    for column, row in windows:
-        x0, y0, x1, y1 = grid.box((column, row))
-        box = (x0 - BORDER_UM, y0 - BORDER_UM, x1 + BORDER_UM, y1 + BORDER_UM)
-        stem = os.path.join(arguments.out, f"w{column}_{row}")
-        try:
-            found = {}
-            for side, gds, plant in (("before", arguments.before, False),
-                                     ("after", arguments.after, arguments.plant)):
-                piece = f"{stem}_{side}.gds"
-                clip(gds, box, piece, plant)
-                found[side] = run_deck(arguments.deck, piece, f"{stem}_{side}.lyrdb", f"{stem}_{side}.log")
-            changed = changed_area(f"{stem}_before.gds", f"{stem}_after.gds")
-        except (OSError, RuntimeError) as error:
-            print(f"drc_edit_windows: cannot run on window {column},{row}: {error}")
-            return 1
-        new = found["after"] - found["before"]
-        count = sum(new.values())
-        failed += count > 0
-        print(f"{column:>4d},{row:<3d} {x0:8.2f} {y0:8.2f} {x1:8.2f} {y1:8.2f} {changed:12.4f} "
-              f"{sum(found['before'].values()):6d} {sum(found['after'].values()):6d} {count:5d}")
-        for rule, number in sorted(collections.Counter(key[0] for key in new.elements()).items()):
-            print(f"         new marker: {rule} x {number}")
+          f"{before_label:>6s} {after_label:>6s} {'new':>5s}")
+    jobs = [(arguments, grid, window) for window in windows]
+    pool = multiprocessing.Pool(min(arguments.jobs, len(jobs))) if arguments.jobs > 1 else None
+    try:
+        for window, (error, lines, count) in zip(windows, pool.imap(check_window, jobs) if pool
+                                                  else map(check_window, jobs)):
+            if error:
+                print(f"drc_edit_windows: cannot run on window {window[0]},{window[1]}: {error}")
+                return 1
+            print("\n".join(lines), flush=True)
+            failed += count > 0
+    finally:
+        if pool:
+            pool.terminate()
     verdict = "FAIL" if failed else "PASS"
     print(f"drc_edit_windows: {verdict}: {len(windows) - failed} of {len(windows)} windows "
           f"with no marker that the layout before the ECO lacks")

@@ -6,6 +6,8 @@
 
 import argparse
 import glob
+import hashlib
+import json
 import math
 import multiprocessing
 import os
@@ -117,29 +119,185 @@ class Grid:
                 self.x0 + (column + 1) * self.width, self.y0 + (row + 1) * self.height)
 
 
-def checked_windows(folder, grid):
-    """Windows of one DRC run, each found from the small shapes of its clip."""
+def clip_box(path):
+    """Box in um of the small shapes of a DRC run's clip."""
     import klayout.db as db
 
+    layout = db.Layout()
+    layout.read(path)
+    limit = SMALL_SHAPE_UM / layout.dbu
+    box = db.Box()
+    top = layout.top_cell()
+    for layer in layout.layer_indexes():
+        for shape in top.shapes(layer).each():
+            if shape.bbox().width() < limit and shape.bbox().height() < limit:
+                box += shape.bbox()
+    if box.empty():
+        raise ReadError(f"{path}: no shapes to place the window by")
+    return box.to_dtype(layout.dbu)
+
+
+def clip_paths(folder):
     paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not paths:
         raise ReadError(f"no window*.gds in {folder}")
+    return paths
+
+
+def checked_windows(folder, grid):
+    """Windows of one DRC run, each found from the small shapes of its clip."""
     found = set()
-    for path in paths:
-        layout = db.Layout()
-        layout.read(path)
-        limit = SMALL_SHAPE_UM / layout.dbu
-        box = db.Box()
-        top = layout.top_cell()
-        for layer in layout.layer_indexes():
-            for shape in top.shapes(layer).each():
-                if shape.bbox().width() < limit and shape.bbox().height() < limit:
-                    box += shape.bbox()
-        if box.empty():
-            raise ReadError(f"{path}: no shapes to place the window by")
-        centre = box.to_dtype(layout.dbu).center()
+    for path in clip_paths(folder):
+        centre = clip_box(path).center()
         found.add(grid.window(centre.x, centre.y))
     return found
+
+
+def read_cell_table(path, placed):
+    """Instances of a table of cells with their masters, such as the spare cells that an edit uses."""
+    names = []
+    total = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or "master" in words[:2]:
+                continue
+            if words[0] in placed:
+                if len(words) < 2 or words[1] != placed[words[0]][0]:
+                    raise ReadError(f"{path}:{number}: {words[0]} is not a {words[1:2]} in the layout")
+                names.append(words[0])
+            elif len(words) == 2 and words[1].isdigit():
+                if words[0] == "total":
+                    total = int(words[1])
+            else:
+                raise ReadError(f"{path}:{number}: unreadable line '{line.strip()[:80]}'")
+    if not names:
+        raise ReadError(f"{path}: no cell of the layout")
+    if total is not None and total != len(names):
+        raise ReadError(f"{path}: {len(names)} cells, its total says {total}")
+    return names
+
+
+def read_net_list(path, nets):
+    names = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 1 or words[0] not in nets:
+                raise ReadError(f"{path}:{number}: '{line.strip()[:80]}' is no net of the layout")
+            names.append(words[0])
+    if not names:
+        raise ReadError(f"{path}: no nets")
+    return names
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def drawn_windows(folder, grid, hashes):
+    """Windows of a sign-off run's DRC draw, from its report and its clips."""
+    report_path = os.path.join(folder, "report.json")
+    with open(report_path) as handle:
+        report = json.load(handle)
+
+    # The report hashes its inputs when the run ends, so a layout rebuilt
+    # meanwhile passes there. The DEF that the run read is also compared
+    # with the copy in its layout folder.
+    for path, digest in hashes.items():
+        if digest not in report.get("inputs", {}).values():
+            raise ReadError(f"{report_path}: the run read another {path}")
+    if file_hash(os.path.join(folder, "layout", "final.def")) != hashes["DEF"]:
+        raise ReadError(f"{folder}/layout/final.def: the run read another DEF")
+    drc = report.get("checks", {}).get("drc")
+    if not drc:
+        raise ReadError(f"{report_path}: no drc check")
+    counts = [re.search(r"the deck ran on (\d+) of the die's (\d+) windows", note) for note in drc.get("notes", [])]
+    counts = [match for match in counts if match]
+    if len(counts) != 1:
+        raise ReadError(f"{report_path}: no note of how many windows the deck ran on")
+    count, total = (int(value) for value in counts[0].groups())
+    if total != grid.columns * grid.rows:
+        raise ReadError(f"{report_path}: the die has {total} windows, the grid {grid.columns * grid.rows}")
+
+    # A clip keeps whole shapes that touch its window and border, which
+    # reach up to 7 um past the window. A clip two windows wide would be
+    # taken for one, so it fails instead.
+    paths = clip_paths(os.path.join(folder, "drc"))
+    found = set()
+    for path in paths:
+        box = clip_box(path)
+        if box.width() >= 2 * grid.width or box.height() >= 2 * grid.height:
+            raise ReadError(f"{path}: its shapes span {box.width():.2f} x {box.height():.2f} um, "
+                            f"more than one window")
+        found.add(grid.window(box.center().x, box.center().y))
+    if len(paths) != count or len(found) != count:
+        raise ReadError(f"{folder}: the report says {count} windows, {len(paths)} clips give {len(found)}")
+    return found, drc.get("status", "?")
+
+
+def report_edit(arguments, grid, cells, nets, edited, rerouted, added, used, changed):
+    """Windows of the edit with their cells, edited and moved nets, and the runs that drew them."""
+    drawn, statuses = {}, []
+    try:
+        if arguments.missed and not arguments.drawn:
+            raise ReadError("--missed needs --drawn")
+        if arguments.drawn:
+            if not arguments.final_gds:
+                raise ReadError("--drawn needs --final-gds")
+            hashes = {"DEF": file_hash(arguments.final), "GDS": file_hash(arguments.final_gds)}
+            entries = [entry.partition("=")[::2] for entry in arguments.drawn]
+            if any(not label or not folder for label, folder in entries):
+                raise ReadError("--drawn takes LABEL=FOLDER")
+            with multiprocessing.Pool(min(arguments.jobs, len(entries))) as pool:
+                found = pool.starmap(drawn_windows, [(folder, grid, hashes) for _, folder in entries])
+            for (label, _), (windows, status) in zip(entries, found):
+                statuses.append(f"{label} (drc {status}, {len(windows)} windows)")
+                for window in windows:
+                    drawn.setdefault(window, []).append(label)
+    except (OSError, ReadError, ValueError, ImportError) as error:
+        print(f"eco_windows: cannot run: {error}")
+        return 1
+
+    edit = sorted(set(cells) | set(nets), key=lambda window: (window[1], window[0]))
+    moved = set(rerouted) - edited
+    print(f"grid {grid.columns} x {grid.rows} windows of {grid.width:.3f} x {grid.height:.3f} um")
+    print(f"used cells {used}, added cells {added}, changed cells {len(changed)}, rerouted nets {len(rerouted)} "
+          f"(edited {len(set(rerouted) & edited)}, moved by the router {len(moved)}), "
+          f"edited nets with unchanged wires {len(edited - set(rerouted))}, windows of the edit {len(edit)}")
+    if arguments.drawn:
+        print("sign-off runs read: " + ", ".join(statuses))
+    print(f"{'window':>8s} {'x0':>8s} {'y0':>8s} {'x1':>8s} {'y1':>8s} {'cells':>6s} {'edited':>6s} {'moved':>6s}"
+          + ("  drawn by run" if arguments.drawn else ""))
+    for window in edit:
+        names = nets.get(window, set())
+        print(f"{window[0]:3d},{window[1]:<4d} " + " ".join(f"{value:8.2f}" for value in grid.box(window))
+              + f" {len(cells.get(window, ())):6d} {len(names & edited):6d} {len(names - edited):6d}"
+              + (f"  {' '.join(drawn.get(window, [])) or '-'}" if arguments.drawn else ""))
+
+    missed = [window for window in edit if window not in drawn]
+    if arguments.drawn:
+        print(f"eco_windows: {len(edit) - len(missed)} of {len(edit)} windows of the edit drawn, "
+              f"{len(missed)} not")
+    if arguments.reasons:
+        with open(arguments.reasons, "w") as handle:
+            handle.write(f"{'# window':<9s} {'reason':<7s} name\n")
+            for window in edit:
+                rows = [("changed" if name in changed else "cell", name) for name in sorted(cells.get(window, ()))]
+                rows += [("edited" if name in edited else "moved", name) for name in sorted(nets.get(window, ()))]
+                rows.sort(key=lambda row: ("cell", "changed", "edited", "moved").index(row[0]))
+                for reason, name in rows:
+                    handle.write(f"{window[0]},{window[1]:<6d} {reason:<7s} {name}\n")
+    if arguments.missed:
+        with open(arguments.missed, "w") as handle:
+            handle.write("".join(f"{column},{row}\n" for column, row in missed))
+    return 0
 
 
 def main():
@@ -149,7 +307,16 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="folder of the cells' LEF")
     parser.add_argument("--checked", nargs="*", default=[], help="drc folders of sign-off runs, as SEED=FOLDER")
     parser.add_argument("--jobs", type=int, default=4, help="folders read at once")
+    parser.add_argument("--cells", help="table of the cells that the edit uses, as instance and master")
+    parser.add_argument("--edited", help="list of the nets whose pins the edit changes")
+    parser.add_argument("--drawn", nargs="*", default=[], help="sign-off runs' output folders, as LABEL=FOLDER")
+    parser.add_argument("--final-gds", help="GDS after the ECO, which the --drawn runs must have read")
+    parser.add_argument("--reasons", help="file for each window's cells and nets")
+    parser.add_argument("--missed", help="file for the windows of the edit that no --drawn run drew")
     arguments = parser.parse_args()
+    if arguments.drawn and arguments.checked:
+        parser.error("--drawn and --checked don't go together")
+    split = arguments.cells or arguments.edited or arguments.drawn or arguments.reasons or arguments.missed
 
     try:
         scale, die, start_cells, start_nets = read_def(arguments.start)
@@ -174,6 +341,29 @@ def main():
         width, height = sizes[cell]
         for window in grid.windows_of_box(x, y, x + width, y + height):
             cells.setdefault(window, set()).add(name)
+
+    # Used cells of the layout before, such as spare cells
+    used = []
+    edited = set()
+    try:
+        if arguments.cells:
+            used = read_cell_table(arguments.cells, start_cells)
+        if arguments.edited:
+            edited = set(read_net_list(arguments.edited, set(start_nets) | set(final_nets)))
+    except (OSError, ReadError) as error:
+        print(f"eco_windows: cannot run: {error}")
+        return 1
+    # Cells whose master or place differ count at both places
+    changed = sorted(name for name in final_cells
+                     if name in start_cells and final_cells[name] != start_cells[name]) if split else []
+    for name in used + changed:
+        for cell, x, y in {start_cells[name], final_cells.get(name, start_cells[name])}:
+            if cell not in sizes:
+                print(f"eco_windows: cannot run: no LEF size for {cell}")
+                return 1
+            width, height = sizes[cell]
+            for window in grid.windows_of_box(x, y, x + width, y + height):
+                cells.setdefault(window, set()).add(name)
 
     # Rerouted nets: new, gone, or wired otherwise
     rerouted = sorted(name for name in set(start_nets) | set(final_nets)
@@ -204,6 +394,10 @@ def main():
     except (OSError, ReadError, ImportError) as error:
         print(f"eco_windows: cannot run: {error}")
         return 1
+
+    if split:
+        return report_edit(arguments, grid, cells, nets, edited, rerouted,
+                           sum(1 for name in final_cells if name not in start_cells), len(used), changed)
 
     edit = sorted(set(cells) | set(nets), key=lambda window: (window[1], window[0]))
     print(f"grid {grid.columns} x {grid.rows} windows of {grid.width:.3f} x {grid.height:.3f} um")

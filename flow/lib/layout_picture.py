@@ -37,6 +37,10 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 MACRO = re.compile(r"^fakeram")
 ECO_PREFIX = "eco1_"
 SPARE_PREFIX = "spare"
+USED_SPARE = "#d62728"
+UNUSED_SPARE = "#1f5fbf"
+EDITED_WIRE = "#2ca02c"
+MOVED_WIRE = "#c77cff"
 
 # Pin groups of the floorplan picture, by port name.
 PIN_GROUPS = [
@@ -101,6 +105,89 @@ def read_def(path):
         raise ValueError(f"{path}: no units, die area or components")
     return design
 
+
+def read_used(path, components):
+    """Instances of a table of used cells (instance, master, ...) and its total."""
+    masters = {name: master for name, master, *_ in components}
+    used, total = set(), None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or "master" in words[:2]:
+                continue
+            if words[0] in masters:
+                if len(words) < 2 or words[1] != masters[words[0]]:
+                    raise ValueError(f"{path}:{number}: {words[0]} is not a {words[1:2]} in the layout")
+                used.add(words[0])
+            elif len(words) == 2 and words[1].isdigit():
+                total = int(words[1]) if words[0] == "total" else total
+            else:
+                raise ValueError(f"{path}:{number}: unreadable line '{line.strip()[:80]}'")
+    if not used or (total is not None and total != len(used)):
+        raise ValueError(f"{path}: {len(used)} cells of the layout, its total says {total}")
+    return used
+
+
+def read_edit_nets(path):
+    """Edited and moved nets of the windows listing that scripts/eco_windows.py --reasons writes."""
+    nets = {"edited": set(), "moved": set()}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3 or words[1] not in ("cell", "changed", "edited", "moved"):
+                raise ValueError(f"{path}:{number}: unreadable line '{line.strip()[:80]}'")
+            if words[1] in nets:
+                nets[words[1]].add(words[2])
+    if not nets["edited"]:
+        raise ValueError(f"{path}: no edited nets")
+    return nets
+
+
+def read_routes(path, names):
+    """Wire segments of the named nets as (x0, y0, x1, y1) in DEF units, vias left out."""
+    routes = {name: [] for name in names}
+    pins = {}
+    section, net, text = False, None, []
+
+    def finish():
+        statement = " ".join(text)
+        start = statement.find("+ ROUTED")
+        pins[net] = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", statement[:start] if start >= 0 else statement))
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", statement[start:] if start >= 0 else ""):
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                last = points[-1] if points else None
+                if last is None and "*" in (x, y):
+                    raise ValueError(f"{path}: unreadable route point ({x} {y}) of {net}")
+                points.append((int(x) if x != "*" else last[0], int(y) if y != "*" else last[1]))
+            routes[net].extend(first + second for first, second in zip(points, points[1:]))
+
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["NETS"]:
+                section = True
+            elif section and words[:2] == ["END", "NETS"]:
+                break
+            elif section and words[:1] == ["-"]:
+                net = words[1] if len(words) > 1 and words[1] in routes else None
+                text = [line] if net else []
+            elif net:
+                text.append(line)
+            if net and line.rstrip().endswith(";"):
+                finish()
+                net = None
+    # A gate that the edit left unloaded keeps a net of one pin and no wire
+    missing = sorted(name for name in routes if name not in pins)
+    unrouted = sorted(name for name, segments in routes.items() if not segments and pins.get(name, 0) > 1)
+    if missing or unrouted:
+        raise ValueError(f"{path}: {len(missing)} nets missing, {len(unrouted)} with pins and no wire, "
+                         f"{(missing + unrouted)[0]} first")
+    return routes
+
+
 # ------------------------------------------------------------------------------
 # Drawing
 # ------------------------------------------------------------------------------
@@ -122,6 +209,11 @@ class Picture:
 
     def box(self, name, box, colour, fill=True, width=1):
         self.top.shapes(self.layer(name, colour, fill, width)).insert(box)
+
+    def wire(self, name, segment, width, colour):
+        x0, y0, x1, y1 = segment
+        path = db.Path([db.Point(x0, y0), db.Point(x1, y1)], width, width // 2, width // 2)
+        self.top.shapes(self.layer(name, colour)).insert(path)
 
     def label(self, text, x, y, height):
         region = self.font.text(text, self.layout.dbu, height / self.font.dheight())
@@ -184,7 +276,7 @@ def read_windows(path):
     return grid, windows
 
 
-def draw(design, sizes, style, windows=None, spares=False):
+def draw(design, sizes, style, windows=None, spares=False, edit=None):
     dbu = design["dbu"]
     picture = Picture(dbu)
     x0, y0, x1, y1 = design["die"]
@@ -193,6 +285,12 @@ def draw(design, sizes, style, windows=None, spares=False):
 
     macros = []
     seen = {}
+    if style == "edit":
+        # Later layers are drawn over earlier ones: used spares go on top
+        for name, colour, fill in (("cells", "#d0d0d0", True), ("unused spare cells", UNUSED_SPARE, False),
+                                   ("moved nets", MOVED_WIRE, True), ("edited nets", EDITED_WIRE, True),
+                                   ("used spare cells", USED_SPARE, True)):
+            picture.layer(name, colour, fill, 2)
     for name, master, x, y, orient in design["components"]:
         if PHYSICAL.match(master):
             continue
@@ -205,7 +303,16 @@ def draw(design, sizes, style, windows=None, spares=False):
         if MACRO.match(master):
             macros.append((name, box))
             continue
-        if spares and name.startswith(SPARE_PREFIX):
+        if style == "edit" and name.startswith(SPARE_PREFIX):
+            centre = box.center()
+            half = 3 * um // 2 if name in edit["used"] else um
+            mark = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+            if name in edit["used"]:
+                picture.box("used spare cells", mark, USED_SPARE, True, 2)
+            else:
+                picture.box("unused spare cells", mark, UNUSED_SPARE, False, 2)
+            seen["spares"] = seen.get("spares", 0) + 1
+        elif spares and name.startswith(SPARE_PREFIX):
             # Spare cells are small: mark each with a 2 um open square around
             # it, open, where the clock tree's cells are filled
             centre = box.center()
@@ -228,14 +335,15 @@ def draw(design, sizes, style, windows=None, spares=False):
     if style == "units":
         entries = [(unit[0], unit[2], True) for unit in UNITS + [(OTHER[0], None, OTHER[1])] if unit[0] in seen]
     for name, box in macros:
-        if style == "units":
+        if style in ("units", "edit"):
             picture.box("macros", box, "#606060", False, 2)
         else:
             picture.box("macros", box, "#9ab8d8")
             picture.box("macro outlines", box, "#1f4e79", False, 2)
         short = name.split(".")[-2].replace("u_", "")
         picture.label(short, box.left + um, box.top - 4 * um, 2.5)
-    entries.append(("SRAM macros", "#606060" if style == "units" else "#9ab8d8", style != "units"))
+    entries.append(("SRAM macros", "#606060" if style in ("units", "edit") else "#9ab8d8",
+                    style not in ("units", "edit")))
     if spares:
         entries.append((f"spare cells ({seen.get('spares', 0)})", "#000000", False))
 
@@ -253,6 +361,21 @@ def draw(design, sizes, style, windows=None, spares=False):
         entries.append((f"added cells ({seen.get('added', 0)})", "#d62728", True))
         entries.append((f"edit windows drawn by sign-off DRC ({drawn})", "#2ca02c", False))
         entries.append((f"edit windows never drawn ({len(edit) - drawn})", "#ff7f0e", False))
+
+    if style == "edit":
+        # Moved wires first, so that the edited ones lie over them
+        for kind, colour, width in (("moved", MOVED_WIRE, 0.3), ("edited", EDITED_WIRE, 0.5)):
+            for net in sorted(edit["nets"][kind]):
+                for segment in edit["routes"][net]:
+                    picture.wire(f"{kind} nets", segment, int(width * dbu), colour)
+        used = len(edit["used"])
+        entries.append((f"used spare cells ({used})", USED_SPARE, True))
+        entries.append((f"unused spare cells ({seen.get('spares', 0) - used})", UNUSED_SPARE, False))
+        entries.append((f"edited nets, wires after the edit ({len(edit['nets']['edited'])})", EDITED_WIRE, True))
+        entries.append((f"nets moved by the router, wires after ({len(edit['nets']['moved'])})", MOVED_WIRE, True))
+        bare = sum(1 for segments in edit["routes"].values() if not segments)
+        if bare:
+            entries.append((f"{bare} nets left with one pin and no wire", "#ffffff", False))
 
     picture.box("die", die, "#000000", False, 2)
     entries.insert(0, (f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um", "#000000", False))
@@ -295,7 +418,10 @@ def main():
     parser = argparse.ArgumentParser(description="Picture of a layout coloured by unit, or of its floorplan.")
     parser.add_argument("def_file")
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--style", choices=("units", "floorplan", "eco"), default="units")
+    parser.add_argument("--style", choices=("units", "floorplan", "eco", "edit"), default="units")
+    parser.add_argument("--final", help="for --style edit: DEF after the edit, whose wires are drawn")
+    parser.add_argument("--used", help="for --style edit: table of the spare cells that the edit uses")
+    parser.add_argument("--nets", help="for --style edit: windows listing of scripts/eco_windows.py --reasons")
     parser.add_argument("--windows", help="for --style eco: the table that scripts/eco_windows.py printed")
     parser.add_argument("--spares", action="store_true", help="mark the spare cells (instances named spare*)")
     parser.add_argument("--width", type=int, default=1600)
@@ -305,7 +431,15 @@ def main():
     try:
         design = read_def(arguments.def_file)
         windows = read_windows(arguments.windows) if arguments.style == "eco" else None
-        picture, frame = draw(design, read_sizes(arguments.lef_dir), arguments.style, windows, arguments.spares)
+        edit = None
+        if arguments.style == "edit":
+            if not (arguments.final and arguments.used and arguments.nets):
+                raise ValueError("--style edit needs --final, --used and --nets")
+            nets = read_edit_nets(arguments.nets)
+            edit = {"used": read_used(arguments.used, design["components"]), "nets": nets,
+                    "routes": read_routes(arguments.final, nets["edited"] | nets["moved"])}
+        picture, frame = draw(design, read_sizes(arguments.lef_dir), arguments.style, windows, arguments.spares,
+                              edit)
     except (OSError, ValueError) as error:
         print(f"layout_picture: cannot run: {error}")
         return 1
