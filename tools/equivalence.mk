@@ -113,3 +113,31 @@ equivalence-eco-base: equivalence-netlist eco-synth
 equivalence-1.1: synth
 	$(call EQUIV_JOB_FOR,$(ECO_RTL),$(EQUIV_STAGES)) --netlist $(BUILD)/synth/$(DESIGN).v --out $(EQUIV_DIR)/against_1.1
 	$(call EQUIV_RUN,$(EQUIV_DIR)/against_1.1)
+
+# ------------------------------------------------------------------------------
+# An ECO layout, which its caller builds, against the RTL in RTL_ROOT
+# ------------------------------------------------------------------------------
+
+# The layout of the ECO's start against the changed RTL has to fail: the
+# proof sees the change.
+EQUIV_BASE_DATABASE ?=
+
+.PHONY: equivalence-edit equivalence-edit-base
+
+equivalence-edit: equivalence-synth
+	@mkdir -p $(EQUIV_DIR)
+	NETLIST_DATABASE=$(EQUIV_DATABASE) NETLIST_VERILOG=$(EQUIV_NETLIST) $(PNR) scripts/write_netlist.tcl
+	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) $(EQUIV_SCAN) --out $(EQUIV_DIR)/layout
+	$(call EQUIV_RUN,$(EQUIV_DIR)/layout)
+
+equivalence-edit-base: equivalence-synth
+	@test -n "$(EQUIV_BASE_DATABASE)" || { echo "equivalence-edit-base: EQUIV_BASE_DATABASE is not set"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)
+	NETLIST_DATABASE=$(EQUIV_BASE_DATABASE) NETLIST_VERILOG=$(EQUIV_DIR)/$(DESIGN)_start.v $(PNR) scripts/write_netlist.tcl
+	$(EQUIV_JOB) --netlist $(EQUIV_DIR)/$(DESIGN)_start.v $(EQUIV_SCAN) --out $(EQUIV_DIR)/start
+	cd "$$(realpath $(EQUIV_DIR)/start)" || exit 1; \
+	status=0; eqcheck --config job.yaml || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "equivalence-edit-base: exit $$status, where 1 (not equivalent) was due"; exit 1; \
+	fi; \
+	echo "equivalence-edit-base: the start layout differs from the changed RTL"
