@@ -130,7 +130,7 @@ Run    Edit                                                           Worst setu
 e2-a   gates nearest each load in turn, shared by the hit stage's     -178.3 ps    -26.6 ns
        and the fill's adders, fill set from the fill adders
 e2-b   fill decoder roots moved onto the hit stage's adder outputs    -222.2 ps    -38.7 ns
-e2-c   fill adders fed from the hit stage's bits, x2 gates first      -91.0 ps     -9.4 ns
+e2-c   fill adders fed from the hit stage's bits, x2 gates first      -91.0 ps     -9.6 ns
 e2-d   fill valid bits from fill_set in spare flops                   -53.6 ps     -0.44 ns
 e2-e   all select gates placed together for least detour              -33.4 ps     -0.28 ns
 e2-f   placements improved by trial runs (``make e2-search``)         -7.9 ps      -7.9 ps
