@@ -1851,3 +1851,20 @@ XOR2, 14 inverters, 7 buffers and 17 flops. Their nets are routed on M2 to
 M6, so the masks of M1 to M6 and V1 to V5 change, and V6 and M7 with the
 base layers stay release 2.0's. The integration notes list the spares used
 and those left, and the record of the ECO gives its runs.
+
+15.6 Sign-off
+-------------
+
+Release 2.1 is signed off by ``signoff/ixu_1200_eco1.toml`` (``make
+signoff``), which includes the speed grade's locked limits, runs the twelve
+testbench runs with release 1.1's and 2.1's testbench patches and proves the
+layout equal to 2.1's own synthesis. Its frozen check starts from release
+2.0's final DEF and keeps ports, pins, pin order, outline, base layers, the
+clock tree (but for the CACHE flop's clock pin) and the layers M7 and V6, so
+that the change is metal only by the command's finding. Its goals hold the
+cells added, removed, moved and resized at 0, the nets rerouted at 426 or
+fewer, the hashed stride stream at release 2.0's figures and the direct-set
+stride stream at release 1.0's (no hit, 64 misses of 64). The own checks of
+section 13.4 run on the ECO layout. Release 2.0 stays signed off by ``make
+signoff-2.0`` from the same sources. The runs are recorded in the sign-off
+record of release 2.1.
