@@ -10,12 +10,15 @@ ixu runs
 1 Table of runs
 ===============
 
-Each run up to release-1.0b, and release-2.0, rel11-main and rel10-main, was
-made from a clean build of the named commit.
+Each run up to release-1.0b, and release-2.0, rel11-main, rel10-main,
+rel20-main and rel21-c, was made from a clean build of the named commit.
 The other runs of release 2.0 (g2-measure to rec-1200) were made from builds
 of the named commits in which every stage whose inputs' content differed ran
 again.
-skew-a is a variant in the workspace, not a commit (speed-1.rst). Slack is at the
+skew-a is a variant in the workspace, not a commit (speed-1.rst), and so are
+the ECO runs of release 2.1 without a commit (eco-2.rst); the ECO runs give
+the flow's timing of the edit on its extracted wires, their hold and
+overflow columns the flow's hold at FF and the edit's global-route overflow. Slack is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, hold at
 the fast corner. A dash means that the run did not reach the stage that gives
 the figure.
@@ -49,6 +52,16 @@ rec-1200      308c1c9  sign-off      +22.6    0          +8.3   \-        0     
 release-2.0   2f1422b  sign-off      +22.6    0          +8.3   \-        0      13,406
 rel11-main    3d6454b  sign-off      +22.8    0          +8.2   \-        0      12,584
 rel10-main    3d6454b  sign-off      +23.2    0          +6.9   \-        0      12,576
+e2-a          \-       ECO (833 ps)  -178.3   -26623     +6.2   6         0      \-
+e2-b          \-       ECO (833 ps)  -222.2   -38651     +5.8   0         0      \-
+e2-c          \-       ECO (833 ps)  -91.0    -9561      +6.0   8         0      \-
+e2-d          \-       ECO (833 ps)  -53.6    -441       +6.1   0         0      \-
+e2-e          \-       ECO (833 ps)  -33.4    -277       +6.9   0         0      \-
+e2-f          \-       ECO (833 ps)  -7.9     -7.9       +5.8   0         0      \-
+e2-g          f379a2b  ECO (833 ps)  -3.3     -3.3       +6.4   0         0      \-
+e2            3aa0388  ECO, GDS      +1.8     0          +6.5   0         0      \-
+rel20-main    3aa0388  sign-off      +22.6    0          +8.3   \-        0      13,406
+rel21-c       9566750  sign-off      pass     0          pass   \-        0      \-
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -102,3 +115,11 @@ command's, that of the GDS runs the flow's own.
   command's notes that limit a check, and rel11-main and rel10-main, ``make
   signoff-1.1`` and ``make signoff-1.0`` with the release bars in one clean
   checkout of main (section 7).
+- ``eco-2.rst``: the release 2.1 ECO on release 2.0's routed block (e2-a to
+  e2): the paths, spares and nets read before the edit, the edit, its runs,
+  the touched paths before and after, the histogram, the layers and the nets
+  rerouted.
+- ``release-2.1.rst``: the sign-off of release 2.1, rel21-a to rel21-c, its
+  figures against 2.0, the command's notes that limit a check, the own
+  checks, the DRC windows of the edit, and rel20-main, ``make signoff-2.0``
+  with the release bars in a clean checkout of main.

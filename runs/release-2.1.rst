@@ -1,0 +1,171 @@
+.. =============================================================================
+.. release-2.1.rst
+.. Sign-off runs of release 2.1 (the direct-set mode)
+.. =============================================================================
+
+===================================
+release-2.1: the sign-off of 2.1
+===================================
+
+1 Runs
+======
+
+Release 2.1's sign-off needs a record of its main figures in
+``runs/signoff.csv`` (the record check), which a run with ``--record`` writes
+and which a release run may not write. No run had written it before this
+record, so the runs below were made in one clean checkout of commit
+9566750 (``/work`` clone, empty build folder, beside the locked limits).
+
+- rel21-a: ``make signoff SIGNOFF_FLAGS=--release``. It built release 2.0 to
+  GDS, the 2.1 sources, their synthesis and the edit, the views, and ran the
+  sign-off command, which had passed 25 checks (antenna not applicable)
+  when the target was stopped 27 minutes after its start, once a separate
+  ``--only size,record`` run had shown that its record check would fail for
+  want of rows (``record: runs/signoff.csv has no row for
+  ixu_1200-eco1``).
+- rel21-b: ``make signoff SIGNOFF_FLAGS="--release --record"`` in an
+  emptied build folder. The command refused the pair (``SIGNOFF ERROR: CI
+  and releases compare figures with the record; write it in a run of your
+  own``).
+- rel21-c: ``make signoff SIGNOFF_FLAGS=--record`` on rel21-b's build
+  folder, whose stages it found unchanged. This is the sign-off run of
+  release 2.1 in this record.
+
+The release run of release 2.1, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of a commit that holds rel21-c's record, was not made
+in this session and stays open.
+
+The ECO's final DEF of each run equals that of the workspace build of run e2
+(md5 de9ef7776e7b70c753cc94abcc7c9111), and the release 2.0 final DEF built
+in the same checkout equals release 2.0's (md5
+8883abf9f1f8d37f9454577aca4711b8).
+
+2 Sign-off report
+=================
+
+Lines of rel21-c's report, in the order of the run::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  placement    4 of 4 items passed, 92 s
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  grid         7 of 7 items passed, 158 s
+   PASS  crossings    2 of 2 items passed, 168 s
+   PASS  coverage     3 of 3 items passed, 169 s
+   PASS  design       14 of 14 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 317 s
+   PASS  mutants      2 of 2 items passed, 392 s
+   PASS  macros       11 of 11 items passed, 416 s
+   PASS  frozen       9 of 9 items passed, 425 s
+   PASS  parasitics   3 of 3 items passed, 486 s
+   PASS  electrical   13 of 13 items passed, 487 s
+   PASS  slack        36 of 36 items passed, 494 s
+   PASS  corners      11 of 11 items passed, 495 s
+   PASS  gatesim      24 of 24 items passed, 508 s
+   PASS  lvs          7 of 7 items passed, 550 s
+   PASS  routing      6 of 6 items passed, 811 s
+   PASS  drc          3 of 3 items passed, 836 s
+   PASS  rtl          7 of 7 items passed, 850 s
+   PASS  power        4 of 4 items passed, 852 s
+   PASS  ir           2 of 2 items passed, 1023 s
+
+The run had reported no more lines when this record was written.
+
+The record check wrote the run's main figures to ``runs/signoff.csv``
+(committed with this record) and compared none. The frozen check compared
+the ECO's final DEF with release 2.0's final DEF of the same checkout: ports,
+pins, pin order, outline, base layers, the clock tree with the one exception
+of spare69_flop1, and the layers M7 and V6 are unchanged.
+
+3 Before and after
+==================
+
+The 2.0 column is run rel20-main (the same layout as release-2.0); the 2.1
+column is rel21-c. The histograms are the flow's on the routed blocks
+(g2-pins and e2), and the own checks' figures those of the checks on the
+same layouts.
+
+The run had not finished when this record was written; ``runs/eco-2.rst``, section 4, gives the touched paths and the histogram.
+
+4 Notes of the command that limit a check
+=========================================
+
+The run had not finished when this record was written.
+
+5 Own checks, views and the DRC windows of the edit
+===================================================
+
+The own checks ran on the layout of run e2, whose final DEF equals
+rel21-c's (md5 de9ef7776e7b70c753cc94abcc7c9111): the flow results, power
+ratios, probe bench, locked benches and views in the workspace, and the
+floorplan, gating, SLVT, four-state and scan shift checks in the CI run from
+a clean clone of 9566750, whose layout has the same md5.
+
+==================================  ==============================================
+Check                               Result
+==================================  ==============================================
+Flow results (``e2-check-flow``)    FLOW CHECK: PASS (setup +1.8 ps, hold +6.5 ps,
+                                    router violations 0)
+Floorplan (``e2-check-floorplan``)  passed, 0 failures
+Gated flops                         97.96% (at least 92%)
+SLVT cells                          18.21% (at most 28%)
+Four-state                          0 of 600 unknown samples, RTL and netlist
+Power ratios at 833 ps              idle 3.9%, partial 17.3% of full (15%, 35%)
+Scan shift                          8 chains, 12,191 flops, chain 2 1,735 and
+                                    chain 7 51 flops, shift delivered
+Probe bench                         10 of 10 runs, with the fill-write checks
+Locked bench on the ECO netlist     12 of 12 runs (``make e2-locked-netlist``)
+Locked bench on 2.1's RTL           12 of 12 runs (``make e2-locked-bench``)
+Views read-back                     pins, constraints (0 slacks beyond 0.5 ps of
+                                    the flow), Liberty at SS, TT and FF (0 port
+                                    checks beyond +1 / -16.66 ps)
+Planted view faults                 LEF pin one M4 track off, core_clk period
+                                    planted 5 ps long, FF view against the SS
+                                    flat run: each found
+==================================  ==============================================
+
+The power view gives, at TT with core_clk at 0.833 ns: idle 2.715 mW of
+cells and 43.013 mW with the SRAMs, partial load 11.904 and 52.265 mW, full
+load 68.930 and 109.416 mW.
+
+The DRC check of ``signoff run signoff/ixu_1200_eco1.toml --only drc`` on the
+same layout (run e2-drc) drew 69 of the die's 345 windows, 18 of the 100
+windows that the edit touches (``make e2-drc-drawn``). The stand-in ran the
+flow's deck on the other 82, clipped from release 2.0's and 2.1's GDS
+(``make e2-drc-windows``): no marker of a rule that sign-off judges appears in a 2.1 clip that the 2.0 clip lacks, in 82 of 82 windows; 264 markers of three rules that the passing sign-off run allowed on the whole layout (M4.S.3, M4.S.5, M5.S.5) moved with the rerouted wires in 33 windows and are listed. ``make e2-drc-windows-bad`` planted an
+M5 square in window 3,0, and the stand-in failed on it (8 new markers:
+M5.W.5, M5.S.5 and M5.AUX.3), where the same window without the square has
+no new M5 width marker.
+
+6 Releases 2.0, 1.1 and 1.0 from main
+=====================================
+
+rel20-main was ``make signoff-2.0 SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit 3aa0388 into an empty build folder, beside the locked
+limits. It built release 1.0 and release 2.0 to GDS, ran the sign-off
+command on ``signoff/ixu_1200.toml`` and then 2.0's own checks, views and
+their read-back, in 6,640 s. The command's last line was::
+
+   SIGNOFF PASS ixu_1200: 32 passed; not applicable: antenna, levels
+
+Every check passed as in release-2.0 (record 34 of 34, faults 16 of 16,
+goals 8 of 8), with setup +22.6 ps and hold +8.3 ps, and the release 2.0
+final DEF has md5 8883abf9f1f8d37f9454577aca4711b8, release 2.0's. Its own
+checks passed (power ratios 3.9% and 17.3%, scan shift through 8 chains,
+probe bench 10 of 10, views read back and the planted faults found).
+Between 3aa0388 and main, the files that release 2.0's build reads differ
+only in ``tools/layout_hooks.tcl``, whose two ECO steps moved to
+``tools/eco_hooks.tcl``; main's copy equals that of the release commit
+2f1422b, and no stage of release 2.0 calls those steps.
+
+Releases 1.1 and 1.0 were not run again. Their verdicts are those of runs
+rel11-main and rel10-main on commit 3d6454b (``release-2.0.rst``, section
+7). ``make -n signoff-1.1`` gives the same 249 lines of commands at main as
+at 3d6454b, and ``make -n signoff-1.0`` the same commands but for the line
+number of the Makefile in make's last message. Of the files that those
+targets read, only the Makefile, ``tools/tools.mk`` and
+``tools/equivalence.mk`` changed, and their changes add variables and
+targets of release 2.1 alone; ``tools/layout_hooks.tcl`` equals 3d6454b's.

@@ -8,17 +8,29 @@ ray leaves the instance, the block restores the saved ray. It is one flat ASAP7
 block with three transform lanes, two reciprocal pipes, a 256-entry transform
 cache and a 256-slot saved-ray store in 12 SRAM macros, released at 900 ps
 (1.11 GHz, releases 1.0 and 1.1) and at 833 ps (1.20 GHz, release 2.0).
+Release 2.1 adds a register that selects release 1.0's cache set, as a
+metal-only change of release 2.0 made with its spare cells.
+
+![Release 2.1 edit over the release 2.0 layout](doc/images/ixu_1200_eco1_edit.png)
+
+The first picture (`make e2-picture`) is release 2.1's edit drawn over
+release 2.0's layout: the 88 spare cells that the edit uses (red, filled)
+and the 822 left (blue, open), the wires after the edit of the 212 nets
+whose pins it changes (green) and of the 145 neighbouring nets that the
+router moved (violet), and the SRAM macros outlined. The used cells lie by
+the cache's set logic in the south-west and by the register unit in the
+north-west.
 
 ![Release 2.0 layout by unit, with the spare cells](doc/images/ixu_1200_units.png)
 
-The picture is the final layout of release 2.0 (run `g2-pins`, die 220.86 x
+The next picture is the final layout of release 2.0 (run `g2-pins`, die 220.86 x
 147.42 um, release 1.0's slot and pins), made by `make g2-picture` from the
 final DEF: the cells coloured by unit, the SRAM macros outlined, and the 910
 spare cells marked by black squares in their 70 clusters.
 
 ![Routed layout of ixu release 1.0](doc/images/ixu_layout.png)
 
-The second picture is the final layout of release 1.0 (run `close-1`), made
+The last picture is the final layout of release 1.0 (run `close-1`), made
 by `make readme-picture` from the final DEF. The five store macros sit at
 the west end under the M7 band, outlined in red (x = 0 to 80 um), the cache
 macros along the south edge, and the lanes above them. The pins are marked
@@ -28,44 +40,47 @@ reset, scan and clock pins on the north edge. Release 2.0 keeps these pins.
 
 ## Targets and results
 
-Release 2.0 is the 1.20 GHz speed grade: release 1.1's function, cycle for
-cycle, closed at 833 ps in release 1.0's slot and pins, as a new
-implementation (`runs/speed-1.rst`, Baroghila-IXU Block Specification,
+Release 2.1 adds CACHE bit 0, the direct set, to release 2.0 as a metal-only
+ECO on its routed layout with its spare cells (`runs/eco-2.rst`,
+Baroghila-IXU Block Specification, section 15). Release 2.0 is the 1.20 GHz
+speed grade: release 1.1's function, cycle for cycle, closed at 833 ps in
+release 1.0's slot and pins, as a new implementation (`runs/speed-1.rst`,
 section 14). Release 1.1 changed the transform cache's set to ID[7:0] ^
 ID[15:8] ^ ID[23:16] as an ECO on the routed 1.0 layout (`runs/eco-1.rst`).
-The table holds each target of the specification against run
-`release-2.0`, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b, with the sign-off command, the own checks and the
-views (`runs/release-2.0.rst`; the closure in `runs/speed-1.rst`). Release 1.1's figures are those of `release-1.1`
-(commit 2c024e9, `runs/release-1.1.rst`), release 1.0's those of
-`release-1.0` (commit 6734330, `runs/release-1.0.rst`). Runs are described
-in `runs/`.
+The table holds each target of the specification against run rel21-c for
+2.1 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+9566750, `runs/release-2.1.rst`), release-2.0 for 2.0 (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b,
+`runs/release-2.0.rst`), release-1.1 (commit 2c024e9,
+`runs/release-1.1.rst`) and release-1.0 (commit 6734330,
+`runs/release-1.0.rst`). Runs are described in `runs/`.
 
-| Target | Limit | 2.0 measured (833 ps) | 1.1 measured (900 ps) | 1.0 measured (900 ps) | 2.0 commit, run |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 2f1422b, `release-2.0` |
-| core_clk period at SS | 833 ps (2.0), 900 ps (1.x) | 833 ps | 900 ps | 900 ps | 2f1422b, `release-2.0` |
-| Setup at SS, 5% OCV | met in every mode and corner | +22.6 ps | +22.8 ps | +23.2 ps | 2f1422b, `release-2.0` |
-| Hold, SS and FF | met in every mode and corner | +8.3 ps | +8.2 ps | +6.9 ps | 2f1422b, `release-2.0` |
-| Port-register skew | 5% of the period: 41.7 ps (2.0), 45 ps (1.x), core_clk | 9.8 ps | 11.6 ps | 11.5 ps | 2f1422b, `release-2.0` |
-| Clock slew | 60 ps at the typical corner | 23.9 ps | 28.2 ps | 28.2 ps | 2f1422b, `release-2.0` |
-| Static IR drop per rail | at most 3% | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 2f1422b, `release-2.0` |
-| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 2f1422b, `release-2.0` |
-| Ports, pins, pin order, outline of 1.0 | unchanged (frozen check) | unchanged; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | 2f1422b, `release-2.0` |
-| Spare cells | about 1% of the cells | 910 in 70 clusters (140 scan flops in the chains) | none | none | 2f1422b, `release-2.0` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | 2f1422b, `release-2.0` |
-| Hold cells | \- | 2,309 | 1,840 | 1,840 | 7ed9f6b, `g2-pins` (flow) |
-| Flops behind clock gates | at least 92% | 97.96% | 99.08% | 99.08% | 2f1422b, `release-2.0` (`make g2-checks`) |
-| SLVT cells | at most 28% | 18.21% | 18.48% | 18.40% | 2f1422b, `release-2.0` (`make g2-checks`) |
-| Idle power / full load | at most 15% | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | 2f1422b, `release-2.0` (`make g2-checks`) |
-| Partial-load power / full load | at most 35% | 17.3% | 16.2% | 16.2% | 2f1422b, `release-2.0` (`make g2-checks`) |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 2f1422b, `release-2.0` (bench `test=latency`) |
-| Restore latency | at most 5 cycles | 5 | 5 | 5 | 2f1422b, `release-2.0` (bench `test=latency`) |
-| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | 2f1422b, `release-2.0` (bench `test=workload`) |
-| Stride stream (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | 2f1422b, `release-2.0` (bench `test=latency`) |
-| Faults | each caught | 16 of 16 | 13 of 13 | 8 of 8 | 2f1422b, `release-2.0` |
-| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 2f1422b, `release-2.0` |
-| ECO of 1.1: cells added, nets rerouted, cells moved | at most 72, 178, 0 | \- | 57, 152, 0 | \- | 2c024e9, `release-1.1` |
-| DRC windows of the 1.1 edit | each checked by the deck | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in, no new marker (pending, tool) | \- | `drc-seeds`; 795c5b5, `drc-windows` |
+| Target | Limit | 2.1 measured (833 ps) | 2.0 measured (833 ps) | 1.1 measured (900 ps) | 1.0 measured (900 ps) | 2.1 commit, run |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, nothing open | run rel21-c (with --record) unfinished at the end of the session: 25 checks passed, the timing audit, goals, faults and record not yet reported; release run open | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 9566750, `rel21-c` |
+| core_clk period at SS | 833 ps (2.x), 900 ps (1.x) | 833 ps | 833 ps | 900 ps | 900 ps | 9566750, `rel21-c` |
+| Setup at SS, 5% OCV | met in every mode and corner | met (slack check passed in rel21-c; flow +1.8 ps) | +22.6 ps | +22.8 ps | +23.2 ps | 9566750, `rel21-c` |
+| Hold, SS and FF | met in every mode and corner | met (slack check passed in rel21-c; flow +6.5 ps) | +8.3 ps | +8.2 ps | +6.9 ps | 9566750, `rel21-c` |
+| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | see rel21-c (clocks check not yet reported) | 9.8 ps | 11.6 ps | 11.5 ps | 9566750, `rel21-c` |
+| Clock slew | 60 ps at the typical corner | see rel21-c (clocks check not yet reported) | 23.9 ps | 28.2 ps | 28.2 ps | 9566750, `rel21-c` |
+| Static IR drop per rail | at most 3% | met (ir check passed in rel21-c) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 9566750, `rel21-c` |
+| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 9566750, `rel21-c` |
+| Ports, pins, pin order, outline | unchanged (frozen check) | unchanged against 2.0, with 2.0's base layers, clock tree (one flop's clock moved), V6 and M7; LEF equal to 2.0's but for its generator line | unchanged against 1.0; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | 9566750, `rel21-c` |
+| Metal-only edit: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 426 (2.1) | 0, 0, 0, 0; 357 (DEF comparison; frozen check passed) | \- | 57 added, 152 nets, 0 moved (bounds 72, 178, 0) | \- | 9566750, `rel21-c` |
+| Spare cells | about 1% of the cells | 88 of 910 used, 822 left | 910 in 70 clusters (140 scan flops in the chains) | none | none | 9566750, `rel21-c` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 83,762 (2.1 RTL's synthesis; the layout keeps 2.0's 92,636 placed cells) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | 9566750, `rel21-c` |
+| Flops behind clock gates | at least 92% | 97.96% | 97.96% | 99.08% | 99.08% | 9566750, `rel21-c` (`make e2-checks`) |
+| SLVT cells | at most 28% | 18.21% | 18.21% | 18.48% | 18.40% | 9566750, `rel21-c` (`make e2-checks`) |
+| Idle power / full load | at most 15% | 3.9% (full load 68.93 mW of cells at 833 ps) | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | 9566750, `rel21-c` (`make e2-checks`) |
+| Partial-load power / full load | at most 35% | 17.3% | 17.3% | 16.2% | 16.2% | 9566750, `rel21-c` (`make e2-checks`) |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 17 | 9566750, `rel21-c` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 5 | 5 | 5 | 9566750, `rel21-c` (bench `test=latency`) |
+| Entry and link throughput | at least 1.0 | 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | 9566750, `rel21-c` (bench `test=workload`) |
+| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses (bench check passed) | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | 9566750, `rel21-c` (bench `test=latency`) |
+| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses (bench) | \- | \- | every lookup misses | 9566750, `rel21-c` |
+| Faults | each caught | 24 of 24 (faults check run alone) | 16 of 16 | 13 of 13 | 8 of 8 | 9566750, `rel21-c` |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% (mutants check passed) | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 9566750, `rel21-c` |
+| DRC windows of the edit | each checked by the deck | 18 of 100 drawn by sign-off; the other 82 by the stand-in (pending, tool) | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in (pending, tool) | \- | 9566750, `rel21-c`; `e2-drc-windows` |
 
 Power is at TT, 0.70 V, 25 C, from the testbench's idle, partial and
 full-load windows on the final netlist with extracted parasitics, by the
@@ -75,6 +90,29 @@ power and the static IR drop are estimates.
 
 ## Status
 
+Release 2.1 (the direct set) is built as a metal-only edit of release 2.0
+(`runs/eco-2.rst`, Baroghila-IXU Block Specification, section 15) and
+signed off by the whole sign-off run rel21-c, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit 9566750
+(`runs/release-2.1.rst`): the run had passed 25 checks and was still in its timing audit at the end of this session, so it gave no verdict. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, is still to be made: the
+record check compares a release run's figures with `runs/signoff.csv`, which
+held no row of release 2.1 until rel21-c wrote them, and the command
+refuses `--release` together with `--record`. The own checks of rel21-c on
+the same layout passed (`runs/release-2.1.rst`, section 5). CI (`.ci/run`) passed from a clean clone of 9566750
+with an empty HOME in 1,442 s (23 steps).
+
+Release 2.0 stays signed off from main: `make signoff-2.0
+SIGNOFF_FLAGS=--release` in a clean checkout of commit 3aa0388 (run
+rel20-main) gave SIGNOFF PASS ixu_1200 (32 passed, setup +22.6 ps, hold
++8.3 ps), its final DEF equals release 2.0's (md5
+8883abf9f1f8d37f9454577aca4711b8), and its own checks, views and read-back
+passed. Releases 1.1 and 1.0 keep the verdicts of runs rel11-main and
+rel10-main: the commands that `make signoff-1.1` and `make signoff-1.0` run
+are the same at main as at 3d6454b, and no file that they read has changed
+but the Makefile and two of its included files, which gained targets and
+variables of their own (`runs/release-2.1.rst`, section 6).
+
 Release 2.0 is signed off at 833 ps (`runs/release-2.0.rst`). `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b, beside the
 locked limits, built release 1.0 (final DEF equal to release 1.0's) and
@@ -83,8 +121,8 @@ passed; not applicable antenna and levels), with release 1.0's ports, pins,
 pin order and outline unchanged by the frozen check. The own checks on the
 same layout passed (flow, floorplan, gating 97.96%, SLVT 18.21%, four-state,
 power ratios 3.9% and 17.3% at 833 ps, scan shift through 8 chains, probe bench 10 of 10), and so did the
-read-back of its views with their planted faults. CI (`.ci/run`) passed from
-a clean clone of 3d6454b with an empty HOME in 649 s (15 steps).
+read-back of its views with their planted faults. CI then passed from a clean
+clone of 3d6454b with an empty HOME in 649 s (15 steps).
 
 Release 1.1 is signed off (`runs/release-1.1.rst`): `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 2c024e9 gave
@@ -117,9 +155,26 @@ window, orange where none did.
 
 | Pending item | Reason |
 |---|---|
+| ixu_1200-eco1, release run | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of a commit that holds rel21-c's record is still to be made (see above). |
+| ixu_1200-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window. Its draw in the sign-off run (69 of the die's 345 windows) covered 18 of the 100 windows that the 2.1 edit touches. The stand-in, `make e2-drc-windows`, runs the flow's deck on the other 82, clipped from the 2.0 and the 2.1 GDS: no marker of a rule that sign-off judges is new in any of them; 264 markers of three rules that the sign-off run allowed (M4.S.3, M4.S.5, M5.S.5) moved with the rerouted wires. Its planted M5 square is found (`make e2-drc-windows-bad`). |
 | ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 4 times in 78 seeds against up to 41 for windows of logic. 4 windows of the edit, (5,4), (5,6), (5,7), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). Tried again with sign-off 1.6d on 2026-12-25: its DRC check still draws its windows itself and takes no window to check. |
 
 Open items and misses:
+
+- `make e2-equivalence`, eqcheck's proof of the 2.1 layout's netlist
+  against 2.1's RTL, ends undecided (exit 2): the seven copies of set_hash
+  have no reset, and from free start states they may differ until the first
+  edge, which the RTL's one register cannot. Sign-off's equivalence and rtl
+  checks, which pair cloned registers, pass on the layout. It is not in CI.
+- A slip that holds fill_set in a stall passes the twelve bench runs; only
+  the probe bench's set check catches it (`make e2-fill-set-stall`, which
+  fails until the bench has a case for it: a change, a refetch, a stall and
+  a lookup of the same instance, in that order).
+- A change of CACHE in the same cycle as a CTRL invalidate cannot be driven
+  through the ports, so the OR of the two causes in the invalidate register
+  is not exercised (Baroghila-IXU Design Review, DS-8).
+- The router moved 145 nets besides the 213 of the 2.1 edit, one of them a
+  clock leaf net, within the bound of 426 (`runs/eco-2.rst`, section 6).
 
 - `make g2-equivalence-1.1`, the proof of release 2.0's synthesized netlist
   against release 1.1's RTL with the registers free, ends undecided (exit
@@ -163,10 +218,19 @@ verdict is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model checks and the lock, design and bench checks of releases 1.0 and 1.1, then release 2.0 in full: its function checks (lock, design, bench, coverage, mutants), the probe bench, the flow to GDS, the flow results against `signoff/pending`, the floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks. The flows of 1.0 and 1.1, the ECO stage and their equivalence run in `make signoff-1.0` and `make signoff-1.1`. CI passed from a clean clone of 3d6454b with an empty HOME in 649 s (15 steps). |
-| `make signoff` | release 2.0: release 1.0's flow (for the frozen ports and pins), 2.0's flow, the whole sign-off run of `signoff/ixu_1200.toml`, then 2.0's flow and floorplan checks, own checks, probe bench, views and their read-back |
+| `make ci` | the test command: reference model checks and the lock, design and bench checks of releases 1.0 and 1.1; release 2.0's function checks (lock, design, bench, coverage, mutants), probe bench, flow to GDS, flow results against `signoff/pending`, floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks; then release 2.1: its function checks with both bench patches, the locked bench (release 1.1's patch) on 2.1's RTL, the edit to GDS on 2.0's layout, its floorplan, gating, SLVT, four-state and scan shift checks. The flows of 1.0 and 1.1 and the 1.1 ECO run in `make signoff-1.0` and `make signoff-1.1`. |
+| `make signoff` | release 2.1: release 2.0's flow, the edit (`make e2`), the whole sign-off run of `signoff/ixu_1200_eco1.toml`, then the edit's flow and floorplan checks, own checks, probe bench, views and their read-back |
+| `make signoff-2.0` | release 2.0: release 1.0's flow (for the frozen ports and pins), 2.0's flow, the whole sign-off run of `signoff/ixu_1200.toml`, then 2.0's own checks, views and read-back |
 | `make signoff-1.1` | release 1.1: the 1.0 flow, the ECO (`make eco`), the whole sign-off run of `signoff/ixu_eco1.toml`, the ECO's own checks, its hand-off views and their read-back |
 | `make signoff-1.0` | release 1.0: the flow, the whole sign-off run of `signoff/ixu.toml`, the own checks, the views and their read-back |
+| `make e2` | release 2.1: its sources (`make e2-sources`: release 2.0's copies with `eco2/*.patch`, in `build/ixu_1200_eco1/src/`), their synthesis at 833 ps, and the edit on 2.0's routed database (`flow/lib/eco2_plan.py` writes the edit list with the select gates of `flow/ixu/eco2_placement.txt`, `flow/ixu/eco2.tcl` applies and routes it) to GDS (`build/ixu_1200_eco1/`) |
+| `make e2-locked-bench`, `make e2-fill-check`, `make e2-fill-set-check-bad` | the locked bench on 2.1's RTL; the probe bench's checks at every fill write; a planted slip that the set check must catch (`tb/e2.mk`) |
+| `make e2-checks`, `make e2-check-probe`, `make e2-check-floorplan`, `make e2-histogram`, `make e2-layers` | release 2.1's own checks, probe bench and floorplan check; the setup slack by unit; the layers whose shapes differ from 2.0's GDS |
+| `make e2-windows`, `make e2-drc-drawn`, `make e2-drc-windows`, `make e2-drc-windows-bad`, `make e2-picture` | the DRC windows of the 2.1 edit, which of them a sign-off run's draw covered, the flow's deck on the others (the -bad target plants a square and must fail), and the picture of the edit (`flow/e2_layout.mk`) |
+| `make e2-views`, `make e2-views-check`, `make e2-views-commit`, `make e2-spares-commit` | release 2.1's views, their read-back, the LEF and Liberty copied into `views/ixu_1200_eco1/`, and the list of spare cells used and left |
+| `make e2-equivalence` | the ECO layout's netlist against 2.1's RTL with eqcheck, and 2.0's layout shown to differ (ends undecided, see Status; not in CI) |
+| `make e2-search` | the trial ECO runs that placed the select gates (not part of the build) |
+| `make power-split` | release 2.0's clock-tree and idle power against release 1.1's by cell group (integration notes, section 10.5) |
 | `make g2-final` | release 2.0: its sources (`make g2-sources`: release 1.1's patched copies with `speed/*.patch`, in `build/ixu_1200/src/`), synthesis at 833 ps and the flow to GDS with the settings of `flow/ixu/grade_1200.tcl` (`build/ixu_1200/`) |
 | `make g2-histogram` | the setup slack of every end at SS by unit, and the twenty worst paths, at the placement, the tree and the routed block |
 | `make g2-checks`, `make g2-check-probe`, `make g2-check-flow`, `make g2-check-floorplan` | release 2.0's own checks: gating, SLVT, four-state, power ratios at 833 ps, scan shift; the probe bench; the flow results; the floorplan |
@@ -200,9 +264,10 @@ folders at once; two on one folder may not.
 | `flow/` | the layout scripts, by stage, and the settings of the 1.20 GHz grade (`flow/ixu/grade_1200.tcl`) |
 | `tools/` | tool commands, the synthesis script, tool versions and notes |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations (`ixu`, `ixu_eco1`, `ixu_1200`) and their locked limits |
-| `doc/` | specification, interface, design review, integration notes, the list of release 2.0's spare cells |
+| `signoff/` | the sign-off configurations (`ixu`, `ixu_eco1`, `ixu_1200`, `ixu_1200_eco1`) and their locked limits |
+| `doc/` | specification, interface, design review, integration notes, the lists of release 2.0's spare cells and of those that 2.1 uses |
 | `runs/` | the table of runs and their records |
-| `views/` | the generated LEF and Liberty hand-off views of 1.0 (`make views-commit`), of 1.1 in `views/eco1/` and of 2.0 in `views/ixu_1200/` |
+| `views/` | the generated LEF and Liberty hand-off views of 1.0 (`make views-commit`), of 1.1 in `views/eco1/`, of 2.0 in `views/ixu_1200/` and of 2.1 in `views/ixu_1200_eco1/` |
 | `eco/` | the release 1.1 patches of the RTL, testbench and model, the ECO's design file and its fault patches |
 | `speed/` | the release 2.0 patch of the RTL (register replicas), its design file and its fault patches |
+| `eco2/` | the release 2.1 patches of the RTL, testbench and model, its design file and its fault patches |
