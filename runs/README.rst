@@ -61,7 +61,7 @@ e2-f          \-       ECO (833 ps)  -7.9     -7.9       +5.8   0         0     
 e2-g          f379a2b  ECO (833 ps)  -3.3     -3.3       +6.4   0         0      \-
 e2            3aa0388  ECO, GDS      +1.8     0          +6.5   0         0      \-
 rel20-main    3aa0388  sign-off      +22.6    0          +8.3   \-        0      13,406
-rel21-c       9566750  sign-off      pass     0          pass   \-        0      \-
+rel21-c       9566750  sign-off      +12.7    0          +4.8   \-        0      13,406
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and

@@ -229,7 +229,8 @@ A comparison of the two DEF files finds 357 nets whose wiring differs: 212
 of the edit's 213 and 145 neighbouring nets that the router moved to make
 way. One of the neighbours is a clock leaf net
 (clknet_leaf_10_u_store__0586_), whose cells, places and sinks stay as they
-were. 357 is within the bound of 426; the sign-off figure is in section 7. Holding every other wire, by
+were. 357 is within the bound of 426, and the frozen check of the sign-off run
+counted 356 (``release-2.1.rst``). Holding every other wire, by
 routing the edit's nets alone in a session where all other nets are
 fixed shapes, was not tried.
 

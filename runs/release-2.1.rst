@@ -71,8 +71,15 @@ Lines of rel21-c's report, in the order of the run::
    PASS  rtl          7 of 7 items passed, 850 s
    PASS  power        4 of 4 items passed, 852 s
    PASS  ir           2 of 2 items passed, 1023 s
-
-The run had reported no more lines when this record was written.
+   PASS  exceptions   3 of 3 items passed, 4867 s
+   PASS  constrained  19 of 19 items passed, 4868 s
+   PASS  clocks       16 of 16 items passed, 4868 s
+   PASS  sdc          21 of 21 items passed, 4870 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  faults       24 of 24 items passed, 331 s
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ixu_1200-eco1: 31 passed; not applicable: antenna, levels, record
 
 The record check wrote the run's main figures to ``runs/signoff.csv``
 (committed with this record) and compared none. The frozen check compared
@@ -88,12 +95,75 @@ column is rel21-c. The histograms are the flow's on the routed blocks
 (g2-pins and e2), and the own checks' figures those of the checks on the
 same layouts.
 
-The run had not finished when this record was written; ``runs/eco-2.rst``, section 4, gives the touched paths and the histogram.
+================================  ==============================  ==============================
+Figure                            2.0                             2.1
+================================  ==============================  ==============================
+Setup slack, sign-off (SS)        +22.6 ps                        +12.7 ps
+Hold slack, sign-off (FF)         +8.3 ps                         +4.8 ps
+Port-register skew                9.8 ps                          9.9 ps
+Clock latency (SS)                416 ps                          417 ps
+Clock skew                        46.7 ps                         46.7 ps
+Clock slew at TT                  23.9 ps                         24.0 ps
+Clock tree power                  9.77 mW                         9.78 mW
+Block power, workload             153.5 mW                        153.5 mW
+Static IR drop                    0.85%                           0.85%
+Placed cells                      92,636                          92,636
+Cell area                         13,406 um2                      13,406 um2
+Synthesized cells                 83,417                          83,762
+Registers (synthesis)             12,051                          12,062
+Wire length                       655,989 um                      659,614 um
+Vias                              950,872                         952,814
+DRC markers, stock rules          34,041                          34,104
+Mutants caught                    93.3%                           93.3%
+Ends < 0 / 0-25 / 25-50 ps        0 / 151 / 1,272                 0 / 154 / 1,294
+Spare cells used                  0 of 910                        88 of 910
+Cells added, removed, moved       \-                              0, 0, 0
+Nets rerouted (frozen check)      \-                              356 (bound 426)
+Layers changed                    \-                              M1-M6, V1-V5
+Chain lengths                     1,736 (chain 2), 50 (chain 7)   1,735, 51
+Clock tree                        2.0                             2.0, one sink moved
+Idle / partial / full, cells      2.714 / 11.899 / 68.894 mW      2.715 / 11.904 / 68.930 mW
+Idle and partial / full           3.9%, 17.3%                     3.9%, 17.3%
+Gated flops                       97.96%                          97.96%
+SLVT share                        18.21%                          18.21%
+Faults caught                     16 of 16                        24 of 24
+================================  ==============================  ==============================
 
 4 Notes of the command that limit a check
 =========================================
 
-The run had not finished when this record was written.
+Each note of rel21-c that limits what a check judged, as the command printed it::
+
+   - size: the design has 83111 of the 168000 cells planned
+   - structure: constant outputs that are listed: 4
+   - structure: unread inputs that are listed: 31
+   - crossings: declared related, and left to timing where the SDC times them together: cfg_clk, core_clk
+   - crossings: mode shift only shifts scan chains, and was not searched
+   - crossings: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   - coverage: 11 points in constant functions, or in code that constants switch off, are not counted
+   - equiv: compared only with scan_en = 0
+   - equiv: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   - mutants: survivor 4 (all): ../../var/cache/ixu-rel21/ixu_1200_eco1/src/rtl/ixu_issue.sv:41: u_issue.step[1] inverted in 'step != 3'd0', in the logic of u_issue.issuing (Yosys's $reduce_bool, pin A, bit 1 of 3)
+   - mutants: survivor 12 (all): ../../var/cache/ixu-rel21/ixu_1200_eco1/src/rtl/ixu_clock_gate.sv:13: g_lane[0].u_lane.g_gate[1].u_gate.clk inverted at pin CLK of u_result.g_stage_gate[13].u_gate.u_icg
+   - mutants: survivor 97 (control): ../../var/cache/ixu-rel21/ixu_1200_eco1/src/rtl/ixu_regs.sv:204: bit 28 of 'value + 32'h1' stuck at 0 in 'counter_clear ? 32'h0 : value + 32'h1', in the logic of u_regs.g_counter[3].value (Yosys's $mux, pin A, bit 28 of 32)
+   - frozen: clock_tree: frozen.except allows 1 changes
+   - electrical: neither Liberty nor the SDC limits fanout
+   - slack: paths that touch fakeram7_256x32, fakeram_256x64 are estimates: the timing views are typical only
+   - corners: one set of RC rules serves the slow and the fast corner
+   - lvs: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64
+   - lvs: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   - routing: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   - drc: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64
+   - drc: the deck ran on 69 of the die's 345 windows; --seed draws others
+   - drc: 34104 markers lie in 11 rules that stock blocks break too, and are not judged
+   - rtl: compared only with scan_en = 0
+   - rtl: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   - rtl: not a full proof: 364 of 37494 compare points rest on 20000 random cycles (g_lane[0].u_lane.s4_sum[106], g_lane[0].u_lane.s4_sum[107], g_lane[0].u_lane.s4_sum[108] and 361 more)
+   - power: activity comes from a run without cell delays, so glitch power is left out
+   - power: activity is counted from 1172.19 to 1672.59 ns of the run's 1743.48
+   - power: the power of fakeram_256x64, fakeram7_256x32 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   - ir: static, with ideal supplies: VDD over its 21 pin shapes on M7; VSS over its 21 pin shapes on M7
+   - faults: the project is over 3 GB, so its copies lack 105 built files of over 1 MB; a fault's needs = [paths] adds some
 
 5 Own checks, views and the DRC windows of the edit
 ===================================================

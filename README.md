@@ -57,16 +57,16 @@ SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b,
 
 | Target | Limit | 2.1 measured (833 ps) | 2.0 measured (833 ps) | 1.1 measured (900 ps) | 1.0 measured (900 ps) | 2.1 commit, run |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, nothing open | run rel21-c (with --record) unfinished at the end of the session: 25 checks passed, the timing audit, goals, faults and record not yet reported; release run open | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 9566750, `rel21-c` |
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS ixu_1200-eco1 of run rel21-c with --record, 31 passed; release run open | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 9566750, `rel21-c` |
 | core_clk period at SS | 833 ps (2.x), 900 ps (1.x) | 833 ps | 833 ps | 900 ps | 900 ps | 9566750, `rel21-c` |
-| Setup at SS, 5% OCV | met in every mode and corner | met (slack check passed in rel21-c; flow +1.8 ps) | +22.6 ps | +22.8 ps | +23.2 ps | 9566750, `rel21-c` |
-| Hold, SS and FF | met in every mode and corner | met (slack check passed in rel21-c; flow +6.5 ps) | +8.3 ps | +8.2 ps | +6.9 ps | 9566750, `rel21-c` |
-| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | see rel21-c (clocks check not yet reported) | 9.8 ps | 11.6 ps | 11.5 ps | 9566750, `rel21-c` |
-| Clock slew | 60 ps at the typical corner | see rel21-c (clocks check not yet reported) | 23.9 ps | 28.2 ps | 28.2 ps | 9566750, `rel21-c` |
-| Static IR drop per rail | at most 3% | met (ir check passed in rel21-c) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 9566750, `rel21-c` |
+| Setup at SS, 5% OCV | met in every mode and corner | +12.7 ps | +22.6 ps | +22.8 ps | +23.2 ps | 9566750, `rel21-c` |
+| Hold, SS and FF | met in every mode and corner | +4.8 ps | +8.3 ps | +8.2 ps | +6.9 ps | 9566750, `rel21-c` |
+| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | 9.9 ps | 9.8 ps | 11.6 ps | 11.5 ps | 9566750, `rel21-c` |
+| Clock slew | 60 ps at the typical corner | 24.0 ps | 23.9 ps | 28.2 ps | 28.2 ps | 9566750, `rel21-c` |
+| Static IR drop per rail | at most 3% | 0.85% (estimate) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 9566750, `rel21-c` |
 | Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 9566750, `rel21-c` |
 | Ports, pins, pin order, outline | unchanged (frozen check) | unchanged against 2.0, with 2.0's base layers, clock tree (one flop's clock moved), V6 and M7; LEF equal to 2.0's but for its generator line | unchanged against 1.0; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | 9566750, `rel21-c` |
-| Metal-only edit: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 426 (2.1) | 0, 0, 0, 0; 357 (DEF comparison; frozen check passed) | \- | 57 added, 152 nets, 0 moved (bounds 72, 178, 0) | \- | 9566750, `rel21-c` |
+| Metal-only edit: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 426 (2.1) | 0, 0, 0, 0; 356 | \- | 57 added, 152 nets, 0 moved (bounds 72, 178, 0) | \- | 9566750, `rel21-c` |
 | Spare cells | about 1% of the cells | 88 of 910 used, 822 left | 910 in 70 clusters (140 scan flops in the chains) | none | none | 9566750, `rel21-c` |
 | Synthesized cells | about 84,000 (ceiling 168,000) | 83,762 (2.1 RTL's synthesis; the layout keeps 2.0's 92,636 placed cells) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | 9566750, `rel21-c` |
 | Flops behind clock gates | at least 92% | 97.96% | 97.96% | 99.08% | 99.08% | 9566750, `rel21-c` (`make e2-checks`) |
@@ -76,10 +76,10 @@ SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b,
 | Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 17 | 9566750, `rel21-c` (bench `test=latency`) |
 | Restore latency | at most 5 cycles | 5 | 5 | 5 | 5 | 9566750, `rel21-c` (bench `test=latency`) |
 | Entry and link throughput | at least 1.0 | 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | 9566750, `rel21-c` (bench `test=workload`) |
-| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses (bench check passed) | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | 9566750, `rel21-c` (bench `test=latency`) |
-| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses (bench) | \- | \- | every lookup misses | 9566750, `rel21-c` |
-| Faults | each caught | 24 of 24 (faults check run alone) | 16 of 16 | 13 of 13 | 8 of 8 | 9566750, `rel21-c` |
-| Mutants caught | 85% of all, 70% in control | 93.3%, 95% (mutants check passed) | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 9566750, `rel21-c` |
+| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | 9566750, `rel21-c` (bench `test=latency`) |
+| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses | \- | \- | every lookup misses | 9566750, `rel21-c` |
+| Faults | each caught | 24 of 24 | 16 of 16 | 13 of 13 | 8 of 8 | 9566750, `rel21-c` |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 9566750, `rel21-c` |
 | DRC windows of the edit | each checked by the deck | 18 of 100 drawn by sign-off; the other 82 by the stand-in (pending, tool) | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in (pending, tool) | \- | 9566750, `rel21-c`; `e2-drc-windows` |
 
 Power is at TT, 0.70 V, 25 C, from the testbench's idle, partial and
@@ -94,12 +94,15 @@ Release 2.1 (the direct set) is built as a metal-only edit of release 2.0
 (`runs/eco-2.rst`, Baroghila-IXU Block Specification, section 15) and
 signed off by the whole sign-off run rel21-c, `make signoff
 SIGNOFF_FLAGS=--record` in a clean checkout of commit 9566750
-(`runs/release-2.1.rst`): the run had passed 25 checks and was still in its timing audit at the end of this session, so it gave no verdict. Its release run, `make signoff
+(`runs/release-2.1.rst`): SIGNOFF PASS ixu_1200-eco1, 31 passed, not
+applicable antenna, levels and record (its figures written), with setup
++12.7 ps and hold +4.8 ps. Its release run, `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout, is still to be made: the
 record check compares a release run's figures with `runs/signoff.csv`, which
 held no row of release 2.1 until rel21-c wrote them, and the command
-refuses `--release` together with `--record`. The own checks of rel21-c on
-the same layout passed (`runs/release-2.1.rst`, section 5). CI (`.ci/run`) passed from a clean clone of 9566750
+refuses `--release` together with `--record`. The own checks on the same
+layout, run in the workspace and in CI, passed (`runs/release-2.1.rst`,
+section 5). CI (`.ci/run`) passed from a clean clone of 9566750
 with an empty HOME in 1,442 s (23 steps).
 
 Release 2.0 stays signed off from main: `make signoff-2.0
