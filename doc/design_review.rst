@@ -667,3 +667,16 @@ are those of the ECO's record (eco-2).
        net of the edit (2 x 213).
      - The frozen check's nets_rerouted figure against its goal in the
        release run.
+   * - DS-10
+     - A ``fill_set`` that holds while the pipeline is stalled sets the old
+       mode's valid bit for a fill whose request goes out in the cycle after
+       a change's invalidate and whose response waits out a stall across
+       the switch of the set. The twelve runs passed on that slip, and only
+       the probe bench's set check failed it.
+     - medium
+     - None in the design. The fillrace run gains a case that stalls the
+       result link from the cycle after the invalidate until the response
+       waits, then looks the instance up again, and fails unless such a
+       fill was written. The slip is planted as ``fill_set_stall_hold``.
+     - The fillrace run, sign-off's fault check (25 faults) and
+       make e2-fill-set-stall (testbench README, section 6).

@@ -212,6 +212,14 @@ name  = "fill_set_mode_late"
 build = "patch -s -p1 -d build/ixu_1200_eco1/src -i ../../../eco2/faults/fill_set_mode_late.patch"
 fails = "bench:run/test=fillrace"
 
+# The valid bit's set held while the pipeline is stalled: a fill written
+# after a stall from the cycle after a change's invalidate sets the old
+# mode's bit.
+[[fault]]
+name  = "fill_set_stall_hold"
+build = "patch -s -p1 -d build/ixu_1200_eco1/src -i ../../../eco2/faults/fill_set_stall_hold.patch"
+fails = "bench:run/test=fillrace"
+
 # A slip in each kind of register replica of release 2.0: one copy loaded
 # with another stage's clock gate, or with another product's data.
 [[fault]]

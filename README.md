@@ -169,10 +169,6 @@ Open items and misses:
   have no reset, and from free start states they may differ until the first
   edge, which the RTL's one register cannot. Sign-off's equivalence and rtl
   checks, which pair cloned registers, pass on the layout. It is not in CI.
-- A slip that holds fill_set in a stall passes the twelve bench runs; only
-  the probe bench's set check catches it (`make e2-fill-set-stall`, which
-  fails until the bench has a case for it: a change, a refetch, a stall and
-  a lookup of the same instance, in that order).
 - A change of CACHE in the same cycle as a CTRL invalidate cannot be driven
   through the ports, so the OR of the two causes in the invalidate register
   is not exercised (Baroghila-IXU Design Review, DS-8).
