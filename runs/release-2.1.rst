@@ -31,9 +31,12 @@ record, so the runs below were made in one clean checkout of commit
   folder, whose stages it found unchanged. This is the sign-off run of
   release 2.1 in this record.
 
-The release run of release 2.1, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of a commit that holds rel21-c's record, was not made
-in this session and stays open.
+- rel21-d: ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+  commit 190d827, which holds rel21-c's record, into an empty build folder
+  and with an empty HOME. It built release 1.0 and 2.0 to GDS, the 2.1
+  sources, synthesis and edit, ran the sign-off command with the release
+  bars and then 2.1's own checks, views and their read-back, in 5,910 s
+  (exit 0). This is the release run of commit 190d827.
 
 The ECO's final DEF of each run equals that of the workspace build of run e2
 (md5 de9ef7776e7b70c753cc94abcc7c9111), and the release 2.0 final DEF built
@@ -80,6 +83,18 @@ Lines of rel21-c's report, in the order of the run::
    PASS  faults       24 of 24 items passed, 331 s
    N/A   record       35 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ixu_1200-eco1: 31 passed; not applicable: antenna, levels, record
+
+rel21-d's report has the same lines, with the checks in another order and
+their times up to 4,352 s (the four timing checks), but for its record
+check and verdict::
+
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS ixu_1200-eco1: 32 passed; not applicable: antenna, levels
+
+Its figures equal rel21-c's (setup +12.7 ps at SS, hold +4.8 ps at FF,
+nets rerouted 356, drc_violations 0 with 34,104 stock markers, power
+153.5 mW, IR 0.85%), and its notes are those below, with the copies'
+paths under its own build folder.
 
 The record check wrote the run's main figures to ``runs/signoff.csv``
 (committed with this record) and compared none. The frozen check compared
@@ -209,6 +224,12 @@ flow's deck on the other 82, clipped from release 2.0's and 2.1's GDS
 M5 square in window 3,0, and the stand-in failed on it (8 new markers:
 M5.W.5, M5.S.5 and M5.AUX.3), where the same window without the square has
 no new M5 width marker.
+
+The DRC check of rel21-d, on the same final DEF and GDS with the sign-off
+command 1.6d, drew the same 69 windows, and so the same 18 of the edit
+(``make e2-drc-drawn E2_DRC_RUNS=build/signoff/ixu_1200-eco1`` in its
+checkout). The command still draws its windows itself and takes none to
+check, so the stand-in's 82 windows stay in its place.
 
 6 Releases 2.0, 1.1 and 1.0 from main
 =====================================
