@@ -11,7 +11,7 @@ ixu runs
 ===============
 
 Each run up to release-1.0b, and release-2.0, rel11-main, rel10-main,
-rel20-main, rel21-c and rel21-d, was made from a clean build of the named
+rel20-main and rel21-c to rel21-e, was made from a clean build of the named
 commit.
 The other runs of release 2.0 (g2-measure to rec-1200) were made from builds
 of the named commits in which every stage whose inputs' content differed ran
@@ -64,6 +64,7 @@ e2            3aa0388  ECO, GDS      +1.8     0          +6.5   0         0     
 rel20-main    3aa0388  sign-off      +22.6    0          +8.3   \-        0      13,406
 rel21-c       9566750  sign-off      +12.7    0          +4.8   \-        0      13,406
 rel21-d       190d827  sign-off      +12.7    0          +4.8   \-        0      13,406
+rel21-e       b45a529  sign-off      +12.7    0          +4.8   \-        0      13,406
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -121,7 +122,7 @@ command's, that of the GDS runs the flow's own.
   e2): the paths, spares and nets read before the edit, the edit, its runs,
   the touched paths before and after, the histogram, the layers and the nets
   rerouted.
-- ``release-2.1.rst``: the sign-off of release 2.1, rel21-a to rel21-d, its
+- ``release-2.1.rst``: the sign-off of release 2.1, rel21-a to rel21-e, its
   figures against 2.0, the command's notes that limit a check, the own
   checks, the DRC windows of the edit, and rel20-main, ``make signoff-2.0``
   with the release bars in a clean checkout of main.

@@ -37,6 +37,10 @@ record, so the runs below were made in one clean checkout of commit
   sources, synthesis and edit, ran the sign-off command with the release
   bars and then 2.1's own checks, views and their read-back, in 5,910 s
   (exit 0). This is the release run of commit 190d827.
+- rel21-e: the same command in a clean checkout of commit b45a529, which
+  adds the fillrace run's stall-fill case to 2.1's testbench and the fault
+  ``fill_set_stall_hold`` to the configuration, in 5,626 s (exit 0). This
+  is the release run of release 2.1.
 
 The ECO's final DEF of each run equals that of the workspace build of run e2
 (md5 de9ef7776e7b70c753cc94abcc7c9111), and the release 2.0 final DEF built
@@ -84,17 +88,19 @@ Lines of rel21-c's report, in the order of the run::
    N/A   record       35 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ixu_1200-eco1: 31 passed; not applicable: antenna, levels, record
 
-rel21-d's report has the same lines, with the checks in another order and
-their times up to 4,352 s (the four timing checks), but for its record
-check and verdict::
+The reports of rel21-d and rel21-e have the same lines, with the checks in
+another order and their times up to 4,352 s and 4,042 s (the four timing
+checks), but for the record check and the verdict, and rel21-e for its
+fault check::
 
+   PASS  faults       25 of 25 items passed, 294 s
    PASS  record       37 of 37 items passed, 0 s
    SIGNOFF PASS ixu_1200-eco1: 32 passed; not applicable: antenna, levels
 
-Its figures equal rel21-c's (setup +12.7 ps at SS, hold +4.8 ps at FF,
+The figures of both equal rel21-c's (setup +12.7 ps at SS, hold +4.8 ps at FF,
 nets rerouted 356, drc_violations 0 with 34,104 stock markers, power
-153.5 mW, IR 0.85%), and its notes are those below, with the copies'
-paths under its own build folder.
+153.5 mW, IR 0.85%), their final DEFs have rel21-c's md5, and their notes
+are those below, with the copies' paths under their own build folders.
 
 The record check wrote the run's main figures to ``runs/signoff.csv``
 (committed with this record) and compared none. The frozen check compared
@@ -106,7 +112,7 @@ of spare69_flop1, and the layers M7 and V6 are unchanged.
 ==================
 
 The 2.0 column is run rel20-main (the same layout as release-2.0); the 2.1
-column is rel21-c. The histograms are the flow's on the routed blocks
+column is rel21-c, whose figures rel21-e repeats but for the faults. The histograms are the flow's on the routed blocks
 (g2-pins and e2), and the own checks' figures those of the checks on the
 same layouts.
 
@@ -141,7 +147,7 @@ Idle / partial / full, cells      2.714 / 11.899 / 68.894 mW      2.715 / 11.904
 Idle and partial / full           3.9%, 17.3%                     3.9%, 17.3%
 Gated flops                       97.96%                          97.96%
 SLVT share                        18.21%                          18.21%
-Faults caught                     16 of 16                        24 of 24
+Faults caught                     16 of 16                        25 of 25 (rel21-e)
 ================================  ==============================  ==============================
 
 4 Notes of the command that limit a check
@@ -187,7 +193,12 @@ The own checks ran on the layout of run e2, whose final DEF equals
 rel21-c's (md5 de9ef7776e7b70c753cc94abcc7c9111): the flow results, power
 ratios, probe bench, locked benches and views in the workspace, and the
 floorplan, gating, SLVT, four-state and scan shift checks in the CI run from
-a clean clone of 9566750, whose layout has the same md5.
+a clean clone of 9566750, whose layout has the same md5. The release run
+rel21-e ran them again after the command, on its own checkout's layout of
+the same md5, and each passed: flow and floorplan, gating 97.96%, SLVT
+18.21%, four-state, power ratios 3.9% and 17.3%, scan shift through 8
+chains, probe bench 10 of 10, and the views' read-back with its three
+planted faults found.
 
 ==================================  ==============================================
 Check                               Result
@@ -225,10 +236,10 @@ M5 square in window 3,0, and the stand-in failed on it (8 new markers:
 M5.W.5, M5.S.5 and M5.AUX.3), where the same window without the square has
 no new M5 width marker.
 
-The DRC check of rel21-d, on the same final DEF and GDS with the sign-off
-command 1.6d, drew the same 69 windows, and so the same 18 of the edit
-(``make e2-drc-drawn E2_DRC_RUNS=build/signoff/ixu_1200-eco1`` in its
-checkout). The command still draws its windows itself and takes none to
+The DRC checks of rel21-d and rel21-e, on the same final DEF and GDS with
+the sign-off command 1.6d, drew the same 69 windows, and so the same 18 of
+the edit (``make e2-drc-drawn E2_DRC_RUNS=build/signoff/ixu_1200-eco1`` in
+each checkout). The command still draws its windows itself and takes none to
 check, so the stand-in's 82 windows stay in its place.
 
 6 Releases 2.0, 1.1 and 1.0 from main

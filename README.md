@@ -47,9 +47,9 @@ speed grade: release 1.1's function, cycle for cycle, closed at 833 ps in
 release 1.0's slot and pins, as a new implementation (`runs/speed-1.rst`,
 section 14). Release 1.1 changed the transform cache's set to ID[7:0] ^
 ID[15:8] ^ ID[23:16] as an ECO on the routed 1.0 layout (`runs/eco-1.rst`).
-The table holds each target of the specification against run rel21-c for
-2.1 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
-9566750, `runs/release-2.1.rst`), release-2.0 for 2.0 (`make signoff
+The table holds each target of the specification against run rel21-e for
+2.1 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+b45a529, `runs/release-2.1.rst`), release-2.0 for 2.0 (`make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b,
 `runs/release-2.0.rst`), release-1.1 (commit 2c024e9,
 `runs/release-1.1.rst`) and release-1.0 (commit 6734330,
@@ -57,30 +57,30 @@ SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b,
 
 | Target | Limit | 2.1 measured (833 ps) | 2.0 measured (833 ps) | 1.1 measured (900 ps) | 1.0 measured (900 ps) | 2.1 commit, run |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS ixu_1200-eco1 of run rel21-c with --record, 31 passed; release run open | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 9566750, `rel21-c` |
-| core_clk period at SS | 833 ps (2.x), 900 ps (1.x) | 833 ps | 833 ps | 900 ps | 900 ps | 9566750, `rel21-c` |
-| Setup at SS, 5% OCV | met in every mode and corner | +12.7 ps | +22.6 ps | +22.8 ps | +23.2 ps | 9566750, `rel21-c` |
-| Hold, SS and FF | met in every mode and corner | +4.8 ps | +8.3 ps | +8.2 ps | +6.9 ps | 9566750, `rel21-c` |
-| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | 9.9 ps | 9.8 ps | 11.6 ps | 11.5 ps | 9566750, `rel21-c` |
-| Clock slew | 60 ps at the typical corner | 24.0 ps | 23.9 ps | 28.2 ps | 28.2 ps | 9566750, `rel21-c` |
-| Static IR drop per rail | at most 3% | 0.85% (estimate) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 9566750, `rel21-c` |
-| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 9566750, `rel21-c` |
-| Ports, pins, pin order, outline | unchanged (frozen check) | unchanged against 2.0, with 2.0's base layers, clock tree (one flop's clock moved), V6 and M7; LEF equal to 2.0's but for its generator line | unchanged against 1.0; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | 9566750, `rel21-c` |
-| Metal-only edit: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 426 (2.1) | 0, 0, 0, 0; 356 | \- | 57 added, 152 nets, 0 moved (bounds 72, 178, 0) | \- | 9566750, `rel21-c` |
-| Spare cells | about 1% of the cells | 88 of 910 used, 822 left | 910 in 70 clusters (140 scan flops in the chains) | none | none | 9566750, `rel21-c` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 83,762 (2.1 RTL's synthesis; the layout keeps 2.0's 92,636 placed cells) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | 9566750, `rel21-c` |
-| Flops behind clock gates | at least 92% | 97.96% | 97.96% | 99.08% | 99.08% | 9566750, `rel21-c` (`make e2-checks`) |
-| SLVT cells | at most 28% | 18.21% | 18.21% | 18.48% | 18.40% | 9566750, `rel21-c` (`make e2-checks`) |
-| Idle power / full load | at most 15% | 3.9% (full load 68.93 mW of cells at 833 ps) | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | 9566750, `rel21-c` (`make e2-checks`) |
-| Partial-load power / full load | at most 35% | 17.3% | 17.3% | 16.2% | 16.2% | 9566750, `rel21-c` (`make e2-checks`) |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 17 | 9566750, `rel21-c` (bench `test=latency`) |
-| Restore latency | at most 5 cycles | 5 | 5 | 5 | 5 | 9566750, `rel21-c` (bench `test=latency`) |
-| Entry and link throughput | at least 1.0 | 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | 9566750, `rel21-c` (bench `test=workload`) |
-| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | 9566750, `rel21-c` (bench `test=latency`) |
-| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses | \- | \- | every lookup misses | 9566750, `rel21-c` |
-| Faults | each caught | 24 of 24 | 16 of 16 | 13 of 13 | 8 of 8 | 9566750, `rel21-c` |
-| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 9566750, `rel21-c` |
-| DRC windows of the edit | each checked by the deck | 18 of 100 drawn by sign-off; the other 82 by the stand-in (pending, tool) | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in (pending, tool) | \- | 9566750, `rel21-c`; `e2-drc-windows` |
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS ixu_1200-eco1 with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | b45a529, `rel21-e` |
+| core_clk period at SS | 833 ps (2.x), 900 ps (1.x) | 833 ps | 833 ps | 900 ps | 900 ps | b45a529, `rel21-e` |
+| Setup at SS, 5% OCV | met in every mode and corner | +12.7 ps | +22.6 ps | +22.8 ps | +23.2 ps | b45a529, `rel21-e` |
+| Hold, SS and FF | met in every mode and corner | +4.8 ps | +8.3 ps | +8.2 ps | +6.9 ps | b45a529, `rel21-e` |
+| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | 9.9 ps | 9.8 ps | 11.6 ps | 11.5 ps | b45a529, `rel21-e` |
+| Clock slew | 60 ps at the typical corner | 24.0 ps | 23.9 ps | 28.2 ps | 28.2 ps | b45a529, `rel21-e` |
+| Static IR drop per rail | at most 3% | 0.85% (estimate) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | b45a529, `rel21-e` |
+| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | b45a529, `rel21-e` |
+| Ports, pins, pin order, outline | unchanged (frozen check) | unchanged against 2.0, with 2.0's base layers, clock tree (one flop's clock moved), V6 and M7; LEF equal to 2.0's but for its generator line | unchanged against 1.0; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | b45a529, `rel21-e` |
+| Metal-only edit: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 426 (2.1) | 0, 0, 0, 0; 356 | \- | 57 added, 152 nets, 0 moved (bounds 72, 178, 0) | \- | b45a529, `rel21-e` |
+| Spare cells | about 1% of the cells | 88 of 910 used, 822 left | 910 in 70 clusters (140 scan flops in the chains) | none | none | b45a529, `rel21-e` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 83,762 (2.1 RTL's synthesis; the layout keeps 2.0's 92,636 placed cells) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | b45a529, `rel21-e` |
+| Flops behind clock gates | at least 92% | 97.96% | 97.96% | 99.08% | 99.08% | b45a529, `rel21-e` (`make e2-checks`) |
+| SLVT cells | at most 28% | 18.21% | 18.21% | 18.48% | 18.40% | b45a529, `rel21-e` (`make e2-checks`) |
+| Idle power / full load | at most 15% | 3.9% (full load 68.93 mW of cells at 833 ps) | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | b45a529, `rel21-e` (`make e2-checks`) |
+| Partial-load power / full load | at most 35% | 17.3% | 17.3% | 16.2% | 16.2% | b45a529, `rel21-e` (`make e2-checks`) |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 17 | b45a529, `rel21-e` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 5 | 5 | 5 | b45a529, `rel21-e` (bench `test=latency`) |
+| Entry and link throughput | at least 1.0 | 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | b45a529, `rel21-e` (bench `test=workload`) |
+| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | b45a529, `rel21-e` (bench `test=latency`) |
+| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses | \- | \- | every lookup misses | b45a529, `rel21-e` |
+| Faults | each caught | 25 of 25 | 16 of 16 | 13 of 13 | 8 of 8 | b45a529, `rel21-e` |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | b45a529, `rel21-e` |
+| DRC windows of the edit | each checked by the deck | 18 of 100 drawn by sign-off; the other 82 by the stand-in (pending, tool) | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in (pending, tool) | \- | b45a529, `rel21-e` (draw); 9566750, `e2-drc-windows` (stand-in, same final DEF) |
 
 Power is at TT, 0.70 V, 25 C, from the testbench's idle, partial and
 full-load windows on the final netlist with extracted parasitics, by the
@@ -92,18 +92,18 @@ power and the static IR drop are estimates.
 
 Release 2.1 (the direct set) is built as a metal-only edit of release 2.0
 (`runs/eco-2.rst`, Baroghila-IXU Block Specification, section 15) and
-signed off by the whole sign-off run rel21-c, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit 9566750
-(`runs/release-2.1.rst`): SIGNOFF PASS ixu_1200-eco1, 31 passed, not
-applicable antenna, levels and record (its figures written), with setup
-+12.7 ps and hold +4.8 ps. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, is still to be made: the
-record check compares a release run's figures with `runs/signoff.csv`, which
-held no row of release 2.1 until rel21-c wrote them, and the command
-refuses `--release` together with `--record`. The own checks on the same
-layout, run in the workspace and in CI, passed (`runs/release-2.1.rst`,
-section 5). CI (`.ci/run`) passed from a clean clone of 9566750
-with an empty HOME in 1,442 s (23 steps).
+signed off (`runs/release-2.1.rst`). `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit b45a529 with an empty build folder (run
+rel21-e) gave SIGNOFF PASS ixu_1200-eco1 with the release bars: 32 passed,
+not applicable antenna and levels, nothing open, with setup +12.7 ps, hold
++4.8 ps, 356 nets rerouted, no cell added, removed, moved or resized, and
+25 of 25 faults caught. Its record check compared 37 figures with those that
+run rel21-c (`--record`, commit 9566750) wrote in `runs/signoff.csv`. The
+own checks, views and read-back that the target runs after the command
+passed. The earlier release run rel21-d, of commit 190d827, gave the same
+verdict with 24 faults, before the testbench gained its stall-fill case. CI
+(`.ci/run`) passed from a clean clone of b45a529 with an empty HOME in
+1,160 s (23 steps).
 
 Release 2.0 stays signed off from main: `make signoff-2.0
 SIGNOFF_FLAGS=--release` in a clean checkout of commit 3aa0388 (run
@@ -158,8 +158,7 @@ window, orange where none did.
 
 | Pending item | Reason |
 |---|---|
-| ixu_1200-eco1, release run | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of a commit that holds rel21-c's record is still to be made (see above). |
-| ixu_1200-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window. Its draw in the sign-off run (69 of the die's 345 windows) covered 18 of the 100 windows that the 2.1 edit touches. The stand-in, `make e2-drc-windows`, runs the flow's deck on the other 82, clipped from the 2.0 and the 2.1 GDS: no marker of a rule that sign-off judges is new in any of them; 264 markers of three rules that the sign-off run allowed (M4.S.3, M4.S.5, M5.S.5) moved with the rerouted wires. Its planted M5 square is found (`make e2-drc-windows-bad`). |
+| ixu_1200-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window. Its draw in the sign-off run (69 of the die's 345 windows) covered 18 of the 100 windows that the 2.1 edit touches. The stand-in, `make e2-drc-windows`, runs the flow's deck on the other 82, clipped from the 2.0 and the 2.1 GDS: no marker of a rule that sign-off judges is new in any of them; 264 markers of three rules that the sign-off run allowed (M4.S.3, M4.S.5, M5.S.5) moved with the rerouted wires. Its planted M5 square is found (`make e2-drc-windows-bad`). Tried again in the release runs rel21-d and rel21-e with sign-off 1.6d: the draw took the same 69 windows, the same 18 of the edit. |
 | ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 4 times in 78 seeds against up to 41 for windows of logic. 4 windows of the edit, (5,4), (5,6), (5,7), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). Tried again with sign-off 1.6d on 2026-12-25: its DRC check still draws its windows itself and takes no window to check. |
 
 Open items and misses:
@@ -223,7 +222,7 @@ verdict is the project's sign-off.
 | `make signoff-1.1` | release 1.1: the 1.0 flow, the ECO (`make eco`), the whole sign-off run of `signoff/ixu_eco1.toml`, the ECO's own checks, its hand-off views and their read-back |
 | `make signoff-1.0` | release 1.0: the flow, the whole sign-off run of `signoff/ixu.toml`, the own checks, the views and their read-back |
 | `make e2` | release 2.1: its sources (`make e2-sources`: release 2.0's copies with `eco2/*.patch`, in `build/ixu_1200_eco1/src/`), their synthesis at 833 ps, and the edit on 2.0's routed database (`flow/lib/eco2_plan.py` writes the edit list with the select gates of `flow/ixu/eco2_placement.txt`, `flow/ixu/eco2.tcl` applies and routes it) to GDS (`build/ixu_1200_eco1/`) |
-| `make e2-locked-bench`, `make e2-fill-check`, `make e2-fill-set-check-bad` | the locked bench on 2.1's RTL; the probe bench's checks at every fill write; a planted slip that the set check must catch (`tb/e2.mk`) |
+| `make e2-locked-bench`, `make e2-fill-check`, `make e2-fill-set-check-bad`, `make e2-fill-set-stall` | the locked bench on 2.1's RTL; the probe bench's checks at every fill write; a planted slip that the set check must catch; a slip of fill_set in a stall that sign-off's testbench must catch (`tb/e2.mk`) |
 | `make e2-checks`, `make e2-check-probe`, `make e2-check-floorplan`, `make e2-histogram`, `make e2-layers` | release 2.1's own checks, probe bench and floorplan check; the setup slack by unit; the layers whose shapes differ from 2.0's GDS |
 | `make e2-windows`, `make e2-drc-drawn`, `make e2-drc-windows`, `make e2-drc-windows-bad`, `make e2-picture` | the DRC windows of the 2.1 edit, which of them a sign-off run's draw covered, the flow's deck on the others (the -bad target plants a square and must fail), and the picture of the edit (`flow/e2_layout.mk`) |
 | `make e2-views`, `make e2-views-check`, `make e2-views-commit`, `make e2-spares-commit` | release 2.1's views, their read-back, the LEF and Liberty copied into `views/ixu_1200_eco1/`, and the list of spare cells used and left |
