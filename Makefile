@@ -33,7 +33,8 @@ export IXU_GRADE := $(GRADE)
 CORE_PERIOD_NS_1200 := 0.833
 CORE_PERIOD_NS      := $(if $(GRADE),$(CORE_PERIOD_NS_$(GRADE)),0.9)
 FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl))
-SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB)) $(PNR_HOOKS)
+SETUP_EXTRA ?=
+SETUP       := flow/ixu/setup.tcl $(filter-out flow/lib/picture.tcl,$(FLOW_LIB)) $(PNR_HOOKS) $(SETUP_EXTRA)
 ifneq ($(GRADE),)
 SETUP       += flow/ixu/grade_$(GRADE).tcl views/ixu.lef
 endif
@@ -101,6 +102,10 @@ SYNTH_ENV = TOP=$(DESIGN) \
     SYNTH_NETLIST=$(synth_folder)/$(DESIGN).v \
     SYNTH_REPORTS=$(synth_folder)
 
+# A release may build its stitch and clock stages by scripts of its own.
+STITCH_SCRIPT ?= flow/ixu/stitch.tcl
+CTS_SCRIPT    ?= flow/ixu/clock.tcl
+
 .PHONY: libraries synth floorplan pdn scan place stitch cts route finish gds final picture \
     check-floorplan early
 
@@ -128,12 +133,12 @@ place: scan
 	@head -n 2 $(BUILD)/reports/place_timing.rpt
 
 stitch: place
-	$(call run_stage,stitch,$(BUILD)/place.odb $(SETUP) $(CONSTRAINTS) flow/ixu/stitch.tcl, \
-	    $(PNR) flow/ixu/stitch.tcl,$(BUILD)/stitch.odb $(BUILD)/scan_chains.txt)
+	$(call run_stage,stitch,$(BUILD)/place.odb $(SETUP) $(CONSTRAINTS) $(STITCH_SCRIPT), \
+	    $(PNR) $(STITCH_SCRIPT),$(BUILD)/stitch.odb $(BUILD)/scan_chains.txt)
 
 cts: stitch
-	$(call run_stage,cts,$(BUILD)/stitch.odb $(SETUP) $(CONSTRAINTS) $(FAST_LIBRARIES) flow/ixu/clock.tcl, \
-	    $(PNR) flow/ixu/clock.tcl,$(BUILD)/cts.odb)
+	$(call run_stage,cts,$(BUILD)/stitch.odb $(SETUP) $(CONSTRAINTS) $(FAST_LIBRARIES) $(CTS_SCRIPT), \
+	    $(PNR) $(CTS_SCRIPT),$(BUILD)/cts.odb)
 	@head -n 3 $(BUILD)/reports/cts_timing.rpt
 
 route: cts
@@ -805,3 +810,70 @@ e2-spares-commit: e2
 
 # DRC windows and picture of the release 2.1 edit
 include flow/e2_layout.mk
+
+# ------------------------------------------------------------------------------
+# Release 2.2: clock power recovery at 833 ps
+# ------------------------------------------------------------------------------
+
+# Release 2.1's RTL (2.0's sources with the patches in eco2/) implemented
+# again with a clock network planned for power. Patches in power/, if any,
+# apply on top. The stages are 2.0's, with the stitch and clock stages and
+# the settings of flow/ixu/grade_1200_lp.tcl of its own.
+L2          := $(DESIGN)_1200_lp
+L2_BUILD    := build/$(L2)
+L2_SOURCES  := $(L2_BUILD)/src
+L2_PATCHES  := $(sort $(wildcard power/*.patch))
+L2_SETUP    := flow/ixu/grade_1200_lp.tcl flow/ixu/spares_lp.tcl flow/lib/spare_grid.py tools/layout_hooks.tcl
+L2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 IXU_GRADE=1200_lp BUILD=$(L2_BUILD) \
+               RTL_ROOT=$(L2_SOURCES)/ BENCH_ROOT=$(L2_SOURCES)/ CHECK_BUILD=build/checks_lp \
+               VIEW_CHECK=build/views_check_lp SCAN_BUILD=build/scan_lp EQUIV_DIR=build/eqcheck_lp \
+               PROBE_RTL=$(L2_SOURCES)/rtl PROBE_TB=$(L2_SOURCES)/tb PROBE_BUILD=build/probe_lp \
+               PNR_HOOKS=tools/layout_hooks_lp.tcl SETUP_EXTRA="$(L2_SETUP)" \
+               STITCH_SCRIPT=flow/ixu/stitch_lp.tcl CTS_SCRIPT=flow/ixu/clock_lp.tcl
+
+.PHONY: lp-sources lp-synth lp-place lp-stitch lp-cts lp-route lp-final
+
+lp-sources: e2-sources
+	@rm -rf $(L2_SOURCES).new
+	@mkdir -p $(L2_SOURCES).new $(L2_SOURCES)
+	@rsync -r $(E2_SOURCES)/ $(L2_SOURCES).new/
+	@for patch in $(L2_PATCHES); do \
+	    echo "lp-sources: $$patch"; patch -s -p1 -d $(L2_SOURCES).new < $$patch || exit 1; \
+	done
+	@rsync -rc --delete $(L2_SOURCES).new/ $(L2_SOURCES)/
+	@rm -rf $(L2_SOURCES).new
+
+lp-synth: lp-sources
+	$(L2_MAKE) synth
+
+lp-place: lp-sources
+	$(L2_MAKE) place
+
+lp-stitch: lp-sources
+	$(L2_MAKE) stitch
+
+lp-cts: lp-sources
+	$(L2_MAKE) cts
+
+lp-route: lp-sources
+	$(L2_MAKE) route
+
+lp-final: lp-sources
+	$(L2_MAKE) final
+
+include scripts/lp_spares.mk
+include scripts/lp_clock.mk
+include tools/equivalence_lp.mk
+include tb/lp.mk
+
+# Clock trees of releases 1.1, 2.0 and 2.2 by gate, branch and depth (runs
+# ct-1.1, ct-2.0 and ct-2.2 of runs/power-1.rst)
+.PHONY: lp-clock-tree
+
+lp-clock-tree: lp-final
+	@mkdir -p build/clock_tree
+	python3 scripts/clock_tree_report.py build/ixu/cts.def $(ECO_BUILD)/final.def > build/clock_tree/ct-1.1.txt
+	python3 scripts/clock_tree_report.py $(G2_BUILD)/cts.def $(G2_BUILD)/final.def > build/clock_tree/ct-2.0.txt
+	python3 scripts/clock_tree_report.py $(L2_BUILD)/cts.def $(L2_BUILD)/final.def > build/clock_tree/ct-2.2.txt
+	@grep -A 8 '^totals' build/clock_tree/ct-2.2.txt
+include flow/lp_trial.mk

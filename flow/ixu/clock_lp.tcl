@@ -1,0 +1,316 @@
+# ==============================================================================
+# clock_lp.tcl
+# Release 2.2 clock trees and timing repair behind them
+# ==============================================================================
+
+source flow/ixu/setup.tcl
+
+read_stage stitch {slow fast}
+
+set block [ord::get_db_block]
+
+file mkdir $build/reports
+
+# Latest arrival at each register of a clock, or earliest with early 1.
+proc register_arrivals {clock {early 0}} {
+    set property [expr {$early ? "arrival_min_rise" : "arrival_max_rise"}]
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == CLK"] {
+        if {[get_name [get_property $pin clocks]] eq $clock} {
+            lappend arrivals [get_property $pin $property]
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The platform prices clock wire at 51 ohm/um, M5 has 19. Estimating the tree
+# on M5 keeps it from being built deeper than the routed wire needs.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options clock_tree_synthesis]
+
+# The builder puts the root buffer at the middle of its sinks, which for
+# core_clk is far below its pin. A buffer beside the pin then drives that
+# trunk, so that the port's own driver sees a short wire. It delays every
+# sink alike, so the balance of the tree stays.
+foreach clock {core_clk cfg_clk} {
+    set port [$block findBTerm $clock]
+    set box  [$port getBBox]
+    set reach 0.0
+    foreach iterm [[$port getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {max($reach, abs($x - [$box xCenter]) + abs($y - [$box yCenter]))}]
+    }
+    if {[microns $reach] <= $clock_root_reach} {
+        continue
+    }
+    set x [microns [$box xCenter]]
+    set y [expr {[microns [[$block getCoreArea] yMax]] - 1.0}]
+    insert_buffer -net $clock -buffer_cell $clock_root_buffer -location [list $x $y] \
+        -buffer_name ${clock}_entry -net_name ${clock}_trunk
+    puts [format "clock entry: %s buffered at its pin, %.1f um from the root" $clock [microns $reach]]
+}
+
+# ------------------------------------------------------------------------------
+# Spare gates on functional branches
+# ------------------------------------------------------------------------------
+
+# The builder gives the spare gates and their enable flops branches of their
+# own, whose buffers toggle in every window for cells that never switch. Each
+# spare gate moves onto the clock net of the nearest functional gate of its
+# clock, and each enable flop onto the net of the nearest ungated functional
+# register, which keeps their arrival that of their functional neighbours.
+# Buffers left without a load go. The spare gates and enable flops keep their
+# smallest size.
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc nearest {inst candidates} {
+    set best ""
+    foreach candidate $candidates {
+        set length [distance $inst $candidate]
+        if {$best eq "" || $length < $best_length} {
+            set best $candidate
+            set best_length $length
+        }
+    }
+    return $best
+}
+
+proc unloaded_buffers {net} {
+    set removed 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
+set functional_gates {}
+set ungated_registers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match spare* [$inst getName]]} {
+        continue
+    }
+    if {[string match ICG* $master]} {
+        dict lappend functional_gates [clock_source [[$inst findITerm CLK] getNet]] $inst
+    } elseif {[string match SDF* $master]} {
+        set clock [clock_source [[$inst findITerm CLK] getNet] 0]
+        if {$clock ne ""} {
+            dict lappend ungated_registers $clock $inst
+        }
+    }
+}
+
+set removed 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_gate(\d+|_cfg)$} [$inst getName]]} {
+        continue
+    }
+    set enable [$block findInst [$inst getName]_enable]
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    foreach {cell targets} [list $inst [dict get $functional_gates $clock] $enable [dict get $ungated_registers $clock]] {
+        set pin  [$cell findITerm CLK]
+        set old  [$pin getNet]
+        set near [nearest $cell $targets]
+        $pin disconnect
+        $pin connect [[$near findITerm CLK] getNet]
+        incr removed [unloaded_buffers $old]
+        incr moved
+        $cell setDoNotTouch 1
+    }
+}
+puts "spare gates: $moved clock pins moved onto functional branches, $removed buffers removed"
+
+# Port budgets count from the mean arrival at the registers once the tree is
+# built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# cfg_clk balance
+# ------------------------------------------------------------------------------
+
+# cfg_clk comes from the same origin as core_clk, but its tree of 50 flops is
+# half as deep, so its registers were clocked about 110 ps (FF) before those
+# of core_clk, and every path from cfg_clk into core_clk needed that much hold
+# delay. Buffers at the cfg_clk pin bring its mean arrival to that of
+# core_clk.
+set cfg_pin [[$block findBTerm cfg_clk] getBBox]
+set cfg_location [list [microns [$cfg_pin xCenter]] [expr {[microns [[$block getCoreArea] yMax]] - 1.0}]]
+for {set count 0} {$count <= $clock_balance_limit} {incr count} {
+    set gap [expr {[mean [register_arrivals core_clk 1]] - [mean [register_arrivals cfg_clk 1]]}]
+    puts [format "cfg_clk balance: %d buffers, %.1f ps ahead of core_clk at the fast corner" $count $gap]
+    if {$gap < $clock_balance_step / 2} {
+        break
+    }
+    if {$count == $clock_balance_limit} {
+        error [format "cfg_clk is still %.1f ps ahead of core_clk after %d buffers" $gap $count]
+    }
+    insert_buffer -net cfg_clk -buffer_cell $clock_balance_buffer -location $cfg_location \
+        -buffer_name cfg_clk_delay$count -net_name cfg_clk_delay$count
+    estimate_parasitics -placement
+}
+
+report_stage_timing $build/reports/cts_tree_timing.rpt
+
+# ------------------------------------------------------------------------------
+# SRAM clock arrival
+# ------------------------------------------------------------------------------
+
+# The SRAMs stay on core_clk while the tree is built. The builder gives each
+# its own leaf inside the register tree's balance, where a tree of their own
+# would clock them well ahead of the registers that feed them. Each SRAM's
+# arrival must lie within the spread of the core_clk registers, widened by
+# the skew limit.
+set arrivals [lsort -real [register_arrivals core_clk]]
+set earliest [lindex $arrivals 0]
+set latest   [lindex $arrivals end]
+puts [format "core_clk register arrival: %.1f to %.1f ps" $earliest $latest]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    puts [format "sram clock: %-32s %.1f ps" [$inst getName] $arrival]
+    if {$arrival < $earliest - $clock_max_skew || $arrival > $latest + $clock_max_skew} {
+        error [format "[$inst getName] is clocked at %.1f ps, outside the registers' %.1f to %.1f ps" \
+            $arrival $earliest $latest]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Useful skew
+# ------------------------------------------------------------------------------
+
+# A grade may delay the gated clock of named clock gates by one buffer at the
+# gate's output, which moves every register behind the gate later alike. Hold
+# is repaired on global routes, and the fast corner's hold is reported here.
+if {[info exists useful_skew_gates]} {
+    set delayed 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set matched 0
+        foreach pattern $useful_skew_gates {
+            if {[regexp "^${pattern}\$" $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        set tag [regsub -all {[^A-Za-z0-9]+} $name _]
+        insert_buffer -net [$net getName] -buffer_cell $useful_skew_cell \
+            -buffer_name ${tag}_skew -net_name ${tag}_skew
+        puts "useful skew: [$net getName] delayed by one $useful_skew_cell"
+        incr delayed
+    }
+    if {!$delayed} {
+        error "useful skew: no clock gate matches $useful_skew_gates"
+    }
+    estimate_parasitics -placement
+    puts [format "useful skew: worst hold %.1f ps, worst setup %.1f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
+}
+
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# Buffer levels from a clock net down to its registers
+proc branch_depth {net} {
+    set depth 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set depth [expr {max($depth, 1 + [branch_depth [[$inst findITerm Y] getNet]])}]
+        }
+    }
+    return $depth
+}
+
+# The builder leaves a gate of 32 registers with no buffer below it, and a
+# gate of 50 with one, which clocked the reciprocal pipes' seed registers
+# about 50 ps after the result registers that they load. Each gate of a
+# named group gets buffers at its output up to the deepest branch of its
+# group, so that the pipe's stages meet at equal depth.
+foreach pattern $balanced_gate_groups {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^${pattern}\$" [string map {\\ {}} [$inst getName]]]} {
+            lappend gates $inst
+        }
+    }
+    if {![llength $gates]} {
+        error "branch balance: no clock gate matches $pattern"
+    }
+    set deepest 0
+    foreach gate $gates {
+        set deepest [expr {max($deepest, [branch_depth [[$gate findITerm GCLK] getNet]])}]
+    }
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        set depth [branch_depth $net]
+        for {set level $depth} {$level < $deepest} {incr level} {
+            set tag [regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} [$gate getName]] _]
+            insert_buffer -net [$net getName] -buffer_cell $balanced_gate_cell \
+                -buffer_name ${tag}_level$level -net_name ${tag}_level$level
+        }
+        puts [format "branch balance: %s from %d to %d levels" [$gate getName] $depth $deepest]
+    }
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Hold is left to the repair on global routes.
+repair_timing -setup
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing $build/reports/cts_timing.rpt
+
+write_stage cts
