@@ -140,7 +140,7 @@ foreach cell [get_cells *] {
         }
     } elseif {[regexp {^hold[0-9]+$} $name]} {
         set group hold
-    } elseif {[regexp {^spare[0-9]+_} $name]} {
+    } elseif {[regexp {^spare[0-9]+_} $name] || [regexp {^spare_gate(_cfg|[0-9]+)_tie$} $name]} {
         set group spare_logic
     } else {
         set group logic
@@ -227,7 +227,14 @@ puts $report [format "load_fF pins %.2f" $load(pins)]
 puts $report [format "load_fF register_pins %.2f" $register_capacitance]
 
 # Clock cells below which only spare flops lie, and the leaves that spare
-# flops share with other sinks
+# flops share with other sinks. The spare clock gates and their enable flops
+# serve the spare flops alone, so they count as spare sinks too.
+proc is_spare_gate {name} {
+    regexp {^spare_gate(_cfg|[0-9]+)$} $name
+}
+proc is_spare_enable {name} {
+    regexp {^spare_gate(_cfg|[0-9]+)_enable$} $name
+}
 set kinds [dict create]
 proc sink_kinds {name} {
     global clock_cells kinds
@@ -240,7 +247,7 @@ proc sink_kinds {name} {
         set load [get_full_name [get_cells -of_objects $pin]]
         if {[dict exists $clock_cells $load]} {
             set below [sink_kinds $load]
-        } elseif {[regexp {^spare[0-9]+_flop} $load]} {
+        } elseif {[regexp {^spare[0-9]+_flop} $load] || [is_spare_enable $load]} {
             set below spare
         } else {
             set below other
@@ -261,11 +268,51 @@ set spare_loads [dict create]
 foreach cell $members(flops_spare) {
     dict incr spare_loads [dict get $parent [get_full_name $cell]]
 }
-set shared_leaves [dict create]
-dict for {leaf count} $spare_loads {
-    if {[dict get $kinds $leaf] ne "spare"} {
-        dict set shared_leaves $leaf $count
+
+# Spare clock cells by group, and the clock pins of the enable flops and
+# spare gates that lie on shared leaves, in fF
+foreach group {spare_gates spare_tree_gated spare_tree_ungated spare_enable} {
+    set members($group) {}
+}
+foreach cell $spare_cells {
+    set name [get_full_name $cell]
+    if {[is_spare_gate $name]} {
+        lappend members(spare_gates) $cell
+    } elseif {[dict get $gated $name]} {
+        lappend members(spare_tree_gated) $cell
+    } else {
+        lappend members(spare_tree_ungated) $cell
     }
+}
+proc add_load {loads key capacitance} {
+    upvar $loads table
+    if {[dict exists $table $key]} {
+        set capacitance [expr {[dict get $table $key] + $capacitance}]
+    }
+    dict set table $key $capacitance
+}
+set spare_other_loads [dict create]
+foreach cell $members(flops_ungated) {
+    if {[is_spare_enable [get_full_name $cell]]} {
+        lappend members(spare_enable) $cell
+        set pin [dict get $registers [get_full_name $cell]]
+        add_load spare_other_loads [driver_of $pin] [pin_capacitance $pin]
+    }
+}
+foreach cell $members(spare_gates) {
+    add_load spare_other_loads [dict get $parent [get_full_name $cell]] [pin_capacitance [clock_input $cell]]
+}
+
+set shared_leaves [dict create]
+foreach leaf [lsort -unique [concat [dict keys $spare_loads] [dict keys $spare_other_loads]]] {
+    if {[dict exists $clock_cells $leaf] && [dict get $kinds $leaf] ne "spare"} {
+        set count [expr {[dict exists $spare_loads $leaf] ? [dict get $spare_loads $leaf] : 0}]
+        set other [expr {[dict exists $spare_other_loads $leaf] ? [dict get $spare_other_loads $leaf] : 0.0}]
+        dict set shared_leaves $leaf [list $count $other]
+    }
+}
+foreach group {spare_gates spare_tree_gated spare_tree_ungated spare_enable} {
+    puts $report [format "count %-14s %d" $group [llength $members($group)]]
 }
 puts $report [format "spare_tree %d %d" [llength $spare_cells] [dict size $shared_leaves]]
 puts $report [format "input_fF spare_tree %.2f" [input_capacitance $spare_cells]]
@@ -325,11 +372,15 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     # own pin load.
     write_power $window spare_tree [group_power $spare_cells]
     set share 0.0
-    dict for {name count} $shared_leaves {
+    dict for {name loads} $shared_leaves {
+        lassign $loads count other
         set switching [lindex [sta::instance_power [dict get $clock_cells $name] $scene] 1]
-        set share [expr {$share + $switching * $count * $spare_pin_capacitance / [dict get $net_capacitance $name]}]
+        set share [expr {$share + $switching * ($count * $spare_pin_capacitance + $other) / [dict get $net_capacitance $name]}]
     }
     write_power $window spare_leaf_share [list 0.0 $share 0.0 $share]
+    foreach group {spare_gates spare_tree_gated spare_tree_ungated} {
+        write_power $window $group [group_power $members($group)]
+    }
 
     # Where each register clock pin took its activity from
     set origins [dict create]
@@ -341,7 +392,7 @@ foreach {window activity} $::env(POWER_ACTIVITY) {
     }
 
     clock_pin_only [concat $members(flops_ungated) $members(flops_gated) $members(flops_spare)]
-    foreach group {flops_ungated flops_gated flops_spare} {
+    foreach group {flops_ungated flops_gated flops_spare spare_enable} {
         write_power $window ${group}_clock_pin [group_power $members($group)]
     }
 }
