@@ -333,7 +333,7 @@ views-check-faults: views-check-pins views-check-constraints views-check-timing
 # Model, continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: model reference function eco-reference eco-function check-flow ci signoff signoff-2.0 signoff-1.0 signoff-1.1
+.PHONY: model reference function eco-reference eco-function check-flow ci signoff signoff-2.1 signoff-2.0 signoff-1.0 signoff-1.1
 
 model:
 	bash model/murphi/run.sh
@@ -358,14 +358,18 @@ eco-function: eco-sources
 check-flow: final
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --pending signoff/pending
 
-# The steps of one CI run, in order. .ci/run runs each and counts them.
-# Release 2.0 runs its flow to GDS with its checks in full; 1.0 and 1.1 their
-# lock, design and bench checks.
+# The steps of one CI run, in order. Release 2.2 runs its flow to GDS with
+# its checks and the locked bench on its RTL. Release 2.0 runs its flow to
+# GDS with its checks, and 2.1 its edit on that layout with its checks;
+# 2.0's early sign-off and equivalence are left to make signoff-2.0 to keep
+# within half an hour. 1.0 and 1.1 run their lock, design and bench checks.
 CI_STEPS := reference function eco-reference eco-function \
-            g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan g2-early g2-equivalence \
+            g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan \
             g2-check-gating g2-check-vt g2-check-fourstate g2-check-scan \
             e2-function e2-locked-bench e2 e2-check-floorplan \
-            e2-check-gating e2-check-vt e2-check-fourstate e2-check-scan
+            e2-check-gating e2-check-vt e2-check-fourstate e2-check-scan \
+            lp-locked-bench lp-final lp-check-flow lp-check-floorplan lp-check-spares lp-check-gating \
+            lp-check-vt lp-check-fourstate lp-check-scan lp-equivalence
 
 ci:
 	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -373,11 +377,18 @@ ci:
 # The sign-off command compares the committed LEF and Liberty views with a
 # new build of them, so those are built first. The other views and the
 # read-back follow once it has passed. make signoff signs off the current
-# release, 2.1, an edit of release 2.0's final layout, which is built first.
-# make signoff-2.0, make signoff-1.1 and make signoff-1.0 sign off releases
-# 2.0, 1.1 and 1.0 as they were released; 2.0's frozen ports and pins are
-# compared with release 1.0's final layout.
-signoff: g2-final e2
+# release, 2.2, whose frozen ports and pins are compared with release 2.0's
+# final layout, which is built first. make signoff-2.1, make signoff-2.0,
+# make signoff-1.1 and make signoff-1.0 sign off releases 2.1, 2.0, 1.1 and
+# 1.0 as they were released; 2.1 is an edit of release 2.0's final layout,
+# and 2.0's frozen ports and pins are compared with release 1.0's.
+signoff: g2-final lp-final
+	$(L2_MAKE) views-lef views-liberty
+	$(SIGNOFF) run signoff/$(L2).toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory lp-check-flow lp-check-floorplan lp-checks lp-check-probe lp-views-check \
+	    lp-check-spares lp-check-gating lp-latency-skew lp-spare-power
+
+signoff-2.1: g2-final e2
 	$(E2_MAKE) views-lef views-liberty
 	$(SIGNOFF) run signoff/$(E2).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory e2-check-flow e2-check-floorplan e2-checks e2-check-probe e2-views-check
@@ -823,8 +834,12 @@ L2          := $(DESIGN)_1200_lp
 L2_BUILD    := build/$(L2)
 L2_SOURCES  := $(L2_BUILD)/src
 L2_PATCHES  := $(sort $(wildcard power/*.patch))
+
+# The layout repeats exactly at a fixed thread count, which every run of
+# the release keeps.
+L2_THREADS  := 4
 L2_SETUP    := flow/ixu/grade_1200_lp.tcl flow/ixu/spares_lp.tcl flow/lib/spare_grid.py tools/layout_hooks.tcl
-L2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 IXU_GRADE=1200_lp BUILD=$(L2_BUILD) \
+L2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 IXU_GRADE=1200_lp BUILD=$(L2_BUILD) THREADS=$(L2_THREADS) \
                RTL_ROOT=$(L2_SOURCES)/ BENCH_ROOT=$(L2_SOURCES)/ CHECK_BUILD=build/checks_lp \
                VIEW_CHECK=build/views_check_lp SCAN_BUILD=build/scan_lp EQUIV_DIR=build/eqcheck_lp \
                PROBE_RTL=$(L2_SOURCES)/rtl PROBE_TB=$(L2_SOURCES)/tb PROBE_BUILD=build/probe_lp \
@@ -877,3 +892,52 @@ lp-clock-tree: lp-final
 	python3 scripts/clock_tree_report.py $(L2_BUILD)/cts.def $(L2_BUILD)/final.def > build/clock_tree/ct-2.2.txt
 	@grep -A 8 '^totals' build/clock_tree/ct-2.2.txt
 include flow/lp_trial.mk
+
+# Views and own checks of 2.2 run 2.0's rules on its folder.
+.PHONY: lp-views lp-views-check lp-views-commit lp-checks lp-check-probe lp-check-flow lp-check-floorplan \
+    lp-check-vt lp-check-fourstate lp-check-scan lp-check-power lp-histogram lp-picture lp-spares-commit
+
+lp-views: lp-final
+	$(L2_MAKE) views
+
+lp-views-check: lp-views
+	$(L2_MAKE) views-check
+
+L2_COMMITTED_VIEWS := views/$(L2)
+
+lp-views-commit: lp-views
+	@mkdir -p $(L2_COMMITTED_VIEWS)
+	cp $(addprefix $(L2_BUILD)/views/,$(COMMITTED_VIEWS)) $(L2_COMMITTED_VIEWS)/
+
+lp-check-flow: lp-final
+	python3 scripts/check_flow.py --reports $(L2_BUILD)/reports --pending signoff/pending
+
+lp-check-floorplan: lp-final
+	$(L2_MAKE) check-floorplan
+
+lp-checks: lp-final
+	$(L2_MAKE) checks
+
+lp-check-vt lp-check-fourstate lp-check-scan lp-check-power: lp-check-%: lp-final
+	$(L2_MAKE) check-$*
+
+# Setup slack of every end at SS by unit on the placed, clock-tree and routed
+# 2.2 block, as for release 2.0 (make g2-histogram).
+lp-histogram: lp-final
+	@for stage in $(G2_HISTOGRAM_STAGES); do \
+	    HISTOGRAM_STAGE=$$stage BUILD_DIR=$(L2_BUILD) IXU_GRADE=1200_lp THREADS=$(L2_THREADS) $(PNR) flow/ixu/histogram.tcl \
+	        > $(L2_BUILD)/logs/histogram_$$stage.log 2>&1 || { tail -n 20 $(L2_BUILD)/logs/histogram_$$stage.log; exit 1; }; \
+	    python3 flow/lib/histogram.py $(L2_BUILD)/reports/histogram_$$stage || exit 1; \
+	done
+
+# The layout by unit with the spare cells marked
+lp-picture: lp-final
+	$(STREAM) flow/lib/layout_picture.py $(L2_BUILD)/final.def --lef-dir $(PLATFORM)/lef --style units --spares \
+	    --width 1600 --output doc/images/ixu_1200_lp_units.png
+
+# The spare cells of release 2.2 by type and place, for the integration notes
+lp-spares-commit: lp-final
+	{ echo "# Generated by make lp-spares-commit from the stitch stage's report (flow/lib/spares.tcl, report_spares); do not edit."; \
+	  echo "# Release 2.2 spare cells: instance, master and lower-left corner in um, then the count of each master."; \
+	  cat $(L2_BUILD)/reports/spares.rpt; } > doc/ixu_1200_lp_spares.txt
+include flow/lp_pictures.mk

@@ -77,11 +77,16 @@ reason = "writes are whole words, CTRL holds bits 4:0 and a counter clears on an
 # Scan
 # ------------------------------------------------------------------------------
 
+# The spare gates, their enable flops and the spare flops are placed with
+# the scan chains and drive no functional net. A closed spare gate leaves its
+# flops holding a free start state, which the comparison cannot settle, so it
+# compares them with their gates held open, as release 2.0's spare flops were
+# compared on a free-running clock.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "spare_gate*/ENA" = 1 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; spare cells and spare clock gates are added in the layout and drive no functional net"
 
 # ------------------------------------------------------------------------------
 # Power

@@ -37,6 +37,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # on M5 keeps it from being built deeper than the routed wire needs.
 set_wire_rc -clock -layer M5
 
+# The spare gates and their enable flops keep their smallest size, since the
+# gates never open in function and their clock pins toggle in every window.
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_gate(\d+|_cfg)(_enable)?$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options clock_tree_synthesis]
 
 # The builder puts the root buffer at the middle of its sinks, which for
@@ -61,96 +69,21 @@ foreach clock {core_clk cfg_clk} {
     puts [format "clock entry: %s buffered at its pin, %.1f um from the root" $clock [microns $reach]]
 }
 
-# ------------------------------------------------------------------------------
-# Spare gates on functional branches
-# ------------------------------------------------------------------------------
-
-# The builder gives the spare gates and their enable flops branches of their
-# own, whose buffers toggle in every window for cells that never switch. Each
-# spare gate moves onto the clock net of the nearest functional gate of its
-# clock, and each enable flop onto the net of the nearest ungated functional
-# register, which keeps their arrival that of their functional neighbours.
-# Buffers left without a load go. The spare gates and enable flops keep their
-# smallest size.
-proc distance {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    expr {abs($ax - $bx) + abs($ay - $by)}
-}
-
-proc nearest {inst candidates} {
-    set best ""
-    foreach candidate $candidates {
-        set length [distance $inst $candidate]
-        if {$best eq "" || $length < $best_length} {
-            set best $candidate
-            set best_length $length
+# Buffer levels from a clock net down to its registers
+proc branch_depth {net} {
+    set depth 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set depth [expr {max($depth, 1 + [branch_depth [[$inst findITerm Y] getNet]])}]
         }
     }
-    return $best
+    return $depth
 }
 
-proc unloaded_buffers {net} {
-    set removed 0
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set loads 0
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set input [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        incr removed
-        set net $input
-    }
-    return $removed
-}
-
-set functional_gates {}
-set ungated_registers {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match spare* [$inst getName]]} {
-        continue
-    }
-    if {[string match ICG* $master]} {
-        dict lappend functional_gates [clock_source [[$inst findITerm CLK] getNet]] $inst
-    } elseif {[string match SDF* $master]} {
-        set clock [clock_source [[$inst findITerm CLK] getNet] 0]
-        if {$clock ne ""} {
-            dict lappend ungated_registers $clock $inst
-        }
-    }
-}
-
-set removed 0
-set moved 0
-foreach inst [$block getInsts] {
-    if {![regexp {^spare_gate(\d+|_cfg)$} [$inst getName]]} {
-        continue
-    }
-    set enable [$block findInst [$inst getName]_enable]
-    set clock [clock_source [[$inst findITerm CLK] getNet]]
-    foreach {cell targets} [list $inst [dict get $functional_gates $clock] $enable [dict get $ungated_registers $clock]] {
-        set pin  [$cell findITerm CLK]
-        set old  [$pin getNet]
-        set near [nearest $cell $targets]
-        $pin disconnect
-        $pin connect [[$near findITerm CLK] getNet]
-        incr removed [unloaded_buffers $old]
-        incr moved
-        $cell setDoNotTouch 1
-    }
-}
-puts "spare gates: $moved clock pins moved onto functional branches, $removed buffers removed"
 
 # Port budgets count from the mean arrival at the registers once the tree is
 # built, so the constraints are read again.
@@ -248,21 +181,6 @@ if {[info exists useful_skew_gates]} {
 # ------------------------------------------------------------------------------
 # Branch balance
 # ------------------------------------------------------------------------------
-
-# Buffer levels from a clock net down to its registers
-proc branch_depth {net} {
-    set depth 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set depth [expr {max($depth, 1 + [branch_depth [[$inst findITerm Y] getNet]])}]
-        }
-    }
-    return $depth
-}
 
 # The builder leaves a gate of 32 registers with no buffer below it, and a
 # gate of 50 with one, which clocked the reciprocal pipes' seed registers

@@ -25,12 +25,7 @@ set spare_high_cell    TIEHIx1_ASAP7_75t_R
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The top of 2.0's tree took about 60 ps a level over wires of 70 to 80 um
-# with BUFx4 to BUFx12. The two strongest buffers cut the mean arrival by
-# 63 ps and the tree by 167 buffers (runs/power-1.rst).
-set clock_root_buffer BUFx24_ASAP7_75t_R
-set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-
 # Reciprocal pipes balanced by branch depth (flow/ixu/clock_lp.tcl)
 set balanced_gate_groups {{u_recip0\.g_gate\[[0-9]\]\.u_gate\.u_icg} {u_recip1\.g_gate\[[0-9]\]\.u_gate\.u_icg}}
 set balanced_gate_cell   BUFx12_ASAP7_75t_R
+

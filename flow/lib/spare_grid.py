@@ -31,12 +31,12 @@ def read_def(path):
             elif in_components:
                 match = re.match(r"\s*- (\S+) (\S+) .*\( (-?\d+) (-?\d+) \)", line)
                 if match:
-                    cells.append((match.group(1), float(match.group(3)), float(match.group(4))))
+                    cells.append((match.group(1), match.group(2), float(match.group(3)), float(match.group(4))))
     if units is None or not rows:
         sys.exit("spare_grid: %s has no units or no rows" % path)
     row_height = min(abs(b[1] - a[1]) for a, b in zip(rows, rows[1:]) if b[1] != a[1]) / units
     segments = [(x / units, (x + count * step) / units, y / units) for x, y, count, step in rows]
-    cells = [(name, x / units, y / units) for name, x, y in cells]
+    cells = [(name, master, x / units, y / units) for name, master, x, y in cells]
     return segments, row_height, cells
 
 
@@ -79,6 +79,14 @@ def snap(point, segments, width):
 
 # Staggered grid: rows of clusters at pitch_y, each row shifted by half of
 # pitch_x against the one below, which covers the plane by diamonds.
+def nearest_gate(gates, point):
+    return min(gates, key=lambda gate: abs(gate[0] - point[0]) + abs(gate[1] - point[1]))
+
+
+def beside(gate, segments):
+    return snap((gate[0] + 1.0, gate[1]), segments, 3.0)
+
+
 def lattice(core, pitch_x, pitch_y, offset_x, offset_y, segments, width):
     left, bottom, right, top = core
     points = []
@@ -129,6 +137,7 @@ def main():
     parser.add_argument("--minimum", type=int, required=True, help="clusters wanted at least")
     parser.add_argument("--groups", type=int, required=True, help="spare clock gates on core_clk")
     parser.add_argument("--register-unit", default="u_regs.")
+    parser.add_argument("--configuration-gate", default=r"u_regs\.u_rdata_gate\.", help="cfg_clk's clock gate")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -169,12 +178,23 @@ def main():
     columns = max(1, round(math.sqrt(args.groups * (core[2] - core[0]) / (core[3] - core[1]))))
     bands = max(1, args.groups // columns)
     by_y = sorted(range(len(points)), key=lambda index: (points[index][1], points[index][0]))
-    registers = [(x, y) for name, x, y in cells if name.startswith(args.register_unit)]
+    registers = [(x, y) for name, _, x, y in cells if name.startswith(args.register_unit)]
     if not registers:
         sys.exit("spare_grid: no cell of %s in %s" % (args.register_unit, args.def_file))
     centre = (sum(x for x, _ in registers) / len(registers), sum(y for _, y in registers) / len(registers))
     configuration = min(range(len(points)),
                         key=lambda index: abs(points[index][0] - centre[0]) + abs(points[index][1] - centre[1]))
+
+    # A spare gate and its enable flop go beside the functional clock gate
+    # nearest to their region's centre, so that the tree builder takes them
+    # into that gate's leaf rather than giving them branches of their own.
+    core_gates = [(x, y) for name, master, x, y in cells
+                  if master.startswith("ICG") and not re.match(args.configuration_gate, name)]
+    configuration_gates = [(x, y) for name, master, x, y in cells
+                           if master.startswith("ICG") and re.match(args.configuration_gate, name)]
+    if not core_gates or len(configuration_gates) != 1:
+        sys.exit("spare_grid: %d clock gates, %d matching %s" % (len(core_gates), len(configuration_gates),
+                                                                 args.configuration_gate))
 
     groups = []
     band_size = math.ceil(len(by_y) / bands)
@@ -197,10 +217,9 @@ def main():
         for number, group in enumerate(groups):
             x = sum(points[index][0] for index in group) / len(group)
             y = sum(points[index][1] for index in group) / len(group)
-            x, y = snap((x, y), segments, 3.0)
+            x, y = beside(nearest_gate(core_gates, (x, y)), segments)
             table.write("gate %d core_clk %.3f %.3f %s\n" % (number, x, y, " ".join(str(index) for index in group)))
-        x, y = points[configuration]
-        x, y = snap((x, y + row_height), segments, 3.0)
+        x, y = beside(configuration_gates[0], segments)
         table.write("gate cfg cfg_clk %.3f %.3f %d\n" % (x, y, configuration))
     print("spare_grid: %d clusters needed at %.1f um, %d placed on a %.2f x %.2f um grid, worst site %.2f um; "
           "%d core_clk gates, configuration cluster %d" % (needed[0], reach, count, pitch_x, pitch_y, worst,
