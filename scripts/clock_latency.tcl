@@ -78,8 +78,8 @@ proc clock_sinks_below {pin} {
 }
 
 # The gates are given as regular expressions on the names, apart by spaces.
-# Only a gate that still has a useful-skew or balance buffer at the output
-# clocks its registers late on purpose, so only its registers are left out.
+# Only a gate that still has its useful-skew buffer at the output clocks its
+# registers late on purpose, so only its registers are left out.
 set left_out [dict create]
 foreach pattern [regexp -all -inline {\S+} $::env(LATENCY_SKEW_GATES)] {
     set gates 0
@@ -91,7 +91,7 @@ foreach pattern [regexp -all -inline {\S+} $::env(LATENCY_SKEW_GATES)] {
         set output [get_pins -of_objects $cell -filter "direction == output"]
         set buffered 0
         foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-            if {[regexp {_(skew[0-9]*|level[0-9]+)$} [get_full_name [get_cells -of_objects $load]]]} {
+            if {[regexp {_skew[0-9]*$} [get_full_name [get_cells -of_objects $load]]]} {
                 set buffered 1
             }
         }

@@ -17,11 +17,9 @@ LP_SPARE_MW    := 0.10
 LP_SRAMS       := 12
 
 # The lanes' stage-4 registers are clocked late on purpose, by a buffer
-# behind each of these gates (grade_1200.tcl), and so are the reciprocal
-# pipes' stages whose gates gained a level in the branch balance
-# (grade_1200_lp.tcl). Where the buffer is kept, the gate's registers are
-# left out of the skew.
-LP_SKEW_GATES  ?= g_lane\[[0-9]+\]\.u_lane\.g_gate\[4\]\.u_gate\.u_icg u_recip[01]\.g_gate\[[0-9]\]\.u_gate\.u_icg
+# behind each of these gates (grade_1200.tcl). Where the buffer is kept, the
+# gate's registers are left out of the skew.
+LP_SKEW_GATES  ?= g_lane\[[0-9]+\]\.u_lane\.g_gate\[4\]\.u_gate\.u_icg
 
 # ------------------------------------------------------------------------------
 # Layouts

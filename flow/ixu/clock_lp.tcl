@@ -69,22 +69,6 @@ foreach clock {core_clk cfg_clk} {
     puts [format "clock entry: %s buffered at its pin, %.1f um from the root" $clock [microns $reach]]
 }
 
-# Buffer levels from a clock net down to its registers
-proc branch_depth {net} {
-    set depth 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set depth [expr {max($depth, 1 + [branch_depth [[$inst findITerm Y] getNet]])}]
-        }
-    }
-    return $depth
-}
-
-
 # Port budgets count from the mean arrival at the registers once the tree is
 # built, so the constraints are read again.
 set ::clock_tree_built 1
@@ -179,47 +163,16 @@ if {[info exists useful_skew_gates]} {
 }
 
 # ------------------------------------------------------------------------------
-# Branch balance
-# ------------------------------------------------------------------------------
-
-# The builder leaves a gate of 32 registers with no buffer below it, and a
-# gate of 50 with one, which clocked the reciprocal pipes' seed registers
-# about 50 ps after the result registers that they load. Each gate of a
-# named group gets buffers at its output up to the deepest branch of its
-# group, so that the pipe's stages meet at equal depth.
-foreach pattern $balanced_gate_groups {
-    set gates {}
-    foreach inst [$block getInsts] {
-        if {[regexp "^${pattern}\$" [string map {\\ {}} [$inst getName]]]} {
-            lappend gates $inst
-        }
-    }
-    if {![llength $gates]} {
-        error "branch balance: no clock gate matches $pattern"
-    }
-    set deepest 0
-    foreach gate $gates {
-        set deepest [expr {max($deepest, [branch_depth [[$gate findITerm GCLK] getNet]])}]
-    }
-    foreach gate $gates {
-        set net [[$gate findITerm GCLK] getNet]
-        set depth [branch_depth $net]
-        for {set level $depth} {$level < $deepest} {incr level} {
-            set tag [regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} [$gate getName]] _]
-            insert_buffer -net [$net getName] -buffer_cell $balanced_gate_cell \
-                -buffer_name ${tag}_level$level -net_name ${tag}_level$level
-        }
-        puts [format "branch balance: %s from %d to %d levels" [$gate getName] $depth $deepest]
-    }
-}
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Hold is left to the repair on global routes.
+# Hold is left to the repair on global routes. Setup repair here may not
+# size flops beyond x2: it had taken 1,400 flops to x3 and x4, 2.5 mW more at
+# full load than the tree saved. The repair on global routes may still size
+# the few that it needs.
+set_dont_use $clock_stage_flop_dont_use
 repair_timing -setup
+unset_dont_use $clock_stage_flop_dont_use
 
 # ------------------------------------------------------------------------------
 # Detailed placement

@@ -25,7 +25,5 @@ set spare_high_cell    TIEHIx1_ASAP7_75t_R
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Reciprocal pipes balanced by branch depth (flow/ixu/clock_lp.tcl)
-set balanced_gate_groups {{u_recip0\.g_gate\[[0-9]\]\.u_gate\.u_icg} {u_recip1\.g_gate\[[0-9]\]\.u_gate\.u_icg}}
-set balanced_gate_cell   BUFx12_ASAP7_75t_R
-
+# Flops that the setup repair of the clock stage may not size to
+set clock_stage_flop_dont_use {SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}
