@@ -124,3 +124,8 @@ ixu_1200-eco1,setup_slack_ns,0.012744
 ixu_1200-eco1,synth_cells,83762
 ixu_1200-eco1,timed_endpoints,50936
 ixu_1200-eco1,wire_length_um,659614
+ixu_1200-lp,hold_slack_ns,0.007332
+ixu_1200-lp,period_ns,0.833
+ixu_1200-lp,power_mw,151.617
+ixu_1200-lp,setup_slack_ns,0.021823
+ixu_1200-lp,synth_cells,83762
