@@ -14,7 +14,8 @@ Release 2.1's sign-off needs a record of its main figures in
 ``runs/signoff.csv`` (the record check), which a run with ``--record`` writes
 and which a release run may not write. No run had written it before this
 record, so the runs below were made in one clean checkout of commit
-9566750 (``/work`` clone, empty build folder, beside the locked limits).
+9566750 (a fresh clone with an empty build folder, beside the locked
+limits).
 
 - rel21-a: ``make signoff SIGNOFF_FLAGS=--release``. It built release 2.0 to
   GDS, the 2.1 sources, their synthesis and the edit, the views, and ran the
@@ -153,7 +154,8 @@ Faults caught                     16 of 16                        25 of 25 (rel2
 4 Notes of the command that limit a check
 =========================================
 
-Each note of rel21-c that limits what a check judged, as the command printed it::
+Each note of rel21-c that limits what a check judged, as the command printed
+it (the survivors' paths shortened to the build folder)::
 
    - size: the design has 83111 of the 168000 cells planned
    - structure: constant outputs that are listed: 4
@@ -164,9 +166,9 @@ Each note of rel21-c that limits what a check judged, as the command printed it:
    - coverage: 11 points in constant functions, or in code that constants switch off, are not counted
    - equiv: compared only with scan_en = 0
    - equiv: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-   - mutants: survivor 4 (all): ../../var/cache/ixu-rel21/ixu_1200_eco1/src/rtl/ixu_issue.sv:41: u_issue.step[1] inverted in 'step != 3'd0', in the logic of u_issue.issuing (Yosys's $reduce_bool, pin A, bit 1 of 3)
-   - mutants: survivor 12 (all): ../../var/cache/ixu-rel21/ixu_1200_eco1/src/rtl/ixu_clock_gate.sv:13: g_lane[0].u_lane.g_gate[1].u_gate.clk inverted at pin CLK of u_result.g_stage_gate[13].u_gate.u_icg
-   - mutants: survivor 97 (control): ../../var/cache/ixu-rel21/ixu_1200_eco1/src/rtl/ixu_regs.sv:204: bit 28 of 'value + 32'h1' stuck at 0 in 'counter_clear ? 32'h0 : value + 32'h1', in the logic of u_regs.g_counter[3].value (Yosys's $mux, pin A, bit 28 of 32)
+   - mutants: survivor 4 (all): build/ixu_1200_eco1/src/rtl/ixu_issue.sv:41: u_issue.step[1] inverted in 'step != 3'd0', in the logic of u_issue.issuing (Yosys's $reduce_bool, pin A, bit 1 of 3)
+   - mutants: survivor 12 (all): build/ixu_1200_eco1/src/rtl/ixu_clock_gate.sv:13: g_lane[0].u_lane.g_gate[1].u_gate.clk inverted at pin CLK of u_result.g_stage_gate[13].u_gate.u_icg
+   - mutants: survivor 97 (control): build/ixu_1200_eco1/src/rtl/ixu_regs.sv:204: bit 28 of 'value + 32'h1' stuck at 0 in 'counter_clear ? 32'h0 : value + 32'h1', in the logic of u_regs.g_counter[3].value (Yosys's $mux, pin A, bit 28 of 32)
    - frozen: clock_tree: frozen.except allows 1 changes
    - electrical: neither Liberty nor the SDC limits fanout
    - slack: paths that touch fakeram7_256x32, fakeram_256x64 are estimates: the timing views are typical only
