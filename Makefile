@@ -359,12 +359,11 @@ check-flow: final
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --pending signoff/pending
 
 # The steps of one CI run, in order. Release 2.2 runs its flow to GDS with
-# its checks and the locked bench on its RTL. Release 2.0 runs its flow to
-# GDS with its checks, and 2.1 its edit on that layout with its checks;
-# 2.0's early sign-off and equivalence are left to make signoff-2.0 to keep
-# within half an hour. 1.0 and 1.1 run their lock, design and bench checks.
+# its checks, equivalence and the locked bench on its RTL. Release 2.0 runs
+# its flow to GDS with its checks, and 2.1 its edit on that layout with its
+# checks. 1.0 and 1.1 run their lock, design and bench checks.
 CI_STEPS := reference function eco-reference eco-function \
-            g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan \
+            g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan g2-early g2-equivalence \
             g2-check-gating g2-check-vt g2-check-fourstate g2-check-scan \
             e2-function e2-locked-bench e2 e2-check-floorplan \
             e2-check-gating e2-check-vt e2-check-fourstate e2-check-scan \
