@@ -680,3 +680,181 @@ are those of the ECO's record (eco-2).
        fill was written. The slip is planted as ``fill_set_stall_hold``.
      - The fillrace run, sign-off's fault check (25 faults) and
        make e2-fill-set-stall (testbench README, section 6).
+
+Release 2.2: clock power at 833 ps
+==================================
+
+Release 2.2 implements release 2.1's function, RTL and pins again at 833 ps
+with a clock network planned for power (Baroghila-IXU Block Specification,
+section 16). The release 2.2 plan was reviewed once before design work, in
+one pass over the requirements, the plan, the earlier plans and release
+2.0's and 2.1's documents, flow scripts, constraints and sign-off
+configurations, which looked for faults in ordinary operation, at mode
+changes and later ECOs, and against the budgets. PW-1 to PW-5 come from that
+review and were taken into the plan. No requirement was eased.
+
+The review found sound the choice of a new implementation to rebuild the
+tree, release 2.1's RTL as the design, release 1.0's frozen pins, the idle
+target and the steps of the release.
+
+The table gives each case with its fix and the run that covers it. Runs are
+named by their make targets, and sign-off runs by the configuration
+``ixu_1200-lp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - PW-1
+     - The first draft stopped the spare flops' clock in function, by a
+       spare clock gate with its enable on the tie-low net or by clock pins
+       on tie cells. In ``func`` scan_en is 0, so the gate's output is
+       constant and the spare flops carry no clock. The timer's setup checks
+       report them, and their arrival falls outside every skew figure.
+       Opening such a gate by tying its enable high fails too, because the
+       kit's clock gate with its enable held at 1 passes no rising edge in
+       the flow's timer (the sign-off command's notes).
+     - high
+     - Each spare gate's enable comes from a spare enable flop on the
+       free-running tree, and its test enable is on scan_en. Every spare
+       flop stays clocked and timed and counts in the skew target. The
+       tie-cell option is dropped. The kit's scan flop has only an inverted
+       output, so the enable flop's D sits on the tie-high net
+       ``spare_gate<G>_high`` and its QN drives the gate's ENA, which holds
+       the gate closed in function. A metal change opens the gate by moving
+       D onto a cluster's tie-low net. The gate and its enable flop are
+       placed beside a functional clock gate (PW-7), and sign-off compares
+       the spare flops with their gates held open (PW-8) (Block
+       Specification, sections 16.2 and 16.4).
+     - ``make lp-check-spares`` and ``make lp-check-spares-bad`` (an enable
+       flop's data on a tie-low net, a spare flop on the free-running tree,
+       release 2.0's layout without spare gates); ``make lp-spare-trial``,
+       the metal change that brings one spare flop into use on each clock,
+       timed (core_clk setup +579.1 ps at SS, cfg_clk +1,478.3 ps);
+       sign-off's equivalence check.
+   * - PW-2
+     - "Every spare flop can go onto core_clk or cfg_clk by metal" cannot
+       hold. cfg_clk reaches about 51 flops near the register unit at
+       (40, 140) um, and a spare flop at (212, 56) um lies about 250 um
+       away. Release 2.1's mode wires of 70 to 150 um already cost 100 to
+       200 ps, so an unbuffered clock wire that long breaks the 60 ps clock
+       slew limit. A cfg_clk branch to every region would draw about
+       0.15 mW against the 0.10 mW target, and each moved flop would need a
+       long scan reroute into chain 7.
+     - high
+     - Spare flops on cfg_clk only beside the register unit: the two flops
+       of spare61 behind ``spare_gate_cfg``, which sits beside
+       ``u_regs.u_rdata_gate`` on the cfg_clk tree, stitched in chain 7, and
+       core_clk everywhere else. That gate counts in the 0.10 mW.
+     - ``make lp-spare-trial``, the metal change onto cfg_clk with its slew
+       (13.9 ps at SS) and timing; ``make lp-spare-power``, the spare flops'
+       clock power at idle (0.057 mW).
+   * - PW-3
+     - The gated-share target counted spare flops. Release 2.0's 97.96% is
+       11,942 of 12,191 flops, with the 140 spare flops counted as ungated,
+       and release 2.1's RTL adds 11 registers that load in every cycle.
+       With the spare flops off the clock the share falls to 97.87% and
+       misses. With them behind their own gates it rises to about 99.0%
+       whatever happens to the functional gating, so the target would
+       measure bookkeeping.
+     - medium
+     - The share is measured over the functional flops, with the spare
+       flops and enable flops reported apart, and held no lower than
+       release 2.1's synthesized netlist measured the same way (99.005%,
+       11,942 of 12,062). The requirement's 92% still holds with every flop
+       counted.
+     - ``make lp-check-gating`` on release 2.2, ``make e2-gating-floor`` on
+       release 2.1's synthesized netlist and ``make lp-check-gating-bad``
+       (one flop off its gate).
+   * - PW-4
+     - "No point more than 15 um from a cluster" had no metric, and release
+       2.0's grid misses it. Its generator keeps the first 70 grid points in
+       row order, so the north row at y = 143.6 um holds only three
+       clusters, at x = 2 to 37 um, and (115, 147) um lies about 21 um from
+       the nearest. Read as a distance along x plus along y, 15 um needs a
+       15 um pitch, about 105 clusters and 1,360 cells, which presses the
+       area goal.
+     - medium
+     - Every standard-cell site lies within 20 um of a full cluster, along
+       x plus along y, with the clusters spread evenly over the core rather
+       than cut in row order. The count that the rule needs is given before
+       the spare cells are placed: 62 clusters are needed and 70 are placed,
+       with the worst site 15.8 um from a full cluster.
+     - ``make lp-check-spares`` on release 2.2 and ``make
+       lp-check-spares-bad`` (a cluster removed, release 2.0's layout).
+   * - PW-5
+     - The clock goal of 7.90 mW was release 1.1's tree scaled to 833 ps,
+       with no room for the load that release 2.2 must drive: the
+       registers' clock pins and clock wire are 9,735 fF in release 2.0
+       against 9,409 fF in release 1.1. The workload goal of 151.5 mW lay
+       0.12 mW below its own basis (153.5 mW less the 1.88 mW clock
+       saving), so a layout that met the clock goal exactly and changed
+       nothing else failed it and, with nothing open allowed, blocked the
+       release.
+     - medium
+     - The clock goal is 8.20 mW, release 1.1's tree at 833 ps scaled by
+       the 3.5% more clock load. The workload goal is 152.0 mW, release
+       2.1's figure less that saving, rounded up.
+     - Sign-off of ``ixu_1200-lp`` with ``--only power,goals`` on a routed
+       layout, run lp-rec on the final layout (clock 7.52 mW, workload
+       151.62 mW) and the release run rel22.
+
+The work on release 2.2 found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - PW-6
+     - The net from each enable flop to its spare gate was named like the
+       flop, ``spare_gate<G>_enable``. A Verilog netlist cannot hold a net
+       and a cell of one name, so sign-off's gate-level power run stopped on
+       the final netlist of release 2.2.
+     - medium
+     - The enable net is named ``spare_gate<G>_open``. The nets that the
+       spare scheme creates end in ``_low``, ``_high``, ``_open`` and
+       ``_clock``, and no instance name does.
+     - Sign-off's power check on release 2.2.
+   * - PW-7
+     - The tree builder gave the spare gates and their enable flops, placed
+       at the centre of their regions' clusters, branches of their own on
+       the free-running tree, 23 buffers that drew 0.12 mW at idle, above
+       the spare flops' whole budget of 0.10 mW. It also sized the spare
+       gates up to ICGx8DC in SLVT, although they never open in function.
+     - medium
+     - Each spare gate and its enable flop are placed beside the functional
+       clock gate nearest their region's centre, so that the builder takes
+       them into that gate's leaf, and both are dont_touch at their
+       smallest size (ICGx1 and SDFHx1).
+     - ``make lp-spare-power`` (0.057 mW at idle) and ``make
+       lp-spare-power-bad``.
+   * - PW-8
+     - Sign-off's equivalence check compared the spare flops with their
+       spare gates closed. A closed gate leaves its flops holding a free
+       start state, and the next states of 27 spare flops were left
+       undecided (run lp-d1-checks).
+     - medium
+     - Sign-off compares the spare flops with every spare gate's ENA held
+       at 1 and scan_en at 0, as release 2.0's spare flops were compared on
+       the free-running clock.
+     - Sign-off's equivalence check on release 2.2.
+   * - PW-9
+     - The setup repair of the clock stage sized 1,400 flops to SDFHx3 and
+       SDFHx4, which cost 2.5 mW at full load, more than the smaller tree
+       saved, and took the workload power to 153.15 mW against the goal of
+       152.0 mW (run lp-e1).
+     - medium
+     - The clock stage's setup repair may not size a flop to SDFHx3 or
+       SDFHx4. The repair on global routes may still size the few flops
+       that it needs.
+     - Sign-off's power goal (151.62 mW, run lp-rec).

@@ -679,3 +679,217 @@ take the new lengths.
 
 The masks that change are M1 to M6 and V1 to V5. The base layers, V6 and
 M7 are release 2.0's.
+
+12 Release 2.2: clock power at 833 ps
+=====================================
+
+Release 2.2 is release 2.1's function, RTL and pins, implemented again at
+833 ps with a clock network planned for power (Baroghila-IXU Block
+Specification, section 16). Ports, pins, pin order, outline, M7 band,
+clocks, port budgets and registers are release 2.1's, and sign-off's frozen
+check compares ports, pins, pin order and outline with release 2.0's final
+layout. The top level sees a shorter clock insertion delay, less power and
+new spare cells in the base layers. Every layer of the block is new, so
+release 2.1's ECO and its list of used spare cells do not apply. The figures
+of this section come from the layout of ``make lp-final`` at commit cdecac2
+and the runs named with them.
+
+The views are built by ``make lp-views`` into ``build/ixu_1200_lp/views`` and
+committed in ``views/ixu_1200_lp``. The LEF abstract equals release 2.0's but
+for its first comment line, which names the database that it was built
+from. The Liberty views are characterized again on the new layout, whose
+trees, placement and wires are new. The views of release 2.2 replace those
+of release 2.1 at the top level.
+
+12.1 Clocks and insertion delay
+-------------------------------
+
+The clock requirements and port budgets of section 10.1 hold. The insertion
+delay of each clock is shorter at every corner, core_clk at SS by 39 to
+41 ps, and is given for each corner in the Baroghila-IXU Interface
+Specification, section 11. The Liberty views carry the new clock tree
+latency (section 8.4). The mean arrival at core_clk's registers and SRAMs at
+SS is 383.1 ps (``make lp-latency-skew``), against 423.2 ps in release 2.1.
+
+The scan chains are stitched anew. They hold 12,215 flops in 8 chains, the
+13 enable flops of the spare gates included, so the top level's scan
+patterns must be generated for release 2.2's chains.
+
+12.2 Power
+----------
+
+The table gives the standard cells' power in the workload's three windows at
+TT and 833 ps, from the project's power check (``make lp-checks``), with
+release 2.1's figures by the same check.
+
+=======  ==============  ==================  ======================
+Load     Standard cells  Share of full load  Release 2.1
+=======  ==============  ==================  ======================
+Idle     2.116 mW        3.2%                2.715 mW, 3.9%
+Partial  11.06 mW        16.5%               17.3%
+Full     66.97 mW        100%                68.93 mW
+=======  ==============  ==================  ======================
+
+Sign-off's power check gives the block 151.62 mW on the workload (cells and
+SRAMs, with the SRAMs at their stated power), against 153.5 mW in release
+2.1, and a clock figure of 7.52 mW, against 9.78 mW (run lp-rec). The
+block's own static drop is 1.21% per rail in the release run rel22 (an
+estimate, with the SRAMs at their stated power). The limit
+for the block and the top level together stays 3% per rail.
+
+Idle power missed its target of 1.90 mW. The free-running tree's 152
+buffers draw 1.52 mW of the 2.116 mW (section 12.3).
+
+12.3 Clock power against releases 2.0 and 1.1
+---------------------------------------------
+
+The clock power of release 2.2 was split by cell group with the method of
+section 10.5 (``make lp-power-split``) on the final layout. As there, the
+split's clock group at full load (7.727 mW) reads above sign-off's clock
+figure (7.52 mW), by 2.8%, and the shares rest on the split's own figures.
+The columns of releases 1.1 and 2.0 are those of section 10.5, with release
+1.1 scaled to 833 ps.
+
+The table gives the clock group at full load (mW).
+
+==========================================  =======  =======  =======  ========
+Group                                       1.1 at   2.0      2.2      Change
+                                            833 ps                     from 2.0
+==========================================  =======  =======  =======  ========
+Gated tree buffers                          6.07     7.38     5.167    -2.21
+Ungated tree buffers, less the spare flops  1.23     1.70     1.522    -0.18
+Clock cells of the spare flops              none     0.30     0.038    -0.26
+Useful-skew buffers                         none     0.04     0.077    +0.04
+Clock gates                                 0.83     0.65     0.924    +0.27
+Clock group                                 8.13     10.07    7.727    -2.34
+==========================================  =======  =======  =======  ========
+
+In release 2.2 the clock cells of the spare flops are the 13 spare gates,
+the buffers that serve the spare clocks alone and the spare pins' share of
+the leaves that they share with other sinks. The clock gates' row leaves the
+spare gates out. The hold cells draw 0.292 mW at full load, among the
+combinational cells.
+
+The flops' own clock pins lie outside the clock figure. The table gives
+their power at full load (mW).
+
+==========================================  =======  =======  =======  ========
+Clock pins                                  1.1 at   2.0      2.2      Change
+                                            833 ps                     from 2.0
+==========================================  =======  =======  =======  ========
+Gated flops                                 12.11    12.50    12.397   -0.10
+Ungated flops, less the enable flops        0.15     0.15     0.164    +0.01
+Enable flops of the spare gates             none     none     0.019    +0.02
+Spare flops (140)                           none     0.21     0.000    -0.21
+All flops                                   12.26    12.86    12.580   -0.28
+==========================================  =======  =======  =======  ========
+
+The next table gives the standard cells in the idle window (mW).
+
+==========================================  =======  =======  =======  ========
+Group                                       1.1 at   2.0      2.2      Change
+                                            833 ps                     from 2.0
+==========================================  =======  =======  =======  ========
+Ungated tree buffers, less the spare flops  1.229    1.701    1.522    -0.179
+Clock cells of the spare flops              none     0.298    0.038    -0.260
+Spare flops (clock pins)                    none     0.212    0.000    -0.212
+Ungated flops (clock pins)                  0.155    0.157    0.170    +0.013
+Enable flops (clock pins)                   none     none     0.019    +0.019
+Clock gates                                 0.067    0.063    0.070    +0.007
+Other cells, mostly leakage                 0.273    0.283    0.296    +0.013
+Standard cells                              1.725    2.714    2.116    -0.598
+==========================================  =======  =======  =======  ========
+
+The spare flops' whole clock power at idle is 0.057 mW in release 2.2
+(``make lp-spare-power``), against 0.51 mW in release 2.0: the spare gates
+0.006 mW, the buffers that serve the spare clocks alone 0.016 mW, the spare
+pins' share of shared leaves 0.016 mW and the enable flops' clock pins
+0.019 mW. The spare flops behind their closed gates draw leakage alone. The
+other cells at idle include 0.004 mW of the gated flops' leakage.
+
+12.4 Spare cells
+----------------
+
+The base layers of release 2.2 hold 949 spare cells for metal-only changes:
+910 in 70 clusters of release 2.0's mix and 39 in the spare clock gates.
+The clusters lie on a staggered grid of 28.53 by 17.00 um over the rows,
+clear of the SRAMs and their halo, and every site of the rows lies within
+15.8 um of a full cluster (``make lp-check-spares``). Every gate input and
+every spare flop's data input of a cluster is on its tie-low net
+``spare<N>_low``, and the gates' outputs are open. Each spare flop clocks
+through a spare clock gate, which stays closed in function, so the spare
+flops draw no clock power until a change opens their gate. The table gives
+the cells by type.
+
+==================  =====  ======  ================================================
+Cell                Each   In all  Place and use
+==================  =====  ======  ================================================
+NAND2x1             1      70      clusters
+NOR2x1              1      70      clusters
+AND2x2              1      70      clusters
+OR2x2               1      70      clusters
+INVx2               2      140     clusters
+BUFx2               1      70      clusters
+XOR2x2              1      70      clusters
+XNOR2x2             1      70      clusters
+AO22x1              1      70      clusters, multiplexer with an INVx2 on its
+                                   select
+SDFHx1 (scan flop)  2      140     clusters, 138 behind the core_clk spare gates
+                                   in chains 0 to 6, 2 (spare61) behind the
+                                   cfg_clk spare gate in chain 7
+TIELOx1             1      70      clusters, the tie-low net ``spare<N>_low``
+ICGx1               \-     13      spare clock gates ``spare_gate0`` to
+                                   ``spare_gate11`` and ``spare_gate_cfg``
+SDFHx1 (scan flop)  \-     13      enable flops ``spare_gate<G>_enable``, beside
+                                   their gates, on the gates' clocks
+TIEHIx1             \-     13      tie-high cells ``spare_gate<G>_tie``, beside
+                                   their gates
+==================  =====  ======  ================================================
+
+The clusters form twelve regions on core_clk, in three bands from south to
+north, each cut in four from west to east. Each region's spare flops clock
+through one of ``spare_gate0`` to ``spare_gate11``, which sits with its
+enable flop beside the functional clock gate nearest the region's centre.
+On cfg_clk, ``spare_gate_cfg`` sits beside the register unit's gate
+``u_regs.u_rdata_gate`` and clocks the two flops of spare61, the cluster
+nearest the register unit. These are the only spare flops that can join
+cfg_clk. ``doc/ixu_1200_lp_spares.txt`` (made by ``make lp-spares-commit``)
+lists every spare cell with its master and place, and the count of each
+master.
+
+12.5 Bringing a spare flop into use
+-----------------------------------
+
+A metal change brings a spare flop into use in these steps:
+
+#. Open the region's spare gate by moving its enable flop's D from
+   ``spare_gate<G>_high`` onto the tie-low net of a nearby cluster. The
+   enable flop has no reset, so the gate passes edges from the second clock
+   edge after the clock starts. Every spare flop of the region clocks from
+   then on.
+#. Move the chosen flop's D from its tie-low net onto its logic, and connect
+   its output. The other flops of the region keep their D on the tie-low
+   net.
+#. For cfg_clk, open ``spare_gate_cfg`` in the same way (D onto
+   ``spare61_low``) and use a flop of spare61, which is already in chain 7.
+
+The enable flop then captures 0 in place of 1, which the top level's scan
+patterns must take. The change was tried on each clock on the final layout
+(``make lp-spare-trial``, not released). On core_clk, ``spare_gate10`` was
+opened and spare51_flop0 made a toggle flop through its cluster's BUFx2. On
+cfg_clk, ``spare_gate_cfg`` was opened and spare61_flop0 made a toggle flop
+through spare61_buf. The table gives the worst slack of the changed paths.
+
+================================  ==============  ============
+Path                              Setup at SS     Hold at FF
+================================  ==============  ============
+core_clk spare flop               579.1 ps        47.6 ps
+Enable pin of the opened gates                    103.8 ps
+cfg_clk spare flop                1,478.3 ps      27.2 ps
+================================  ==============  ============
+
+The clock slew at the cfg_clk spare flop is 13.9 ps at SS and 6.2 ps at FF,
+against the limit of 60 ps. The router rerouted only the trial's nets, 9 in
+the first trial run, with no violation, and the block's slack did not
+change.
+

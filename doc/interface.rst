@@ -19,13 +19,15 @@ drives come straight from flip-flops, and so do all other outputs
 ``axi_rresp`` included). No ready of the block depends on a valid input
 through logic in the same cycle.
 
-This specification describes releases 1.1, 2.0 and 2.1. The releases are
-given in the table. Release 2.0 has release 1.1's ports, pins, payloads,
+This specification describes releases 1.1, 2.0, 2.1 and 2.2. The releases
+are given in the table. Release 2.0 has release 1.1's ports, pins, payloads,
 registers and cycle behaviour. Its core_clk period is 833 ps (1.20 GHz) and
 its cfg_clk period 1.666 ns, and the port budgets below stay the same in
 picoseconds. Release 2.1 keeps release 2.0's ports, pins, clocks and
 budgets, and adds the register CACHE (section 9). With CACHE bit 0 at 0 it
-behaves as release 2.0 in every cycle.
+behaves as release 2.0 in every cycle. Release 2.2 is release 2.1 in every
+cycle, with its ports, pins, clocks, budgets and registers, and a new clock
+network that changes only the block's clock insertion delay (section 11).
 
 =======  ====================================================================
 Release  Change
@@ -39,6 +41,8 @@ Release  Change
 2.1      direct-set mode: CACHE bit 0 at offset 0x08 selects the set ID[7:0]
          of release 1.0 in place of the hash, and each change of the bit
          invalidates the cache (sections 6 and 9)
+2.2      clock power: release 2.1's behaviour with a new clock network, which
+         shortens the clock insertion delay (section 11)
 =======  ====================================================================
 
 2 Ports
@@ -513,3 +517,36 @@ A write taken in the first cycle of a cfg reset may or may not have taken
 effect (a counter cleared), and it gets no response. The fill source is reset
 with ``core_rst_n`` and drops every request it holds. A fill response that
 was taken in the first cycle of a core reset is discarded.
+
+11 Clock insertion delay
+========================
+
+The insertion delay of a clock is the delay from its port to the clock pins
+of the registers and SRAMs that it clocks. The port budgets of section 2 count
+from the mean clock arrival at the block's registers, so the top level needs
+the insertion delay to balance its own clock tree against the block. Each
+figure below gives the earliest early arrival and the latest late arrival of
+the rising edge, with the block's on-chip derates, at each corner. core_clk
+counts 12,173 sinks in release 2.2 (its registers, spare flops and spare
+gates' enable flops, and the 12 SRAMs) and cfg_clk 54.
+
+Release 2.2 builds its clock trees anew (Baroghila-IXU Block Specification,
+section 16.1), and its insertion delay is shorter than release 2.1's at every
+corner. Release 2.1 keeps release 2.0's trees. The table gives both
+releases, from ``make lp-latency-skew`` on each release's final layout.
+
+========  ======  ====================  ====================
+Clock     Corner  Release 2.1           Release 2.2
+========  ======  ====================  ====================
+core_clk  SS      352 to 459 ps         313.4 to 418.0 ps
+core_clk  TT      249 to 324 ps         219.1 to 294.9 ps
+core_clk  FF      190 to 248 ps         165.7 to 232.5 ps
+cfg_clk   SS      389 to 446 ps         342.2 to 393.4 ps
+cfg_clk   TT      270 to 310 ps         239.0 to 273.8 ps
+cfg_clk   FF      203 to 233 ps         178.4 to 206.1 ps
+========  ======  ====================  ====================
+
+The latest core_clk arrivals are those of the lanes' stage-4 registers,
+which a buffer behind their clock gates delays on purpose. The mean arrival
+at core_clk's registers and SRAMs at SS is 383.1 ps in release 2.2 and
+423.2 ps in release 2.1.

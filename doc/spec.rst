@@ -22,13 +22,14 @@ only be smaller still. The ports, payload fields, registers and the outcome
 of colliding requests are specified in the Baroghila-IXU Interface
 Specification. This document gives the design behind them.
 
-This document describes releases 1.1, 2.0 and 2.1. Release 1.1 was made as
-an ECO on the routed layout of release 1.0. Release 2.0 (revision 2.0 of this
-document, section 14) is release 1.1's function at 833 ps (1.20 GHz), as a
-new implementation in release 1.0's slot and pins. Release 2.1 (revision 2.1,
-section 15) adds a register bit that selects the cache set of release 1.0,
-made as a metal-only ECO on the routed layout of release 2.0. The releases
-are given in the table.
+This document describes releases 1.1, 2.0, 2.1 and 2.2. Release 1.1 was
+made as an ECO on the routed layout of release 1.0. Release 2.0 (revision 2.0
+of this document, section 14) is release 1.1's function at 833 ps (1.20 GHz),
+as a new implementation in release 1.0's slot and pins. Release 2.1 (revision
+2.1, section 15) adds a register bit that selects the cache set of release
+1.0, made as a metal-only ECO on the routed layout of release 2.0. Release 2.2
+(revision 2.2, section 16) implements release 2.1's function again at 833 ps
+with a clock network planned for power. The releases are given in the table.
 
 =======  ====================================================================
 Release  Change
@@ -43,6 +44,9 @@ Release  Change
 2.1      direct-set mode: CACHE bit 0 selects the set ID[7:0] of release
          1.0 in place of the hash, with an invalidate on every change, made
          with the spare cells of release 2.0 in metal only (section 15)
+2.2      release 2.1's function, RTL and pins implemented again at 833 ps
+         with a clock network planned for power and spare flops behind spare
+         clock gates (section 16)
 =======  ====================================================================
 
 2 Units
@@ -1868,3 +1872,472 @@ stride stream at release 1.0's (no hit, 64 misses of 64). The own checks of
 section 13.4 run on the ECO layout. Release 2.0 stays signed off by ``make
 signoff-2.0`` from the same sources. The runs are recorded in the sign-off
 record of release 2.1.
+
+16 Release 2.2: clock power at 833 ps
+=====================================
+
+Revision 2.2 of this specification. Release 2.2 is release 2.1's function,
+RTL and pins, implemented again at 833 ps with a clock network planned for
+power, and it replaces release 2.1 as the block's production release. Release
+2.0's clock network grew far more than its load. Against release 1.1 the
+registers' clock pins grew by 3% and the clock wire by 4%, while the gated
+tree gained 44% more buffers and sign-off's clock figure rose from 7.31 to
+9.77 mW (Baroghila-IXU Integration Notes, section 10.5). The run record
+power-1 traces the growth to the 140 spare flops on core_clk's free-running
+tree, the balance of the deeper tree that they cause, the leaf slew aim that
+the shorter period sets, and clock gates placed away from their sinks.
+
+Nothing changes for software or for the top level's logic. The ports, the
+register map (CACHE included), the latencies, the throughput and the order
+rules are release 2.1's. What changes at the top level is the block's clock
+insertion delay and its power. The insertion delay of each clock at each
+corner is given in the Baroghila-IXU Interface Specification, section 11,
+and the power at three loads in the Baroghila-IXU Integration Notes, section
+12.
+
+The sources are release 2.1's RTL (release 2.0's sources with
+``eco2/rtl.patch``), copied by ``make lp-sources`` with any patch in
+``power/`` applied over it. No power or timing report of release 2.2 pointed
+at the RTL, so ``power/`` holds no patch, and synthesis gives release 2.1's
+netlist again (83,762 cells, sign-off run lp-rec). The constraints are
+release 2.0's (``constraints/ixu_1200_func.sdc`` and
+``constraints/ixu_1200_shift.sdc``). The flow settings are
+``flow/ixu/grade_1200_lp.tcl`` over those of release 2.0, with a stitch
+stage, a clock stage and spare cells of its own (``flow/ixu/stitch_lp.tcl``,
+``flow/ixu/clock_lp.tcl``, ``flow/ixu/spares_lp.tcl`` and
+``flow/lib/spare_grid.py``). The sign-off configuration is
+``signoff/ixu_1200_lp.toml``. Sections 1 to 15 hold for release 2.2 but
+where this section says otherwise.
+
+Release 2.2 is a new implementation, so the ECO of section 15.5 does not
+apply. The registers of the direct-set mode (``cache_direct``,
+``direct_mode``, ``set_hash`` and ``fill_set``) are synthesized from the RTL
+with the rest of the block, and every spare cell is unused.
+
+16.1 Clock network
+------------------
+
+The clock network keeps the 74 clock gates of the RTL, 73 on core_clk and
+``u_regs.u_rdata_gate`` on cfg_clk. Each is an ICGx1_ASAP7_75t_R in the
+wrapper ``ixu_clock_gate`` with its test enable on scan_en (section 9). No
+functional gate is added, removed or merged, and each stays where placement
+puts it. No gate is moved to the centre of its sinks, although in release
+2.0 eight gates lay 5 um or more from it, ``u_recip1.g_gate[1]`` and
+``g_gate[2]`` 43 and 54 um away (run record power-1, section 1.2).
+
+The trees are built from a BUFx12 root with BUFx4, BUFx6f and BUFx12
+buffers, as in release 2.0, and hold no inverters. Where a clock's sinks lie
+more than 20 um from its pin, a BUFx12 beside the pin drives the trunk. The
+leaf slew aim is left to the builder. In release 2.0 it aimed at 33.1 ps;
+on release 2.2's layout, with the spare flops behind their gates, it aims at
+37.5 ps at the same period (the clock stage's log of run lp-v7). Set
+through the builder's own options, the aim did not act as its own aim, and
+with the spare flops off the free-running tree it added 302 to 419 buffers
+(run record power-1, section 1.4). Trees of the strongest buffers (BUFx16f and BUFx24,
+with a BUFx24 root) met the latency target of section 16.3, at 325 to
+361 ps, but took the clock figure to 8.0 to 8.2 mW and left the workload
+power within 0.2 mW of its goal or over it (run record power-1, section 2),
+so release 2.0's buffers are kept. Depth counts the clock cells from the pin
+to a sink, clock gates included, and the table gives the core_clk tree of release 2.0 and of
+release 2.2 (runs ct-2.0 and ct-2.2, ``make lp-clock-tree``).
+
+============================================  ===============  ===============
+Figure                                        2.0 (ct-2.0)     2.2 (ct-2.2)
+============================================  ===============  ===============
+Buffers                                       1,306            684
+Ungated buffers                               271              152
+Gated buffers                                 1,035            532
+Buffers below the spare clock gates           none             50
+Buffers, BUFx4 / BUFx6f / BUFx12              not traced       31 / 256 / 397
+Buffer input capacitance                      1,491 fF         802.6 fF
+Leaf buffers                                  946              521
+Leaf fanout, mean (max)                       12.6 (28)        21.5 (43)
+Depth to a clock gate, mean (range)           7.0 (5 to 9)     5.9 (4 to 7)
+Depth to a gated flop, mean (range)           9.2 (8 to 10)    7.6 (7 to 9)
+Depth to an SRAM, mean (range)                9 (9 to 9)       7.8 (7 to 8)
+============================================  ===============  ===============
+
+cfg_clk has 27 buffers in release 2.2. The builder's own count at the clock
+stage was 680 core_clk buffers.
+
+The trunk is the part of the free-running tree above the clock gates and the
+SRAMs. It carries every sink's edge and toggles in every window, idle
+included. It is routed on the builder's default rule on the clock layers M4
+to M7, as in release 2.0. A wider rule at every level of the tree gave the
+same tree at the clock stage and 4 ps less median arrival once routed (run
+lp-ndr), and was not kept.
+
+The SRAMs stay on core_clk's tree. Each SRAM is clocked within the spread of
+the core_clk registers' arrival, widened by the builder's skew limit of
+30 ps, which the clock stage checks. cfg_clk keeps its balance at the pin
+(section 7), with BUFx4 buffers that bring its mean arrival at FF to that of
+core_clk.
+
+Release 2.0 delays each lane's stage-4 registers by one BUFx12 behind the
+stage-4 gate (``g_lane[k].u_lane.g_gate[4]``), because stage 3 to 4 had the
+least slack and stage 4 to 5 about 50 ps (section 14.3). Release 2.2 keeps
+the three buffers, because the lanes' stage-3 paths still need them.
+Without them those paths lost 4.5 ps at the clock stage, where the worst
+setup slack at SS fell from +14.8 to +10.3 ps (run lp-nousk). The registers behind each of the three gates (561 each) form a
+named useful-skew group, which is left out of the skew target. No other
+group is named.
+
+The seed paths of the reciprocal pipes had 52 to 59 ps of launch-late skew
+in release 2.0. Balancing their registers at their branch depths cost setup
+slack (runs lp-e1, lp-v6 and lp-v7), so they are left to the margin as in
+release 2.0.
+
+Hold is repaired as in release 2.0 (section 13.3). In release 2.0 the flow's
+timer read hold at FF 3.9 ps more kindly than sign-off (+12.2 against
++8.3 ps), so the routed hold margin of 12 ps keeps that gap. Release 2.0 has
+2,309 hold cells and release 2.2 has 2,292, of which 1,913 are HB delay
+cells (flow, ``make lp-final``).
+
+The setup repair of the clock stage may not size a flop to SDFHx3 or
+SDFHx4. Left free, it sized 1,400 flops up, which cost 2.5 mW at full load,
+more than the tree saved, and took the workload power to 153.15 mW (run
+lp-e1). The repair on global routes may still size the few flops that it
+needs.
+
+16.2 Spare cells
+----------------
+
+Release 2.2 carries release 2.0's spare cells, 910 in 70 clusters of 13
+cells (section 14.4), on a new grid, and adds spare clock gates so that a
+spare flop draws no clock power until a change uses it. The spare cells are
+created at the stitch stage from the placed layout, before the chains are
+stitched. Every gate input and every spare flop's data input of a cluster
+``spare<N>`` is on its tie-low net ``spare<N>_low``, as in release 2.0.
+
+Every site of the standard-cell rows lies within 20 um of a full cluster,
+counted along x plus along y (Baroghila-IXU Design Review, PW-4). Release
+2.0's generator kept the first 70 points of its grid in row order, so its
+north row at y = 143.6 um holds three clusters, at x = 2 to 37 um, and
+(115, 147) um lies about 21 um from the nearest. Release 2.2 places its
+clusters on a staggered grid, with each row of clusters shifted by half the
+x pitch against the one below, so that the diamonds of 20 um around the
+clusters tile the core. The generator keeps 2 um of the rule for
+legalization and works to 18 um. It tries grids from coarse to fine, snaps
+each point to a row position clear of the macros and their halo, and
+measures the farthest site. On release 2.2's placement the fewest clusters
+that meet the rule are 62. The count is set by the cells instead. At least
+900 cells of release 2.0's mix take 70 clusters, which the generator places
+on a 28.53 by 17.00 um grid with the farthest site at 15.82 um (stitch stage
+of ``make lp-final``). On the final layout ``make lp-check-spares`` finds
+every site within 15.6 to 15.8 um of a full cluster.
+
+The clusters are grouped in twelve regions of four to six clusters, in three
+bands of equal count from south to north, each band cut in four from west to
+east. The spare flops of a region clock through a spare clock gate. The gate
+and its enable flop are placed beside the functional clock gate nearest the
+centre of the region, so that the tree builder takes them into that gate's
+leaf. Both are dont_touch and keep their smallest size (ICGx1 and SDFHx1).
+Placed at the centre of their clusters, they had been given branches of
+their own (23 buffers, 0.12 mW at idle), and the gates had been sized up to
+ICGx8DC in SLVT (Baroghila-IXU Design Review, PW-7). The table gives the
+cells of spare gate G and their connections.
+
+=========================  ====================  ==========================================
+Instance                   Cell                  Connections
+=========================  ====================  ==========================================
+``spare_gate<G>``          ICGx1_ASAP7_75t_R     CLK on core_clk's free-running tree, SE on
+                                                 scan_en, ENA on ``spare_gate<G>_open``,
+                                                 GCLK on ``spare_gate<G>_clock``
+``spare_gate<G>_enable``   SDFHx1_ASAP7_75t_R    CLK on core_clk's free-running tree, SE on
+                                                 scan_en, SI and QN in a scan chain, D on
+                                                 ``spare_gate<G>_high``, QN on
+                                                 ``spare_gate<G>_open``
+``spare_gate<G>_tie``      TIEHIx1_ASAP7_75t_R   H on ``spare_gate<G>_high``
+=========================  ====================  ==========================================
+
+``spare_gate<G>_clock`` clocks the region's spare flops through the buffers
+that the tree builder puts below the gate. The enable net is named
+``spare_gate<G>_open`` and not after its flop, because a Verilog netlist
+cannot hold a net and a cell of one name (Baroghila-IXU Design Review,
+PW-6).
+
+In ``func`` scan_en is 0 and the enable flop loads 1 at every edge. The
+kit's scan flop has only an inverted output, so the gate's enable is 0 and
+the region's spare flops receive no edge. The timer sees the enable come from
+a flop and not from a constant, so every spare flop stays clocked and timed,
+and its arrival counts in the skew target. A gate with its enable tied would
+not serve. Tied to 0 it leaves its flops without a clock in the timer and
+outside every check, and the kit's clock gate with its enable tied to 1
+passes no rising edge in the flow's timer, as the sign-off command's notes
+state (Baroghila-IXU Design Review, PW-1). In ``shift`` scan_en opens every
+spare gate and selects the enable flops' scan inputs, so the spare flops and
+the enable flops shift like every other flop.
+
+A metal change opens a region's gate by moving the enable flop's D from
+``spare_gate<G>_high`` onto the tie-low net of a nearby cluster. The enable
+flop has no reset, so the gate is known to pass edges only from the second
+edge after the clock starts. Every spare flop of the region then clocks. The
+one taken into use has its D moved from the tie-low net onto its logic, and
+the others keep theirs on the tie-low net.
+
+Spare flops on cfg_clk are offered only beside the register unit. cfg_clk
+reaches about 51 flops near (40, 140) um. A spare flop on the far side of the
+die, about 250 um away, could not be reached with the clock slew under its
+60 ps limit, nor stitched into chain 7 without a long reroute, and a cfg_clk
+branch to every region would draw about 0.15 mW, more than the spare flops'
+whole budget of section 16.3 (Baroghila-IXU Design Review, PW-2). The gate
+``spare_gate_cfg``, with ``spare_gate_cfg_enable`` and
+``spare_gate_cfg_tie``, sits on the cfg_clk tree beside the register unit
+and clocks the two spare flops of the cluster nearest it (spare61, at 29.6,
+130.1 um), which is left out of the twelve regions. Those two flops and the
+enable flop are in chain 7 with the cfg_clk flops. Every other spare flop and
+enable flop is on core_clk in chains 0 to 6. The scheme counts in the limits
+of section 16.3 like the rest of the spare cells.
+
+The table gives the spare cells of release 2.2.
+
+=================================  =====  ==========================================
+Cells                              Count  Place and clock
+=================================  =====  ==========================================
+Clusters of release 2.0's mix      70     staggered grid over the rows
+Cells in the clusters              910    13 a cluster
+Spare flops (SDFHx1) on core_clk   138    behind ``spare_gate0`` to
+                                          ``spare_gate11``, chains 0 to 6
+Spare flops (SDFHx1) on cfg_clk    2      spare61, behind ``spare_gate_cfg``,
+                                          chain 7
+Spare clock gates (ICGx1)          13     12 on core_clk, each beside the
+                                          functional gate nearest its
+                                          region's centre, one on cfg_clk
+                                          beside ``u_regs.u_rdata_gate``
+Enable flops (SDFHx1)              13     beside their gates, on the gates' clocks
+Tie-high cells (TIEHIx1)           13     beside their gates
+=================================  =====  ==========================================
+
+With the 910 cells of the clusters, release 2.2 carries 949 spare cells.
+The gates, enable flops and tie-high cells take 13 x 0.671 = 8.7 um2, the
+area of about 85 BUFx4.
+
+A metal change that brings a spare flop into use was tried on each clock on
+the final layout (``make lp-spare-trial``, not released). On core_clk,
+``spare_gate10`` was opened by moving ``spare_gate10_enable``'s D from
+``spare_gate10_high`` onto a cluster's tie-low net, and spare51_flop0 was
+made a toggle flop, its QN fed back to D through the cluster's BUFx2. On
+cfg_clk, ``spare_gate_cfg`` was opened likewise (D onto ``spare61_low``),
+and spare61_flop0 was made a toggle flop through spare61_buf. The table gives
+the worst slack of each change.
+
+================================  ==============  ============
+Path                              Setup at SS     Hold at FF
+================================  ==============  ============
+core_clk spare flop               579.1 ps        47.6 ps
+Enable pin of the opened gates                    103.8 ps
+cfg_clk spare flop                1,478.3 ps      27.2 ps
+================================  ==============  ============
+
+The clock slew at the cfg_clk spare flop is 13.9 ps at SS and 6.2 ps at FF.
+The router reported no violation and rerouted only the trial's nets (9 in
+the first trial run), and the block's slack did not change.
+
+16.3 Targets
+------------
+
+Each target is held at 833 ps, at SS for setup and at FF and SS for hold,
+with release 2.0's uncertainty and OCV (section 14.1) and every locked limit
+of the speed grade. The table gives the targets with release 2.1's figures
+(sign-off run rel21-c and the project's checks on its layout) and release
+2.2's. Release 2.1 keeps release 2.0's tree, and its spare flops' clock power
+is release 2.0's (Baroghila-IXU Integration Notes, section 10.5). Release
+2.2's sign-off figures come from run lp-rec (``signoff run --only
+power,slack,size --record`` on the final layout) and the release run rel22,
+and the project's checks ran on the same layout.
+
+=================================  ============  =================  =============  ======  =======================
+Figure                             2.1           Target             2.2            Result  Measured by
+=================================  ============  =================  =============  ======  =======================
+Clock figure (clock_power_mw)      9.78 mW       at most 8.20 mW    7.52 mW        met     sign-off goal (lp-rec)
+Workload power (power_mw)          153.5 mW      at most 152.0 mW   151.62 mW      met     sign-off goal (lp-rec)
+Standard cells at idle, TT         2.715 mW      at most 1.90 mW    2.116 mW       missed  power check (section 10)
+Idle and partial load, share of    3.9%, 17.3%   at most 3.9%,      3.2%, 16.5%    met     power check (section 10)
+full load                                        17.3%
+core_clk latency at SS             417 ps        at most 370 ps     383.1 ps       missed  make lp-latency-skew
+core_clk skew at SS                46.7 ps       at most 35 ps      44.6 ps        missed  make lp-latency-skew
+Setup slack (setup_slack_ns)       +12.7 ps      at least +12.7 ps  +21.8 ps       met     sign-off goal (lp-rec)
+Cell area (cell_area_um2)          13,406 um2    at most 13,406     13,374.6 um2   met     sign-off goal (rel22)
+                                                 um2
+Functional flops behind clock      99.005%       at least 99.005%   99.005%        met     make lp-check-gating
+gates, spares apart                (synthesis)
+All flops behind clock gates       97.96%        at least 92%       98.91%         met     make lp-check-gating
+SLVT share                         18.21%        at most 18.21%     18.89%         missed  SLVT check (section 13.3)
+Spare cells                        910 in 70     at least 900,      910 in 70      met     make lp-check-spares
+                                   clusters      20 um rule         clusters,
+                                                                    15.8 um
+Spare flops' clock power at idle   0.51 mW       at most 0.10 mW    0.057 mW       met     make lp-spare-power
+=================================  ============  =================  =============  ======  =======================
+
+The 2.1 figures of latency and skew are sign-off's on release 2.0's layout.
+On release 2.1's layout ``make lp-latency-skew`` gives 423.2 ps of latency
+and 25.1 ps of skew. Its skew figure then left out the lanes' stage-4
+registers, as it does for release 2.2, and sign-off's 46.7 ps counts them.
+Release 2.2's tree therefore has less latency than release 2.1's and more
+skew outside the lanes' stage-4 group.
+
+Four targets are missed:
+
+* Latency, 383.1 ps against 370 ps. It is set by release 2.0's buffers,
+  which the clock and workload targets require. The builder's trees of the
+  strongest buffers met the target at 325 to 361 ps but took the clock
+  figure to 8.0 to 8.2 mW and left the workload power within 0.2 mW of its
+  goal or over it (section 16.1).
+* Skew, 44.6 ps against 35 ps. The functional registers arrive from 360.4
+  to 404.4 ps (366.9 to 392.2 ps from the 1st to the 99th percentile). The
+  latest are the ``u_xcache.instance_id`` registers at 402 to 404 ps, and the
+  earliest a lane-2 stage-1 register at 360 ps. The spare flops arrive from
+  359.8 to 385.4 ps, so the earliest of them adds 0.6 ps. The lanes' stage-4
+  registers, outside the figure, reach 418.0 ps.
+* Standard cells at idle, 2.116 mW against 1.90 mW. The free-running tree's
+  152 buffers draw 1.52 mW at idle, the largest share, and the spare scheme
+  adds 0.057 mW (Baroghila-IXU Integration Notes, section 12).
+* SLVT share, 18.89% against 18.21%. It is set by the timing repair's
+  sizing, which picks SLVT cells on the paths that it repairs (section
+  14.3).
+
+The clock target is release 1.1's clock figure at 833 ps scaled by the clock
+load that release 2.2 must drive. Release 1.1's 7.31 mW times 900/833 is
+7.90 mW. The registers' clock pins and the clock wire are 9,735 fF in release
+2.0 (5,865 and 3,870 fF) against 9,409 fF in release 1.1 (5,678 and
+3,731 fF), 3.5% more (Baroghila-IXU Integration Notes, section 10.5). That
+gives 8.17 mW, rounded up to 8.20 mW. A target of 7.90 mW would leave no room
+for that load (Baroghila-IXU Design Review, PW-5).
+
+The workload target is release 2.1's 153.5 mW less the clock saving of
+1.58 mW (9.78 less 8.20 mW), which is 151.92 mW, rounded up to 152.0 mW. A
+layout that meets the clock target and changes nothing else meets it too.
+
+The idle target is release 1.1's 1.73 mW at 833 ps (1.617 mW at 900 ps,
+Baroghila-IXU Integration Notes, section 10.5) with 0.17 mW of room for what
+release 2.2 adds at idle. Release 2.1's RTL adds 11 flops that load in every
+cycle (120 ungated functional flops against 109), and the spare scheme adds
+its gates, enable flops and the buffers that serve them alone, which the
+spare target below holds to 0.10 mW. The shares of idle and partial load in
+full load stay at or below release 2.0's, well within the 15% and 35% of
+section 10.
+
+The latency target takes back, from release 2.1's 417 ps, the depth that the
+spare flops added to release 2.0's tree, about two clock cells and 45 to
+56 ps (run record power-1, section 1.5). That leaves 361 to 372 ps, and the
+target is 370 ps, 18 ps above release 1.1's 352 ps. Latency is the mean clock
+arrival at the registers and the 12 SRAMs at SS, as sign-off reports it.
+
+The skew target covers the registers, the SRAMs, the spare flops and the
+enable flops at SS, outside the named useful-skew groups of section 16.1. It
+lies 7.6 ps above release 1.1's 27.4 ps, whose tree had no spare flops among
+its sinks, 11.7 ps below release 2.0's 46.7 ps, and 5 ps above the tree
+builder's skew limit of 30 ps.
+
+Setup slack is held at release 2.1's +12.7 ps, so that no timing margin is
+given for power. The cell area is held at release 2.1's 13,406 um2, so the
+8.7 um2 of the spare gates (section 16.2) is paid for by the smaller tree and
+the fewer hold cells. The SLVT share is held at release 2.0's and 2.1's
+18.21%.
+
+The gated share is measured over the functional flops, with the 140 spare
+flops and the 13 enable flops apart. Spare flops behind their own gates would
+raise the share whatever the functional gating did, and spare flops on the
+free-running clock would lower it (Baroghila-IXU Design Review, PW-3).
+Release 2.1's synthesized netlist has 11,942 of its 12,062 flops behind
+clock gates, 99.005% (``make e2-gating-floor``), and release 2.2 must match
+it, so one gated flop fewer fails. With every flop counted, the share
+must still reach the 92% of section 9.
+
+The spare cells are at least 900 of release 2.0's mix, which takes 70
+clusters, under the distance rule of section 16.2.
+
+The spare flops' clock power at idle counts the spare gates, the enable
+flops' clock pins, the buffers that serve the spare scheme alone and the
+spare flops' own clock pins, the cfg_clk gate included. In release 2.0 the
+spare flops drew 0.51 mW at idle. At release 2.0's rates (Baroghila-IXU
+Integration Notes, section 10.5) the 13 enable flops' clock pins take about
+0.020 mW (1.5 uW each) and the 13 closed spare gates about 0.011 mW (0.85 uW
+each). That leaves about 0.07 mW, about 12 of release 2.0's spare-only
+buffers at 5.4 uW each, for the buffers that feed the gates. The spare flops
+behind closed gates draw leakage alone.
+
+16.4 Verification and sign-off
+------------------------------
+
+The testbench is locked with release 2.2: the top-level and probe
+testbenches with release 1.1's and 2.1's patches, the macro models and the
+vector files. Its twelve runs run unchanged on release 2.2's RTL and on its
+final netlist (``make lp-locked-bench`` and ``make lp-locked-netlist``), and
+all twelve passed on each. The faults of release 2.1 are planted in
+release 2.2's sources, and each fails a testbench run. Sign-off proves the
+final netlist equal to release 2.2's own synthesis. The project's proof of
+release 2.2's synthesized netlist against release 2.1's RTL is run as well
+and ends proven, with free start states and with each register copy's start
+state tied to its original's. Each proof fails on a planted difference.
+
+Sign-off compares each spare flop with its spare gate held open (ENA of
+every ``spare_gate*`` at 1, with scan_en at 0). With the gates closed, a
+spare flop holds its free start state, and the comparison left the next
+states of 27 spare flops undecided (run lp-d1-checks, Baroghila-IXU Design
+Review, PW-8). Held open, the spare flops are compared as release 2.0's were
+on the free-running clock.
+
+The project's checks of release 2.2 are given in the table, each with the
+bad inputs that it must fail on.
+
+=========================  ======================  ============================================
+Check                      Target                  Bad inputs (target)
+=========================  ======================  ============================================
+Spare distance and scheme  ``lp-check-spares``     release 2.0's layout, a cluster removed, an
+                                                   enable flop's D on a tie-low net, a spare
+                                                   flop on the free-running tree
+                                                   (``lp-check-spares-bad``)
+Functional gating          ``lp-check-gating``     release 2.1's netlist with one flop off its
+                                                   gate (``lp-check-gating-bad``)
+Latency and skew           ``lp-latency-skew``     release 2.0's layout (``lp-latency-skew-bad``)
+Spare clock power at idle  ``lp-spare-power``      release 2.0's layout (``lp-spare-power-bad``)
+=========================  ======================  ============================================
+
+On the final layout the four-state check, the scan check (8 chains, 12,215
+flops), the floorplan check and the flow results check passed as well.
+
+Release 2.2 is signed off by ``signoff/ixu_1200_lp.toml`` (name
+``ixu_1200-lp``), which includes the speed grade's locked limits, runs the
+locked testbench with both patches and proves equivalence against release
+2.2's own synthesis. Its frozen check starts from release 2.0's final DEF and
+keeps ports, pins, pin order and outline, so that release 1.0's pins stay the
+command's finding. Its goals are the sign-off rows of section 16.3 and
+release 2.1's goals on the hashed and direct-set stride streams. The power
+goals are tried early with ``signoff run --only power,goals`` on a routed
+layout. From release 2.2 on, ``make signoff`` signs off release 2.2, and
+releases 2.1 and 2.0 stay signed off by ``make signoff-2.1`` and ``make
+signoff-2.0`` from the same sources.
+
+The final layout is that of ``make lp-final`` at commit cdecac2, with four
+threads, and its views and record are those of commit ce901e1. The table
+gives its sign-off figures, from run lp-rec (``signoff run --only
+power,slack,size --record``) and the release run rel22.
+
+==========================  ======================  ====================================  =======
+Figure                      Value                   Limit                                 Run
+==========================  ======================  ====================================  =======
+Workload power              151.62 mW               152.0 mW                              lp-rec
+Clock figure                7.52 mW                 8.20 mW                               lp-rec
+Setup slack                 +21.8 ps                +12.7 ps at SS                        lp-rec
+Hold slack                  +7.3 ps                 0, every mode and corner              lp-rec
+Synthesized cells           83,762                                                        lp-rec
+Cell area                   13,374.6 um2            13,406 um2                            rel22
+Port-register skew          14.2 ps                 41.7 ps for core_clk (5% of 833 ps)   rel22
+Clock slew at the flops     31.8 ps                 60 ps at the typical corner           rel22
+Static IR drop              1.21% (estimate)        3% per rail                           rel22
+Faults                      25 of 25                                                      lp_function
+==========================  ======================  ====================================  =======
+
+Run lp_function (``--only lock,design,bench,coverage,mutants,faults``) passed
+every check that it ran, with the mutants that survive release 2.1 (4, 12
+and 97) surviving again.
+
+The release run of release 2.2 (run rel22) is ``make signoff`` with the
+release bars from a clean checkout of commit ce901e1. It passed 31 checks
+and failed the record check alone, for want of record rows; run rel22-rec,
+the same target with ``--record`` on that checkout, passed every check and
+wrote the record (run record release-2.2). Sign-off reads the clock
+latency as 358 ps for core_clk and 367 ps for cfg_clk, and the skew as
+46.7 ps with the lanes' stage-4 registers counted; the targets above are
+those of the project's script.

@@ -11,8 +11,11 @@ ixu runs
 ===============
 
 Each run up to release-1.0b, and release-2.0, rel11-main, rel10-main,
-rel20-main and rel21-c to rel21-e, was made from a clean build of the named
-commit.
+rel20-main, rel21-c to rel21-e, rel22 and rel22-rec (rel22's checkout and
+build folder), was made from a clean build of the named commit. The 2.2 runs lp-a2 to lp-v7 were made in trial folders of the
+workspace at four threads; a run without a commit is a variant of the
+settings named in ``power-1.rst``, and lp-v7's final DEF equals that of
+``make lp-final`` at cdecac2.
 The other runs of release 2.0 (g2-measure to rec-1200) were made from builds
 of the named commits in which every stage whose inputs' content differed ran
 again.
@@ -65,6 +68,17 @@ rel20-main    3aa0388  sign-off      +22.6    0          +8.3   \-        0     
 rel21-c       9566750  sign-off      +12.7    0          +4.8   \-        0      13,406
 rel21-d       190d827  sign-off      +12.7    0          +4.8   \-        0      13,406
 rel21-e       b45a529  sign-off      +12.7    0          +4.8   \-        0      13,406
+lp-a2         \-       GDS (833 ps)  +14.9    0          +12.2  \-        0      \-
+lp-a3         \-       finish        +5.0     0          +12.1  \-        0      \-
+lp-c5         \-       finish        +12.4    0          +12.2  \-        0      \-
+lp-d1         \-       finish        +9.8     0          +12.2  \-        0      \-
+lp-e1         fac940a  GDS (833 ps)  +7.8     0          +12.6  \-        0      \-
+lp-v1         \-       finish        +0.7     0          +12.4  \-        0      \-
+lp-v6         \-       finish        +7.3     0          +12.3  \-        0      \-
+lp-v7         cdecac2  GDS (833 ps)  +15.6    0          +12.3  \-        0      \-
+lp-rec        cdecac2  sign-off      +21.8    0          +7.3   \-        \-     \-
+rel22         ce901e1  sign-off      +21.8    0          +7.3   \-        0      13,375
+rel22-rec     ce901e1  sign-off      +21.8    0          +7.3   \-        0      13,375
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -126,3 +140,11 @@ command's, that of the GDS runs the flow's own.
   figures against 2.0, the command's notes that limit a check, the own
   checks, the DRC windows of the edit, and rel20-main, ``make signoff-2.0``
   with the release bars in a clean checkout of main.
+- ``power-1.rst``: release 2.2's clock power closure: the causes of release
+  2.0's tree growth (ct-1.1, ct-2.0, ct-trial), the attempts lp-a2 to lp-v7
+  with their trees, timing and sign-off power, the release layout against
+  the targets, and the metal trial of a spare flop on each clock.
+- ``release-2.2.rst``: the release run of release 2.2, rel22, which failed
+  its record check for want of rows, and rel22-rec, which wrote them; its figures
+  against 2.1, the command's notes that limit a check, the own checks and
+  views, and releases 2.1, 2.0, 1.1 and 1.0 from main.

@@ -438,3 +438,8 @@ check only; the whole sign-off ran on the release's layout alone. The
 workload figure's spread between layouts of one tree (up to 1.5 mW) was
 traced to flop sizing, but a layout can still land within 0.4 mW of the
 goal by it. Run ct-trial's script is not part of the build.
+
+On release 2.2's layouts the builder aimed its leaves at 37.5 ps at 833 ps
+in every run of section 2, where run ct-trial saw 33.1 ps at that period
+on release 2.0's and 1.0's stitched layouts. The aim therefore depends on
+more than the period, and what else sets it was not traced.

@@ -9,11 +9,29 @@ block with three transform lanes, two reciprocal pipes, a 256-entry transform
 cache and a 256-slot saved-ray store in 12 SRAM macros, released at 900 ps
 (1.11 GHz, releases 1.0 and 1.1) and at 833 ps (1.20 GHz, release 2.0).
 Release 2.1 adds a register that selects release 1.0's cache set, as a
-metal-only change of release 2.0 made with its spare cells.
+metal-only change of release 2.0 made with its spare cells. Release 2.2
+implements release 2.1's RTL again at 833 ps with a clock network planned
+for power and spare flops behind spare clock gates; it replaces 2.1 as the
+production release once a release run with its record passes (see Status).
+
+![Release 2.2 layout by unit, with the spare cells](doc/images/ixu_1200_lp_units.png)
+
+The first picture (`make lp-picture`) is release 2.2's final layout (run
+rel22) in release 1.0's slot and pins: the cells coloured by unit, the SRAM
+macros outlined, and the 949 spare cells marked: 70 clusters of 13 cells on
+a staggered grid, including the strips between the SRAMs, with the 13 spare
+clock gates, their enable flops and tie-high cells.
+
+![Release 2.2 clock tree beside release 2.0's](doc/images/ixu_1200_lp_clock_tree.png)
+
+The second picture (`make lp-clock-picture`) draws core_clk's tree of
+release 2.0 (left) and 2.2 (right): buffers by level from the port, the
+clock gates as diamonds and the spare gates as red triangles. Release 2.2
+drives the same registers with 684 buffers instead of 1,306.
 
 ![Release 2.1 edit over the release 2.0 layout](doc/images/ixu_1200_eco1_edit.png)
 
-The first picture (`make e2-picture`) is release 2.1's edit drawn over
+The next picture (`make e2-picture`) is release 2.1's edit drawn over
 release 2.0's layout: the 88 spare cells that the edit uses (red, filled)
 and the 822 left (blue, open), the wires after the edit of the 212 nets
 whose pins it changes (green) and of the 145 neighbouring nets that the
@@ -40,7 +58,12 @@ reset, scan and clock pins on the north edge. Release 2.0 keeps these pins.
 
 ## Targets and results
 
-Release 2.1 adds CACHE bit 0, the direct set, to release 2.0 as a metal-only
+Release 2.2 is release 2.1's function, RTL and pins implemented again at
+833 ps, with the clock network planned for power (`runs/power-1.rst`,
+Baroghila-IXU Block Specification, section 16). Its column gives run
+rel22 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit ce901e1, `runs/release-2.2.rst`) and the own checks on the same
+layout. Release 2.1 adds CACHE bit 0, the direct set, to release 2.0 as a metal-only
 ECO on its routed layout with its spare cells (`runs/eco-2.rst`,
 Baroghila-IXU Block Specification, section 15). Release 2.0 is the 1.20 GHz
 speed grade: release 1.1's function, cycle for cycle, closed at 833 ps in
@@ -55,32 +78,39 @@ SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b,
 `runs/release-1.1.rst`) and release-1.0 (commit 6734330,
 `runs/release-1.0.rst`). Runs are described in `runs/`.
 
-| Target | Limit | 2.1 measured (833 ps) | 2.0 measured (833 ps) | 1.1 measured (900 ps) | 1.0 measured (900 ps) | 2.1 commit, run |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS ixu_1200-eco1 with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | b45a529, `rel21-e` |
-| core_clk period at SS | 833 ps (2.x), 900 ps (1.x) | 833 ps | 833 ps | 900 ps | 900 ps | b45a529, `rel21-e` |
-| Setup at SS, 5% OCV | met in every mode and corner | +12.7 ps | +22.6 ps | +22.8 ps | +23.2 ps | b45a529, `rel21-e` |
-| Hold, SS and FF | met in every mode and corner | +4.8 ps | +8.3 ps | +8.2 ps | +6.9 ps | b45a529, `rel21-e` |
-| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | 9.9 ps | 9.8 ps | 11.6 ps | 11.5 ps | b45a529, `rel21-e` |
-| Clock slew | 60 ps at the typical corner | 24.0 ps | 23.9 ps | 28.2 ps | 28.2 ps | b45a529, `rel21-e` |
-| Static IR drop per rail | at most 3% | 0.85% (estimate) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | b45a529, `rel21-e` |
-| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | b45a529, `rel21-e` |
-| Ports, pins, pin order, outline | unchanged (frozen check) | unchanged against 2.0, with 2.0's base layers, clock tree (one flop's clock moved), V6 and M7; LEF equal to 2.0's but for its generator line | unchanged against 1.0; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | b45a529, `rel21-e` |
-| Metal-only edit: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 426 (2.1) | 0, 0, 0, 0; 356 | \- | 57 added, 152 nets, 0 moved (bounds 72, 178, 0) | \- | b45a529, `rel21-e` |
-| Spare cells | about 1% of the cells | 88 of 910 used, 822 left | 910 in 70 clusters (140 scan flops in the chains) | none | none | b45a529, `rel21-e` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 83,762 (2.1 RTL's synthesis; the layout keeps 2.0's 92,636 placed cells) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | b45a529, `rel21-e` |
-| Flops behind clock gates | at least 92% | 97.96% | 97.96% | 99.08% | 99.08% | b45a529, `rel21-e` (`make e2-checks`) |
-| SLVT cells | at most 28% | 18.21% | 18.21% | 18.48% | 18.40% | b45a529, `rel21-e` (`make e2-checks`) |
-| Idle power / full load | at most 15% | 3.9% (full load 68.93 mW of cells at 833 ps) | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | b45a529, `rel21-e` (`make e2-checks`) |
-| Partial-load power / full load | at most 35% | 17.3% | 17.3% | 16.2% | 16.2% | b45a529, `rel21-e` (`make e2-checks`) |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 17 | b45a529, `rel21-e` (bench `test=latency`) |
-| Restore latency | at most 5 cycles | 5 | 5 | 5 | 5 | b45a529, `rel21-e` (bench `test=latency`) |
-| Entry and link throughput | at least 1.0 | 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | b45a529, `rel21-e` (bench `test=workload`) |
-| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | b45a529, `rel21-e` (bench `test=latency`) |
-| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses | \- | \- | every lookup misses | b45a529, `rel21-e` |
-| Faults | each caught | 25 of 25 | 16 of 16 | 13 of 13 | 8 of 8 | b45a529, `rel21-e` |
-| Mutants caught | 85% of all, 70% in control | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | b45a529, `rel21-e` |
-| DRC windows of the edit | each checked by the deck | 18 of 100 drawn by sign-off; the other 82 by the stand-in (pending, tool) | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in (pending, tool) | \- | b45a529, `rel21-e` (draw); 9566750, `e2-drc-windows` (stand-in, same final DEF) |
+| Target | Limit | 2.2 measured (833 ps) | 2.1 measured (833 ps) | 2.0 measured (833 ps) | 1.1 measured (900 ps) | 1.0 measured (900 ps) | 2.2 commit, run | 2.1 commit, run |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS ixu_1200-lp with `--record` (run rel22-rec, 31 passed); with the release bars (run rel22) 31 passed and the record failed for want of rows, see Status | SIGNOFF PASS ixu_1200-eco1 with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | ce901e1, `rel22`, `rel22-rec` | b45a529, `rel21-e` |
+| core_clk period at SS | 833 ps (2.x), 900 ps (1.x) | 833 ps | 833 ps | 833 ps | 900 ps | 900 ps | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Setup at SS, 5% OCV | met in every mode and corner | +21.8 ps | +12.7 ps | +22.6 ps | +22.8 ps | +23.2 ps | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Hold, SS and FF | met in every mode and corner | +7.3 ps | +4.8 ps | +8.3 ps | +8.2 ps | +6.9 ps | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | 14.2 ps | 9.9 ps | 9.8 ps | 11.6 ps | 11.5 ps | ce901e1, `rel22-rec` | b45a529, `rel21-e` |
+| Clock slew | 60 ps at the typical corner | 31.8 ps | 24.0 ps | 23.9 ps | 28.2 ps | 28.2 ps | ce901e1, `rel22-rec` | b45a529, `rel21-e` |
+| Static IR drop per rail | at most 3% | 1.21% (estimate) | 0.85% (estimate) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | ce901e1, `rel22-rec` | b45a529, `rel21-e` |
+| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Ports, pins, pin order, outline | unchanged (frozen check) | unchanged against 2.0 (frozen check); LEF equal to 2.0's but for its generator line | unchanged against 2.0, with 2.0's base layers, clock tree (one flop's clock moved), V6 and M7; LEF equal to 2.0's but for its generator line | unchanged against 1.0; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Metal-only edit: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 426 (2.1) | \- | 0, 0, 0, 0; 356 | \- | 57 added, 152 nets, 0 moved (bounds 72, 178, 0) | \- | \- | b45a529, `rel21-e` |
+| Spare cells | about 1% of the cells | 910 in 70 clusters (62 needed), every site within 15.6 um of one; 13 spare clock gates with enable flops (39 cells); 140 spare flops behind them | 88 of 910 used, 822 left | 910 in 70 clusters (140 scan flops in the chains) | none | none | cdecac2, workspace (`make lp-check-spares`) | b45a529, `rel21-e` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 83,762 (2.1's RTL) | 83,762 (2.1 RTL's synthesis; the layout keeps 2.0's 92,636 placed cells) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Flops behind clock gates | at least 92% | 98.91% (functional 99.005%) | 97.96% | 97.96% | 99.08% | 99.08% | cdecac2, workspace (`make lp-check-gating`) | b45a529, `rel21-e` (`make e2-checks`) |
+| SLVT cells | at most 28% | 18.89% | 18.21% | 18.21% | 18.48% | 18.40% | cdecac2, workspace (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
+| Idle power / full load | at most 15% | 3.2% (full load 66.97 mW of cells at 833 ps) | 3.9% (full load 68.93 mW of cells at 833 ps) | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | cdecac2, workspace (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
+| Partial-load power / full load | at most 35% | 16.5% | 17.3% | 17.3% | 16.2% | 16.2% | cdecac2, workspace (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 17 | 17 | ce901e1, `rel22` (bench `test=latency`) | b45a529, `rel21-e` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | ce901e1, `rel22` (bench `test=latency`) | b45a529, `rel21-e` (bench `test=latency`) |
+| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | ce901e1, `rel22` (bench `test=workload`) | b45a529, `rel21-e` (bench `test=workload`) |
+| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | ce901e1, `rel22` | b45a529, `rel21-e` (bench `test=latency`) |
+| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses | 0 hits, 64 misses | \- | \- | every lookup misses | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Faults | each caught | 25 of 25 | 25 of 25 | 16 of 16 | 13 of 13 | 8 of 8 | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% (survivors 4, 12, 97) | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | ce901e1, `rel22` | b45a529, `rel21-e` |
+| DRC windows of the edit | each checked by the deck | \- | 18 of 100 drawn by sign-off; the other 82 by the stand-in (pending, tool) | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in (pending, tool) | \- | \- | b45a529, `rel21-e` (draw); 9566750, `e2-drc-windows` (stand-in, same final DEF) |
+| Clock power (sign-off `clock_power_mw`) | at most 8.20 mW (2.2) | 7.52 mW | 9.78 mW | 9.77 mW | \- | \- | ce901e1, `rel22` | \- |
+| Workload power (sign-off `power_mw`) | at most 152.0 mW (2.2) | 151.62 mW | 153.5 mW | 153.5 mW | \- | \- | ce901e1, `rel22` | \- |
+| Cell area (sign-off `cell_area_um2`) | at most 13,406 um2 (2.2) | 13,374.6 um2 | 13,406 um2 | 13,406 um2 | \- | \- | ce901e1, `rel22` | \- |
+| Standard cells at idle | at most 1.90 mW (2.2) | 2.116 mW (missed, pending) | 2.715 mW | 2.714 mW | \- | \- | cdecac2, workspace (`make lp-checks`) | \- |
+| core_clk latency at SS, mean | at most 370 ps (2.2) | 383.1 ps (missed, pending) | 423.2 ps (sign-off: 417 ps) | 423.0 ps (sign-off: 416 ps) | \- | \- | cdecac2, workspace (`make lp-latency-skew`) | \- |
+| core_clk skew at SS, lanes' stage-4 group apart | at most 35 ps (2.2) | 44.6 ps (missed, pending) | 25.1 ps | 25.1 ps | \- | \- | cdecac2, workspace (`make lp-latency-skew`) | \- |
+| Spare flops' clock power at idle | at most 0.10 mW (2.2) | 0.057 mW | 0.509 mW | 0.510 mW | \- | \- | cdecac2, workspace (`make lp-spare-power`) | \- |
 
 Power is at TT, 0.70 V, 25 C, from the testbench's idle, partial and
 full-load windows on the final netlist with extracted parasitics, by the
@@ -89,6 +119,28 @@ have typical-only timing and power views, so the paths through them, their
 power and the static IR drop are estimates.
 
 ## Status
+
+Release 2.2 (clock power at 833 ps) is implemented (`runs/power-1.rst`,
+Baroghila-IXU Block Specification, section 16) and passed every sign-off
+check but the record. `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit ce901e1 with an empty build folder and an empty HOME (run
+rel22, `runs/release-2.2.rst`) gave SIGNOFF FAIL ixu_1200-lp: 31 passed,
+not applicable antenna and levels, and the record check failed because
+`runs/signoff.csv` held only the five figures that run lp-rec (`--only
+power,slack,size --record`) had written, and 30 of the run's figures had no
+row. Goals 14 of 14 (clock 7.52 mW, workload 151.62 mW, setup +21.8 ps, cell
+area 13,374.6 um2) and faults 25 of 25 passed, with hold +7.3 ps. The same target with `--record` on that checkout and build folder (run
+rel22-rec) then gave SIGNOFF PASS ixu_1200-lp: 31 passed, not applicable
+antenna, levels and record, and wrote the run's 35 main figures to
+`runs/signoff.csv`, which the commit after ce901e1 holds. A release run of
+that commit was not made, so the release run with nothing open is still to
+do (pending row). rel22-rec's own checks after the command failed at
+`make lp-latency-skew` on the missed latency and skew targets.
+The own checks on the workspace's layout of the same md5 passed but for
+`make lp-latency-skew`, which fails on two of the four own targets of 2.2
+that are missed (pending rows below). CI (`.ci/run`) passed
+from a clean clone of 41b837f with an empty HOME in 1,070 s (31 steps), and
+33 steps from a clean clone of 639504a in 1,352 s.
 
 Release 2.1 (the direct set) is built as a metal-only edit of release 2.0
 (`runs/eco-2.rst`, Baroghila-IXU Block Specification, section 15) and
@@ -158,6 +210,11 @@ window, orange where none did.
 
 | Pending item | Reason |
 |---|---|
+| ixu_1200-lp, release run with the record | The release run rel22 failed only its record check, for want of record rows. Run rel22-rec (`--record`) then passed every check and wrote the 35 rows (SIGNOFF PASS ixu_1200-lp, 31 passed). A release run of the commit that holds that record was not made in this session. |
+| 2.2 target: core_clk latency at most 370 ps | 383.1 ps, mean at SS (`make lp-latency-skew`). Trees of the strongest buffers met it at 325 to 361 ps (runs lp-a3, lp-c2, lp-c5, lp-d1) and gate copies gained 20 ps at the clock stage, but each took the clock figure to 8.0 to 8.2 mW or the workload within 0.2 mW of 152.0 mW or over it; the sign-off power goals limit it (`runs/power-1.rst`, sections 2 and 3). |
+| 2.2 target: core_clk skew at most 35 ps | 44.6 ps. The functional registers arrive from 360.4 to 404.4 ps, the latest being `u_xcache.instance_id` behind the cache's response gate (409 registers over 205 um); the 1st to 99th percentile lies within 25 ps. Evening the built tree out (lp-v8) gained 0.2 ps and raised SLVT to 20.56%; the reciprocal branch balance (lp-a3 to lp-e1) made it worse. |
+| 2.2 target: standard cells at idle at most 1.90 mW | 2.116 mW. The free-running tree's 152 buffers draw 1.522 mW at idle, against 1.229 mW for release 1.1's 115 at 833 ps; the spare flops' clock draws 0.057 mW. |
+| 2.2 target: SLVT at most 18.21% | 18.89%. The repairs' sizing sets it; the one tree change that also evened skew (lp-v8) raised it to 20.56%. |
 | ixu_1200-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window. Its draw in the sign-off run (69 of the die's 345 windows) covered 18 of the 100 windows that the 2.1 edit touches. The stand-in, `make e2-drc-windows`, runs the flow's deck on the other 82, clipped from the 2.0 and the 2.1 GDS: no marker of a rule that sign-off judges is new in any of them; 264 markers of three rules that the sign-off run allowed (M4.S.3, M4.S.5, M5.S.5) moved with the rerouted wires. Its planted M5 square is found (`make e2-drc-windows-bad`). Tried again in the release runs rel21-d and rel21-e with sign-off 1.6d: the draw took the same 69 windows, the same 18 of the edit. |
 | ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 4 times in 78 seeds against up to 41 for windows of logic. 4 windows of the edit, (5,4), (5,6), (5,7), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). Tried again with sign-off 1.6d on 2026-12-25: its DRC check still draws its windows itself and takes no window to check. |
 
@@ -205,7 +262,10 @@ current. Release 1.1's are built by `make eco-views` and committed in
 `views/eco1/`, release 2.0's by `make g2-views` into `build/ixu_1200/views/`
 and committed in `views/ixu_1200/` (`make g2-views-commit`); release 2.0's
 read-back (`make g2-views-check`) plants its period fault 5 ps above the
-period of the view's own SDC.
+period of the view's own SDC. Release 2.2's views, which replace 2.1's at the
+top level, are built by `make lp-views` into `build/ixu_1200_lp/views/` and
+committed in `views/ixu_1200_lp/`; the LEF equals release 2.0's but for its
+generator line.
 
 ## Building and testing
 
@@ -216,8 +276,17 @@ verdict is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model checks and the lock, design and bench checks of releases 1.0 and 1.1; release 2.0's function checks (lock, design, bench, coverage, mutants), probe bench, flow to GDS, flow results against `signoff/pending`, floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks; then release 2.1: its function checks with both bench patches, the locked bench (release 1.1's patch) on 2.1's RTL, the edit to GDS on 2.0's layout, its floorplan, gating, SLVT, four-state and scan shift checks. The flows of 1.0 and 1.1 and the 1.1 ECO run in `make signoff-1.0` and `make signoff-1.1`. |
-| `make signoff` | release 2.1: release 2.0's flow, the edit (`make e2`), the whole sign-off run of `signoff/ixu_1200_eco1.toml`, then the edit's flow and floorplan checks, own checks, probe bench, views and their read-back |
+| `make ci` | the test command (33 steps, the Makefile's `CI_STEPS`): reference model checks and the lock, design and bench checks of releases 1.0 and 1.1; release 2.0's function checks (lock, design, bench, coverage, mutants), probe bench, flow to GDS, flow results against `signoff/pending`, floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks; release 2.1's function checks with both bench patches, the locked bench on 2.1's RTL, the edit to GDS on 2.0's layout, its floorplan, gating, SLVT, four-state and scan shift checks; then release 2.2: the locked bench (release 2.1's patch) on its RTL, its flow to GDS, flow results, floorplan, spare, gating (with spares apart), SLVT, four-state and scan shift checks, and the equivalence of its synthesis with 2.1's RTL. The flows of 1.0 and 1.1, 2.2's latency, skew and power checks, views and whole sign-off runs are left to the `make signoff` targets. |
+| `make signoff` | release 2.2: release 2.0's flow (for the frozen ports and pins) and 2.2's flow, its LEF and Liberty views, the whole sign-off run of `signoff/ixu_1200_lp.toml`, then 2.2's flow and floorplan checks, own checks, probe bench, views' read-back, spare, gating, latency and skew, and spare clock power checks |
+| `make signoff-2.1` | release 2.1: release 2.0's flow, the edit (`make e2`), the whole sign-off run of `signoff/ixu_1200_eco1.toml`, then the edit's flow and floorplan checks, own checks, probe bench, views and their read-back |
+| `make lp-final` | release 2.2: its sources (`make lp-sources`: release 2.1's copies, with `power/*.patch` if any, in `build/ixu_1200_lp/src/`), synthesis at 833 ps and the flow to GDS with `flow/ixu/grade_1200_lp.tcl` and the stages `flow/ixu/stitch_lp.tcl` and `flow/ixu/clock_lp.tcl`, at four threads (`build/ixu_1200_lp/`) |
+| `make lp-checks`, `make lp-check-flow`, `make lp-check-floorplan`, `make lp-check-probe` | release 2.2's own checks (gating, SLVT, four-state, power ratios at 833 ps, scan shift), flow results, floorplan and probe bench |
+| `make lp-check-spares`, `make lp-check-spares-bad`, `make lp-check-gating`, `make lp-check-gating-bad` | the spare count, 20 um distance and spare-gate scheme; each planted fault (a cluster removed, a gate opened, a spare flop on the free-running tree) must fail; the gated share with spares apart against 2.1's synthesized netlist (`scripts/lp_spares.mk`) |
+| `make lp-latency-skew`, `make lp-latency-skew-bad`, `make lp-spare-power`, `make lp-power-split` | core_clk latency and skew at SS with both clocks' insertion delays at SS, TT and FF (2.0's layout must fail); the spare flops' idle clock power and the power split of integration notes section 10.5 (`scripts/lp_clock.mk`) |
+| `make lp-locked-bench`, `make lp-locked-netlist`, `make lp-function` | the locked bench (release 2.1's patch) on 2.2's RTL and on its final netlist; sign-off's lock, design, bench, coverage, mutant and fault checks (`tb/lp.mk`) |
+| `make lp-equivalence` | 2.2's synthesized netlist against 2.1's RTL, free and with coupled start states (`tools/equivalence_lp.mk`) |
+| `make lp-spare-trial` | the metal trial that brings one spare flop into use on each clock on a copy of 2.2's routed database (not released) |
+| `make lp-views`, `make lp-views-check`, `make lp-views-commit`, `make lp-spares-commit`, `make lp-picture`, `make lp-clock-picture`, `make lp-clock-tree`, `make lp-histogram` | release 2.2's views, their read-back, the LEF and Liberty copied into `views/ixu_1200_lp/`, the list of its spare cells, its pictures, the clock trees of 1.1, 2.0 and 2.2 by gate and branch, and the setup slack by unit |
 | `make signoff-2.0` | release 2.0: release 1.0's flow (for the frozen ports and pins), 2.0's flow, the whole sign-off run of `signoff/ixu_1200.toml`, then 2.0's own checks, views and read-back |
 | `make signoff-1.1` | release 1.1: the 1.0 flow, the ECO (`make eco`), the whole sign-off run of `signoff/ixu_eco1.toml`, the ECO's own checks, its hand-off views and their read-back |
 | `make signoff-1.0` | release 1.0: the flow, the whole sign-off run of `signoff/ixu.toml`, the own checks, the views and their read-back |
@@ -259,13 +328,14 @@ folders at once; two on one folder may not.
 | `model/` | the bit-exact reference model and the protocol models |
 | `tests/` | vector files and their generator, unit benches, the four-state and scan benches, the fault patches of release 1.0 |
 | `constraints/` | the SDC of the functional and shift modes, at 900 ps and, for release 2.0, at 833 ps (`ixu_1200_*.sdc`) |
-| `flow/` | the layout scripts, by stage, and the settings of the 1.20 GHz grade (`flow/ixu/grade_1200.tcl`) |
+| `flow/` | the layout scripts, by stage, the settings of the 1.20 GHz grade (`flow/ixu/grade_1200.tcl`) and of release 2.2 (`flow/ixu/grade_1200_lp.tcl`), with 2.2's own stitch and clock stages |
 | `tools/` | tool commands, the synthesis script, tool versions and notes |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations (`ixu`, `ixu_eco1`, `ixu_1200`, `ixu_1200_eco1`) and their locked limits |
+| `signoff/` | the sign-off configurations (`ixu`, `ixu_eco1`, `ixu_1200`, `ixu_1200_eco1`, `ixu_1200_lp`) and their locked limits |
 | `doc/` | specification, interface, design review, integration notes, the lists of release 2.0's spare cells and of those that 2.1 uses |
 | `runs/` | the table of runs and their records |
-| `views/` | the generated LEF and Liberty hand-off views of 1.0 (`make views-commit`), of 1.1 in `views/eco1/`, of 2.0 in `views/ixu_1200/` and of 2.1 in `views/ixu_1200_eco1/` |
+| `views/` | the generated LEF and Liberty hand-off views of 1.0 (`make views-commit`), of 1.1 in `views/eco1/`, of 2.0 in `views/ixu_1200/` of 2.1 in `views/ixu_1200_eco1/` and of 2.2 in `views/ixu_1200_lp/` |
 | `eco/` | the release 1.1 patches of the RTL, testbench and model, the ECO's design file and its fault patches |
 | `speed/` | the release 2.0 patch of the RTL (register replicas), its design file and its fault patches |
 | `eco2/` | the release 2.1 patches of the RTL, testbench and model, its design file and its fault patches |
+| `power/` | release 2.2's design file (its sources are release 2.1's, with no patch) |
