@@ -140,7 +140,7 @@ The own checks on the workspace's layout of the same md5 passed but for
 `make lp-latency-skew`, which fails on two of the four own targets of 2.2
 that are missed (pending rows below). CI (`.ci/run`) passed
 from a clean clone of 41b837f with an empty HOME in 1,070 s (31 steps), and
-33 steps from a clean clone of 639504a in 1,352 s.
+33 steps from clean clones of 639504a (1,352 s) and 6da7772 (1,224 s).
 
 Release 2.1 (the direct set) is built as a metal-only edit of release 2.0
 (`runs/eco-2.rst`, Baroghila-IXU Block Specification, section 15) and
