@@ -102,9 +102,11 @@ SYNTH_ENV = TOP=$(DESIGN) \
     SYNTH_NETLIST=$(synth_folder)/$(DESIGN).v \
     SYNTH_REPORTS=$(synth_folder)
 
-# A release may build its stitch and clock stages by scripts of its own.
+# A release may build its stitch, clock and finish stages by scripts of its
+# own.
 STITCH_SCRIPT ?= flow/ixu/stitch.tcl
 CTS_SCRIPT    ?= flow/ixu/clock.tcl
+FINISH_SCRIPT ?= flow/ixu/finish.tcl
 
 .PHONY: libraries synth floorplan pdn scan place stitch cts route finish gds final picture \
     check-floorplan early
@@ -147,8 +149,8 @@ route: cts
 	@head -n 3 $(BUILD)/reports/route_timing.rpt
 
 finish: route
-	$(call run_stage,finish,$(BUILD)/route.odb $(SETUP) $(CONSTRAINTS) flow/ixu/finish.tcl, \
-	    $(PNR) flow/ixu/finish.tcl,$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v)
+	$(call run_stage,finish,$(BUILD)/route.odb $(SETUP) $(CONSTRAINTS) $(FINISH_SCRIPT), \
+	    $(PNR) $(FINISH_SCRIPT),$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v)
 	@head -n 3 $(BUILD)/reports/final_timing.rpt
 	$(call run_stage,shift_timing,$(BUILD)/final.odb $(SETUP) $(CONSTRAINTS) flow/ixu/timing.tcl, \
 	    TIMING_MODE=shift $(PNR) flow/ixu/timing.tcl,$(BUILD)/reports/final_shift_timing.rpt)
@@ -843,7 +845,8 @@ L2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 IXU_GRADE=1200_lp BUILD=$
                VIEW_CHECK=build/views_check_lp SCAN_BUILD=build/scan_lp EQUIV_DIR=build/eqcheck_lp \
                PROBE_RTL=$(L2_SOURCES)/rtl PROBE_TB=$(L2_SOURCES)/tb PROBE_BUILD=build/probe_lp \
                PNR_HOOKS=tools/layout_hooks_lp.tcl SETUP_EXTRA="$(L2_SETUP)" \
-               STITCH_SCRIPT=flow/ixu/stitch_lp.tcl CTS_SCRIPT=flow/ixu/clock_lp.tcl
+               STITCH_SCRIPT=flow/ixu/stitch_lp.tcl CTS_SCRIPT=flow/ixu/clock_lp.tcl \
+               FINISH_SCRIPT=flow/ixu/finish_lp.tcl
 
 .PHONY: lp-sources lp-synth lp-place lp-stitch lp-cts lp-route lp-final
 

@@ -258,11 +258,15 @@ lp-v1    as lp-e1, clock stage's setup repair on        680      \-       +0.7  
 lp-v6    as lp-e1, clock stage's repair without x3/x4   680      \-       +7.3    338     \-       \-
          flops
 lp-v7    as lp-v6 without the reciprocal balance        680      383 ps   +15.6   327     7.52     151.62
+lp-v9    as lp-v7, SLVT cells with slack to spare       680      383 ps   +15.5   327     7.52     151.29
+         swapped to LVT on the routed block
 =======  ============================================  =======  =======  ======  ======  =======  =======
 
-The median arrival of lp-d1, lp-e1 and lp-v7 is the mean of ``make
-lp-latency-skew``, with derates. Run lp-v7 is the release's layout: ``make
-lp-final`` at cdecac2 wrote the same final DEF (md5 e525ae5a...).
+The median arrival of lp-d1, lp-e1, lp-v7 and lp-v9 is the mean of ``make
+lp-latency-skew``, with derates. Run lp-v9 is the release's layout; it is
+lp-v7's routed block (final DEF md5 e525ae5a..., the layout of release runs
+rel22 and rel22-main) with the threshold voltage recovery of its finish
+stage.
 
 The spare gates first got branches of their own. In lp-a2 the builder gave
 the 13 gates and 13 enable flops 23 buffers that served them alone, 0.12 mW
@@ -314,6 +318,31 @@ Trees built at the clock stage alone and not routed:
 - the tree's skew evened out after it was built (run lp-v8): the skew fell
   by 0.2 ps and the SLVT share rose from 18.89% to 20.56%, so it was not
   kept.
+
+The SLVT share was taken down last, on lp-v7's routed block (run lp-v9).
+The timing repairs leave SLVT cells on paths with slack to spare: of
+lp-v7's 17,552 SLVT cells, 5,814 had 50 ps or more at SS on the routed
+wires, and 66 had 200 ps. At TT the kit's Liberty gives an SLVT cell about
+ten times its LVT twin's leakage (INVx1: 5.06 against 0.49 nW with the input
+high), and the power check gave lp-v7's standard cells 0.302 mW of leakage
+in the idle window. The finish stage of release 2.2 (``flow/ixu/finish_lp.tcl``)
+swaps such cells for their LVT twins, whose layout differs only in the
+threshold implant, so that no cell or wire moves. It takes them in rounds of
+falling slack at SS (100, 80, 60, 50 and 45 ps) and gives a swapped cell its
+SLVT master back when its slack then falls under 40 ps, and it stops if the
+worst setup slack at SS or the worst hold slack at either corner comes out
+more than 0.5 ps worse. The 61 clock gates in SLVT and every cell with a pin
+on a clock network keep their masters: a first trial that swapped clock
+gates too took 2.6 ps of hold at FF from a scan path, through a slower
+capture clock. In lp-v9, 4,770 cells were swapped; the flow's worst setup
+at SS fell by 0.1 ps to +15.5 ps and hold did not move. Trials with rounds
+down to 35 and 30 ps and floors of 30 and 25 ps kept 6,960 and 8,021 swaps,
+but gave back more than their last round's swaps (1,572 against 1,567 and
+1,685 against 1,530), since a round swaps every cell of a path at once and
+the floor then gives them all back. The release keeps a floor 25 ps above
+the worst path's slack, which leaves room for the sign-off timer's reading
+of the same paths; with it the rounds of 50 and 45 ps gave back 106 and
+1,077 swaps.
 
 3 Result
 ========
