@@ -176,6 +176,25 @@ final: gds
 picture: place
 	PICTURE_STAGE=place $(PICTURE) flow/lib/picture.tcl
 
+# The threshold voltage recovery of release 2.2's finish stage must stop
+# when a swap costs hold. On a copy of the routed block, with the clock
+# network's cells swapped too, the stage must fail on the hold slack.
+RECOVERY_BAD := $(BUILD)_recovery_bad
+
+.PHONY: recovery-bad
+
+recovery-bad: route
+	@rm -rf $(RECOVERY_BAD) && mkdir -p $(RECOVERY_BAD)/reports
+	@cp $(BUILD)/route.odb $(BUILD)/route.spef $(RECOVERY_BAD)/ && ln -s $(abspath $(BUILD)/lib) $(RECOVERY_BAD)/lib
+	@status=0; env BUILD_DIR=$(RECOVERY_BAD) VT_RECOVERY_PLANT=clock $(PNR) $(FINISH_SCRIPT) \
+	    > $(RECOVERY_BAD)/finish.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "recovery-bad: the stage passed with the clock network's cells swapped"; exit 1; fi; \
+	if ! grep -q "vt recovery: worst hold" $(RECOVERY_BAD)/finish.log; then \
+	    tail -n 5 $(RECOVERY_BAD)/finish.log; echo "recovery-bad: the stage failed, but not on the hold slack"; exit 1; fi
+	@grep "^vt recovery: round" $(RECOVERY_BAD)/finish.log
+	@grep -o "vt recovery: worst hold.*" $(RECOVERY_BAD)/finish.log
+	@echo "recovery-bad: the stage stopped on the hold slack with the clock network's cells swapped"
+
 check-floorplan: finish
 	python3 scripts/check_floorplan.py --setup flow/ixu/setup.tcl --lef-dir $(PLATFORM)/lef \
 	    --chains $(BUILD)/scan_chains.txt --routed $(BUILD)/final.def $(BUILD)/place.def
@@ -370,7 +389,7 @@ CI_STEPS := reference function eco-reference eco-function \
             e2-function e2-locked-bench e2 e2-check-floorplan \
             e2-check-gating e2-check-vt e2-check-fourstate e2-check-scan \
             lp-locked-bench lp-final lp-check-flow lp-check-floorplan lp-check-spares lp-check-gating \
-            lp-check-vt lp-check-fourstate lp-check-scan lp-equivalence
+            lp-check-vt lp-check-recovery-bad lp-check-fourstate lp-check-scan lp-equivalence
 
 ci:
 	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -848,7 +867,7 @@ L2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 IXU_GRADE=1200_lp BUILD=$
                STITCH_SCRIPT=flow/ixu/stitch_lp.tcl CTS_SCRIPT=flow/ixu/clock_lp.tcl \
                FINISH_SCRIPT=flow/ixu/finish_lp.tcl
 
-.PHONY: lp-sources lp-synth lp-place lp-stitch lp-cts lp-route lp-final
+.PHONY: lp-sources lp-synth lp-place lp-stitch lp-cts lp-route lp-final lp-check-recovery-bad
 
 lp-sources: e2-sources
 	@rm -rf $(L2_SOURCES).new
@@ -877,6 +896,9 @@ lp-route: lp-sources
 
 lp-final: lp-sources
 	$(L2_MAKE) final
+
+lp-check-recovery-bad: lp-sources
+	$(L2_MAKE) recovery-bad
 
 include scripts/lp_spares.mk
 include scripts/lp_clock.mk

@@ -28,6 +28,14 @@ set vt_rounds_ps      {100 80 60 50 45}
 set vt_floor_ps       40.0
 set vt_tolerance_ps   0.5
 
+# make lp-check-recovery-bad plants a fault on a copy of the routed block:
+# with VT_RECOVERY_PLANT=clock the clock network's cells are swapped too,
+# and the stage must stop on the hold slack.
+set vt_plant [expr {[info exists ::env(VT_RECOVERY_PLANT)] ? $::env(VT_RECOVERY_PLANT) : ""}]
+if {$vt_plant ni {"" clock}} {
+    error "vt recovery: unknown planted fault '$vt_plant'"
+}
+
 # The routed block's parasitics, written by the route stage from the same
 # database. A new extraction here would drop the router's patches from it.
 foreach corner {slow fast} {
@@ -94,7 +102,7 @@ foreach inst [$block getInsts] {
         incr kept_fixed
         continue
     }
-    if {[string match ICG* $master] || [on_clock_network $inst]} {
+    if {$vt_plant ne "clock" && ([string match ICG* $master] || [on_clock_network $inst])} {
         incr kept_clock
         continue
     }

@@ -279,7 +279,8 @@ verdict is the project's sign-off.
 | `make ci` | the test command (33 steps, the Makefile's `CI_STEPS`): reference model checks and the lock, design and bench checks of releases 1.0 and 1.1; release 2.0's function checks (lock, design, bench, coverage, mutants), probe bench, flow to GDS, flow results against `signoff/pending`, floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks; release 2.1's function checks with both bench patches, the locked bench on 2.1's RTL, the edit to GDS on 2.0's layout, its floorplan, gating, SLVT, four-state and scan shift checks; then release 2.2: the locked bench (release 2.1's patch) on its RTL, its flow to GDS, flow results, floorplan, spare, gating (with spares apart), SLVT, four-state and scan shift checks, and the equivalence of its synthesis with 2.1's RTL. The flows of 1.0 and 1.1, 2.2's latency, skew and power checks, views and whole sign-off runs are left to the `make signoff` targets. |
 | `make signoff` | release 2.2: release 2.0's flow (for the frozen ports and pins) and 2.2's flow, its LEF and Liberty views, the whole sign-off run of `signoff/ixu_1200_lp.toml`, then 2.2's flow and floorplan checks, own checks, probe bench, views' read-back, spare, gating, latency and skew, and spare clock power checks |
 | `make signoff-2.1` | release 2.1: release 2.0's flow, the edit (`make e2`), the whole sign-off run of `signoff/ixu_1200_eco1.toml`, then the edit's flow and floorplan checks, own checks, probe bench, views and their read-back |
-| `make lp-final` | release 2.2: its sources (`make lp-sources`: release 2.1's copies, with `power/*.patch` if any, in `build/ixu_1200_lp/src/`), synthesis at 833 ps and the flow to GDS with `flow/ixu/grade_1200_lp.tcl` and the stages `flow/ixu/stitch_lp.tcl` and `flow/ixu/clock_lp.tcl`, at four threads (`build/ixu_1200_lp/`) |
+| `make lp-final` | release 2.2: its sources (`make lp-sources`: release 2.1's copies, with `power/*.patch` if any, in `build/ixu_1200_lp/src/`), synthesis at 833 ps and the flow to GDS with `flow/ixu/grade_1200_lp.tcl` and the stages `flow/ixu/stitch_lp.tcl`, `flow/ixu/clock_lp.tcl` and `flow/ixu/finish_lp.tcl` (threshold voltage recovery on the routed block before the fill), at four threads (`build/ixu_1200_lp/`) |
+| `make lp-check-recovery-bad` | the recovery of the finish stage run again on a copy of the routed block with the clock network's cells swapped too: it must stop on the hold slack |
 | `make lp-checks`, `make lp-check-flow`, `make lp-check-floorplan`, `make lp-check-probe` | release 2.2's own checks (gating, SLVT, four-state, power ratios at 833 ps, scan shift), flow results, floorplan and probe bench |
 | `make lp-check-spares`, `make lp-check-spares-bad`, `make lp-check-gating`, `make lp-check-gating-bad` | the spare count, 20 um distance and spare-gate scheme; each planted fault (a cluster removed, a gate opened, a spare flop on the free-running tree) must fail; the gated share with spares apart against 2.1's synthesized netlist (`scripts/lp_spares.mk`) |
 | `make lp-latency-skew`, `make lp-latency-skew-bad`, `make lp-spare-power`, `make lp-power-split` | core_clk latency and skew at SS with both clocks' insertion delays at SS, TT and FF (2.0's layout must fail); the spare flops' idle clock power and the power split of integration notes section 10.5 (`scripts/lp_clock.mk`) |
