@@ -735,7 +735,7 @@ named by their make targets, and sign-off runs by the configuration
        flop's data on a tie-low net, a spare flop on the free-running tree,
        release 2.0's layout without spare gates); ``make lp-spare-trial``,
        the metal change that brings one spare flop into use on each clock,
-       timed (core_clk setup +579.1 ps at SS, cfg_clk +1,478.3 ps);
+       timed (core_clk setup +578.7 ps at SS, cfg_clk +1,473.7 ps);
        sign-off's equivalence check.
    * - PW-2
      - "Every spare flop can go onto core_clk or cfg_clk by metal" cannot
@@ -752,7 +752,7 @@ named by their make targets, and sign-off runs by the configuration
        ``u_regs.u_rdata_gate`` on the cfg_clk tree, stitched in chain 7, and
        core_clk everywhere else. That gate counts in the 0.10 mW.
      - ``make lp-spare-trial``, the metal change onto cfg_clk with its slew
-       (13.9 ps at SS) and timing; ``make lp-spare-power``, the spare flops'
+       (13.8 ps at SS) and timing; ``make lp-spare-power``, the spare flops'
        clock power at idle (0.057 mW).
    * - PW-3
      - The gated-share target counted spare flops. Release 2.0's 97.96% is
@@ -801,8 +801,9 @@ named by their make targets, and sign-off runs by the configuration
        the 3.5% more clock load. The workload goal is 152.0 mW, release
        2.1's figure less that saving, rounded up.
      - Sign-off of ``ixu_1200-lp`` with ``--only power,goals`` on a routed
-       layout, run lp-rec on the final layout (clock 7.52 mW, workload
-       151.62 mW) and the release run rel22.
+       layout, run lp-rec on lp-v7's layout (clock 7.52 mW, workload
+       151.62 mW), the release run rel22 and run lp-v9-so on the final
+       layout (workload 151.29 mW).
 
 The work on release 2.2 found the cases below.
 
@@ -858,3 +859,20 @@ The work on release 2.2 found the cases below.
        SDFHx4. The repair on global routes may still size the few flops
        that it needs.
      - Sign-off's power goal (151.62 mW, run lp-rec).
+   * - PW-10
+     - The SLVT target of 18.21% was missed at 18.89% (run lp-v7). The
+       timing repairs pick SLVT cells on the paths that they repair, and
+       the routed block kept 5,814 of them on paths with 50 ps or more of
+       setup slack at SS. A first swap of such cells for their LVT twins
+       also took the clock gates in SLVT, whose slower capture clock cost
+       2.6 ps of hold at FF on a scan path.
+     - low
+     - The finish stage of release 2.2 swaps SLVT cells with 45 ps or more
+       of setup slack for their LVT twins on the routed block, in rounds of
+       falling slack with a floor of 40 ps, keeps clock gates and every cell
+       on a clock network, and stops if the worst setup slack at SS or the
+       worst hold slack at either corner comes out more than 0.5 ps worse.
+       4,770 cells were swapped (run lp-v9), and the share is 13.76%.
+     - ``make lp-check-vt``; ``make lp-check-recovery-bad`` (the clock
+       network's cells swapped too: the stage stops on hold, 12.3 to
+       9.8 ps at FF); sign-off's slack and power checks (run lp-v9-so).

@@ -691,7 +691,7 @@ check compares ports, pins, pin order and outline with release 2.0's final
 layout. The top level sees a shorter clock insertion delay, less power and
 new spare cells in the base layers. Every layer of the block is new, so
 release 2.1's ECO and its list of used spare cells do not apply. The figures
-of this section come from the layout of ``make lp-final`` at commit cdecac2
+of this section come from the layout of ``make lp-final`` at commit 755550c
 and the runs named with them.
 
 The views are built by ``make lp-views`` into ``build/ixu_1200_lp/views`` and
@@ -725,20 +725,23 @@ release 2.1's figures by the same check.
 =======  ==============  ==================  ======================
 Load     Standard cells  Share of full load  Release 2.1
 =======  ==============  ==================  ======================
-Idle     2.116 mW        3.2%                2.715 mW, 3.9%
-Partial  11.06 mW        16.5%               17.3%
-Full     66.97 mW        100%                68.93 mW
+Idle     2.062 mW        3.1%                2.715 mW, 3.9%
+Partial  10.99 mW        16.5%               17.3%
+Full     66.65 mW        100%                68.93 mW
 =======  ==============  ==================  ======================
 
-Sign-off's power check gives the block 151.62 mW on the workload (cells and
+Sign-off's power check gives the block 151.29 mW on the workload (cells and
 SRAMs, with the SRAMs at their stated power), against 153.5 mW in release
-2.1, and a clock figure of 7.52 mW, against 9.78 mW (run lp-rec). The
+2.1, and a clock figure of 7.52 mW, against 9.78 mW (run lp-v9-so). The
 block's own static drop is 1.21% per rail in the release run rel22 (an
 estimate, with the SRAMs at their stated power). The limit
 for the block and the top level together stays 3% per rail.
 
 Idle power missed its target of 1.90 mW. The free-running tree's 152
-buffers draw 1.52 mW of the 2.116 mW (section 12.3).
+buffers draw 1.52 mW of the 2.062 mW (section 12.3). Of the
+standard cells' leakage, the threshold voltage recovery of the finish stage
+took 0.055 mW off at idle by swapping 4,770 SLVT cells with setup slack to
+spare for their LVT twins.
 
 12.3 Clock power against releases 2.0 and 1.1
 ---------------------------------------------
@@ -796,8 +799,8 @@ Spare flops (clock pins)                    none     0.212    0.000    -0.212
 Ungated flops (clock pins)                  0.155    0.157    0.170    +0.013
 Enable flops (clock pins)                   none     none     0.019    +0.019
 Clock gates                                 0.067    0.063    0.070    +0.007
-Other cells, mostly leakage                 0.273    0.283    0.296    +0.013
-Standard cells                              1.725    2.714    2.116    -0.598
+Other cells, mostly leakage                 0.273    0.283    0.243    -0.040
+Standard cells                              1.725    2.714    2.062    -0.652
 ==========================================  =======  =======  =======  ========
 
 The spare flops' whole clock power at idle is 0.057 mW in release 2.2
@@ -883,13 +886,12 @@ through spare61_buf. The table gives the worst slack of the changed paths.
 ================================  ==============  ============
 Path                              Setup at SS     Hold at FF
 ================================  ==============  ============
-core_clk spare flop               579.1 ps        47.6 ps
-Enable pin of the opened gates                    103.8 ps
-cfg_clk spare flop                1,478.3 ps      27.2 ps
+core_clk spare flop               578.7 ps        47.3 ps
+Enable pin of the opened gates                    94.2 ps
+cfg_clk spare flop                1,473.7 ps      28.6 ps
 ================================  ==============  ============
 
-The clock slew at the cfg_clk spare flop is 13.9 ps at SS and 6.2 ps at FF,
-against the limit of 60 ps. The router rerouted only the trial's nets, 9 in
-the first trial run, with no violation, and the block's slack did not
-change.
+The clock slew at the cfg_clk spare flop is 13.8 ps at SS and 6.2 ps at FF,
+against the limit of 60 ps. The router rerouted only the trial's nets, 10,
+with no violation, and the block's slack did not change.
 

@@ -2124,14 +2124,14 @@ the worst slack of each change.
 ================================  ==============  ============
 Path                              Setup at SS     Hold at FF
 ================================  ==============  ============
-core_clk spare flop               579.1 ps        47.6 ps
-Enable pin of the opened gates                    103.8 ps
-cfg_clk spare flop                1,478.3 ps      27.2 ps
+core_clk spare flop               578.7 ps        47.3 ps
+Enable pin of the opened gates                    94.2 ps
+cfg_clk spare flop                1,473.7 ps      28.6 ps
 ================================  ==============  ============
 
-The clock slew at the cfg_clk spare flop is 13.9 ps at SS and 6.2 ps at FF.
-The router reported no violation and rerouted only the trial's nets (9 in
-the first trial run), and the block's slack did not change.
+The clock slew at the cfg_clk spare flop is 13.8 ps at SS and 6.2 ps at FF.
+The router reported no violation and rerouted only the trial's nets (10),
+and the block's slack did not change.
 
 16.3 Targets
 ------------
@@ -2150,19 +2150,19 @@ and the project's checks ran on the same layout.
 Figure                             2.1           Target             2.2            Result  Measured by
 =================================  ============  =================  =============  ======  =======================
 Clock figure (clock_power_mw)      9.78 mW       at most 8.20 mW    7.52 mW        met     sign-off goal (lp-rec)
-Workload power (power_mw)          153.5 mW      at most 152.0 mW   151.62 mW      met     sign-off goal (lp-rec)
-Standard cells at idle, TT         2.715 mW      at most 1.90 mW    2.116 mW       missed  power check (section 10)
-Idle and partial load, share of    3.9%, 17.3%   at most 3.9%,      3.2%, 16.5%    met     power check (section 10)
+Workload power (power_mw)          153.5 mW      at most 152.0 mW   151.29 mW      met     sign-off goal (lp-v9-so)
+Standard cells at idle, TT         2.715 mW      at most 1.90 mW    2.062 mW       missed  power check (section 10)
+Idle and partial load, share of    3.9%, 17.3%   at most 3.9%,      3.1%, 16.5%    met     power check (section 10)
 full load                                        17.3%
 core_clk latency at SS             417 ps        at most 370 ps     383.1 ps       missed  make lp-latency-skew
 core_clk skew at SS                46.7 ps       at most 35 ps      44.6 ps        missed  make lp-latency-skew
-Setup slack (setup_slack_ns)       +12.7 ps      at least +12.7 ps  +21.8 ps       met     sign-off goal (lp-rec)
+Setup slack (setup_slack_ns)       +12.7 ps      at least +12.7 ps  +21.7 ps       met     sign-off goal (lp-v9-so)
 Cell area (cell_area_um2)          13,406 um2    at most 13,406     13,374.6 um2   met     sign-off goal (rel22)
                                                  um2
 Functional flops behind clock      99.005%       at least 99.005%   99.005%        met     make lp-check-gating
 gates, spares apart                (synthesis)
 All flops behind clock gates       97.96%        at least 92%       98.91%         met     make lp-check-gating
-SLVT share                         18.21%        at most 18.21%     18.89%         missed  SLVT check (section 13.3)
+SLVT share                         18.21%        at most 18.21%     13.76%         met     SLVT check (section 13.3)
 Spare cells                        910 in 70     at least 900,      910 in 70      met     make lp-check-spares
                                    clusters      20 um rule         clusters,
                                                                     15.8 um
@@ -2176,7 +2176,7 @@ registers, as it does for release 2.2, and sign-off's 46.7 ps counts them.
 Release 2.2's tree therefore has less latency than release 2.1's and more
 skew outside the lanes' stage-4 group.
 
-Four targets are missed:
+Three targets are missed:
 
 * Latency, 383.1 ps against 370 ps. It is set by release 2.0's buffers,
   which the clock and workload targets require. The builder's trees of the
@@ -2189,12 +2189,27 @@ Four targets are missed:
   earliest a lane-2 stage-1 register at 360 ps. The spare flops arrive from
   359.8 to 385.4 ps, so the earliest of them adds 0.6 ps. The lanes' stage-4
   registers, outside the figure, reach 418.0 ps.
-* Standard cells at idle, 2.116 mW against 1.90 mW. The free-running tree's
+* Standard cells at idle, 2.062 mW against 1.90 mW. The free-running tree's
   152 buffers draw 1.52 mW at idle, the largest share, and the spare scheme
-  adds 0.057 mW (Baroghila-IXU Integration Notes, section 12).
-* SLVT share, 18.89% against 18.21%. It is set by the timing repair's
-  sizing, which picks SLVT cells on the paths that it repairs (section
-  14.3).
+  adds 0.057 mW (Baroghila-IXU Integration Notes, section 12). The
+  leakage left, 0.247 mW, lies mostly in SLVT cells on paths with less
+  than 45 ps of setup slack.
+
+The SLVT share is met by the finish stage's threshold voltage recovery. The
+timing repair picks SLVT cells on the paths that it repairs (section 14.3),
+and the routed block kept many of them on paths with slack to spare: 18.89%
+of the cells were SLVT before the recovery. On the routed block the finish
+stage swaps each SLVT cell whose worst setup slack at SS is 45 ps or more
+for its LVT twin, whose layout differs only in the threshold implant, so no
+cell or wire moves. It works in rounds of falling slack (100, 80, 60, 50 and
+45 ps) and gives a cell its SLVT master back when its slack then falls under
+40 ps, 25 ps above the worst path's. Clock gates and every cell on a clock
+network keep their masters, since a slower capture clock costs hold. The
+stage stops if the worst setup slack at SS or the worst hold slack at either
+corner comes out more than 0.5 ps worse. On the release's layout it swapped
+4,770 cells, took the SLVT share to 13.76% and the standard cells' leakage
+at idle from 0.302 to 0.247 mW, and left the worst setup and hold slack of
+the flow within 0.1 ps.
 
 The clock target is release 1.1's clock figure at 833 ps scaled by the clock
 load that release 2.2 must drive. Release 1.1's 7.31 mW times 900/833 is

@@ -347,9 +347,10 @@ of the same paths; with it the rounds of 50 and 45 ps gave back 106 and
 3 Result
 ========
 
-The release's layout is run lp-v7. The table gives the tree against
-release 2.0's (runs ct-2.0 and ct-2.2, ``make lp-clock-tree``), in the
-form of section 1.1.
+The release's layout is run lp-v9, whose tree is lp-v7's: the recovery of
+its finish stage left every clock cell as it was. The table gives the tree
+against release 2.0's (runs ct-2.0 and ct-2.2, ``make lp-clock-tree``), in
+the form of section 1.1.
 
 ==========================================  ===============  ===============
 Figure                                      2.0              2.2
@@ -385,28 +386,33 @@ Clock gates                                 0.83     0.65     0.92
 Clock group                                 8.13     10.07    7.73
 ==========================================  =======  =======  =======
 
-At idle the standard cells draw 2.116 mW: the free-running tree 1.522 mW,
-the spare flops' clock 0.057 mW (spare gates 0.006, buffers serving spare
-clocks alone 0.016, the spare pins' share of shared leaves 0.016, the
-enable flops' clock pins 0.019, the spare flops' own pins 0), the other
-clock gates 0.070 mW, the ungated flops' clock pins 0.170 mW and the rest,
-mostly leakage, 0.292 mW.
+At idle the standard cells draw 2.062 mW (lp-v7: 2.116 mW): the
+free-running tree 1.522 mW, the spare flops' clock 0.057 mW (spare gates
+0.006, buffers serving spare clocks alone 0.016, the spare pins' share of
+shared leaves 0.016, the enable flops' clock pins 0.019, the spare flops'
+own pins 0), the other clock gates 0.070 mW, the ungated flops' clock pins
+0.170 mW and the rest, mostly leakage, 0.243 mW (lp-v7: 0.292 mW). The
+power check gives the standard cells' leakage in the idle window as
+0.247 mW, against 0.302 mW in lp-v7.
 
-The table gives section 2's targets with the release layout's figures.
+The table gives section 2's targets with the release layout's figures:
+sign-off's from run lp-v9-so (``signoff run signoff/ixu_1200_lp.toml
+--only power,slack`` on lp-v9) and the clock figure from lp-rec, whose tree
+is the same, and the own checks' on lp-v9.
 
 =====================================  ============  ============  ===================================
 Figure                                 2.1           2.2           Target
 =====================================  ============  ============  ===================================
 Clock figure (sign-off)                9.78 mW       7.52 mW       at most 8.20 mW, met
-Workload power (sign-off)              153.5 mW      151.62 mW     at most 152.0 mW, met
-Setup at SS (sign-off)                 +12.7 ps      +21.8 ps      at least +12.7 ps, met
-Standard cells at idle                 2.715 mW      2.116 mW      at most 1.90 mW, missed
-Idle and partial shares                3.9%, 17.3%   3.2%, 16.5%   no higher than 2.1's, met
+Workload power (sign-off)              153.5 mW      151.29 mW     at most 152.0 mW, met
+Setup at SS (sign-off)                 +12.7 ps      +21.7 ps      at least +12.7 ps, met
+Standard cells at idle                 2.715 mW      2.062 mW      at most 1.90 mW, missed
+Idle and partial shares                3.9%, 17.3%   3.1%, 16.5%   no higher than 2.1's, met
 core_clk latency at SS (mean)          423.2 ps      383.1 ps      at most 370 ps, missed
 core_clk skew at SS                    25.1 ps       44.6 ps       at most 35 ps, missed
 Functional flops behind gates          99.005%       99.005%       no lower than 2.1's, met
 Every flop behind gates                97.96%        98.91%        at least 92%, met
-SLVT share                             18.21%        18.89%        at most 18.21%, missed
+SLVT share                             18.21%        13.76%        at most 18.21%, met
 Spare cells, farthest site             910, 56.9 um  910, 15.8 um  at least 900 within 20 um, met
 Spare flops' clock at idle             0.509 mW      0.057 mW      at most 0.10 mW, met
 =====================================  ============  ============  ===================================
@@ -415,7 +421,7 @@ The latency and skew of 2.1 are this project's script's on release 2.1's
 layout. It leaves the lanes' stage-4 registers out of the skew, where
 sign-off's 46.7 ps for release 2.0 counts them.
 
-Four targets are missed, each after the attempts of section 2:
+Three targets are missed, each after the attempts of section 2:
 
 - Latency, 383.1 ps. The trees with the strongest buffers met it at 325 to
   361 ps (lp-a3, lp-c2, lp-c5, lp-d1), and gate copies gained 20 ps at the
@@ -426,11 +432,18 @@ Four targets are missed, each after the attempts of section 2:
   the cache's response gate (409 registers over 205 um), whose 1st to 99th
   percentile lies within 25 ps. Evening the built tree out (lp-v8) gained
   0.2 ps. The spare flops arrive within the functional spread.
-- Idle standard cells, 2.116 mW. The 152 buffers of the free-running tree
+- Idle standard cells, 2.062 mW. The 152 buffers of the free-running tree
   draw 1.522 mW at idle, against 1.229 mW for release 1.1's 115 at 833 ps;
-  they feed the 74 gates, the 12 SRAMs and the 101 ungated flops.
-- SLVT share, 18.89%. The repairs' sizing sets it. The one change that
-  evened the tree (lp-v8) raised it to 20.56%.
+  they feed the 74 gates, the 12 SRAMs and the 101 ungated flops. The
+  threshold voltage recovery (lp-v9) took 0.055 mW of leakage off. The
+  0.162 mW still missing is two thirds of the leakage left (0.247 mW),
+  and most of that is in the 12,782 SLVT cells left, each on a path with
+  less than 45 ps of setup slack at SS, where the recovery's floor keeps
+  them; trials that went down to 30 ps kept 3,251 more swaps at most.
+
+The SLVT share, missed at 18.89% by lp-v7 after the attempts up to lp-v8
+(the one tree change that evened the skew, lp-v8, raised it to 20.56%), is
+met at 13.76% by lp-v9's recovery.
 
 4 Spare flop brought into use by metal
 ======================================
@@ -443,21 +456,23 @@ cluster's spare BUFx2, whose output drives D. On cfg_clk it does the same
 for ``spare_gate_cfg`` and ``spare61_flop0``. It routes the trial's nets
 with every other wire held, and fails if another wire or cell moved or the
 router reports a violation. The table gives the trial's timing at the
-corners (ps), func mode, on the release's layout.
+corners (ps), func mode, on the release's layout (lp-v9). On lp-v7 the
+same trial read within 4.6 ps of these figures.
 
 ==============================  ========  ========  =======  =======
 End                             Setup SS  Setup FF  Hold SS  Hold FF
 ==============================  ========  ========  =======  =======
-spare51_flop0/D (core_clk)      579.1     704.2     158.4    67.2
-from spare51_flop0              579.1     704.2     111.4    47.6
-spare_gate10/ENA                482.8     646.4     216.3    103.8
-spare61_flop0/D (cfg_clk)       1478.3    1563.0    104.7    43.9
-from spare61_flop0              1478.3    1563.0    69.9     27.2
-spare_gate_cfg/ENA              1348.1    1504.5    205.7    93.4
+spare51_flop0/D (core_clk)      578.7     704.3     158.6    67.3
+from spare51_flop0              578.7     704.3     111.4    47.3
+spare_gate10/ENA                479.9     645.0     219.2    105.3
+spare61_flop0/D (cfg_clk)       1473.7    1561.2    108.8    45.8
+from spare61_flop0              1473.7    1561.2    72.9     28.6
+spare_gate_cfg/ENA              1346.1    1503.7    207.6    94.2
 ==============================  ========  ========  =======  =======
 
-The clock slew at the cfg_clk flop is 13.9 ps at SS and 6.2 ps at FF, and
-the block's slack is unchanged.
+The trial edited and rerouted 10 nets, moved no other net and changed no
+cell, with no router violation. The clock slew at the cfg_clk flop is
+13.8 ps at SS and 6.2 ps at FF, and the block's slack is unchanged.
 
 5 Not checked
 =============
@@ -466,7 +481,10 @@ The trials' trees were judged by the flow's timer and sign-off's power
 check only; the whole sign-off ran on the release's layout alone. The
 workload figure's spread between layouts of one tree (up to 1.5 mW) was
 traced to flop sizing, but a layout can still land within 0.4 mW of the
-goal by it. Run ct-trial's script is not part of the build.
+goal by it. Run ct-trial's script is not part of the build, nor are the scripts of
+the recovery trials of section 2 with other rounds and floors, which ran
+the finish stage's recovery with those settings on lp-v7's routed block
+and wrote no layout.
 
 On release 2.2's layouts the builder aimed its leaves at 37.5 ps at 833 ps
 in every run of section 2, where run ct-trial saw 33.1 ps at that period
