@@ -154,8 +154,8 @@ ixu_1200-lp,exceptions,2
 ixu_1200-lp,hold_slack_ns,0.007332
 ixu_1200-lp,link_throughput,1
 ixu_1200-lp,period_ns,0.833
-ixu_1200-lp,power_mw,151.617
-ixu_1200-lp,setup_slack_ns,0.021823
+ixu_1200-lp,power_mw,151.294
+ixu_1200-lp,setup_slack_ns,0.021726
 ixu_1200-lp,synth_cells,83762
 ixu_1200-lp,timed_endpoints,50998
 ixu_1200-lp,wire_length_um,665383
