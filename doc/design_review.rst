@@ -784,7 +784,8 @@ named by their make targets, and sign-off runs by the configuration
        x plus along y, with the clusters spread evenly over the core rather
        than cut in row order. The count that the rule needs is given before
        the spare cells are placed: 62 clusters are needed and 70 are placed,
-       with the worst site 15.8 um from a full cluster.
+       with the worst site 15.82 um from a full cluster at the stitch stage
+       and 15.34 um on the final layout.
      - ``make lp-check-spares`` on release 2.2 and ``make
        lp-check-spares-bad`` (a cluster removed, release 2.0's layout).
    * - PW-5

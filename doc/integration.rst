@@ -817,7 +817,7 @@ The base layers of release 2.2 hold 949 spare cells for metal-only changes:
 910 in 70 clusters of release 2.0's mix and 39 in the spare clock gates.
 The clusters lie on a staggered grid of 28.53 by 17.00 um over the rows,
 clear of the SRAMs and their halo, and every site of the rows lies within
-15.8 um of a full cluster (``make lp-check-spares``). Every gate input and
+15.34 um of a full cluster (``make lp-check-spares``). Every gate input and
 every spare flop's data input of a cluster is on its tie-low net
 ``spare<N>_low``, and the gates' outputs are open. Each spare flop clocks
 through a spare clock gate, which stays closed in function, so the spare

@@ -2024,7 +2024,7 @@ that meet the rule are 62. The count is set by the cells instead. At least
 900 cells of release 2.0's mix take 70 clusters, which the generator places
 on a 28.53 by 17.00 um grid with the farthest site at 15.82 um (stitch stage
 of ``make lp-final``). On the final layout ``make lp-check-spares`` finds
-every site within 15.6 to 15.8 um of a full cluster.
+every site within 15.34 um of a full cluster (runs rel22-main and rel22c).
 
 The clusters are grouped in twelve regions of four to six clusters, in three
 bands of equal count from south to north, each band cut in four from west to
@@ -2142,22 +2142,22 @@ of the speed grade. The table gives the targets with release 2.1's figures
 (sign-off run rel21-c and the project's checks on its layout) and release
 2.2's. Release 2.1 keeps release 2.0's tree, and its spare flops' clock power
 is release 2.0's (Baroghila-IXU Integration Notes, section 10.5). Release
-2.2's sign-off figures come from run lp-rec (``signoff run --only
-power,slack,size --record`` on the final layout) and the release run rel22,
-and the project's checks ran on the same layout.
+2.2's sign-off figures come from the record run rel22c-rec and the release
+run rel22c on the final layout, and the project's checks ran on the same
+layout.
 
 =================================  ============  =================  =============  ======  =======================
 Figure                             2.1           Target             2.2            Result  Measured by
 =================================  ============  =================  =============  ======  =======================
-Clock figure (clock_power_mw)      9.78 mW       at most 8.20 mW    7.52 mW        met     sign-off goal (lp-rec)
-Workload power (power_mw)          153.5 mW      at most 152.0 mW   151.29 mW      met     sign-off goal (lp-v9-so)
+Clock figure (clock_power_mw)      9.78 mW       at most 8.20 mW    7.52 mW        met     sign-off goal (rel22c)
+Workload power (power_mw)          153.5 mW      at most 152.0 mW   151.29 mW      met     sign-off goal (rel22c)
 Standard cells at idle, TT         2.715 mW      at most 1.90 mW    2.062 mW       missed  power check (section 10)
 Idle and partial load, share of    3.9%, 17.3%   at most 3.9%,      3.1%, 16.5%    met     power check (section 10)
 full load                                        17.3%
 core_clk latency at SS             417 ps        at most 370 ps     383.1 ps       missed  make lp-latency-skew
 core_clk skew at SS                46.7 ps       at most 35 ps      44.6 ps        missed  make lp-latency-skew
-Setup slack (setup_slack_ns)       +12.7 ps      at least +12.7 ps  +21.7 ps       met     sign-off goal (lp-v9-so)
-Cell area (cell_area_um2)          13,406 um2    at most 13,406     13,374.6 um2   met     sign-off goal (rel22)
+Setup slack (setup_slack_ns)       +12.7 ps      at least +12.7 ps  +21.7 ps       met     sign-off goal (rel22c)
+Cell area (cell_area_um2)          13,406 um2    at most 13,406     13,374.6 um2   met     sign-off goal (rel22c)
                                                  um2
 Functional flops behind clock      99.005%       at least 99.005%   99.005%        met     make lp-check-gating
 gates, spares apart                (synthesis)
@@ -2165,7 +2165,7 @@ All flops behind clock gates       97.96%        at least 92%       98.91%      
 SLVT share                         18.21%        at most 18.21%     13.76%         met     SLVT check (section 13.3)
 Spare cells                        910 in 70     at least 900,      910 in 70      met     make lp-check-spares
                                    clusters      20 um rule         clusters,
-                                                                    15.8 um
+                                                                    15.34 um
 Spare flops' clock power at idle   0.51 mW       at most 0.10 mW    0.057 mW       met     make lp-spare-power
 =================================  ============  =================  =============  ======  =======================
 
@@ -2192,8 +2192,9 @@ Three targets are missed:
 * Standard cells at idle, 2.062 mW against 1.90 mW. The free-running tree's
   152 buffers draw 1.52 mW at idle, the largest share, and the spare scheme
   adds 0.057 mW (Baroghila-IXU Integration Notes, section 12). The
-  leakage left, 0.247 mW, lies mostly in SLVT cells on paths with less
-  than 45 ps of setup slack.
+  0.162 mW still missing is two thirds of the standard cells' leakage left
+  (0.247 mW), and the SLVT cells left lie on paths with less than 45 ps of
+  setup slack or fell under the recovery's floor when swapped.
 
 The SLVT share is met by the finish stage's threshold voltage recovery. The
 timing repair picks SLVT cells on the paths that it repairs (section 14.3),
@@ -2324,23 +2325,24 @@ layout. From release 2.2 on, ``make signoff`` signs off release 2.2, and
 releases 2.1 and 2.0 stay signed off by ``make signoff-2.1`` and ``make
 signoff-2.0`` from the same sources.
 
-The final layout is that of ``make lp-final`` at commit cdecac2, with four
-threads, and its views and record are those of commit ce901e1. The table
-gives its sign-off figures, from run lp-rec (``signoff run --only
-power,slack,size --record``) and the release run rel22.
+The final layout is that of ``make lp-final`` at commit 755550c and later,
+with four threads: lp-v7's routed block (commit cdecac2) with the threshold
+voltage recovery of section 16.3. Its views are those of commit 755550c and
+its record that of commit 1268cf4. The table gives its sign-off figures,
+from the release run rel22c.
 
 ==========================  ======================  ====================================  =======
 Figure                      Value                   Limit                                 Run
 ==========================  ======================  ====================================  =======
-Workload power              151.62 mW               152.0 mW                              lp-rec
-Clock figure                7.52 mW                 8.20 mW                               lp-rec
-Setup slack                 +21.8 ps                +12.7 ps at SS                        lp-rec
-Hold slack                  +7.3 ps                 0, every mode and corner              lp-rec
-Synthesized cells           83,762                                                        lp-rec
-Cell area                   13,374.6 um2            13,406 um2                            rel22
-Port-register skew          14.2 ps                 41.7 ps for core_clk (5% of 833 ps)   rel22
-Clock slew at the flops     31.8 ps                 60 ps at the typical corner           rel22
-Static IR drop              1.21% (estimate)        3% per rail                           rel22
+Workload power              151.29 mW               152.0 mW                              rel22c
+Clock figure                7.52 mW                 8.20 mW                               rel22c
+Setup slack                 +21.7 ps                +12.7 ps at SS                        rel22c
+Hold slack                  +7.3 ps                 0, every mode and corner              rel22c
+Synthesized cells           83,762                                                        rel22c
+Cell area                   13,374.6 um2            13,406 um2                            rel22c
+Port-register skew          14.2 ps                 41.7 ps for core_clk (5% of 833 ps)   rel22c
+Clock slew at the flops     31.8 ps                 60 ps at the typical corner           rel22c
+Static IR drop              1.21% (estimate)        3% per rail                           rel22c
 Faults                      25 of 25                                                      lp_function
 ==========================  ======================  ====================================  =======
 
@@ -2348,11 +2350,12 @@ Run lp_function (``--only lock,design,bench,coverage,mutants,faults``) passed
 every check that it ran, with the mutants that survive release 2.1 (4, 12
 and 97) surviving again.
 
-The release run of release 2.2 (run rel22) is ``make signoff`` with the
-release bars from a clean checkout of commit ce901e1. It passed 31 checks
-and failed the record check alone, for want of record rows; run rel22-rec,
-the same target with ``--record`` on that checkout, passed every check and
-wrote the record (run record release-2.2). Sign-off reads the clock
+The release run of release 2.2 (run rel22c) is ``make signoff`` with the
+release bars from a clean checkout of commit 1268cf4, whose record run
+rel22c-rec (``--record``, commit c2843ae) wrote the rows that it compares.
+It gave SIGNOFF PASS ixu_1200-lp with nothing open (32 passed, not applicable antenna and levels). lp-v7's layout had passed the same bars in run
+rel22-main (commit 5da0ce5) before the recovery replaced it (run record
+release-2.2). Sign-off reads the clock
 latency as 358 ps for core_clk and 367 ps for cfg_clk, and the skew as
 46.7 ps with the lanes' stage-4 registers counted; the targets above are
 those of the project's script.

@@ -11,11 +11,15 @@ ixu runs
 ===============
 
 Each run up to release-1.0b, and release-2.0, rel11-main, rel10-main,
-rel20-main, rel21-c to rel21-e, rel22 and rel22-rec (rel22's checkout and
-build folder), was made from a clean build of the named commit. The 2.2 runs lp-a2 to lp-v7 were made in trial folders of the
-workspace at four threads; a run without a commit is a variant of the
-settings named in ``power-1.rst``, and lp-v7's final DEF equals that of
-``make lp-final`` at cdecac2.
+rel20-main, rel21-c to rel21-e, rel22, rel22-rec (rel22's checkout and
+build folder), rel22-main, rel22c-rec and rel22c, was made from a clean
+build of the named commit. The 2.2 runs lp-a2 to lp-v7 were made in trial
+folders of the workspace at four threads; a run without a commit is a
+variant of the settings named in ``power-1.rst``, and lp-v7's final DEF
+equals that of ``make lp-final`` at cdecac2. lp-v9 is ``make lp-final`` at
+755550c in the workspace, which ran its finish stage again on lp-v7's
+routed block, and lp-v9-so the sign-off command's power and slack checks
+alone on it.
 The other runs of release 2.0 (g2-measure to rec-1200) were made from builds
 of the named commits in which every stage whose inputs' content differed ran
 again.
@@ -79,6 +83,11 @@ lp-v7         cdecac2  GDS (833 ps)  +15.6    0          +12.3  \-        0     
 lp-rec        cdecac2  sign-off      +21.8    0          +7.3   \-        \-     \-
 rel22         ce901e1  sign-off      +21.8    0          +7.3   \-        0      13,375
 rel22-rec     ce901e1  sign-off      +21.8    0          +7.3   \-        0      13,375
+rel22-main    5da0ce5  sign-off      +21.8    0          +7.3   \-        0      13,375
+lp-v9         755550c  GDS (833 ps)  +15.5    0          +12.3  \-        0      \-
+lp-v9-so      755550c  sign-off      +21.7    0          +7.3   \-        \-     \-
+rel22c-rec    c2843ae  sign-off      +21.7    0          +7.3   \-        0      13,375
+rel22c        1268cf4  sign-off      +21.7    0          +7.3   \-        0      13,375
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -141,10 +150,12 @@ command's, that of the GDS runs the flow's own.
   checks, the DRC windows of the edit, and rel20-main, ``make signoff-2.0``
   with the release bars in a clean checkout of main.
 - ``power-1.rst``: release 2.2's clock power closure: the causes of release
-  2.0's tree growth (ct-1.1, ct-2.0, ct-trial), the attempts lp-a2 to lp-v7
-  with their trees, timing and sign-off power, the release layout against
-  the targets, and the metal trial of a spare flop on each clock.
-- ``release-2.2.rst``: the release run of release 2.2, rel22, which failed
-  its record check for want of rows, and rel22-rec, which wrote them; its figures
-  against 2.1, the command's notes that limit a check, the own checks and
-  views, and releases 2.1, 2.0, 1.1 and 1.0 from main.
+  2.0's tree growth (ct-1.1, ct-2.0, ct-trial), the attempts lp-a2 to lp-v9
+  with their trees, timing and sign-off power, the threshold voltage
+  recovery of lp-v9, the release layout against the targets, and the metal
+  trial of a spare flop on each clock.
+- ``release-2.2.rst``: the sign-off runs of release 2.2: rel22, which failed
+  its record check for want of rows, rel22-rec, which wrote them, and
+  rel22-main on lp-v7's layout; rel22c-rec and the release run rel22c on
+  lp-v9's; its figures against 2.1, the command's notes that limit a check,
+  the own checks and views, and releases 2.1, 2.0, 1.1 and 1.0 from main.

@@ -413,7 +413,7 @@ core_clk skew at SS                    25.1 ps       44.6 ps       at most 35 ps
 Functional flops behind gates          99.005%       99.005%       no lower than 2.1's, met
 Every flop behind gates                97.96%        98.91%        at least 92%, met
 SLVT share                             18.21%        13.76%        at most 18.21%, met
-Spare cells, farthest site             910, 56.9 um  910, 15.8 um  at least 900 within 20 um, met
+Spare cells, farthest site             910, 56.9 um  910, 15.3 um  at least 900 within 20 um, met
 Spare flops' clock at idle             0.509 mW      0.057 mW      at most 0.10 mW, met
 =====================================  ============  ============  ===================================
 
@@ -436,10 +436,10 @@ Three targets are missed, each after the attempts of section 2:
   draw 1.522 mW at idle, against 1.229 mW for release 1.1's 115 at 833 ps;
   they feed the 74 gates, the 12 SRAMs and the 101 ungated flops. The
   threshold voltage recovery (lp-v9) took 0.055 mW of leakage off. The
-  0.162 mW still missing is two thirds of the leakage left (0.247 mW),
-  and most of that is in the 12,782 SLVT cells left, each on a path with
-  less than 45 ps of setup slack at SS, where the recovery's floor keeps
-  them; trials that went down to 30 ps kept 3,251 more swaps at most.
+  0.162 mW still missing is two thirds of the leakage left (0.247 mW). The
+  12,782 SLVT cells left had less than 45 ps of setup slack at SS, or fell
+  under the 40 ps floor when swapped, and trials that went down to 30 ps
+  kept 3,251 more swaps at most.
 
 The SLVT share, missed at 18.89% by lp-v7 after the attempts up to lp-v8
 (the one tree change that evened the skew, lp-v8, raised it to 20.56%), is

@@ -11,13 +11,13 @@ cache and a 256-slot saved-ray store in 12 SRAM macros, released at 900 ps
 Release 2.1 adds a register that selects release 1.0's cache set, as a
 metal-only change of release 2.0 made with its spare cells. Release 2.2
 implements release 2.1's RTL again at 833 ps with a clock network planned
-for power and spare flops behind spare clock gates; it replaces 2.1 as the
-production release once a release run with its record passes (see Status).
+for power and spare flops behind spare clock gates, and replaces 2.1 as the
+production release (see Status).
 
 ![Release 2.2 layout by unit, with the spare cells](doc/images/ixu_1200_lp_units.png)
 
 The first picture (`make lp-picture`) is release 2.2's final layout (run
-rel22) in release 1.0's slot and pins: the cells coloured by unit, the SRAM
+rel22c) in release 1.0's slot and pins: the cells coloured by unit, the SRAM
 macros outlined, and the 949 spare cells marked: 70 clusters of 13 cells on
 a staggered grid, including the strips between the SRAMs, with the 13 spare
 clock gates, their enable flops and tie-high cells.
@@ -61,9 +61,10 @@ reset, scan and clock pins on the north edge. Release 2.0 keeps these pins.
 Release 2.2 is release 2.1's function, RTL and pins implemented again at
 833 ps, with the clock network planned for power (`runs/power-1.rst`,
 Baroghila-IXU Block Specification, section 16). Its column gives run
-rel22 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit ce901e1, `runs/release-2.2.rst`) and the own checks on the same
-layout. Release 2.1 adds CACHE bit 0, the direct set, to release 2.0 as a metal-only
+rel22c (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 1268cf4, `runs/release-2.2.rst`) and the own checks on the same
+layout (lp-v9, whose finish stage swaps SLVT cells with slack to spare for
+LVT). Release 2.1 adds CACHE bit 0, the direct set, to release 2.0 as a metal-only
 ECO on its routed layout with its spare cells (`runs/eco-2.rst`,
 Baroghila-IXU Block Specification, section 15). Release 2.0 is the 1.20 GHz
 speed grade: release 1.1's function, cycle for cycle, closed at 833 ps in
@@ -80,37 +81,37 @@ SIGNOFF_FLAGS=--release` from a clean checkout of commit 2f1422b,
 
 | Target | Limit | 2.2 measured (833 ps) | 2.1 measured (833 ps) | 2.0 measured (833 ps) | 1.1 measured (900 ps) | 1.0 measured (900 ps) | 2.2 commit, run | 2.1 commit, run |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS ixu_1200-lp with `--record` (run rel22-rec, 31 passed); with the release bars (run rel22) 31 passed and the record failed for want of rows, see Status | SIGNOFF PASS ixu_1200-eco1 with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | ce901e1, `rel22`, `rel22-rec` | b45a529, `rel21-e` |
-| core_clk period at SS | 833 ps (2.x), 900 ps (1.x) | 833 ps | 833 ps | 833 ps | 900 ps | 900 ps | ce901e1, `rel22` | b45a529, `rel21-e` |
-| Setup at SS, 5% OCV | met in every mode and corner | +21.8 ps | +12.7 ps | +22.6 ps | +22.8 ps | +23.2 ps | ce901e1, `rel22` | b45a529, `rel21-e` |
-| Hold, SS and FF | met in every mode and corner | +7.3 ps | +4.8 ps | +8.3 ps | +8.2 ps | +6.9 ps | ce901e1, `rel22` | b45a529, `rel21-e` |
-| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | 14.2 ps | 9.9 ps | 9.8 ps | 11.6 ps | 11.5 ps | ce901e1, `rel22-rec` | b45a529, `rel21-e` |
-| Clock slew | 60 ps at the typical corner | 31.8 ps | 24.0 ps | 23.9 ps | 28.2 ps | 28.2 ps | ce901e1, `rel22-rec` | b45a529, `rel21-e` |
-| Static IR drop per rail | at most 3% | 1.21% (estimate) | 0.85% (estimate) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | ce901e1, `rel22-rec` | b45a529, `rel21-e` |
-| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | ce901e1, `rel22` | b45a529, `rel21-e` |
-| Ports, pins, pin order, outline | unchanged (frozen check) | unchanged against 2.0 (frozen check); LEF equal to 2.0's but for its generator line | unchanged against 2.0, with 2.0's base layers, clock tree (one flop's clock moved), V6 and M7; LEF equal to 2.0's but for its generator line | unchanged against 1.0; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS ixu_1200-lp with the release bars (run rel22c, 32 passed, record 37 of 37), nothing open; `make signoff` then exits 2 at `make lp-latency-skew` on two missed own targets (pending) | SIGNOFF PASS ixu_1200-eco1 with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars, 32 passed | SIGNOFF PASS with the release bars | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| core_clk period at SS | 833 ps (2.x), 900 ps (1.x) | 833 ps | 833 ps | 833 ps | 900 ps | 900 ps | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Setup at SS, 5% OCV | met in every mode and corner | +21.7 ps | +12.7 ps | +22.6 ps | +22.8 ps | +23.2 ps | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Hold, SS and FF | met in every mode and corner | +7.3 ps | +4.8 ps | +8.3 ps | +8.2 ps | +6.9 ps | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Port-register skew | 5% of the period: 41.7 ps (2.x), 45 ps (1.x), core_clk | 14.2 ps | 9.9 ps | 9.8 ps | 11.6 ps | 11.5 ps | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Clock slew | 60 ps at the typical corner | 31.8 ps | 24.0 ps | 23.9 ps | 28.2 ps | 28.2 ps | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Static IR drop per rail | at most 3% | 1.21% (estimate) | 0.85% (estimate) | 0.85% VDD, 0.79% VSS (estimate) | 0.95% VDD, 0.82% VSS (estimate) | 0.95% VDD, 0.82% VSS | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Die area (release 1.0's outline) | 220.86 x 147.42 um | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 32,559.2 um2 | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Ports, pins, pin order, outline | unchanged (frozen check) | unchanged against 2.0 (frozen check); LEF equal to 2.0's but for its generator line | unchanged against 2.0, with 2.0's base layers, clock tree (one flop's clock moved), V6 and M7; LEF equal to 2.0's but for its generator line | unchanged against 1.0; LEF equal to 1.0's but for its generator line | unchanged (with placement and clock trees) | \- | 1268cf4, `rel22c` | b45a529, `rel21-e` |
 | Metal-only edit: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 426 (2.1) | \- | 0, 0, 0, 0; 356 | \- | 57 added, 152 nets, 0 moved (bounds 72, 178, 0) | \- | \- | b45a529, `rel21-e` |
-| Spare cells | about 1% of the cells | 910 in 70 clusters (62 needed), every site within 15.6 um of one; 13 spare clock gates with enable flops (39 cells); 140 spare flops behind them | 88 of 910 used, 822 left | 910 in 70 clusters (140 scan flops in the chains) | none | none | cdecac2, workspace (`make lp-check-spares`) | b45a529, `rel21-e` |
-| Synthesized cells | about 84,000 (ceiling 168,000) | 83,762 (2.1's RTL) | 83,762 (2.1 RTL's synthesis; the layout keeps 2.0's 92,636 placed cells) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | ce901e1, `rel22` | b45a529, `rel21-e` |
-| Flops behind clock gates | at least 92% | 98.91% (functional 99.005%) | 97.96% | 97.96% | 99.08% | 99.08% | cdecac2, workspace (`make lp-check-gating`) | b45a529, `rel21-e` (`make e2-checks`) |
-| SLVT cells | at most 28% | 18.89% | 18.21% | 18.21% | 18.48% | 18.40% | cdecac2, workspace (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
-| Idle power / full load | at most 15% | 3.2% (full load 66.97 mW of cells at 833 ps) | 3.9% (full load 68.93 mW of cells at 833 ps) | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | cdecac2, workspace (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
-| Partial-load power / full load | at most 35% | 16.5% | 17.3% | 17.3% | 16.2% | 16.2% | cdecac2, workspace (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
-| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 17 | 17 | ce901e1, `rel22` (bench `test=latency`) | b45a529, `rel21-e` (bench `test=latency`) |
-| Restore latency | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | ce901e1, `rel22` (bench `test=latency`) | b45a529, `rel21-e` (bench `test=latency`) |
-| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | ce901e1, `rel22` (bench `test=workload`) | b45a529, `rel21-e` (bench `test=workload`) |
-| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | ce901e1, `rel22` | b45a529, `rel21-e` (bench `test=latency`) |
-| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses | 0 hits, 64 misses | \- | \- | every lookup misses | ce901e1, `rel22` | b45a529, `rel21-e` |
-| Faults | each caught | 25 of 25 | 25 of 25 | 16 of 16 | 13 of 13 | 8 of 8 | ce901e1, `rel22` | b45a529, `rel21-e` |
-| Mutants caught | 85% of all, 70% in control | 93.3%, 95% (survivors 4, 12, 97) | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | ce901e1, `rel22` | b45a529, `rel21-e` |
+| Spare cells | about 1% of the cells | 910 in 70 clusters (62 needed), every site within 15.34 um of one; 13 spare clock gates with enable flops (39 cells); 140 spare flops behind them | 88 of 910 used, 822 left | 910 in 70 clusters (140 scan flops in the chains) | none | none | 1268cf4, `rel22c` (`make lp-check-spares`) | b45a529, `rel21-e` |
+| Synthesized cells | about 84,000 (ceiling 168,000) | 83,762 (2.1's RTL) | 83,762 (2.1 RTL's synthesis; the layout keeps 2.0's 92,636 placed cells) | 83,417 | 78,596 (patched RTL's synthesis) | 76,689 | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Flops behind clock gates | at least 92% | 98.91% (functional 99.005%) | 97.96% | 97.96% | 99.08% | 99.08% | 1268cf4, `rel22c` (`make lp-check-gating`) | b45a529, `rel21-e` (`make e2-checks`) |
+| SLVT cells | at most 28% | 13.76% (2.2 target 18.21% met; 18.89% before the finish stage's recovery) | 18.21% | 18.21% | 18.48% | 18.40% | 1268cf4, `rel22c` (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
+| Idle power / full load | at most 15% | 3.1% (full load 66.65 mW of cells at 833 ps) | 3.9% (full load 68.93 mW of cells at 833 ps) | 3.9% (full load 68.89 mW of cells at 833 ps) | 2.7% (full load 60.46 mW) | 2.7% | 1268cf4, `rel22c` (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
+| Partial-load power / full load | at most 35% | 16.5% | 17.3% | 17.3% | 16.2% | 16.2% | 1268cf4, `rel22c` (`make lp-checks`) | b45a529, `rel21-e` (`make e2-checks`) |
+| Entry latency (hit, no contention) | at most 18 cycles | 17 | 17 | 17 | 17 | 17 | 1268cf4, `rel22c` (bench `test=latency`) | b45a529, `rel21-e` (bench `test=latency`) |
+| Restore latency | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | 1268cf4, `rel22c` (bench `test=latency`) | b45a529, `rel21-e` (bench `test=latency`) |
+| Entry and link throughput | at least 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 (300 + 300 in 600 cycles) | 1.0 | 1.0 | 1268cf4, `rel22c` (bench `test=workload`) | b45a529, `rel21-e` (bench `test=workload`) |
+| Stride stream, hashed set (IDs differing in bits 23:8) | at least 48 hits, at most 16 misses of 64 | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | 48 hits, 16 misses | every lookup after round 1 misses | 1268cf4, `rel22c` | b45a529, `rel21-e` (bench `test=latency`) |
+| Stride stream, direct set | release 1.0's: no hit, 64 misses of 64 | 0 hits, 64 misses | 0 hits, 64 misses | \- | \- | every lookup misses | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Faults | each caught | 25 of 25 | 25 of 25 | 16 of 16 | 13 of 13 | 8 of 8 | 1268cf4, `rel22c` | b45a529, `rel21-e` |
+| Mutants caught | 85% of all, 70% in control | 93.3%, 95% (survivors 4, 12, 97) | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | 1268cf4, `rel22c` | b45a529, `rel21-e` |
 | DRC windows of the edit | each checked by the deck | \- | 18 of 100 drawn by sign-off; the other 82 by the stand-in (pending, tool) | \- | 73 of 77 drawn by sign-off over 78 seeds; the other 4 by the stand-in (pending, tool) | \- | \- | b45a529, `rel21-e` (draw); 9566750, `e2-drc-windows` (stand-in, same final DEF) |
-| Clock power (sign-off `clock_power_mw`) | at most 8.20 mW (2.2) | 7.52 mW | 9.78 mW | 9.77 mW | \- | \- | ce901e1, `rel22` | \- |
-| Workload power (sign-off `power_mw`) | at most 152.0 mW (2.2) | 151.62 mW | 153.5 mW | 153.5 mW | \- | \- | ce901e1, `rel22` | \- |
-| Cell area (sign-off `cell_area_um2`) | at most 13,406 um2 (2.2) | 13,374.6 um2 | 13,406 um2 | 13,406 um2 | \- | \- | ce901e1, `rel22` | \- |
-| Standard cells at idle | at most 1.90 mW (2.2) | 2.116 mW (missed, pending) | 2.715 mW | 2.714 mW | \- | \- | cdecac2, workspace (`make lp-checks`) | \- |
-| core_clk latency at SS, mean | at most 370 ps (2.2) | 383.1 ps (missed, pending) | 423.2 ps (sign-off: 417 ps) | 423.0 ps (sign-off: 416 ps) | \- | \- | cdecac2, workspace (`make lp-latency-skew`) | \- |
-| core_clk skew at SS, lanes' stage-4 group apart | at most 35 ps (2.2) | 44.6 ps (missed, pending) | 25.1 ps | 25.1 ps | \- | \- | cdecac2, workspace (`make lp-latency-skew`) | \- |
-| Spare flops' clock power at idle | at most 0.10 mW (2.2) | 0.057 mW | 0.509 mW | 0.510 mW | \- | \- | cdecac2, workspace (`make lp-spare-power`) | \- |
+| Clock power (sign-off `clock_power_mw`) | at most 8.20 mW (2.2) | 7.52 mW | 9.78 mW | 9.77 mW | \- | \- | 1268cf4, `rel22c` | \- |
+| Workload power (sign-off `power_mw`) | at most 152.0 mW (2.2) | 151.29 mW | 153.5 mW | 153.5 mW | \- | \- | 1268cf4, `rel22c` | \- |
+| Cell area (sign-off `cell_area_um2`) | at most 13,406 um2 (2.2) | 13,374.6 um2 | 13,406 um2 | 13,406 um2 | \- | \- | 1268cf4, `rel22c` | \- |
+| Standard cells at idle | at most 1.90 mW (2.2) | 2.062 mW (missed, pending) | 2.715 mW | 2.714 mW | \- | \- | 1268cf4, `rel22c` (`make lp-checks`) | \- |
+| core_clk latency at SS, mean | at most 370 ps (2.2) | 383.1 ps (missed, pending) | 423.2 ps (sign-off: 417 ps) | 423.0 ps (sign-off: 416 ps) | \- | \- | 1268cf4, `rel22c` (`make lp-latency-skew`) | \- |
+| core_clk skew at SS, lanes' stage-4 group apart | at most 35 ps (2.2) | 44.6 ps (missed, pending) | 25.1 ps | 25.1 ps | \- | \- | 1268cf4, `rel22c` (`make lp-latency-skew`) | \- |
+| Spare flops' clock power at idle | at most 0.10 mW (2.2) | 0.057 mW | 0.509 mW | 0.510 mW | \- | \- | 755550c, workspace (`make lp-spare-power`) | \- |
 
 Power is at TT, 0.70 V, 25 C, from the testbench's idle, partial and
 full-load windows on the final netlist with extracted parasitics, by the
@@ -121,26 +122,28 @@ power and the static IR drop are estimates.
 ## Status
 
 Release 2.2 (clock power at 833 ps) is implemented (`runs/power-1.rst`,
-Baroghila-IXU Block Specification, section 16) and passed every sign-off
-check but the record. `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit ce901e1 with an empty build folder and an empty HOME (run
-rel22, `runs/release-2.2.rst`) gave SIGNOFF FAIL ixu_1200-lp: 31 passed,
-not applicable antenna and levels, and the record check failed because
-`runs/signoff.csv` held only the five figures that run lp-rec (`--only
-power,slack,size --record`) had written, and 30 of the run's figures had no
-row. Goals 14 of 14 (clock 7.52 mW, workload 151.62 mW, setup +21.8 ps, cell
-area 13,374.6 um2) and faults 25 of 25 passed, with hold +7.3 ps. The same target with `--record` on that checkout and build folder (run
-rel22-rec) then gave SIGNOFF PASS ixu_1200-lp: 31 passed, not applicable
-antenna, levels and record, and wrote the run's 35 main figures to
-`runs/signoff.csv`, which the commit after ce901e1 holds. A release run of
-that commit was not made, so the release run with nothing open is still to
-do (pending row). rel22-rec's own checks after the command failed at
-`make lp-latency-skew` on the missed latency and skew targets.
-The own checks on the workspace's layout of the same md5 passed but for
-`make lp-latency-skew`, which fails on two of the four own targets of 2.2
-that are missed (pending rows below). CI (`.ci/run`) passed
-from a clean clone of 41b837f with an empty HOME in 1,070 s (31 steps), and
-33 steps from clean clones of 639504a (1,352 s) and 6da7772 (1,224 s).
+Baroghila-IXU Block Specification, section 16). Its layout is lp-v9: the
+routed block of lp-v7 with the threshold voltage recovery of the finish
+stage, which swapped 4,770 SLVT cells with 45 ps or more of setup slack for
+their LVT twins without moving a cell or a wire. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 1268cf4 with an
+empty build folder and an empty HOME (run rel22c, `runs/release-2.2.rst`)
+gave SIGNOFF PASS ixu_1200-lp with the release bars: 32 passed, not
+applicable antenna and levels, nothing open, with goals 14 of 14 (clock 7.52
+mW, workload 151.29 mW, setup +21.7 ps, cell area 13,374.6 um2), hold +7.3
+ps and faults 25 of 25. Its record check compared the run's figures with the
+rows that run rel22c-rec (`make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of commit c2843ae, SIGNOFF PASS ixu_1200-lp, 31 passed) wrote,
+which commit 1268cf4 holds. The own checks that the target runs after the
+command passed until `make lp-latency-skew`, which fails on the two missed
+clock targets, so `make signoff` ends with exit 2 (pending rows below).
+Before the recovery, lp-v7's layout passed the same release bars in run
+rel22-main (commit 5da0ce5, SIGNOFF PASS ixu_1200-lp, 32 passed; workload
+151.62 mW, setup +21.8 ps). Three of 2.2's own targets are missed and listed
+as pending: latency, skew and idle power; the SLVT target, missed by lp-v7,
+is met by lp-v9. CI (`.ci/run`) passed 34 steps from a clean clone of
+c2843ae with an empty HOME in 1,485 s, with the record and release runs
+sharing the machine.
 
 Release 2.1 (the direct set) is built as a metal-only edit of release 2.0
 (`runs/eco-2.rst`, Baroghila-IXU Block Specification, section 15) and
@@ -210,11 +213,9 @@ window, orange where none did.
 
 | Pending item | Reason |
 |---|---|
-| ixu_1200-lp, release run with the record | The release run rel22 failed only its record check, for want of record rows. Run rel22-rec (`--record`) then passed every check and wrote the 35 rows (SIGNOFF PASS ixu_1200-lp, 31 passed). A release run of the commit that holds that record was not made in this session. |
 | 2.2 target: core_clk latency at most 370 ps | 383.1 ps, mean at SS (`make lp-latency-skew`). Trees of the strongest buffers met it at 325 to 361 ps (runs lp-a3, lp-c2, lp-c5, lp-d1) and gate copies gained 20 ps at the clock stage, but each took the clock figure to 8.0 to 8.2 mW or the workload within 0.2 mW of 152.0 mW or over it; the sign-off power goals limit it (`runs/power-1.rst`, sections 2 and 3). |
 | 2.2 target: core_clk skew at most 35 ps | 44.6 ps. The functional registers arrive from 360.4 to 404.4 ps, the latest being `u_xcache.instance_id` behind the cache's response gate (409 registers over 205 um); the 1st to 99th percentile lies within 25 ps. Evening the built tree out (lp-v8) gained 0.2 ps and raised SLVT to 20.56%; the reciprocal branch balance (lp-a3 to lp-e1) made it worse. |
-| 2.2 target: standard cells at idle at most 1.90 mW | 2.116 mW. The free-running tree's 152 buffers draw 1.522 mW at idle, against 1.229 mW for release 1.1's 115 at 833 ps; the spare flops' clock draws 0.057 mW. |
-| 2.2 target: SLVT at most 18.21% | 18.89%. The repairs' sizing sets it; the one tree change that also evened skew (lp-v8) raised it to 20.56%. |
+| 2.2 target: standard cells at idle at most 1.90 mW | 2.062 mW (lp-v7: 2.116 mW). The free-running tree's 152 buffers draw 1.522 mW at idle, against 1.229 mW for release 1.1's 115 at 833 ps; the spare flops' clock draws 0.057 mW. The finish stage's threshold voltage recovery took 0.055 mW of leakage off; the 0.162 mW still missing is two thirds of the leakage left (0.247 mW), and the 12,782 SLVT cells left had less than 45 ps of setup slack at SS or fell under the recovery's 40 ps floor when swapped (`runs/power-1.rst`, sections 2 and 3). |
 | ixu_1200-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window. Its draw in the sign-off run (69 of the die's 345 windows) covered 18 of the 100 windows that the 2.1 edit touches. The stand-in, `make e2-drc-windows`, runs the flow's deck on the other 82, clipped from the 2.0 and the 2.1 GDS: no marker of a rule that sign-off judges is new in any of them; 264 markers of three rules that the sign-off run allowed (M4.S.3, M4.S.5, M5.S.5) moved with the rerouted wires. Its planted M5 square is found (`make e2-drc-windows-bad`). Tried again in the release runs rel21-d and rel21-e with sign-off 1.6d: the draw took the same 69 windows, the same 18 of the edit. |
 | ixu-eco1, DRC of every window of the edit | tool: the DRC check cannot be pointed at a window, and its draw reached the windows over the SRAMs 0 to 4 times in 78 seeds against up to 41 for windows of logic. 4 windows of the edit, (5,4), (5,6), (5,7), (2,10), were never drawn. The stand-in, `make eco-drc-windows`, runs the flow's deck on them, clipped from the 1.0 and the ECO GDS, and finds no marker that 1.0 lacks; its planted M5 square is found (`make eco-drc-windows-bad`). Tried again with sign-off 1.6d on 2026-12-25: its DRC check still draws its windows itself and takes no window to check. |
 
