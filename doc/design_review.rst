@@ -803,8 +803,8 @@ named by their make targets, and sign-off runs by the configuration
        2.1's figure less that saving, rounded up.
      - Sign-off of ``ixu_1200-lp`` with ``--only power,goals`` on a routed
        layout, run lp-rec on lp-v7's layout (clock 7.52 mW, workload
-       151.62 mW), the release run rel22 and run lp-v9-so on the final
-       layout (workload 151.29 mW).
+       151.62 mW), and the release run rel22c on the final layout (clock
+       7.52 mW, workload 151.29 mW).
 
 The work on release 2.2 found the cases below.
 
@@ -859,7 +859,8 @@ The work on release 2.2 found the cases below.
      - The clock stage's setup repair may not size a flop to SDFHx3 or
        SDFHx4. The repair on global routes may still size the few flops
        that it needs.
-     - Sign-off's power goal (151.62 mW, run lp-rec).
+     - Sign-off's power goal (151.62 mW on lp-v7, run lp-rec; 151.29 mW on
+       the final layout, run rel22c).
    * - PW-10
      - The SLVT target of 18.21% was missed at 18.89% (run lp-v7). The
        timing repairs pick SLVT cells on the paths that they repair, and
@@ -876,4 +877,5 @@ The work on release 2.2 found the cases below.
        4,770 cells were swapped (run lp-v9), and the share is 13.76%.
      - ``make lp-check-vt``; ``make lp-check-recovery-bad`` (the clock
        network's cells swapped too: the stage stops on hold, 12.3 to
-       9.8 ps at FF); sign-off's slack and power checks (run lp-v9-so).
+       9.8 ps at FF); sign-off's slack and power checks (run lp-v9-so) and
+       the release run rel22c.

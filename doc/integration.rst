@@ -732,8 +732,8 @@ Full     66.65 mW        100%                68.93 mW
 
 Sign-off's power check gives the block 151.29 mW on the workload (cells and
 SRAMs, with the SRAMs at their stated power), against 153.5 mW in release
-2.1, and a clock figure of 7.52 mW, against 9.78 mW (run lp-v9-so). The
-block's own static drop is 1.21% per rail in the release run rel22 (an
+2.1, and a clock figure of 7.52 mW, against 9.78 mW (release run rel22c). The
+block's own static drop is 1.21% per rail in the release run rel22c (an
 estimate, with the SRAMs at their stated power). The limit
 for the block and the top level together stays 3% per rail.
 
