@@ -141,9 +141,9 @@ Before the recovery, lp-v7's layout passed the same release bars in run
 rel22-main (commit 5da0ce5, SIGNOFF PASS ixu_1200-lp, 32 passed; workload
 151.62 mW, setup +21.8 ps). Three of 2.2's own targets are missed and listed
 as pending: latency, skew and idle power; the SLVT target, missed by lp-v7,
-is met by lp-v9. CI (`.ci/run`) passed 34 steps from a clean clone of
-c2843ae with an empty HOME in 1,485 s, with the record and release runs
-sharing the machine.
+is met by lp-v9. CI (`.ci/run`) passed 34 steps from clean clones with an
+empty HOME: of c2843ae in 1,485 s, with the record and release runs sharing
+the machine, and of 0e0051f in 1,322 s.
 
 Release 2.1 (the direct set) is built as a metal-only edit of release 2.0
 (`runs/eco-2.rst`, Baroghila-IXU Block Specification, section 15) and
@@ -277,7 +277,7 @@ verdict is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (33 steps, the Makefile's `CI_STEPS`): reference model checks and the lock, design and bench checks of releases 1.0 and 1.1; release 2.0's function checks (lock, design, bench, coverage, mutants), probe bench, flow to GDS, flow results against `signoff/pending`, floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks; release 2.1's function checks with both bench patches, the locked bench on 2.1's RTL, the edit to GDS on 2.0's layout, its floorplan, gating, SLVT, four-state and scan shift checks; then release 2.2: the locked bench (release 2.1's patch) on its RTL, its flow to GDS, flow results, floorplan, spare, gating (with spares apart), SLVT, four-state and scan shift checks, and the equivalence of its synthesis with 2.1's RTL. The flows of 1.0 and 1.1, 2.2's latency, skew and power checks, views and whole sign-off runs are left to the `make signoff` targets. |
+| `make ci` | the test command (34 steps, the Makefile's `CI_STEPS`): reference model checks and the lock, design and bench checks of releases 1.0 and 1.1; release 2.0's function checks (lock, design, bench, coverage, mutants), probe bench, flow to GDS, flow results against `signoff/pending`, floorplan check, early sign-off, equivalence, gating, SLVT, four-state and scan shift checks; release 2.1's function checks with both bench patches, the locked bench on 2.1's RTL, the edit to GDS on 2.0's layout, its floorplan, gating, SLVT, four-state and scan shift checks; then release 2.2: the locked bench (release 2.1's patch) on its RTL, its flow to GDS, flow results, floorplan, spare, gating (with spares apart), SLVT, the threshold voltage recovery's planted fault, four-state and scan shift checks, and the equivalence of its synthesis with 2.1's RTL. The flows of 1.0 and 1.1, 2.2's latency, skew and power checks, views and whole sign-off runs are left to the `make signoff` targets. |
 | `make signoff` | release 2.2: release 2.0's flow (for the frozen ports and pins) and 2.2's flow, its LEF and Liberty views, the whole sign-off run of `signoff/ixu_1200_lp.toml`, then 2.2's flow and floorplan checks, own checks, probe bench, views' read-back, spare, gating, latency and skew, and spare clock power checks |
 | `make signoff-2.1` | release 2.1: release 2.0's flow, the edit (`make e2`), the whole sign-off run of `signoff/ixu_1200_eco1.toml`, then the edit's flow and floorplan checks, own checks, probe bench, views and their read-back |
 | `make lp-final` | release 2.2: its sources (`make lp-sources`: release 2.1's copies, with `power/*.patch` if any, in `build/ixu_1200_lp/src/`), synthesis at 833 ps and the flow to GDS with `flow/ixu/grade_1200_lp.tcl` and the stages `flow/ixu/stitch_lp.tcl`, `flow/ixu/clock_lp.tcl` and `flow/ixu/finish_lp.tcl` (threshold voltage recovery on the routed block before the fill), at four threads (`build/ixu_1200_lp/`) |
