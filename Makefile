@@ -498,7 +498,7 @@ eco: eco-synth eco-gds
 
 # Views and own checks of the ECO run the 1.0 rules on the ECO's folder.
 ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_TARGET=eco-built \
-            BENCH_ROOT=$(ECO_SOURCES)/ CHECK_BUILD=build/checks_eco1 VIEW_CHECK=build/views_check_eco1 \
+            RTL_ROOT=$(ECO_SOURCES)/ BENCH_ROOT=$(ECO_SOURCES)/ CHECK_BUILD=build/checks_eco1 VIEW_CHECK=build/views_check_eco1 \
             SCAN_CHAINS=$(BUILD)/scan_chains.txt SCAN_BUILD=build/scan_eco1 \
             PROBE_RTL=$(ECO_SOURCES)/rtl PROBE_TB=$(ECO_SOURCES)/tb PROBE_BUILD=build/probe_eco1
 

@@ -12,15 +12,28 @@ import sys
 
 from gate_files import ROOT, write_file_list
 
-RTL_FILE_LIST = "tests/fourstate/ixu_fourstate.f"
+MODEL_FILES = ("tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/models/ICGx1_ASAP7_75t_R.sv")
 BENCH_FILES = ("tests/fourstate/ixu_fourstate_tb.sv",)
 TIME_LIMIT_S = 600
 RESULT = re.compile(r"^fourstate: (\d+) unknown of (\d+) samples \(0\) (PASS|FAIL)$", re.M)
 
 
+def write_rtl_list(rtl_files, work):
+    """File list of the RTL run, or the first missing file."""
+    paths = [os.path.join(ROOT, name) for name in rtl_files + list(MODEL_FILES + BENCH_FILES)]
+    for path in paths:
+        if not os.path.isfile(path):
+            raise FileNotFoundError(f"no file {os.path.relpath(path, ROOT)}")
+    file_list = os.path.join(work, "rtl.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(paths) + "\n")
+    return file_list
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state run of the RTL and, when given, of a netlist.")
     parser.add_argument("netlist", nargs="?", help="gate-level netlist")
+    parser.add_argument("--rtl", default="", help="RTL files under test, package first, separated by spaces")
     parser.add_argument("--scan-out", action="store_true", help="check scan_out too, once the chains are stitched")
     parser.add_argument("--work", default="build/checks/fourstate", help="folder for the runs")
     arguments = parser.parse_args()
@@ -33,13 +46,24 @@ def main():
     os.makedirs(work, exist_ok=True)
     plusargs = "+scan_out" if arguments.scan_out else ""
 
-    runs = [("rtl", os.path.join(ROOT, RTL_FILE_LIST))]
-    if arguments.netlist:
-        try:
+    # The RTL comes from the caller, so that a release's check runs that
+    # release's patched copy and never the sources beside this script.
+    rtl_files = arguments.rtl.split()
+    if not rtl_files:
+        print("fourstate: cannot run: no RTL files given (--rtl)")
+        return 1
+    try:
+        runs = [("rtl", write_rtl_list(rtl_files, work))]
+        if arguments.netlist:
             runs.append(("netlist", write_file_list(arguments.netlist, work, os.environ["FLOW_HOME"], BENCH_FILES)))
-        except OSError as error:
-            print(f"fourstate: cannot run: {error}")
-            return 1
+    except OSError as error:
+        print(f"fourstate: cannot run: {error}")
+        return 1
+
+    folders = sorted({os.path.dirname(name) or "." for name in rtl_files})
+    print(f"fourstate: rtl run of {len(rtl_files)} files in {', '.join(folders)}")
+    if arguments.netlist:
+        print(f"fourstate: netlist run of {arguments.netlist}")
 
     # One run each, judged by the bench's own result line
     figures = []
