@@ -397,12 +397,20 @@ ci:
 # The sign-off command compares the committed LEF and Liberty views with a
 # new build of them, so those are built first. The other views and the
 # read-back follow once it has passed. make signoff signs off the current
-# release, 2.2, whose frozen ports and pins are compared with release 2.0's
-# final layout, which is built first. make signoff-2.1, make signoff-2.0,
-# make signoff-1.1 and make signoff-1.0 sign off releases 2.1, 2.0, 1.1 and
-# 1.0 as they were released; 2.1 is an edit of release 2.0's final layout,
-# and 2.0's frozen ports and pins are compared with release 1.0's.
-signoff: g2-final lp-final
+# release, 2.3, an edit of release 2.2's final layout, which is built
+# first. make signoff-2.2, make signoff-2.1, make signoff-2.0, make
+# signoff-1.1 and make signoff-1.0 sign off releases 2.2, 2.1, 2.0, 1.1 and
+# 1.0 as they were released; 2.2's frozen ports and pins are compared with
+# release 2.0's final layout, 2.1 is an edit of release 2.0's final layout,
+# and 2.0's frozen ports and pins are compared with release 1.0's. The own
+# checks of 2.3 all run (make -k), and make ends with an error if any fails.
+signoff: e3
+	$(E3_MAKE) views-lef views-liberty
+	$(SIGNOFF) run signoff/$(E3).toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -k e3-check-flow e3-check-floorplan e3-checks e3-check-probe e3-views-check \
+	    e3-check-spares e3-check-gating-spares e3-latency-skew e3-spare-power
+
+signoff-2.2: g2-final lp-final
 	$(L2_MAKE) views-lef views-liberty
 	$(SIGNOFF) run signoff/$(L2).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory lp-check-flow lp-check-floorplan lp-checks lp-check-probe lp-views-check \
@@ -448,14 +456,14 @@ ECO_ORIGINALS := $(RTL) tb/ixu_tb.sv tb/ixu_probe_tb.sv $(wildcard tb/models/*.s
 eco-sources:
 	@mkdir -p build
 	@exec 9> build/.eco-sources.lock && flock 9 && \
-	rm -rf $(ECO_SOURCES).new && \
-	mkdir -p $(ECO_SOURCES).new $(ECO_SOURCES) && \
-	cp --parents $(ECO_ORIGINALS) $(ECO_SOURCES).new && \
+	rm -rf $(ECO_SOURCES).new.$$PPID && \
+	mkdir -p $(ECO_SOURCES).new.$$PPID $(ECO_SOURCES) && \
+	cp --parents $(ECO_ORIGINALS) $(ECO_SOURCES).new.$$PPID && \
 	for patch in $(ECO_PATCHES); do \
-	    echo "eco-sources: $$patch"; patch -s -p1 -d $(ECO_SOURCES).new < $$patch || exit 1; \
+	    echo "eco-sources: $$patch"; patch -s -p1 -d $(ECO_SOURCES).new.$$PPID < $$patch || exit 1; \
 	done && \
-	rsync -rc --delete $(ECO_SOURCES).new/ $(ECO_SOURCES)/ && \
-	rm -rf $(ECO_SOURCES).new
+	rsync -rc --delete $(ECO_SOURCES).new.$$PPID/ $(ECO_SOURCES)/ && \
+	rm -rf $(ECO_SOURCES).new.$$PPID
 
 # The patched RTL's synthesis is the reference of the ECO's equivalence
 # proof. The layout keeps the 1.0 netlist and takes the change by hand.
@@ -593,14 +601,14 @@ G2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 BUILD=$(G2_BUILD) RTL_ROO
 .PHONY: g2-sources g2-synth g2-place g2-final
 
 g2-sources: eco-sources
-	@rm -rf $(G2_SOURCES).new
-	@mkdir -p $(G2_SOURCES).new $(G2_SOURCES)
-	@rsync -r $(ECO_SOURCES)/ $(G2_SOURCES).new/
+	@rm -rf $(G2_SOURCES).new.$$PPID
+	@mkdir -p $(G2_SOURCES).new.$$PPID $(G2_SOURCES)
+	@rsync -r $(ECO_SOURCES)/ $(G2_SOURCES).new.$$PPID/
 	@for patch in $(G2_PATCHES); do \
-	    echo "g2-sources: $$patch"; patch -s -p1 -d $(G2_SOURCES).new < $$patch || exit 1; \
+	    echo "g2-sources: $$patch"; patch -s -p1 -d $(G2_SOURCES).new.$$PPID < $$patch || exit 1; \
 	done
-	@rsync -rc --delete $(G2_SOURCES).new/ $(G2_SOURCES)/
-	@rm -rf $(G2_SOURCES).new
+	@rsync -rc --delete $(G2_SOURCES).new.$$PPID/ $(G2_SOURCES)/
+	@rm -rf $(G2_SOURCES).new.$$PPID
 
 g2-synth: g2-sources
 	$(G2_MAKE) synth
@@ -708,14 +716,14 @@ E2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 BUILD=$(E2_BUILD) RTL_ROO
 .PHONY: e2-sources e2-synth e2-built
 
 e2-sources: g2-sources
-	@rm -rf $(E2_SOURCES).new
-	@mkdir -p $(E2_SOURCES).new $(E2_SOURCES)
-	@rsync -r $(G2_SOURCES)/ $(E2_SOURCES).new/
+	@rm -rf $(E2_SOURCES).new.$$PPID
+	@mkdir -p $(E2_SOURCES).new.$$PPID $(E2_SOURCES)
+	@rsync -r $(G2_SOURCES)/ $(E2_SOURCES).new.$$PPID/
 	@for patch in $(E2_PATCHES); do \
-	    echo "e2-sources: $$patch"; patch -s -p1 -d $(E2_SOURCES).new < $$patch || exit 1; \
+	    echo "e2-sources: $$patch"; patch -s -p1 -d $(E2_SOURCES).new.$$PPID < $$patch || exit 1; \
 	done
-	@rsync -rc --delete $(E2_SOURCES).new/ $(E2_SOURCES)/
-	@rm -rf $(E2_SOURCES).new
+	@rsync -rc --delete $(E2_SOURCES).new.$$PPID/ $(E2_SOURCES)/
+	@rm -rf $(E2_SOURCES).new.$$PPID
 
 $(E2_BUILD)/lib: | g2-synth
 	@mkdir -p $(E2_BUILD)
@@ -870,14 +878,14 @@ L2_MAKE     := $(MAKE) --no-print-directory GRADE=1200 IXU_GRADE=1200_lp BUILD=$
 .PHONY: lp-sources lp-synth lp-place lp-stitch lp-cts lp-route lp-final lp-check-recovery-bad
 
 lp-sources: e2-sources
-	@rm -rf $(L2_SOURCES).new
-	@mkdir -p $(L2_SOURCES).new $(L2_SOURCES)
-	@rsync -r $(E2_SOURCES)/ $(L2_SOURCES).new/
+	@rm -rf $(L2_SOURCES).new.$$PPID
+	@mkdir -p $(L2_SOURCES).new.$$PPID $(L2_SOURCES)
+	@rsync -r $(E2_SOURCES)/ $(L2_SOURCES).new.$$PPID/
 	@for patch in $(L2_PATCHES); do \
-	    echo "lp-sources: $$patch"; patch -s -p1 -d $(L2_SOURCES).new < $$patch || exit 1; \
+	    echo "lp-sources: $$patch"; patch -s -p1 -d $(L2_SOURCES).new.$$PPID < $$patch || exit 1; \
 	done
-	@rsync -rc --delete $(L2_SOURCES).new/ $(L2_SOURCES)/
-	@rm -rf $(L2_SOURCES).new
+	@rsync -rc --delete $(L2_SOURCES).new.$$PPID/ $(L2_SOURCES)/
+	@rm -rf $(L2_SOURCES).new.$$PPID
 
 lp-synth: lp-sources
 	$(L2_MAKE) synth
@@ -965,3 +973,121 @@ lp-spares-commit: lp-final
 	  echo "# Release 2.2 spare cells: instance, master and lower-left corner in um, then the count of each master."; \
 	  cat $(L2_BUILD)/reports/spares.rpt; } > doc/ixu_1200_lp_spares.txt
 include flow/lp_pictures.mk
+
+# ------------------------------------------------------------------------------
+# Release 2.3: AXI4-Lite responses in a cfg reset
+# ------------------------------------------------------------------------------
+
+# Release 2.2's RTL with the patches in eco3/, built as a metal-only edit of
+# release 2.2's routed block with its spare cells.
+E3          := $(DESIGN)_1200_lp_eco1
+E3_BUILD    := build/$(E3)
+E3_SOURCES  := $(E3_BUILD)/src
+E3_PATCHES  := $(sort $(wildcard eco3/*.patch))
+E3_MAKE     := $(MAKE) --no-print-directory GRADE=1200 IXU_GRADE=1200_lp BUILD=$(E3_BUILD) THREADS=$(L2_THREADS) \
+               RTL_ROOT=$(E3_SOURCES)/ BENCH_ROOT=$(E3_SOURCES)/ CHECK_BUILD=build/checks_e3 \
+               VIEW_CHECK=build/views_check_e3 SCAN_CHAINS=$(E3_BUILD)/scan_chains.txt SCAN_BUILD=build/scan_e3 \
+               EQUIV_DIR=build/eqcheck_e3 PROBE_RTL=$(E3_SOURCES)/rtl PROBE_TB=$(E3_SOURCES)/tb \
+               PROBE_BUILD=build/probe_e3 LAYOUT_TARGET=e3-built
+
+.PHONY: e3-sources e3-synth e3-built
+
+e3-sources: lp-sources
+	@rm -rf $(E3_SOURCES).new.$$PPID
+	@mkdir -p $(E3_SOURCES).new.$$PPID $(E3_SOURCES)
+	@rsync -r $(L2_SOURCES)/ $(E3_SOURCES).new.$$PPID/
+	@for patch in $(E3_PATCHES); do \
+	    echo "e3-sources: $$patch"; patch -s -p1 -d $(E3_SOURCES).new.$$PPID < $$patch || exit 1; \
+	done
+	@rsync -rc --delete $(E3_SOURCES).new.$$PPID/ $(E3_SOURCES)/
+	@rm -rf $(E3_SOURCES).new.$$PPID
+
+$(E3_BUILD)/lib: | lp-synth
+	@mkdir -p $(E3_BUILD)
+	ln -sfn ../$(L2)/lib $@
+
+# 2.3's RTL synthesized at 833 ps: the reference of the edit's equivalence
+e3-synth: e3-sources $(E3_BUILD)/lib
+	$(E3_MAKE) synth
+
+# Built by the caller before the edit's own make
+e3-built:
+
+# The edit: the nearest spare cluster's AND2 and AO22 gate each response
+# valid's next state with the cfg reset pin on release 2.2's routed block,
+# and the touched nets are routed again (flow/ixu/eco3.tcl). Scan chains and
+# clock trees stay 2.2's.
+E3_STAGE := BUILD_DIR=$(E3_BUILD) IXU_GRADE=1200_lp THREADS=$(L2_THREADS)
+
+.PHONY: e3-layout e3-gds e3
+
+e3-layout: lp-final $(E3_BUILD)/lib
+	@mkdir -p $(E3_BUILD)/reports
+	$(call run_stage,e3_layout,$(L2_BUILD)/final.odb $(L2_BUILD)/final.spef $(SETUP) $(ECO_HOOKS) \
+	        flow/ixu/grade_1200_lp.tcl $(CONSTRAINTS) flow/ixu/eco3.tcl, \
+	    BUILD_DIR=$(L2_BUILD) ECO_DIR=$(E3_BUILD) IXU_GRADE=1200_lp THREADS=$(L2_THREADS) $(PNR_ECO) flow/ixu/eco3.tcl, \
+	    $(E3_BUILD)/final.odb $(E3_BUILD)/final.def $(E3_BUILD)/final.v $(E3_BUILD)/final.spef)
+	@cp $(L2_BUILD)/scan_chains.txt $(E3_BUILD)/scan_chains.txt
+	@head -n 3 $(E3_BUILD)/reports/final_timing.rpt
+	@cat $(E3_BUILD)/reports/edit.rpt $(E3_BUILD)/reports/paths_after.rpt
+	$(call run_stage,e3_shift_timing,$(E3_BUILD)/final.odb $(SETUP) flow/ixu/grade_1200_lp.tcl $(CONSTRAINTS) flow/ixu/timing.tcl, \
+	    TIMING_MODE=shift $(E3_STAGE) $(PNR) flow/ixu/timing.tcl,$(E3_BUILD)/reports/final_shift_timing.rpt)
+
+e3-gds: e3-layout
+	$(call run_stage,e3_gds,$(E3_BUILD)/final.def flow/lib/stream_gds.py, \
+	    $(STREAM) flow/lib/stream_gds.py $(E3_BUILD)/final.def $(E3_BUILD)/final.gds,$(E3_BUILD)/final.gds)
+
+e3: e3-synth e3-gds
+
+# Views and own checks of 2.3 run 2.2's rules on the edit's folder.
+.PHONY: e3-views e3-views-check e3-views-commit e3-checks e3-check-probe e3-check-flow e3-check-floorplan \
+    e3-function e3-bench e3-early lp-early $(addprefix e3-check-,gating vt fourstate scan power)
+
+e3-views: e3
+	$(E3_MAKE) views
+
+e3-views-check: e3-views
+	$(E3_MAKE) views-check
+
+E3_COMMITTED_VIEWS := views/$(E3)
+
+e3-views-commit: e3-views
+	@mkdir -p $(E3_COMMITTED_VIEWS)
+	cp $(addprefix $(E3_BUILD)/views/,$(COMMITTED_VIEWS)) $(E3_COMMITTED_VIEWS)/
+
+e3-check-flow: e3
+	python3 scripts/check_flow.py --reports $(E3_BUILD)/reports --pending signoff/pending
+
+# Placement is 2.2's, so the placed DEF is read from there.
+e3-check-floorplan: e3
+	python3 scripts/check_floorplan.py --setup flow/ixu/setup.tcl --lef-dir $(PLATFORM)/lef \
+	    --chains $(E3_BUILD)/scan_chains.txt --routed $(E3_BUILD)/final.def $(L2_BUILD)/place.def
+
+e3-checks: e3
+	$(E3_MAKE) checks
+
+e3-check-gating e3-check-vt e3-check-fourstate e3-check-scan e3-check-power: e3-check-%: e3
+	$(E3_MAKE) check-$*
+
+e3-check-probe: e3-sources
+	$(E3_MAKE) check-probe
+
+e3-function: e3-sources
+	$(SIGNOFF) run signoff/$(E3).toml --only lock,design,bench,coverage,mutants --out build/ci/e3_function
+
+# The flow places 2.2's block, and the edit places nothing, so both
+# configurations are held to their constraints and taps on 2.2's stitched
+# DEF.
+lp-early: lp-sources
+	$(L2_MAKE) stitch
+	$(SIGNOFF) run signoff/$(L2).toml --early $(L2_BUILD)/stitch.def --out build/ci/lp_early
+
+e3-early: e3-synth
+	$(L2_MAKE) stitch
+	$(SIGNOFF) run signoff/$(E3).toml --early $(L2_BUILD)/stitch.def --out build/ci/e3_early
+
+# Clock latency, skew and spare flops' clock power of 2.3, by 2.2's rules
+.PHONY: e3-latency-skew e3-spare-power
+
+e3-latency-skew e3-spare-power: e3-%: e3
+	$(MAKE) --no-print-directory lp-$* LP_RELEASE=2.3

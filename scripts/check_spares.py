@@ -404,7 +404,7 @@ def full_clusters(clusters):
                   and all(same_function(master, CLUSTER[suffix]) for suffix, (_, master) in members.items()))
 
 
-def check_count(checks, clusters, full):
+def check_count(checks, clusters, full, used):
     masters = collections.Counter(master for index in full for _, master in clusters[index].values())
     resized = sorted(name for index in full for suffix, (name, master) in clusters[index].items()
                      if master != CLUSTER[suffix])
@@ -413,16 +413,29 @@ def check_count(checks, clusters, full):
         print(f"      {master:<24} {masters[master]:5d}")
     if resized:
         print(f"      resized by the flow: {', '.join(resized)}")
+    left = 0
     for index in sorted(set(clusters) - set(full)):
+        if index in used:
+            kept = [name for name, _ in clusters[index].values() if name not in used[index]]
+            left += len(kept)
+            print(f"      cluster {index} used by an edit: {', '.join(sorted(used[index]))}; "
+                  f"{len(kept)} cells left")
+            continue
         missing = sorted(set(CLUSTER) - set(clusters[index]))
         wrong = sorted(suffix for suffix, (_, master) in clusters[index].items()
                        if suffix not in CLUSTER or not same_function(master, CLUSTER[suffix]))
         print(f"      cluster {index} not full: missing {', '.join(missing) or 'none'}, "
               f"other master or name {', '.join(wrong) or 'none'}")
     total = sum(masters.values())
-    checks.expect(total >= MINIMUM_CELLS,
-                  f"count: {total} spare cells in {len(full)} full clusters of {len(CLUSTER)} "
-                  f"(of {len(clusters)} clusters), at least {MINIMUM_CELLS}")
+    if used:
+        checks.expect(total + left >= MINIMUM_CELLS,
+                      f"count: {total + left} spare cells left, {total} in {len(full)} full clusters of "
+                      f"{len(CLUSTER)} and {left} in clusters that an edit uses "
+                      f"(of {len(clusters)} clusters), at least {MINIMUM_CELLS}")
+    else:
+        checks.expect(total >= MINIMUM_CELLS,
+                      f"count: {total} spare cells in {len(full)} full clusters of {len(CLUSTER)} "
+                      f"(of {len(clusters)} clusters), at least {MINIMUM_CELLS}")
 
 
 def check_reach(checks, layout, sizes, clusters, full, step):
@@ -448,7 +461,7 @@ def check_reach(checks, layout, sizes, clusters, full, step):
                   f"cell of a full cluster, {where} of {len(layout.rows)} rows, {sites} sites)")
 
 
-def check_scheme(checks, layout, connections, clusters, full, chains, sizes):
+def check_scheme(checks, layout, connections, clusters, full, used, chains, sizes):
     def placed_box(name):
         cell = layout.cells[name]
         return cell_box(cell, sizes, layout.dbu) if cell[1] is not None else None
@@ -458,19 +471,27 @@ def check_scheme(checks, layout, connections, clusters, full, chains, sizes):
     checks.expect(bool(gates), f"scheme: {len(gates)} spare clock gates")
     checks.expect(CFG_GATE in layout.cells, f"scheme: cfg_clk spare gate {CFG_GATE} present")
 
-    # Cluster inputs
+    # Cluster inputs. A cell that an edit uses must have left the tie-low
+    # net; every other cell of its cluster stays on it.
     open_inputs = []
-    for index in full:
+    for index in sorted(set(full) | set(used)):
         tie_net = connections.net_of.get((f"spare{index}_tie", "L"))
         for suffix, (name, master) in clusters[index].items():
             if suffix == "tie":
+                continue
+            if name in used.get(index, ()):
+                pins = [pin for pin, direction in PINS[master].items() if direction == "INPUT"]
+                tied = [pin for pin in pins if connections.net_of.get((name, pin)) == tie_net]
+                checks.expect(len(tied) < len(pins),
+                              f"scheme: {name}, used by an edit, has an input off the tie-low net "
+                              f"({len(pins) - len(tied)} of {len(pins)})")
                 continue
             inputs = ["D"] if suffix.startswith("flop") else \
                      [pin for pin, direction in PINS[master].items() if direction == "INPUT"]
             for pin in inputs:
                 if tie_net is None or connections.net_of.get((name, pin)) != tie_net:
                     open_inputs.append(f"{name}/{pin}")
-    checks.expect(not open_inputs, f"scheme: gate inputs and flop D of full clusters on their tie-low net"
+    checks.expect(not open_inputs, f"scheme: gate inputs and flop D of unused spare cells on their tie-low net"
                                    f"{' (not: ' + ', '.join(open_inputs[:5]) + ')' if open_inputs else ''}")
 
     # Spare flops
@@ -587,6 +608,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain table of the layout")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"),
                         help="folder of the kit's LEF files")
+    parser.add_argument("--used", help="file of the spare cells that an edit uses, one name a line; their "
+                                       "clusters are no longer full, and the cells left are counted")
     parser.add_argument("--step", type=float, help="sample the rows every STEP um and at their ends, "
                                                    "in place of every site")
     arguments = parser.parse_args()
@@ -609,11 +632,28 @@ def main():
     print(f"check_spares: {arguments.layout}, {len(layout.cells)} components, chains {arguments.chains}")
     checks = Checks()
     clusters = read_clusters(layout)
-    full = full_clusters(clusters)
+    used = collections.defaultdict(set)
+    if arguments.used:
+        try:
+            with open(arguments.used) as handle:
+                names = [line.split()[0] for line in handle if line.strip()]
+        except OSError as error:
+            print(f"check_spares: cannot run: {error}")
+            print("SPARE CHECK FAILED: could not run")
+            return 1
+        checks.expect(bool(names), f"used: {len(names)} spare cells named in {arguments.used}")
+        for name in names:
+            match = SPARE.match(name)
+            if not match or match.group(2) not in clusters.get(int(match.group(1)), {}):
+                checks.expect(False, f"used: {name} is not a spare cell of the layout")
+                continue
+            used[int(match.group(1))].add(name)
+        print(f"spare cells used by an edit: {', '.join(sorted(n for cells in used.values() for n in cells))}")
+    full = [index for index in full_clusters(clusters) if index not in used]
 
-    check_count(checks, clusters, full)
+    check_count(checks, clusters, full, used)
     check_reach(checks, layout, sizes, clusters, full, arguments.step)
-    check_scheme(checks, layout, connections, clusters, full, chains, sizes)
+    check_scheme(checks, layout, connections, clusters, full, used, chains, sizes)
 
     print(f"{'SPARE CHECK FAILED' if checks.failures else 'SPARE CHECK PASSED'}: {checks.failures} failure(s)")
     return 1 if checks.failures else 0

@@ -27,13 +27,14 @@ LP_SKEW_GATES  ?= g_lane\[[0-9]+\]\.u_lane\.g_gate\[4\]\.u_gate\.u_icg
 
 # Release 2.0 is the bad input of every check here. The layouts are
 # prerequisites by file only, so that no target starts a layout run.
-LP_RELEASES      := 2.0 2.1 2.2
+LP_RELEASES      := 2.0 2.1 2.2 2.3
 LP_LAYOUT_2.0    := build/$(DESIGN)_1200
 LP_LAYOUT_2.1    := build/$(DESIGN)_1200_eco1
 LP_LAYOUT_2.2    := $(L2_BUILD)
+LP_LAYOUT_2.3    := build/$(DESIGN)_1200_lp_eco1
 LP_CORNERS       := SS TT FF
 
-# Release 2.2 unless another is named (LP_RELEASE=2.1)
+# Release 2.2 unless another is named (LP_RELEASE=2.3)
 LP_RELEASE       ?= 2.2
 
 # ------------------------------------------------------------------------------
@@ -80,7 +81,7 @@ lp-latency-skew-bad: $(foreach corner,$(LP_CORNERS),$(LP_CLOCK_BUILD)/latency_2.
 # Clock power
 # ------------------------------------------------------------------------------
 
-# Releases 2.1 and 2.2 are split as releases 1.1 and 2.0 are
+# Releases 2.1, 2.2 and 2.3 are split as releases 1.1 and 2.0 are
 # (power_split.mk), each with the power check's own activity of its layout,
 # and compared with release 2.0.
 define lp_split_release
@@ -91,8 +92,8 @@ SPLIT_PERIOD_$(1)     := 0.833
 SPLIT_POWER_ARGS_$(1) := --period-ns 0.833
 endef
 
-$(foreach release,2.1 2.2,$(eval $(call lp_split_release,$(release))))
-$(foreach release,2.1 2.2,$(eval $(call power_split_release,$(release))))
+$(foreach release,2.1 2.2 2.3,$(eval $(call lp_split_release,$(release))))
+$(foreach release,2.1 2.2 2.3,$(eval $(call power_split_release,$(release))))
 
 lp_split_files = $(SPLIT_BUILD_$(1))/power_split.rpt $(SPLIT_BUILD_$(1))/power_check.log
 

@@ -88,3 +88,22 @@ lp-check-gating-bad:
 	@status=0; $(CHECK_GATING) --floor $(LP_GATING_FLOOR) $(LP_GATING_BAD) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "lp-check-gating-bad: exit $$status, where 1 was due"; exit 1; fi; \
 	echo "lp-check-gating-bad: one flop off its gate fails the floor"
+
+# ------------------------------------------------------------------------------
+# Release 2.3
+# ------------------------------------------------------------------------------
+
+.PHONY: e3-check-spares e3-check-gating-spares
+
+# The cells that the edit uses leave their cluster, whose other cells must
+# stay tied, and the cells left are counted.
+e3-check-spares:
+	$(CHECK_SPARES) --chains $(E3_BUILD)/scan_chains.txt --used $(E3_BUILD)/reports/spares_used.rpt \
+	    $(E3_BUILD)/final.def
+
+E3_CHECK_BUILD   ?= build/checks_e3
+E3_CHECK_NETLIST  = $(E3_CHECK_BUILD)/$(DESIGN)_final.v
+
+e3-check-gating-spares:
+	$(E3_MAKE) CHECK_BUILD=$(E3_CHECK_BUILD) $(E3_CHECK_NETLIST)
+	$(CHECK_GATING) --floor $(LP_GATING_FLOOR) $(E3_CHECK_NETLIST)
