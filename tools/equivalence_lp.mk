@@ -32,7 +32,8 @@ EQUIV_MUTANT_RUN = cd "$$(realpath $(1))" || exit 1; \
     if [ $$status -ne 1 ]; then echo "$@: exit $$status, where 1 (not equivalent) was due"; exit 1; fi; \
     echo "$@: the changed gate was found"
 
-# The first INVx1_ASAP7_75t_R of both netlists drives axi_rdata[30], so the
+# The first INVx1_ASAP7_75t_R of the synthesized netlists drives axi_rdata[30],
+# and of the final netlists of 2.2 and 2.3 that port's output buffer, so the
 # buffer in its place flips a port. The layout's swap of the first AND2x2 for
 # an OR2x2 (a decode of u_issue's step count here) ends with no answer (exit 2).
 EQUIV_SWAP := --swap-cell INVx1_ASAP7_75t_R=BUFx2_ASAP7_75t_R
@@ -66,6 +67,33 @@ equivalence-2.1-tied-mutant: synth
 	$(LP_EQUIV_JOB) $(EQUIV_SWAP) --out $(EQUIV_DIR)/tied_mutant
 	$(call EQUIV_TIE,$(EQUIV_DIR)/tied_mutant)
 	$(call EQUIV_MUTANT_RUN,$(EQUIV_DIR)/tied_mutant)
+
+# ------------------------------------------------------------------------------
+# Release 2.2's final netlist against release 2.1's RTL
+# ------------------------------------------------------------------------------
+
+# The netlist is written from the finish stage's database, after the spare
+# cells, clock tree, routed repair and threshold voltage swap. Spare flops and
+# the enable flops of spare gates drive scan inputs alone, so with scan_en
+# held at 0 and the scan outputs removed nothing shows their states.
+LP_FINAL_EQUIV_DIR := build/eqcheck_lp_final
+LP_FINAL_EQUIV_JOB  = $(call EQUIV_JOB_FOR,$(LP_EQUIV_RTL),$(EQUIV_STAGES)) --netlist $(EQUIV_NETLIST) $(EQUIV_SCAN)
+
+.PHONY: lp-equivalence-final equivalence-2.1-final equivalence-2.1-final-mutant
+
+lp-equivalence-final: lp-final
+	$(L2_MAKE) EQUIV_DIR=$(LP_FINAL_EQUIV_DIR) equivalence-2.1-final equivalence-2.1-final-mutant
+
+# The caller builds the layout, as for equivalence-edit.
+equivalence-2.1-final:
+	@mkdir -p $(EQUIV_DIR)
+	NETLIST_DATABASE=$(EQUIV_DATABASE) NETLIST_VERILOG=$(EQUIV_NETLIST) $(PNR) scripts/write_netlist.tcl
+	$(LP_FINAL_EQUIV_JOB) --out $(EQUIV_DIR)/final
+	$(call EQUIV_RUN,$(EQUIV_DIR)/final)
+
+equivalence-2.1-final-mutant: equivalence-2.1-final
+	$(LP_FINAL_EQUIV_JOB) $(EQUIV_SWAP) --out $(EQUIV_DIR)/final_mutant
+	$(call EQUIV_MUTANT_RUN,$(EQUIV_DIR)/final_mutant)
 
 # ------------------------------------------------------------------------------
 # Release 2.0's synthesis against release 1.1's RTL, tied start
