@@ -380,16 +380,20 @@ check-flow: final
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --pending signoff/pending
 
 # The steps of one CI run, in order. Release 2.2 runs its flow to GDS with
-# its checks, equivalence and the locked bench on its RTL. Release 2.0 runs
-# its flow to GDS with its checks, and 2.1 its edit on that layout with its
-# checks. 1.0 and 1.1 run their lock, design and bench checks.
+# its checks, equivalence and the locked bench on its RTL, and 2.3 its edit
+# on that layout with its function checks, early sign-off, equivalence of
+# its last netlist and own checks. Release 2.0 runs its flow to GDS with its
+# checks, and 2.1 its edit on that layout with its checks. 1.0 and 1.1 run
+# their lock, design and bench checks.
 CI_STEPS := reference function eco-reference eco-function \
             g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan g2-early g2-equivalence \
             g2-check-gating g2-check-vt g2-check-fourstate g2-check-scan \
             e2-function e2-locked-bench e2 e2-check-floorplan \
             e2-check-gating e2-check-vt e2-check-fourstate e2-check-scan \
             lp-locked-bench lp-final lp-check-flow lp-check-floorplan lp-check-spares lp-check-gating \
-            lp-check-vt lp-check-recovery-bad lp-check-fourstate lp-check-scan lp-equivalence
+            lp-check-vt lp-check-recovery-bad lp-check-fourstate lp-check-scan lp-equivalence \
+            e3-function e3 e3-check-flow e3-check-floorplan e3-early e3-equivalence \
+            e3-check-gating-spares e3-check-vt e3-check-fourstate e3-check-scan
 
 ci:
 	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -1038,6 +1042,8 @@ e3-gds: e3-layout
 	    $(STREAM) flow/lib/stream_gds.py $(E3_BUILD)/final.def $(E3_BUILD)/final.gds,$(E3_BUILD)/final.gds)
 
 e3: e3-synth e3-gds
+
+include tools/equivalence_e3.mk
 
 # Views and own checks of 2.3 run 2.2's rules on the edit's folder.
 .PHONY: e3-views e3-views-check e3-views-commit e3-checks e3-check-probe e3-check-flow e3-check-floorplan \
