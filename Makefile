@@ -383,13 +383,14 @@ check-flow: final
 # its checks, equivalence and the locked bench on its RTL, and 2.3 its edit
 # on that layout with its function checks, early sign-off, equivalence of
 # its last netlist and own checks. Release 2.0 runs its flow to GDS with its
-# checks, and 2.1 its edit on that layout with its checks. 1.0 and 1.1 run
-# their lock, design and bench checks.
+# checks, and 2.1 its function checks and the locked bench on its RTL; 2.1's
+# edit of the 2.0 layout, which 2.3's layout does not need, is left to make
+# e2 and make signoff-2.1. 1.0 and 1.1 run their lock, design and bench
+# checks.
 CI_STEPS := reference function eco-reference eco-function \
             g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan g2-early g2-equivalence \
             g2-check-gating g2-check-vt g2-check-fourstate g2-check-scan \
-            e2-function e2-locked-bench e2 e2-check-floorplan \
-            e2-check-gating e2-check-vt e2-check-fourstate e2-check-scan \
+            e2-function e2-locked-bench \
             lp-locked-bench lp-final lp-check-flow lp-check-floorplan lp-check-spares lp-check-gating \
             lp-check-vt lp-check-recovery-bad lp-check-fourstate lp-check-scan lp-equivalence \
             e3-function e3 e3-check-flow e3-check-floorplan e3-early e3-equivalence \
@@ -1045,6 +1046,9 @@ e3: e3-synth e3-gds
 
 include tools/equivalence_e3.mk
 
+# DRC windows and picture of the release 2.3 edit
+include flow/e3_layout.mk
+
 # Views and own checks of 2.3 run 2.2's rules on the edit's folder.
 .PHONY: e3-views e3-views-check e3-views-commit e3-checks e3-check-probe e3-check-flow e3-check-floorplan \
     e3-function e3-bench e3-early lp-early $(addprefix e3-check-,gating vt fourstate scan power)
@@ -1097,3 +1101,11 @@ e3-early: e3-synth
 
 e3-latency-skew e3-spare-power: e3-%: e3
 	$(MAKE) --no-print-directory lp-$* LP_RELEASE=2.3
+
+# Layers whose shapes differ between release 2.2's and 2.3's GDS, and cells of
+# the kit placed differently (none, for a metal-only change)
+.PHONY: e3-layers
+
+e3-layers: e3
+	$(STREAM) scripts/gds_layer_diff.py $(L2_BUILD)/final.gds $(E3_BUILD)/final.gds > $(E3_BUILD)/reports/layers.rpt
+	tail -n 3 $(E3_BUILD)/reports/layers.rpt

@@ -271,6 +271,17 @@ The LEF of ``views/ixu_1200_lp/`` equals release 2.0's but for its generator
 line, and sign-off's rebuilt check found the committed LEF and Liberty views
 current.
 
+The four-state row's RTL half above simulated release 1.0's RTL, and the
+power ratios were measured with release 1.0's testbench, whatever release
+the checks named. Both checks now take the checked release's own sources.
+Run again so on the same layout (md5 9359963a...), the four-state check
+gives 0 of 600 unknown samples on 2.2's RTL and on the final netlist, and
+the power check with 2.2's testbench gives the same figures (idle 2.062 mW,
+partial 10.991 mW, full load 66.652 mW of cells), since both testbenches
+drive the netlist alike in the three windows. ``make lp-equivalence-final``
+proves 2.2's final netlist equal to 2.1's RTL, which no run of this record
+did.
+
 6 Releases 2.1, 2.0, 1.1 and 1.0 from main
 ==========================================
 

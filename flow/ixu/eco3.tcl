@@ -194,7 +194,9 @@ foreach {flop gate a_pin b_pin} [list $write_flop $write_and A B $read_flop $rea
 close $edit_report
 
 set used_report [open $eco/reports/spares_used.rpt w]
-puts $used_report [join [list $write_and $read_and] \n]
+foreach name [list $write_and $read_and] {
+    puts $used_report "$name [[[$block findInst $name] getMaster] getName]"
+}
 close $used_report
 
 # ------------------------------------------------------------------------------
