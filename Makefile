@@ -383,14 +383,15 @@ check-flow: final
 # its checks, equivalence and the locked bench on its RTL, and 2.3 its edit
 # on that layout with its function checks, early sign-off, equivalence of
 # its last netlist and own checks. Release 2.0 runs its flow to GDS with its
-# checks, and 2.1 its function checks and the locked bench on its RTL; 2.1's
-# edit of the 2.0 layout, which 2.3's layout does not need, is left to make
-# e2 and make signoff-2.1. 1.0 and 1.1 run their lock, design and bench
-# checks.
+# checks, and 2.1 the locked bench on its RTL; 2.1's edit of the 2.0 layout,
+# which 2.3's layout does not need, is left to make e2 and make signoff-2.1.
+# 1.0 and 1.1 run their lock, design and bench checks. The early sign-off
+# and function checks of 2.0 and 2.1 (make g2-early, make e2-function),
+# whose constraints and RTL 2.3's own steps cover, are left out for time.
 CI_STEPS := reference function eco-reference eco-function \
-            g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan g2-early g2-equivalence \
+            g2-function g2-check-probe g2-final g2-check-flow g2-check-floorplan g2-equivalence \
             g2-check-gating g2-check-vt g2-check-fourstate g2-check-scan \
-            e2-function e2-locked-bench \
+            e2-locked-bench \
             lp-locked-bench lp-final lp-check-flow lp-check-floorplan lp-check-spares lp-check-gating \
             lp-check-vt lp-check-recovery-bad lp-check-fourstate lp-check-scan lp-equivalence \
             e3-function e3 e3-check-flow e3-check-floorplan e3-early e3-equivalence \

@@ -895,3 +895,32 @@ The clock slew at the cfg_clk spare flop is 13.8 ps at SS and 6.2 ps at FF,
 against the limit of 60 ps. The router rerouted only the trial's nets, 10,
 with no violation, and the block's slack did not change.
 
+
+13 Release 2.3: AXI4-Lite responses in a cfg reset
+===================================================
+
+Release 2.3 is release 2.2 with ``axi_bvalid`` and ``axi_rvalid`` low from
+the first cfg_clk cycle after ``cfg_rst_n`` is sampled low (Baroghila-IXU
+Interface Specification, section 10). A response that waits when the reset
+starts, and the response of a transfer taken in its first cycle, are
+dropped, so the top level's AXI4-Lite master must treat every transfer in
+flight at a cfg reset as lost. Earlier releases showed these responses for
+one cycle with the slave in reset.
+
+The change is a metal-only ECO on release 2.2's routed layout with two of its
+spare cells (``make e3``). Ports, pins, pin order, outline, placement, clock
+trees, scan chains, base layers, V4 to V6 and M5 to M7 are release 2.2's,
+and sign-off's frozen check proves them unchanged against release 2.2's
+final layout. The masks that change are M1 to M4 and V1 to V3. The views are
+built by ``make e3-views`` and committed in ``views/ixu_1200_lp_eco1``. The
+LEF abstract equals release 2.2's but for its first comment line, and the
+Liberty views gain the arcs from ``cfg_rst_n`` to the two valids' registers.
+The views of release 2.3 replace those of release 2.2 at the top level.
+
+Clock requirements, insertion delays, power at the three loads and the
+scan chains are release 2.2's (sections 12.1 and 12.2), within 0.1 ps and
+0.001 mW. The edit uses spare63_and (AND2x2) and spare63_mux (AO22x1, its B
+inputs kept on the tie-low net) of the cluster at (44.5, 145.5) um beside
+the register unit, and leaves the other 947 spare cells as section 12.4
+gives them. A later change near that cluster finds its AND2 and AO22 in
+spare62 (16.7, 145.3) or spare64 (73.2, 145.5), 28 um away.
