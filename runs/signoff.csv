@@ -159,3 +159,38 @@ ixu_1200-lp,setup_slack_ns,0.021726
 ixu_1200-lp,synth_cells,83762
 ixu_1200-lp,timed_endpoints,50998
 ixu_1200-lp,wire_length_um,665383
+ixu_1200-lp-eco1,bench_direct_stride_hits,0
+ixu_1200-lp-eco1,bench_direct_stride_lookups,64
+ixu_1200-lp-eco1,bench_direct_stride_misses,64
+ixu_1200-lp-eco1,bench_entry_latency,17
+ixu_1200-lp-eco1,bench_full_cycles,600
+ixu_1200-lp-eco1,bench_full_end_ns,1672.59
+ixu_1200-lp-eco1,bench_full_entries,300
+ixu_1200-lp-eco1,bench_full_exits,300
+ixu_1200-lp-eco1,bench_full_start_ns,1172.19
+ixu_1200-lp-eco1,bench_idle_end_ns,458.283
+ixu_1200-lp-eco1,bench_idle_start_ns,208.083
+ixu_1200-lp-eco1,bench_lanes,3
+ixu_1200-lp-eco1,bench_pair_hits,0
+ixu_1200-lp-eco1,bench_pair_lookups,20
+ixu_1200-lp-eco1,bench_pair_misses,20
+ixu_1200-lp-eco1,bench_partial_end_ns,993.711
+ixu_1200-lp-eco1,bench_partial_start_ns,459.951
+ixu_1200-lp-eco1,bench_restore_latency,5
+ixu_1200-lp-eco1,bench_stride_hits,48
+ixu_1200-lp-eco1,bench_stride_lookups,64
+ixu_1200-lp-eco1,bench_stride_misses,16
+ixu_1200-lp-eco1,cell_area_um2,13374.6
+ixu_1200-lp-eco1,core_area_um2,31768.4
+ixu_1200-lp-eco1,die_area_um2,32559.2
+ixu_1200-lp-eco1,entry_throughput,1
+ixu_1200-lp-eco1,excepted_endpoints,0
+ixu_1200-lp-eco1,exceptions,2
+ixu_1200-lp-eco1,hold_slack_ns,0.007332
+ixu_1200-lp-eco1,link_throughput,1
+ixu_1200-lp-eco1,period_ns,0.833
+ixu_1200-lp-eco1,power_mw,151.294
+ixu_1200-lp-eco1,setup_slack_ns,0.021726
+ixu_1200-lp-eco1,synth_cells,83363
+ixu_1200-lp-eco1,timed_endpoints,50998
+ixu_1200-lp-eco1,wire_length_um,665394

@@ -213,9 +213,11 @@ name  = "mode_switch_late"
 build = "patch -s -p1 -d build/ixu_1200_lp_eco1/src -i ../../../eco2/faults/mode_switch_late.patch"
 fails = "bench:run/test=fillrace"
 
+# The edit's valid line lies beside this fault's first hunk, so it is
+# planted again from eco3/faults at the new source.
 [[fault]]
 name  = "mode_reset_kept_valid"
-build = "patch -s -p1 -d build/ixu_1200_lp_eco1/src -i ../../../eco2/faults/mode_reset_kept_valid.patch"
+build = "patch -s -p1 -d build/ixu_1200_lp_eco1/src -i ../../../eco3/faults/mode_reset_kept_valid.patch"
 fails = "bench:run/test=resets"
 
 [[fault]]
