@@ -394,7 +394,7 @@ CI_STEPS := reference function eco-reference eco-function \
             e2-locked-bench \
             lp-locked-bench lp-final lp-check-flow lp-check-floorplan lp-check-spares lp-check-gating \
             lp-check-vt lp-check-recovery-bad lp-check-fourstate lp-check-scan lp-equivalence \
-            e3-function e3 e3-check-flow e3-check-floorplan e3-early e3-equivalence \
+            e3-function e3-bench-bad e3 e3-check-flow e3-check-floorplan e3-early e3-equivalence \
             e3-check-gating-spares e3-check-vt e3-check-fourstate e3-check-scan
 
 ci:
@@ -1049,6 +1049,9 @@ include tools/equivalence_e3.mk
 
 # DRC windows and picture of the release 2.3 edit
 include flow/e3_layout.mk
+
+# Release 2.3 testbench runs
+include tb/e3.mk
 
 # Views and own checks of 2.3 run 2.2's rules on the edit's folder.
 .PHONY: e3-views e3-views-check e3-views-commit e3-checks e3-check-probe e3-check-flow e3-check-floorplan \
