@@ -879,3 +879,64 @@ The work on release 2.2 found the cases below.
        network's cells swapped too: the stage stops on hold, 12.3 to
        9.8 ps at FF); sign-off's slack and power checks (run lp-v9-so) and
        the release run rel22c.
+
+Release 2.3: AXI4-Lite responses in a cfg reset
+================================================
+
+Release 2.3 mends a fault of the register unit that every earlier release
+has, as a metal-only edit of release 2.2 (Baroghila-IXU Block
+Specification, section 8). The architecture is unchanged, so no plan was
+reviewed before the work. RS-1 is the fault, and RS-2 to RS-4 are
+weaknesses of the checks of release 2.2 found with it.
+
+The table gives each case with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RS-1
+     - A write response waiting when ``cfg_rst_n`` first falls (cycle f),
+       or the response of a write or read taken in cycle f, shows in cycle
+       f+1 with the slave in reset, because the valids were cleared from
+       the registered sample of the pin, one edge after the readies.
+       AMBA AXI and ACE Protocol Specification, section A3.1.2, requires
+       BVALID and RVALID low during reset.
+     - high
+     - The valids' next state is gated with the pin, so they clear at the
+       readies' edge: ``eco3/rtl.patch``, laid out with the AND2 and AO22
+       of spare cluster 63 (run e3).
+     - The resets run of 2.3's testbench; ``make e3-bench-bad`` (it fails
+       on 2.2's RTL); sign-off's fault ``reset_valid_late``; release run
+       rel23.
+   * - RS-2
+     - The testbench checked the cfg domain's valids low only from cycle
+       f+2 and held a waiting response to its rule through f+1, so it
+       passed RS-1.
+     - medium
+     - ``eco3/bench.patch``: the valids are checked low from f+1 to c+1,
+       and the hold rule of a response ends at f+1. No run has a read
+       response waiting in cycle f, which stays a listed weakness.
+     - ``make e3-bench`` (12 of 12 on 2.3's RTL), ``make e3-bench-bad``.
+   * - RS-3
+     - The four-state check's RTL half simulated release 1.0's RTL, and the
+       power check drove every release's netlist with release 1.0's
+       testbench, whatever release they reported.
+     - low
+     - Both take the checked release's sources (RTL_ROOT and BENCH_ROOT).
+     - ``make e3-checks``; a missing source root or a copy of the RTL with
+       a reset removed makes them fail.
+   * - RS-4
+     - For release 2.2 no early sign-off ran, and no run proved the flow's
+       final netlist equal to the RTL, though spare cells, clock stages,
+       routed repair and the threshold voltage swap all change it.
+     - medium
+     - ``make lp-early`` and ``make lp-equivalence-final`` for 2.2;
+       ``make e3-early`` and ``make e3-equivalence`` for 2.3, in CI.
+     - CI at 3f89d59; the equivalence proofs end equivalent, their changed
+       gates not equivalent.

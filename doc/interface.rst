@@ -19,15 +19,17 @@ drives come straight from flip-flops, and so do all other outputs
 ``axi_rresp`` included). No ready of the block depends on a valid input
 through logic in the same cycle.
 
-This specification describes releases 1.1, 2.0, 2.1 and 2.2. The releases
-are given in the table. Release 2.0 has release 1.1's ports, pins, payloads,
-registers and cycle behaviour. Its core_clk period is 833 ps (1.20 GHz) and
-its cfg_clk period 1.666 ns, and the port budgets below stay the same in
-picoseconds. Release 2.1 keeps release 2.0's ports, pins, clocks and
-budgets, and adds the register CACHE (section 9). With CACHE bit 0 at 0 it
-behaves as release 2.0 in every cycle. Release 2.2 is release 2.1 in every
-cycle, with its ports, pins, clocks, budgets and registers, and a new clock
-network that changes only the block's clock insertion delay (section 11).
+This specification describes releases 1.1, 2.0, 2.1, 2.2 and 2.3. The
+releases are given in the table. Release 2.0 has release 1.1's ports, pins,
+payloads, registers and cycle behaviour. Its core_clk period is 833 ps
+(1.20 GHz) and its cfg_clk period 1.666 ns, and the port budgets below stay
+the same in picoseconds. Release 2.1 keeps release 2.0's ports, pins,
+clocks and budgets, and adds the register CACHE (section 9). With CACHE bit
+0 at 0 it behaves as release 2.0 in every cycle. Release 2.2 is release 2.1
+in every cycle, with its ports, pins, clocks, budgets and registers, and a
+new clock network that changes only the block's clock insertion delay
+(section 11). Release 2.3 is release 2.2 in every cycle but cycle f+1 of a
+cfg reset (section 10).
 
 =======  ====================================================================
 Release  Change
@@ -43,6 +45,9 @@ Release  Change
          invalidates the cache (sections 6 and 9)
 2.2      clock power: release 2.1's behaviour with a new clock network, which
          shortens the clock insertion delay (section 11)
+2.3      AXI4-Lite reset: ``axi_bvalid`` and ``axi_rvalid`` low from cycle
+         f+1 of a cfg reset (section 10), a metal-only edit of release 2.2
+         with its spare cells and no other change
 =======  ====================================================================
 
 2 Ports
@@ -167,6 +172,8 @@ Result          kind   empty  Bits 319:0
 ==============  =====  =====  ==========================================================
 Entry result    0      0      object-space origin, object-space direction, rebuilt
                               inverse of the object-space direction, the entry's tmax
+                              passed unchanged (a subnormal or NaN tmax comes back
+                              bit for bit)
 Restore         1      0      ``trv_ent_data[319:0]`` of the latest save of the ray ID
                               (section 6)
 Empty restore   1      1      zeros
@@ -218,9 +225,10 @@ and high otherwise. It is computed in cycle b-1.
 
 ``trv_ent_ready`` is high when entry enable is 1, the core is not in reset,
 the intake register is free at the next edge, the issue pacing allows, and
-the result link is not stalled. A check may rely only on two properties of
-it: it does not depend on ``trv_ent_valid`` in the same cycle, and at full
-load it admits one entry every 6/LANES cycles.
+the result link is not stalled. A check may rely only on three properties
+of it: it does not depend on ``trv_ent_valid`` in the same cycle, at full
+load it admits one entry every 6/LANES cycles, and it is high in cycle c+2
+of a core reset (section 10) when entry enable is 1.
 
 6 Requests on one address or resource
 =====================================
@@ -368,7 +376,9 @@ The table gives the effect of backpressure at each point.
        is taken until the response has been taken.
 
 ``fil_rsp_ready`` is high whenever the fill receive register is free and the
-core is not in reset.
+core is not in reset. The register is full from the cycle after a
+response's transfer to the first cycle without a freeze, in which the
+response is used or dropped, so ``fil_rsp_ready`` is low in those cycles.
 
 8 Fill link
 ===========
@@ -378,9 +388,10 @@ from its transfer until its response is used or dropped, and a response can
 match only a request transferred in an earlier cycle. A response matches when
 its instance ID equals the outstanding request's and the request is not stale,
 and an invalidate can make it stale (section 6). The fill source may answer
-after any number of cycles. It must answer every request once, and it must be
-reset with ``core_rst_n`` and drop every request that it holds, so that no
-response from before a core reset reaches the block after it (section 10).
+in any cycle after the request's transfer. It must answer every request
+once, and it must be reset with ``core_rst_n`` and drop every request that it
+holds, so that no response from before a core reset reaches the block after
+it (section 10).
 
 9 Registers
 ===========
@@ -400,7 +411,9 @@ Offset  Name      Access  Reset       Content
 0x18    HITS      RC      0           entries whose first lookup hit
 0x1C    MISSES    RC      0           entries whose first lookup missed
 0x20    FILLS     RC      0           matching fill responses used
-0x24    EMPTY     RC      0           restores with empty = 1
+0x24    EMPTY     RC      0           restores with empty = 1, each counted in
+                                      cycle b+2 of an exit transferred in cycle
+                                      b (cycles counted as in section 5)
 0x28    STALLS    RC      0           core_clk cycles with ``trv_res_valid`` = 1
                                       and ``trv_res_ready`` = 0
 0x2C    DROPS     RC      0           fill responses dropped
@@ -463,10 +476,16 @@ CTRL write, and the order of the change and a core event in the window is
 free. A write that leaves bit 0 as it is has no effect in the core.
 
 The slave takes one read and one write at a time. ``axi_awready`` and
-``axi_wready`` are always equal, and a write is taken only in a cycle in
-which ``axi_awvalid`` and ``axi_wvalid`` are both high, so the master must
-present the address and the data together and hold both until they are
-taken. ``axi_arready`` is low while a read response is waiting. A read of a
+``axi_wready`` are always equal. Outside cycles f+1 to c+1 of a cfg reset
+(section 10), they are high in a cycle exactly when, in the cycle before,
+``axi_awvalid`` and ``axi_wvalid`` were both high, no write was taken, and
+no write response was left waiting (``axi_bvalid`` low, or high with
+``axi_bready``). The slave thus waits for both valids, as the AXI protocol
+allows. A write is taken in the cfg_clk cycle after it is first offered, or,
+when it is offered while a response waits, in the cycle after that response
+is taken. The master must present the address and the data together and
+hold both until they are taken. ``axi_arready`` is high exactly when
+``axi_rvalid`` is low, outside the same cycles of a cfg reset. A read of a
 counter during a core reset returns the counter's current value.
 
 10 Resets
@@ -482,10 +501,12 @@ Cycle        Ports of the domain
 ===========  ====================================================================
 f            A transfer is taken, then discarded with all other work in flight.
              It gives no result and no response.
-f+1          Readies low. A valid output shown in this cycle is genuine and may
-             be taken.
+f+1          Readies low. A valid output of the core domain shown in this cycle
+             is genuine and may be taken. ``axi_bvalid`` and ``axi_rvalid``
+             are low.
 f+2 to c+1   Readies and valid outputs low. No transfer is accepted.
 c+2          Readies rise, subject to the enables and the rules of section 5.
+             ``axi_awready`` and ``axi_wready`` rise only as section 9 gives.
 ===========  ====================================================================
 
 The core domain's readies are ``trv_ent_ready``, ``trv_ext_ready`` and

@@ -22,14 +22,16 @@ only be smaller still. The ports, payload fields, registers and the outcome
 of colliding requests are specified in the Baroghila-IXU Interface
 Specification. This document gives the design behind them.
 
-This document describes releases 1.1, 2.0, 2.1 and 2.2. Release 1.1 was
+This document describes releases 1.1, 2.0, 2.1, 2.2 and 2.3. Release 1.1 was
 made as an ECO on the routed layout of release 1.0. Release 2.0 (revision 2.0
 of this document, section 14) is release 1.1's function at 833 ps (1.20 GHz),
 as a new implementation in release 1.0's slot and pins. Release 2.1 (revision
 2.1, section 15) adds a register bit that selects the cache set of release
 1.0, made as a metal-only ECO on the routed layout of release 2.0. Release 2.2
 (revision 2.2, section 16) implements release 2.1's function again at 833 ps
-with a clock network planned for power. The releases are given in the table.
+with a clock network planned for power. Release 2.3 is release 2.2 with
+``axi_bvalid`` and ``axi_rvalid`` cleared at the first edge of a cfg reset
+(section 8). The releases are given in the table.
 
 =======  ====================================================================
 Release  Change
@@ -47,6 +49,9 @@ Release  Change
 2.2      release 2.1's function, RTL and pins implemented again at 833 ps
          with a clock network planned for power and spare flops behind spare
          clock gates (section 16)
+2.3      AXI4-Lite reset: ``axi_bvalid`` and ``axi_rvalid`` cleared with the
+         readies at the first edge of a cfg reset (section 8), made with the
+         spare cells of release 2.2 in metal only, with no other change
 =======  ====================================================================
 
 2 Units
@@ -668,9 +673,10 @@ kept short.
 Both resets are synchronous and active low. ``core_rst_n`` is timed to
 core_clk and ``cfg_rst_n`` to cfg_clk. Each pin is sampled by a register at
 every edge of its clock. The edge that first samples it low clears the ready
-registers of its ports. The rest of the domain's logic, valid outputs
-included, is reset one edge later from the registered sample. The table gives
-what each reset clears and what it leaves alone.
+registers of its ports, and in the cfg domain the valid outputs as well. The
+rest of the domain's logic, the core domain's valid outputs included, is
+reset one edge later from the registered sample. The table gives what each
+reset clears and what it leaves alone.
 
 ==============  ==========================================  ============================================
 Reset           Clears                                      Keeps
@@ -683,21 +689,24 @@ cfg_rst_n       AXI4-Lite state, CTRL (to 0xF)              the counters (which 
 both            all of the above                            nothing
 ==============  ==========================================  ============================================
 
-The ready registers cleared first are ``trv_ent_ready``, ``trv_ext_ready``
-and ``fil_rsp_ready`` for the core reset, and ``axi_awready``,
-``axi_wready`` and ``axi_arready`` for the cfg reset.
+The registers cleared first are ``trv_ent_ready``, ``trv_ext_ready`` and
+``fil_rsp_ready`` for the core reset, and ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` for the cfg reset. The
+AXI4-Lite valids are cleared at the first edge because a slave in reset must
+drive them low (AMBA AXI and ACE Protocol Specification, section A3.1.2).
 
-The sequence of one reset is the same in both domains, counted in that
-domain's cycles. The pin is first low in cycle f.
+The sequence of one reset is counted in that domain's cycles, with the pin
+first low in cycle f.
 
 * Cycle f: a transfer in this cycle is taken by live logic and is then
   discarded with all other work in flight.
-* Edge f+1: the ready registers are cleared. A valid output shown in cycle
-  f+1 is genuine and may be taken.
+* Edge f+1: the registers listed above are cleared. A valid output of the
+  core domain shown in cycle f+1 is genuine and may be taken.
 * Edge f+2: the rest of the logic is reset. From cycle f+2 all readies and
   valid outputs of the domain are low.
 * The pin is first high again in cycle c. The logic is reset for the last
-  time at edge c+1, and the readies rise in cycle c+2.
+  time at edge c+1, and the readies rise in cycle c+2, ``axi_awready`` and
+  ``axi_wready`` only when a write is offered in cycle c+1.
 
 The minimum length is 4 core_clk cycles for ``core_rst_n`` and 4 cfg_clk
 cycles (8 core_clk cycles) for ``cfg_rst_n``. The block itself needs two
@@ -1332,10 +1341,10 @@ The weaknesses below are known and open.
   netlist, without delays and without a capture cycle.
 * Counter wrap at 2^32 and the carry through every counter bit are checked
   by the probe bench only, with the counters preloaded.
-* ``trv_ent_ready`` is checked for its two properties of the Baroghila-IXU
-  Interface Specification, section 5, and low during a freeze, not cycle by
-  cycle. The cycle of a fill request after its miss is not checked, because
-  the specification leaves it open.
+* ``trv_ent_ready`` is checked for its three properties of the
+  Baroghila-IXU Interface Specification, section 5, and low during a freeze,
+  not cycle by cycle. The cycle of a fill request after its miss is not
+  checked, because the specification leaves it open.
 * Only three lanes are simulated. One and two lanes are covered by the
   protocol models alone, and the hit-stage admission rule of section 3.3 by
   the testbench alone (section 3.8).
