@@ -19,7 +19,9 @@ variant of the settings named in ``power-1.rst``, and lp-v7's final DEF
 equals that of ``make lp-final`` at cdecac2. lp-v9 is ``make lp-final`` at
 755550c in the workspace, which ran its finish stage again on lp-v7's
 routed block, and lp-v9-so the sign-off command's power and slack checks
-alone on it.
+alone on it. The 2.3 edit e3 is ``make e3`` at 1c44dc3 in the workspace
+(final DEF md5 bc1604a1..., the same at every later commit), and
+rel23-rec and rel23 were made from clean builds of the named commits.
 The other runs of release 2.0 (g2-measure to rec-1200) were made from builds
 of the named commits in which every stage whose inputs' content differed ran
 again.
@@ -88,6 +90,9 @@ lp-v9         755550c  GDS (833 ps)  +15.5    0          +12.3  \-        0     
 lp-v9-so      755550c  sign-off      +21.7    0          +7.3   \-        \-     \-
 rel22c-rec    c2843ae  sign-off      +21.7    0          +7.3   \-        0      13,375
 rel22c        1268cf4  sign-off      +21.7    0          +7.3   \-        0      13,375
+e3            1c44dc3  ECO, GDS      +15.5    0          +12.3  0         0      \-
+rel23-rec     3461f90  sign-off      +21.7    0          +7.3   \-        0      13,375
+rel23         342cfd3  sign-off      +21.7    0          +7.3   \-        0      13,375
 ============  =======  ============  =======  =========  =====  ========  =====  ==============
 
 The synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -159,3 +164,11 @@ command's, that of the GDS runs the flow's own.
   rel22-main on lp-v7's layout; rel22c-rec and the release run rel22c on
   lp-v9's; its figures against 2.1, the command's notes that limit a check,
   the own checks and views, and releases 2.1, 2.0, 1.1 and 1.0 from main.
+- ``eco-3.rst``: release 2.3's edit on release 2.2's spare cells (run e3):
+  the cause of the AXI4-Lite responses in a cfg reset, the choice of an
+  edit, the edit, the touched paths before and after, the layers, the own
+  checks and what the testbench does not reach.
+- ``release-2.3.rst``: the sign-off runs of release 2.3: rel23-rec, which
+  wrote the record and failed one fault that no longer applied, the faults
+  check again, and the release run rel23; its figures against 2.2, the DRC
+  windows of the edit and the own checks.
